@@ -1,0 +1,550 @@
+Interface of rbs_top
+====================
+
+This document gives everything that can be seen at the ports of ``rbs_top``:
+the port list, the beat formats, the configuration map, the memory entries,
+the end-to-end protection, the resets, the TAP and the outcome wherever two
+requests meet on one address or resource. You can write a testbench from it
+alone. Numbers that a test needs are given here once.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Engine clock, 8.333 ns
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - Configuration clock, 16.666 ns, rising edges aligned with every second ``clk_core`` rising edge
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Engine reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - Configuration reset, active low
+   * - ``tick``
+     - in
+     - 1
+     - async
+     - Timing wheel tick, counted on its rising edge
+   * - ``s_upd_tvalid``, ``s_upd_tready``, ``s_upd_tdata``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk_core``
+     - Update stream (AXI4-Stream)
+   * - ``m_egr_tvalid``, ``m_egr_tready``, ``m_egr_tdata``, ``m_egr_tkeep``, ``m_egr_tlast``, ``m_egr_tdest``
+     - out, in, out, out, out, out
+     - 1, 1, 64, 8, 1, 4
+     - ``clk_core``
+     - Egress stream (AXI4-Stream)
+   * - ``s_cfg_awvalid``, ``s_cfg_awready``, ``s_cfg_awaddr``
+     - in, out, in
+     - 1, 1, 16
+     - ``clk_cfg``
+     - AXI4-Lite write address
+   * - ``s_cfg_wvalid``, ``s_cfg_wready``, ``s_cfg_wdata``, ``s_cfg_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``clk_cfg``
+     - AXI4-Lite write data
+   * - ``s_cfg_bvalid``, ``s_cfg_bready``, ``s_cfg_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``clk_cfg``
+     - AXI4-Lite write response
+   * - ``s_cfg_arvalid``, ``s_cfg_arready``, ``s_cfg_araddr``
+     - in, out, in
+     - 1, 1, 16
+     - ``clk_cfg``
+     - AXI4-Lite read address
+   * - ``s_cfg_rvalid``, ``s_cfg_rready``, ``s_cfg_rdata``, ``s_cfg_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``clk_cfg``
+     - AXI4-Lite read data
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_cfg``
+     - Interrupt, active high level
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - 1 each
+     - ``tck``
+     - IEEE 1149.1 test access port
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - Scan shift enable and test mode, 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan
+     - Scan chains; ``scan_out`` is 0 in the RTL and driven once the chains are stitched
+
+AXI4-Lite carries no ``prot`` signals. Every output comes from a register.
+``tdo`` changes on the rising edge of ``tck`` (see `Test access port`_).
+
+Update stream
+-------------
+
+One beat is one update. The engine writes the value into the signal memory
+and, when the trigger flag is set and the engine is running, queues the
+triggered frame as an on-change frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Signal value
+   * - 42:32
+     - Signal index, 0 to 2,047
+   * - 56:48
+     - Triggered frame, 0 to 511
+   * - 63
+     - Trigger flag
+   * - others
+     - Ignored
+
+An accepted update is never dropped. It reaches the event queue at most six
+``clk_core`` cycles after the cycle in which it was accepted, when nothing
+else competes. ``s_upd_tready`` is low while the engine is in reset or under
+MBIST, while the event queue could not take the triggers already in the
+ingress pipeline, and for one cycle when a configuration access takes the
+signal memory's write port. A trigger that arrives while the run bit is 0 is
+discarded, and its value is still written.
+
+Egress stream
+-------------
+
+Each frame leaves as one header beat followed by its payload beats, with
+``m_egr_tdest`` equal to the frame's channel on every beat. A frame of
+``length`` bytes has ``L = ceil(length / 8)`` payload beats.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Frame index
+   * - 22:16
+     - Length in bytes, 1 to 64
+   * - 27:24
+     - Channel
+   * - 39:32
+     - Alive counter value carried by this transmission
+   * - others
+     - 0
+
+Payload beat ``k`` holds frame bytes ``8k`` to ``8k + 7``, byte ``8k + i`` in
+bits ``8i + 7`` to ``8i``. ``m_egr_tkeep`` is ``8'hFF`` on the header and on
+every payload beat but the last, which has one bit set for each byte that is
+part of the frame (byte ``i`` in bit ``i``). Bytes past the frame's length
+are 0. ``m_egr_tlast`` is set on the last payload beat only.
+
+Frames leave in the order in which they were served. The output holds its
+beat while ``m_egr_tready`` is low.
+
+Frame contents
+--------------
+
+A frame's payload is cleared to 0 when its transmission starts. Each
+placement of the frame's layout list then writes the low ``width`` bits of
+its signal's current value at its position, in list order, so a later
+placement overwrites an earlier one where they overlap. Bits of a placement
+past the frame's last bit are not sent.
+
+Payload bit ``b`` is bit ``b mod 8`` of byte ``b / 8``.
+
+* Little-endian placement: the signal's bit ``j`` goes to payload bit
+  ``position + j``.
+* Big-endian placement: positions count from the most significant bit of
+  byte 0, so big-endian bit ``q`` is bit ``7 - (q mod 8)`` of byte ``q / 8``.
+  The signal's most significant bit goes to big-endian bit ``position`` and
+  its bit ``j`` to big-endian bit ``position + width - 1 - j``.
+
+End-to-end protection
+---------------------
+
+With profile 0 the payload is sent as packed. With profiles 1 to 3 the E2E
+unit writes the alive counter into byte ``counter_offset``, then computes the
+CRC over payload bytes 0 to ``crc_offset - 1`` (in byte order, after the
+counter is written) and stores it at ``crc_offset``, most significant byte
+first. Bytes after the CRC field are sent but not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - CRC
+     - Width
+     - Polynomial
+     - Init
+     - Reflected in, out
+     - Final XOR
+     - Check ("123456789")
+   * - 1
+     - CRC-8 SAE J1850
+     - 1 byte
+     - ``0x1D``
+     - ``0xFF``
+     - no, no
+     - ``0xFF``
+     - ``0x4B``
+   * - 2
+     - CRC-16/CCITT-FALSE
+     - 2 bytes
+     - ``0x1021``
+     - ``0xFFFF``
+     - no, no
+     - ``0x0000``
+     - ``0x29B1``
+   * - 3
+     - CRC-32P4 (profile polynomial)
+     - 4 bytes
+     - ``0xF4ACFB13``
+     - ``0xFFFFFFFF``
+     - yes, yes
+     - ``0xFFFFFFFF``
+     - ``0x1697D06A``
+
+The alive counter is the descriptor's 8-bit counter. Each transmission of a
+frame carries the counter's value and increments it by one, modulo 256, in
+every profile. The wheel clear sets every counter to 0, so the first
+transmission after a core reset or MBIST carries 0.
+
+Configuration map
+-----------------
+
+Addresses are byte addresses of 32-bit words; bits 1:0 of an address are
+ignored. Responses are ``OKAY`` (0), ``SLVERR`` (2) for a refused access and
+``DECERR`` (3) for an address that maps to nothing. A refused write changes
+nothing, and a refused read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x52425301``
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - Bit 0 ``run``
+   * - ``0x0008``
+     - ``STATUS``
+     - RO
+     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (walk or frames in flight), bit 3 ``mbist`` (MBIST owns the engine), bits 24:16 current wheel slot
+   * - ``0x000C``
+     - ``EVENTS``
+     - RW1C
+     - Bit 0 tick overrun, bit 1 walk limit
+   * - ``0x0010``
+     - ``IRQ_ENABLE``
+     - RW
+     - Bits 1:0, one for each event
+   * - ``0x0014``
+     - ``INSERT``
+     - WO
+     - Bits 8:0 frame, bits 24:16 wheel slot; reads return 0
+   * - ``0x0018``
+     - ``SENT``
+     - RO
+     - Frames committed to the egress buffer since the core reset, modulo 2\ :sup:`32`
+   * - ``0x1000`` to ``0x1FFF``
+     - descriptors
+     - RW
+     - Frame ``f`` at ``0x1000 + 8f`` (low word) and ``+ 4`` (high word)
+   * - ``0x2000`` to ``0x3FFF``
+     - signal values
+     - RW
+     - Signal ``s`` at ``0x2000 + 4s``
+   * - ``0x4000`` to ``0x5FFF``
+     - layouts
+     - RW
+     - Placement ``p`` at ``0x4000 + 4p``
+   * - ``0x6000`` to ``0x67FF``
+     - wheel heads
+     - RW
+     - Slot ``n`` at ``0x6000 + 4n``: bit 15 valid, bits 8:0 first frame
+   * - ``0x6800`` to ``0x6FFF``
+     - wheel links
+     - RW
+     - Frame ``f`` at ``0x6800 + 4f``: bits 8:0 next frame
+
+``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not 0.
+
+Only signal values take a partial write strobe. A write elsewhere with
+``s_cfg_wstrb`` other than ``4'b1111`` is refused with ``SLVERR``. A write
+to ``ID``, ``STATUS`` or ``SENT`` is refused with ``SLVERR``.
+
+Setting ``run`` starts the wheel; ticks are counted only while it is 1. While MBIST
+owns the engine (``STATUS.mbist``), every memory access is refused with
+``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks are discarded
+and the frames in flight leave. Wheel heads and links may only be accessed
+while ``run``, ``busy`` and ``active`` are all 0; otherwise the access is
+refused with ``SLVERR``.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is 64 bits. You write the low word first, which is only staged,
+and the write of the high word commits all 64 bits in one memory write. A
+read of the low word reads all 64 bits and returns the low word; the next
+read of the high word returns the high half of that same read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Owner
+   * - 8:0
+     - ``period`` in ticks, 0 for an on-change frame only
+     - configuration
+   * - 9
+     - ``enable``
+     - configuration
+   * - 13:10
+     - ``channel``
+     - configuration
+   * - 20:14
+     - ``length`` in bytes, 1 to 64
+     - configuration
+   * - 31:21
+     - ``layout_base``, first placement
+     - configuration
+   * - 40:32
+     - ``count``, placements, 0 to 511
+     - configuration
+   * - 42:41
+     - ``profile``, 0 to 3
+     - configuration
+   * - 48:43
+     - ``counter_offset``, byte
+     - configuration
+   * - 54:49
+     - ``crc_offset``, byte
+     - configuration
+   * - 55
+     - ``listed``
+     - scheduler
+   * - 63:56
+     - alive counter
+     - scheduler
+
+A commit writes only the fields that configuration owns; the values written
+to bits 63:55 are ignored. A commit is refused with ``SLVERR`` when
+``length`` is 0 or over 64, when ``layout_base + count`` is over 2,048, or,
+with a profile other than 0, when ``counter_offset`` is not below
+``length``, when the CRC field does not end within ``length``, or when the
+counter byte lies inside the CRC field.
+
+Placements
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - Signal index
+   * - 19:11
+     - ``position``, payload bit (see `Frame contents`_)
+   * - 24:20
+     - ``width - 1``, for a width of 1 to 32 bits
+   * - 25
+     - Big-endian
+   * - 31:26
+     - Stored, not used
+
+A placement write is refused with ``SLVERR`` when ``position + width`` is
+over 512. The frame's placements are entries ``layout_base`` to
+``layout_base + count - 1``. A frame with a count of 0 is sent with a payload
+of zeros, with its counter and CRC.
+
+Timing wheel
+------------
+
+The wheel has 512 slots. Each tick advances the current slot by one and walks
+that slot's list. For each frame in the list, in list order, the scheduler
+reads its descriptor. An enabled frame with a period other than 0 is sent and
+inserted at the head of slot ``(current + period) mod 512``. Any other frame
+is dropped from the wheel, and its ``listed`` bit is cleared. Inserting at
+the head reverses the order of frames that share a slot and a period at each
+period; this is the list order.
+
+``INSERT`` puts an unlisted frame at the head of the given slot and sets its
+``listed`` bit. It is refused with ``SLVERR`` when the frame is listed.
+It is accepted whatever the run bit, and the frame is first sent when the
+wheel reaches that slot.
+
+A walk that reaches 512 frames stops, sets the walk limit event, and leaves
+the rest of the list unvisited. Ticks that arrive during a walk are counted,
+up to 7 pending; a tick beyond that sets the tick overrun event and is lost.
+``tick`` must stay high and low for at least two ``clk_core`` cycles each.
+
+On-change frames wait in a 16-entry event queue. When both an on-change frame
+and a wheel frame wait, the scheduler serves them in turn, one frame each.
+An on-change frame is sent if it is enabled, whatever its period, and is not
+inserted anywhere.
+
+The scheduler serves a frame every two ``clk_core`` cycles at most, and the
+packer merges one placement a cycle with no gap between frames, so a frame
+with ``P`` placements takes ``max(P, 1)`` cycles of packer time.
+
+Shared resources
+----------------
+
+Where two requests meet on one address or resource, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Update writes the signal that the packer reads in the same cycle
+     - The packer takes the new value
+   * - Configuration write of a whole signal word (strobe ``1111``) while the packer reads that word
+     - The packer takes the new value
+   * - Configuration write with a partial strobe while the packer reads that word
+     - The write waits one cycle, and the packer takes the old value
+   * - Configuration access to a signal value while updates arrive every cycle
+     - The configuration access takes the write port for one cycle, and the update is held, so an update to the same signal is written after the configuration write
+   * - Configuration write to a placement of a frame being packed
+     - The packer uses the old or the new entry; the order is free
+   * - Descriptor commit while the frame is being served
+     - The commit waits until the scheduler has written the frame back; the transmission in progress uses the fields it read
+   * - Two transmissions of one frame in a row
+     - The second carries the counter of the first plus one
+   * - ``INSERT`` of a frame that is listed or being walked
+     - ``SLVERR``
+   * - A write and a read are presented in the same ``clk_cfg`` cycle
+     - The write is done first
+   * - ``AW`` and ``W`` arrive in different cycles
+     - The write starts when both have arrived
+
+AXI4-Lite transactions are done one at a time.
+
+Resets
+------
+
+Each clock domain has its own reset. Each reset is taken into its domain
+through a synchronizer, both when it asserts and when it releases, and each
+domain sees the other's reset as a flag. In test mode the synchronizers are
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles (33.3 ns)
+     - Stops every memory access one cycle before the engine's registers clear. Clears ``run``, ``IRQ_ENABLE``, ``EVENTS``, ``SENT``, the event queue, every frame in flight and the egress buffer. After release the wheel clear runs for 512 cycles with ``busy`` set: every head becomes invalid and every ``listed`` bit and alive counter becomes 0. Signal values, placements and the other descriptor fields are kept. An AXI4-Lite access already accepted completes with ``SLVERR``; ``s_cfg_awready``, ``s_cfg_wready`` and ``s_cfg_arready`` stay low until the flag clears. MBIST in progress stops and its results are cleared.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles (66.7 ns)
+     - Clears the AXI4-Lite slave, ``irq`` and the descriptor staging words. A request already taken by the engine completes inside it, and its answer is discarded. The engine keeps running.
+   * - ``trst_n``
+     - 3 ``tck`` cycles (120 ns)
+     - Puts the TAP into Test-Logic-Reset with ``IDCODE`` selected and clears ``MBIST_CTRL``. A MBIST run in progress completes.
+
+After a reset ends, the AXI4-Lite slave accepts an access presented in the
+first cycle after its ready output rises. After ``rst_core_n`` you rebuild
+the wheel with ``INSERT`` or by writing heads and links, and then set
+``run``.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose Capture-IR
+value is ``0101``. ``tdo`` is driven from a flop on the rising edge of
+``tck``; the chip's output stage retimes it to the falling edge. Data
+registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Register
+   * - ``IDCODE``
+     - ``0001``
+     - 32 bits, ``0x0B510001``; selected after reset
+   * - ``MBIST_CTRL``
+     - ``0010``
+     - 14 bits: bit 0 ``start``, bits 13:1 macro mask (1 tests that macro)
+   * - ``MBIST_STATUS``
+     - ``0011``
+     - 148 bits, captured in Capture-DR, read only
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - 1 bit
+
+``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
+flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address
+of macro ``m``, and bits 147:132 the cycle count of the last run. A run
+starts when ``start`` goes from 0 to 1 at Update-DR. The results are stable
+while ``done`` is 1, and ``done`` stays set until the next run or a core
+reset.
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+
+   * - m
+     - Macro
+   * - 0 to 3
+     - Signal values V0 to V3 (signals 512m to 512m + 511)
+   * - 4 to 7
+     - Layouts L0 to L3 (placements 512(m - 4) onwards)
+   * - 8
+     - Descriptors
+   * - 9
+     - Wheel heads
+   * - 10
+     - Wheel links
+   * - 11, 12
+     - Egress buffer, low and high words
+
+MBIST
+-----
+
+A run first drains the engine: ``s_upd_tready`` falls, the scheduler stops at
+a frame boundary, and the frames in flight leave through the egress stream.
+It then runs March C- on every selected macro at once, at ``clk_core``:
+``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with the
+two-port macros writing through port A and reading through port B, and a
+final ``up(r0)`` through port A. The 256-word macros skip the upper
+addresses. The cycle count runs from the start of the March to ``done`` and
+is below 8,000. When the run ends, the engine is cleared as after a core
+reset: ``run`` is 0 and the wheel clear runs. Every memory then holds 0.
+
+The first failing address of a macro is the address of the first read whose
+data differs from the expected word; it is 0 when the macro passed.
