@@ -1,0 +1,768 @@
+Specification of rbs_top
+========================
+
+``rbs_top`` is the restbus frame engine of a hardware-in-the-loop tester's
+interface chip. One engine builds the periodic and on-change frames of all
+16 bus channels (CAN FD, FlexRay and automotive Ethernet) and hands them to
+the bus controllers on one stream. It is hardened flat in IHP SG13G2 as a
+single block with 13 SRAM macros and about 32,000 standard cells, and runs
+``clk_core`` at 120 MHz at the slow corner (1.08 V, 125 C).
+
+Everything that you can see at the ports and registers (beat formats, the
+configuration map, resets, the TAP and the outcome of colliding requests) is
+given in Interface of rbs_top and is not repeated here.
+
+Operation
+---------
+
+A 512-slot timing wheel, advanced by the external ``tick``, lists the
+periodic frames due in each slot. Signal values arrive on the update stream,
+and an update can carry a trigger for an on-change frame, which then joins a
+16-entry event queue. For every frame that is due or triggered, the scheduler
+reads the frame's descriptor and issues a frame job. The packer reads the
+frame's placements from the layout memory, fetches each signal from the
+signal memory, shifts it to its bit position in either byte order and merges
+it into one of ``NUM_SLOTS`` assembly slots of 512 bits. The E2E unit then
+inserts the alive counter, computes the CRC and writes the frame into the
+egress buffer. Once the whole frame is there, it is committed, and the egress
+unit sends it on the egress stream.
+
+The engine sustains one placement a cycle. Frames due in the same tick are
+served in list order, and up to ``NUM_SLOTS`` frames are in flight. Every
+unit hands the next one a frame at a time, so frames leave in the order in
+which they were served.
+
+Units and data flow
+-------------------
+
+Every unit but the configuration slave and the TAP runs on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 20 20 30
+
+   * - Unit
+     - Module
+     - Clock
+     - Receives from
+     - Sends to
+     - Function
+   * - Update ingress
+     - ``rbs_upd_ingress``
+     - clk_core
+     - Update stream, memory access
+     - Signal memory port A, event queue, packer
+     - Writes each update's value, pushes its trigger, forwards the written word to the packer
+   * - Event queue
+     - ``rbs_event_queue``
+     - clk_core
+     - Update ingress
+     - Scheduler
+     - Holds 16 frame indices of on-change frames
+   * - Scheduler
+     - ``rbs_scheduler``
+     - clk_core
+     - ``tick``, event queue, descriptor, head and link memories
+     - Packer
+     - Counts ticks, walks the due slot's list, reinserts periodic frames, updates the listed bit and alive counter, issues frame jobs
+   * - Packer
+     - ``rbs_packer``
+     - clk_core
+     - Scheduler, layout memory, signal memory port B
+     - Assembly
+     - Reads placements, fetches signals, shifts and masks them
+   * - Assembly
+     - ``rbs_assembly``
+     - clk_core
+     - Packer
+     - E2E
+     - ``NUM_SLOTS`` slots of 512 bits, one merge a cycle, read back 64 bits a cycle
+   * - E2E
+     - ``rbs_e2e``
+     - clk_core
+     - Assembly
+     - Egress buffer port A
+     - Inserts the alive counter and the CRC, commits the frame
+   * - Egress
+     - ``rbs_egress``
+     - clk_core
+     - Egress buffer port B
+     - Egress stream
+     - Sends committed frames
+   * - Configuration
+     - ``rbs_cfg``
+     - clk_cfg
+     - AXI4-Lite
+     - Memory access
+     - AXI4-Lite slave, registers, descriptor staging, access checks
+   * - Memory access
+     - ``rbs_cfg_bridge``
+     - clk_core
+     - Configuration
+     - Every memory's owner
+     - Takes requests into ``clk_core`` and returns the answers
+   * - MBIST controller
+     - ``rbs_mbist_ctrl``
+     - clk_core
+     - TAP
+     - MBIST collars
+     - Runs March C- on all macros at once
+   * - MBIST collar
+     - ``rbs_mbist_collar``
+     - clk_core
+     - MBIST controller
+     - One macro's BIST port
+     - Compares read data, keeps pass/fail and the first failing address, observes the functional inputs in scan
+   * - TAP
+     - ``rbs_tap``
+     - tck
+     - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - MBIST controller, ``tdo``
+     - IEEE 1149.1 controller, instruction and data registers
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through their wrappers: ``rbs_sram_1p_512x16``, ``rbs_sram_1p_512x32``,
+``rbs_sram_1p_512x64``, ``rbs_sram_2p_512x32``, ``rbs_sram_2p_256x32``,
+``rbs_clock_gate`` (``sg13g2_slgcp_1``), ``rbs_sync`` (two flops) and
+``rbs_reset_sync`` (three flops).
+
+Packer pipeline
+---------------
+
+The packer takes one placement a cycle, with no bubble between frames. A
+placement passes seven stages, one cycle each. An SRAM is addressed in one
+stage, read in the next, and its data is used in the stage after that,
+because every macro output goes straight into a read register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Stage
+     - Name
+     - Work
+   * - 1
+     - Layout address
+     - The placement counter drives the layout bank enable (index bits 10:9) and the bank address (bits 8:0) from flops.
+   * - 2
+     - Layout SRAM read
+     - The layout macro is read, and its output is captured in the read register.
+   * - 3
+     - Decode and signal address
+     - The placement is decoded, and the signal index drives the bank enable and the port B address of the signal macros.
+   * - 4
+     - Signal SRAM read
+     - The signal macro is read, and its output is captured in the read register.
+   * - 5
+     - Bank select and bypass
+     - The word of the selected bank is taken, or the word that port A wrote to the same signal in stage 3's cycle.
+   * - 6
+     - Shift and mask
+     - Position, width and byte order give a 64-bit word and a 64-bit mask aligned to a 32-bit boundary of the slot.
+   * - 7
+     - Merge
+     - The slot's 64 bits at that boundary take the word where the mask is 1, in one cycle.
+
+A signal of up to 32 bits fits in the 64-bit word at any bit position and in
+either byte order, since the field starts at most 31 bits into the word.
+A slot is allocated and cleared when a frame's first placement enters
+stage 1. A frame with no placements passes as one clear-only job that
+carries the end of frame, so a frame with ``P`` placements takes
+``max(P, 1)`` packer cycles. After a frame's last merge the slot goes to
+the E2E unit.
+
+Sustained rate
+--------------
+
+The packer keeps its rate while a slot is free whenever it starts a frame. A
+slot is held for ``H`` cycles, from the cycle in which the frame's first
+placement enters stage 1 until the E2E unit commits the frame:
+
+.. math::
+
+   H = S_p + P + (L + 1) + S_e
+
+``S_p`` is the number of packer stages ahead of the merge (6), ``P`` the
+frame's placements, ``L + 1`` the cycles in which the E2E unit writes the
+header beat and the ``L`` payload beats, and ``S_e`` the cycles that the E2E
+unit adds between the last merge and its first write, and between its last
+write and the commit. The stages above give ``S_e = 0``, since the E2E unit
+reads the first payload beat from the slot in the cycle in which it writes
+the header, and so ``H = P + L + 7``. Both stage counts are taken from the
+plan's stages and are to be confirmed against the datapath RTL.
+
+A slot freed by one frame is taken by the frame ``NUM_SLOTS`` places later,
+which the packer reaches ``NUM_SLOTS x P`` cycles after it started the first.
+The rate is therefore sustained while
+
+.. math::
+
+   \mathrm{NUM\_SLOTS} \times P \ge H
+
+with ``P`` and ``L`` taken as averages over any ``NUM_SLOTS`` consecutive
+frames. Two more conditions hold on average as well. ``P`` is at least 2,
+because the scheduler needs two cycles a frame, and ``P`` is at least
+``L + 1``, because the E2E unit needs that many cycles a frame.
+
+The peak workload is the longest list that can be due in one slot. It holds
+all 512 frames, with 2,048 placements (``P = 4``) and 8-byte payloads (``L = 1``),
+while an update arrives every cycle. Updates use port A of the signal
+memory only, so they take no cycle from the packer. Then ``H = 12``, and
+``NUM_SLOTS x P`` is 12 for three slots (no margin) and 16 for four. The
+scheduler and the E2E unit need 2 cycles a frame each, well within 4.
+
+The workload run of the testbench measures the rate as placements merged per
+1,000 cycles, over a window of at least 1,024 cycles in which the packer
+always has a frame job. The measured figure is given in the README's results
+table.
+
+Scheduler and timing wheel
+--------------------------
+
+``heads[slot]`` holds a valid bit and the first frame of the slot's list,
+and ``links[frame]`` the next frame. The descriptor, head and link memories
+are single-port, and each is read and written once a frame, so the scheduler
+serves a frame every two cycles. It owns the ``listed`` bit and the alive
+counter of every descriptor and writes them back through the macro's bit
+mask, so a descriptor commit from configuration never overwrites them. When
+the next frame's index equals that of a frame whose write-back is still
+pending, the scheduler forwards the written fields, so a frame served twice
+in a row counts up by one each time. A walk stops at 512 frames, so a
+corrupt list cannot hang the engine.
+
+After a core reset and after MBIST the scheduler runs the wheel clear for 512
+cycles. It writes every head invalid and, through the bit mask, every
+``listed`` bit and alive counter to 0, one address a cycle in the head and
+descriptor memories at once.
+
+Configuration requests cross from ``clk_cfg`` to ``clk_core`` in registers
+marked by a toggle, and the answer returns the same way. The two clocks are
+related, so the toggles carry no synchronizer. Each received toggle passes
+one flop more than the other domain's reset flag, and is ignored while that
+flag is set. The payload registers have no reset.
+
+Memories
+--------
+
+The engine has 13 macros. Instance names follow the roles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 14 20 30
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+     - Ports used
+   * - V0 to V3
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - Signal values, 512 each, 2,048 in all
+     - Port A: updates write, configuration reads and writes. Port B: the packer reads
+   * - L0 to L3
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - Placements, 512 each, 2,048 in all
+     - The packer reads, configuration reads and writes
+   * - D
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Descriptors, one a frame
+     - The scheduler reads and writes back, configuration commits and reads
+   * - H
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - Wheel heads, one a slot
+     - The scheduler, configuration while stopped
+   * - K
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - Wheel links, one a frame
+     - The scheduler, configuration while stopped
+   * - E0, E1
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - Egress buffer, 256 beats, bits 31:0 in E0 and 63:32 in E1
+     - Port A: the E2E unit writes. Port B: the egress unit reads
+
+The macro area is 1.355 mm2. Every macro's output goes straight into a read
+register in the wrapper, beside the macro's pins, with no logic in between.
+The register loads only in the cycle after a read, so read data is valid two
+cycles after the request and holds until the next read. ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+The two-port macros have no collision logic of their own, and requests that
+meet are resolved as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Memory
+     - Case
+     - Rule
+   * - V0 to V3
+     - Port A writes a whole word that port B reads in the same cycle
+     - The packer takes the written word from the ingress, as in stage 5
+   * - V0 to V3
+     - A configuration write with a partial strobe meets a port B read of its word
+     - The write waits one cycle, since the bytes that it leaves unwritten are not at hand
+   * - V0 to V3
+     - A configuration access waits while updates arrive every cycle
+     - The access takes port A for one cycle and the update is held
+   * - L0 to L3
+     - A configuration access meets the packer
+     - The access takes one cycle, in which the packer issues nothing
+   * - D
+     - A configuration commit or read meets the scheduler
+     - The access takes one cycle, never between the scheduler's read and write-back of one frame
+   * - H, K
+     - A configuration access while the engine runs
+     - Refused before it reaches the memory
+   * - E0, E1
+     - Port A and port B on one address
+     - Cannot happen, because the egress unit reads committed frames only and the E2E unit writes only where there is room for the whole frame
+
+The timing figures below come from the kit's Liberty for the five macro
+kinds, at a clock slew of 0.192 ns, an input slew of 0.0288 ns and an output
+load of 5.1 fF (points of the tables), taking the worse of rise and fall.
+Times are in ns. A negative setup means that the input may still change that
+long after the clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 10 10 10 8 8
+
+   * - Macro
+     - Clock to output, slow
+     - Clock to output, fast
+     - Setup of address, slow
+     - Setup of data and mask, slow
+     - Hold of address, slow
+     - Hold of data and mask, slow
+     - Hold of address, fast
+     - Hold of data and mask, fast
+   * - 1P 512x16
+     - 6.31
+     - 2.34
+     - -0.74
+     - -0.60
+     - 1.00
+     - 0.77
+     - 0.47
+     - 0.31
+   * - 1P 512x32
+     - 6.45
+     - 2.39
+     - -0.74
+     - -0.77
+     - 1.00
+     - 0.94
+     - 0.47
+     - 0.38
+   * - 1P 512x64
+     - 6.48
+     - 2.40
+     - -0.74
+     - -0.86
+     - 1.00
+     - 1.09
+     - 0.47
+     - 0.43
+   * - 2P 512x32
+     - 6.62
+     - 2.43
+     - -0.74
+     - -0.89
+     - 1.00
+     - 1.07
+     - 0.47
+     - 0.41
+   * - 2P 256x32
+     - 5.33
+     - 1.96
+     - -0.74
+     - -0.89
+     - 1.00
+     - 1.07
+     - 0.47
+     - 0.41
+
+The enables (``MEN``, ``WEN`` and ``REN``) need up to 0.30 ns of setup and
+0.56 ns of hold at the slow corner, and 0.07 ns and 0.32 ns at the fast
+corner. The slow corner is 1.08 V at 125 C and the fast one 1.32 V at -55 C.
+
+These figures set two rules. With the 5% derate, the slowest clock to
+output is 6.95 ns, so no logic fits between a macro and its read register.
+The hold at the inputs is longer than a register's clock to output, so the
+macro clock pins are planned to arrive about 0.8 ns before those of the
+registers that feed and capture them at the slow corner. That leaves the
+launching register 0.29 ns of the 1.09 ns hold to cover with its own delay,
+and gives the read path 8.333 - 0.25 - (6.95 - 0.8) = 1.93 ns for the wire
+and the read register's setup. The early arrival is rechecked at the fast
+corner, where it shrinks with the tree's delay and the hold falls below
+0.5 ns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Clock
+     - func, mbist
+     - scan_shift, scan_capture
+     - Contents and relation
+   * - clk_core
+     - 8.333 ns
+     - 40 ns
+     - Engine, memories, MBIST controller and collars
+   * - clk_cfg
+     - 16.666 ns
+     - 40 ns
+     - AXI4-Lite slave and its registers. From the same source as clk_core, with every rising edge aligned to every second clk_core rising edge
+   * - tck
+     - 40 ns
+     - 40 ns
+     - TAP and its data registers, asynchronous to both
+
+The uncertainty is 250 ps for setup and 50 ps for hold on every clock. The
+clk_cfg period is exactly twice 8.333 ns in the constraints, the design
+description and the testbench, since 16.667 ns would let the edges drift
+apart by 1 ps a cycle. Paths between clk_core and clk_cfg are timed as
+synchronous paths, and the sign-off configuration lists the two as related
+clocks.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - Configuration requests and answers
+     - clk_cfg, clk_core both ways
+     - Held registers and a toggle, timed as synchronous paths
+   * - Reset flags
+     - clk_core, clk_cfg both ways
+     - The other domain's internal reset, timed as a synchronous path
+   * - MBIST start and macro mask
+     - tck to clk_core
+     - Start through ``rbs_sync``, mask held stable while start is set
+   * - MBIST done and results
+     - clk_core to tck
+     - Done through ``rbs_sync``, results held stable once done is set
+   * - ``tick``
+     - Port to clk_core
+     - ``rbs_sync``, then a rising-edge detector
+   * - ``rst_core_n``, ``rst_cfg_n``, ``trst_n``
+     - Ports to their domains
+     - ``rbs_reset_sync``
+
+Crossings between asynchronous clocks are bounded by ``set_max_delay`` with
+``set_false_path -hold``, never by clock groups.
+
+Resets
+------
+
+Each clock domain has its own reset, which asserts and releases through the
+three flops of its ``rbs_reset_sync``. The first flop samples the port, the
+second resolves a sample taken near an edge of the port, and the third drives
+the domain's reset. The memory enables are blocked from the second flop, so
+every memory is idle from the cycle before the registers clear. An
+asynchronous assertion could clear a register while a macro samples its
+inputs, and corrupt the word being written. In test mode the port drives the
+reset directly. What each reset does alone and its minimum low time are
+given in Interface of rbs_top, section Resets.
+
+A low time of ``N`` cycles of the domain's clock is sampled low at least
+``N - 1`` times, because only the first or the last edge in the window can
+fall too close to a change of the port. The internal reset therefore lasts
+at least ``N - 1`` cycles. At power-up the same low time fills the three
+flops, which have no reset of their own.
+
+For ``rst_core_n``, four clk_core cycles give at least three cycles of core
+reset. clk_cfg sees the core's reset at its next edge, at most two clk_core cycles
+after the core reset begins. From that edge on, the clk_cfg ends of every
+toggle read 0, its ready outputs are low, and an access that it has already
+accepted completes with ``SLVERR``. The core's receiving flops take their
+first sample after at least three cycles of reset, so they find the toggles
+at 0 and cannot take a stale toggle as a new request. The wheel
+clear that follows is not part of the reset and takes 512 cycles with
+``busy`` set.
+
+For ``rst_cfg_n``, four clk_cfg cycles give at least three cycles of
+configuration reset, which is six clk_core cycles. clk_core sees the flag one
+cycle after the configuration reset begins and holds its toggle ends at 0, so
+the configuration side leaves reset on toggles that are already 0. A request
+that the engine has already taken completes inside it and its answer is
+dropped, so the length need not cover the request.
+
+For ``trst_n``, three tck cycles give at least two cycles of TAP reset, and
+one clears the TAP. The TAP shares no toggle with clk_core. The MBIST start
+reaches clk_core as a level through ``rbs_sync``, and a run starts only on a
+rising start, so clearing ``MBIST_CTRL`` lets a run in progress complete.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - clk_core 8.333 ns, clk_cfg 16.666 ns, tck 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - scan_shift
+     - clk_core, clk_cfg and tck at 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - scan_capture
+     - clk_core, clk_cfg and tck at 40 ns
+     - ``scan_en`` 0, ``test_mode`` 1
+   * - mbist
+     - As func
+     - ``scan_en`` 0, ``test_mode`` 0, the BIST enables of the macros 1
+
+In test mode the memory enables of both ports, functional and BIST, are held
+at 0, so shifting writes no memory, and the reset synchronizers are bypassed.
+
+Production test
+---------------
+
+Scan
+~~~~
+
+Full scan uses ``sg13g2_sdfrbp_1`` flops and ``sg13g2_slgcp_1`` clock gates,
+whose scan enable opens the gate during shift. Eight chains run from
+``scan_in[i]`` to ``scan_out[i]``. They are ordered by placement and stitched
+after global placement, and their lengths are within 8 flops of each other.
+A lockup latch (``sg13g2_dllrq_1``) is inserted wherever a chain passes from
+one of the clk_core and clk_cfg trees to the other. The tck flops of the TAP
+are not on the chains, because the TAP is the test access and is held in
+reset during scan. No chain ends on the first flop of a synchronizer.
+``scan_en`` reaches every scan flop and clock gate through a buffer tree.
+
+Neither scan nor MBIST would otherwise see the functional wiring into the
+macros, because the memory enables are held at 0 in test mode and MBIST uses
+the BIST ports. Each collar therefore holds scan observation flops over its
+macro's functional inputs (address, data, mask and enables), XOR-compressed
+and captured only in test mode. A scan shift simulation runs a pattern
+through every chain. The chain lengths are given in the README's results
+table.
+
+MBIST
+~~~~~
+
+MBIST runs March C- on the selected macros at once, at 120 MHz, through
+their BIST ports, and is started and read through the TAP. Each operation
+takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Element
+     - Single-port, operations
+     - Two-port, operations
+   * - up(w0)
+     - 1
+     - 1, port A
+   * - up(r0, w1)
+     - 2
+     - 2, read on port B
+   * - up(r1, w0)
+     - 2
+     - 2, read on port B
+   * - down(r0, w1)
+     - 2
+     - 2, read on port B
+   * - down(r1, w0)
+     - 2
+     - 2, read on port B
+   * - up(r0)
+     - 1
+     - 1, port B
+   * - up(r0), port A
+     -
+     - 1
+   * - Per address
+     - 10
+     - 11
+
+The 512-word macros set the length at 11 x 512 = 5,632 operation cycles. The
+idle cycles around the changes of the BIST enables, at element boundaries and
+for the two-cycle read latency at the end add a few tens, for about 5,700
+cycles in all against 8,000, a margin of about 2,300. The 256-word macros
+skip the upper addresses. Before the March starts, the controller drains the
+engine, and it keeps every macro idle for a cycle before and after its BIST
+enable changes. When the March ends the engine is cleared as after a core
+reset, because every memory then holds 0. The drain and the wheel clear are
+outside the count. The MBIST run of the testbench asserts completion within
+8,000 cycles, and the count of the last run, read from ``MBIST_STATUS``, is
+given in the README's results table.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells (without fill and decap) and
+macros over the core area, at 56%. With 1.355 mm2 of macros and about
+0.75 mm2 of cells after routing, the core needs (1.355 + 0.75) / 0.56 =
+3.76 mm2. Only Metal5 crosses a macro, so north-south wiring passes between
+macros, and every macro is placed in R0 or MX with its pin edge facing logic.
+The kit's macros have all signal pins on their south edge in R0.
+
+The core height follows from the west column, which holds the four
+signal-value macros in two facing pairs above the south row of layout
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - West column, from south to north
+     - Height (um)
+     - Reaches (um)
+   * - Margin to the core edge
+     - 20
+     - 20
+   * - Layout row (L0 to L3)
+     - 191
+     - 211
+   * - Layout channel
+     - 130
+     - 341
+   * - V0
+     - 220
+     - 561
+   * - Channel V0, V1
+     - 90
+     - 651
+   * - V1
+     - 220
+     - 871
+   * - Update corridor
+     - 150
+     - 1,021
+   * - V2
+     - 220
+     - 1,241
+   * - Channel V2, V3
+     - 90
+     - 1,331
+   * - V3
+     - 220
+     - 1,551
+   * - Margin to the core edge
+     - 24
+     - 1,575
+
+At 3:2 the core is then 2,360 by 1,575 um (3.72 mm2), which gives 56.6% with
+0.75 mm2 of cells. The outline is recomputed from the post-route cell area
+at RTL freeze. The west column already uses the whole core height, so a
+smaller outline needs narrower channels or another arrangement of the
+signal-value pairs.
+
+.. list-table:: Macro placement (core coordinates, planning values)
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Macros
+     - Place (um)
+     - Orientation
+   * - L0 to L3
+     - y 20 to 211, x from 20, 30 um apart
+     - MX, pins north
+   * - V0, V1
+     - x 20 to 705, V0 y 341 to 561, V1 y 651 to 871
+     - V0 MX, V1 R0, pins facing
+   * - V2, V3
+     - x 20 to 705, V2 y 1,021 to 1,241, V3 y 1,331 to 1,551
+     - V2 MX, V3 R0, pins facing
+   * - D
+     - x 1,556 to 2,340, y 1,364 to 1,555
+     - R0, pins south
+   * - H, K
+     - Below D, within x 1,556 to 2,340, y 1,083 to 1,274
+     - MX, pins north
+   * - E0, E1
+     - x 1,637 to 2,340, E0 y 560 to 697, E1 y 817 to 954
+     - E0 MX, E1 R0, pins facing
+
+Each pair of facing macros shares one channel, so the read registers and
+the collars of both sit in it. A 90 um channel is 23 rows of 3.78 um. The
+channel between E0 and E1 is 120 um, because the E2E writes and the egress
+reads of both macros share it. The layout channel is 130 um, because it also
+holds the packer's first stages and the wiring from the layout row to the
+centre. The 150 um corridor between the signal-value pairs holds the update
+pins and the ingress logic. The packer sits between the signal channels and
+the layout channel, the slots in the centre,
+the E2E unit between the slots and the egress channel, and the scheduler and
+event queue at the mouth of the channel between D and H, K. Configuration,
+TAP and MBIST controller sit along the free north edge. A 20 um margin keeps
+the macros off the core edge, so that wires can pass around them.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Span (um)
+   * - West
+     - Update stream (66 pins)
+     - The corridor, y 871 to 1,021
+   * - East
+     - Egress stream (79 pins)
+     - Below E0, y 20 to 560
+   * - North
+     - AXI4-Lite and ``irq`` (115), TAP (5), clocks, resets and ``tick`` (5), scan (18)
+     - The free edge between V3 and D, x 705 to 1,556
+
+Signals route on Metal1 to Metal5.
+
+Power
+-----
+
+VDD and VSS each enter at six TopMetal1 pins, three on the north edge and
+three on the south edge, under the chip's TopMetal2 straps. A TopMetal1 bar
+along each of these edges joins its pins to vertical TopMetal1 straps across
+the core. Metal5 straps run horizontally, also over the macros, where they
+join the macros' Metal4 supply pins, and Metal1 rails feed the rows.
+``VDDARRAY`` is tied to VDD. The block draws no TopMetal2.
+
+The static drop limit is 2% per rail at 1.25 times the peak workload's
+power. Static drop scales with current, so the limit is 2% / 1.25 = 1.6% at
+the workload's own power, taken over the window that the workload run marks
+with ``peak_start_ns`` and ``peak_end_ns``. The drop is counted from the tap
+pins, and the chip's own drop to the taps comes on top of it. The power and
+drop figures are given in the README's results table.
+
+Choosing NUM_SLOTS
+------------------
+
+``NUM_SLOTS`` is the sizing parameter, planned at 4 and accepted from 3 to 6,
+at about 1,800 cells a slot. At the first synthesis the cells are counted
+for each value, and ``NUM_SLOTS`` is set to the value whose count comes
+nearest 32,000 among the values that sustain the peak workload's rate
+(``NUM_SLOTS x P >= H``, see `Sustained rate`_). With ``H = 12`` and
+``P = 4`` every accepted value sustains it, three slots without margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - NUM_SLOTS
+     - Cells after synthesis
+   * - 3
+     - Filled in from the first synthesis
+   * - 4
+     - Filled in from the first synthesis
+   * - 5
+     - Filled in from the first synthesis
+   * - 6
+     - Filled in from the first synthesis
