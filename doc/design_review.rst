@@ -1,0 +1,148 @@
+Design review of rbs_top
+========================
+
+Before any design work the plan of ``rbs_top`` was reviewed by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and kept only faults that they could show.
+Each fault below has its failing case, the fix now in the Specification of
+rbs_top or in Interface of rbs_top, and the test or run that covers it.
+Testbench runs are named by their ``test=`` argument, and sign-off checks by
+their names.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - On-change frame 17 is triggered in three consecutive cycles. Its descriptor is read at c and c+2, both before the write-back at c+3, so the frames carry counters k, k and k+1. An insert can see a stale ``listed`` bit the same way.
+     - serious
+     - The scheduler forwards its pending written-back fields when the next frame's index matches.
+     - test=descriptors, with back-to-back triggers of one frame and of a due periodic frame
+   * - DR-2
+     - Configuration writes period 0 between the scheduler's read and write-back, and the write-back restores the old period. A whole-word rewrite clears the ``listed`` bit of a listed frame, a second insert is accepted and ``links[9] = 9`` makes an endless walk. A walk between two 32-bit writes sends a torn descriptor.
+     - serious
+     - The scheduler owns the ``listed`` bit and the alive counter and writes them through the bit mask. Configuration stages 64 bits and commits them in one write, never between the scheduler's read and write-back. A walk stops at 512 frames with the walk limit event.
+     - test=descriptors, with rewrites while the frame is due, an insert of a listed frame and a looped list written while stopped
+   * - DR-3
+     - After an odd number of accesses every toggle is 1. ``rst_core_n`` alone clears the core's copies, so the core replays the last request and clk_cfg takes a stray answer as the end of its next access.
+     - serious
+     - Each domain sees the other's reset as a flag. While it is set, both ends of every toggle are held at 0, the ready outputs are low and an accepted access completes with ``SLVERR``.
+     - test=resets, with each reset alone at its minimum length in every cycle of a transfer and an access in the first cycle after release
+   * - DR-4
+     - ``rst_core_n`` alone while ``run`` is 1 cuts an insertion between its head and link writes, and the scheduler then walks a broken list.
+     - serious
+     - A core reset clears ``run`` and starts the wheel clear, with ``busy`` set until it ends.
+     - test=resets, in which no frame leaves after a core reset until the wheel is rebuilt and ``run`` is set
+   * - DR-5
+     - Frame 12 has no placements and gets the slot that held frame 3, so frame 3's bytes leave under frame 12's header, and the slot may never be freed.
+     - serious
+     - A slot is cleared at allocation, and a frame with no placements passes as one clear-only job that carries the end of frame. Configuration refuses a length over 64 bytes and a placement past 512 bits, and bits past the frame's length are not sent.
+     - test=e2e, with a zero-placement frame after a full one, and test=descriptors for the refused writes
+   * - DR-6
+     - ``tdo`` launched on the falling edge at 20 ns must reach the pin by 19.75 ns to meet a 20 ns budget to the next rising edge, about 1 ns short.
+     - serious
+     - ``tdo`` is launched on the rising edge of ``tck``, and the chip's TDO stage retimes it to the falling edge, as Integration of rbs_top states.
+     - Sign-off slack on ``tdo`` in all four modes at both corners, and test=mbist, which samples ``tdo`` at the rising edge
+   * - DR-7
+     - A clk_core register launched at 16.666 ns is captured by clk_cfg at 16.667 ns, a 1 ps window, because 2 x 8.333 is not 16.667.
+     - serious
+     - clk_cfg is 16.666 ns in the constraints, the locked limits, the design description and the testbench.
+     - Sign-off slack and sdc on the paths between the two clocks, and every testbench run, which drives both clocks from one source
+   * - DR-8
+     - The workload run loads 2,048 placements and 512 descriptors for about 18,000 cycles before a peak of about 2,100, so its average power is near a third of the peak's.
+     - serious
+     - The workload run prints ``peak_start_ns`` and ``peak_end_ns``, and the power window of the locked limits names them.
+     - test=workload, sign-off power and ir
+   * - DR-9
+     - The locked cell count of 64,000 reads as the planned size, which sign-off allows 1.5 times over.
+     - serious
+     - Not changed. The locked value is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The size of 32,000 cells is held by the ``NUM_SLOTS`` rule and by the cell count reported at every synthesis.
+     - Sign-off size, and the ``NUM_SLOTS`` table of the specification
+   * - DR-10
+     - A configuration write with strobe ``0001`` to signal 300 meets a packer read of signal 300, and forwarding the whole word puts unwritten bytes into the frame.
+     - minor
+     - A write with a partial strobe waits one cycle when port B reads its word.
+     - test=collisions, with every strobe pattern
+   * - DR-11
+     - A slot is held from the frame's first layout read until the E2E unit commits it (``H = P + L + 7``), so three slots with ``P = 3`` and ``L = 1`` merge 9 placements in 11 cycles.
+     - minor
+     - The specification states ``NUM_SLOTS x P >= H`` with ``H`` derived from the pipeline, and ``NUM_SLOTS`` is chosen only among values that sustain the peak workload.
+     - test=workload, sign-off goals on ``bench_placements_per_kcycle``
+   * - DR-12
+     - A CRC-32 at payload bytes 6 to 9 spans two beats, and two patch writes make the E2E unit take ``L + 3`` cycles.
+     - minor
+     - The beats that hold CRC bytes are kept in registers and written once, after the CRC, so a frame takes ``L + 1`` cycles.
+     - test=e2e, with each CRC width across a beat boundary at the full rate
+   * - DR-13
+     - The kit's slow Liberty gives up to 1.09 ns of hold on data and mask and 1.00 ns on address at the expected slews, not 0.85 ns.
+     - minor
+     - The specification takes the figures from the Liberty. The macro clocks are planned about 0.8 ns early at the slow corner and rechecked at the fast corner.
+     - Sign-off slack, hold at both corners
+   * - DR-14
+     - The configuration toggle enters clk_core with no synchronizer, and the crossings check treats two port clocks as unrelated unless they are listed.
+     - minor
+     - The sign-off configuration lists clk_core and clk_cfg as related clocks.
+     - Sign-off crossings
+   * - DR-15
+     - After March C- every memory reads 0 while the engine keeps its state, and a core reset during MBIST drops ``BIST_EN`` while ``BIST_MEN`` is 1.
+     - minor
+     - The controller drains the engine first, and the engine is cleared when MBIST ends. The memory enables of both ports are blocked from the cycle before a reset and in test mode.
+     - test=mbist, with reconfiguration and traffic after MBIST and a core reset during MBIST
+   * - DR-16
+     - With the last read element through port A, the two-port macros take 11 operations an address, about 5,700 cycles with idle cycles.
+     - minor
+     - The figure is corrected, and it stays within 8,000.
+     - test=mbist, which asserts completion within 8,000 cycles, and sign-off gatesim, which runs it on the routed netlist
+   * - FP-1
+     - The west macro column uses nearly the whole core height. If the post-route cell area is smaller than planned, the outline at 56% needs narrower channels or another arrangement of the signal-value pairs.
+     - risk
+     - No change now. The outline is recomputed from the post-route cell area at RTL freeze.
+     - The floorplan check in CI (utilization, keep-outs, pin sides, macro orientation), sign-off placement and routing
+
+Second review
+-------------
+
+A second review of the plan found five more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-17
+     - An asynchronous core reset clears registers between two clock edges while a macro samples a write, and corrupts the word being written.
+     - serious
+     - The reset asserts through clk_core flops, and every memory enable is held at 0 from the cycle before the registers clear.
+     - test=resets
+   * - DR-18
+     - A reset of one domain alone changes its toggles, and the other domain takes the change as a valid request or answer before the reset flag arrives.
+     - serious
+     - Each received toggle passes one flop more than the reset flag and is ignored while the flag is set. The payload registers have no reset.
+     - test=resets
+   * - DR-19
+     - Neither scan nor MBIST tests the functional wiring into the SRAMs, because the memory enables are held in test mode and MBIST uses the BIST ports.
+     - serious
+     - Each collar holds scan observation flops over its macro's functional inputs, XOR-compressed.
+     - The scan shift simulation, which is not built yet
+   * - DR-20
+     - A configuration write to a signal value has no defined way into port A while updates arrive every cycle.
+     - serious
+     - The waiting configuration access takes port A for one cycle, and the update is held.
+     - test=collisions
+   * - DR-21
+     - Nothing initializes the alive counters, so the first transmissions carry unknown counters.
+     - minor
+     - The wheel clear zeroes the counter together with the ``listed`` bit, so the first transmission carries 0.
+     - test=resets, test=e2e
