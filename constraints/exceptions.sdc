@@ -1,0 +1,20 @@
+# Test clock crossings
+
+# Bound trst_n to the TAP's reset synchronizer
+# In test mode it bypasses the synchronizer and reaches the TAP flops, which are off the chains and held in reset during scan.
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports trst_n]
+
+# Skip hold on trst_n, which tck does not sample as data
+set_false_path -hold -from [get_ports trst_n]
+
+# Bound the MBIST start and mask from tck into clk_core
+# Start passes a two-flop synchronizer and the mask is held while start is set, so a core period keeps every bit ahead of the synchronized start.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks tck] -to [get_clocks clk_core]
+
+# Bound the MBIST done flag and results from clk_core into tck
+# Done passes a two-flop synchronizer and the results are stable while it is set, so they settle long before a tck capture that done qualifies.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_core] -to [get_clocks tck]
+
+# Skip hold between tck and clk_core, which share no phase
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]

@@ -1,0 +1,22 @@
+# Functional mode
+
+set constraints [file dirname [info script]]
+
+# Set the functional periods
+set core_period 8.333
+set cfg_period 16.666
+source [file join $constraints clocks.sdc]
+
+# Hold scan and test mode off, so that every path is timed as in operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Set drivers and loads, then the budgets
+source [file join $constraints ports.sdc]
+source /opt/signoff/sdc.tcl
+source [file join $constraints interfaces.sdc]
+source [file join $constraints tap.sdc]
+
+# Add the bounds on asynchronous inputs and crossings
+source [file join $constraints async_inputs.sdc]
+source [file join $constraints exceptions.sdc]

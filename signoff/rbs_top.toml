@@ -1,0 +1,98 @@
+# Restbus frame engine: sign-off configuration of the block rbs_top
+include = "signoff/rbs_top.limits.toml"
+design = "design.json"
+
+# clk_cfg rises with every second clk_core edge from the same source
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/rbs_top/synth/rbs_top.v"
+def = "build/rbs_top/final/rbs_top.def"
+gds = "build/rbs_top/final/rbs_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Port budgets in the scan modes
+# The tester drives and strobes every pin with one timing set at 25 MHz, the TAP's, so each port keeps half of the 40 ns period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "s_upd_*", "m_egr_*", "s_cfg_*", "irq", "rst_core_n", "rst_cfg_n", "tick"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Drivers and loads
+# A buf_4 of the neighbouring block drives each input, clocks too, and each output drives about 100 um of wire into a buf_4.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Resets
+# Each reset enters its own domain through a three-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted and released through a three-flop synchronizer of its own clock"
+
+# Test mode bypasses the reset synchronizers, and the tester holds the resets steady while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "trst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test mode bypasses the reset synchronizers; the core and configuration resets are timed against the test clocks, and the TAP is held in reset"
+
+# Tick
+[[crossing]]
+scheme = "synchroniser"
+from = ["tick"]
+modes = ["func", "mbist"]
+reason = "the tick is an outside pin, taken in by a two-flop synchronizer in the scheduler"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after global placement"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit where a chain passes between the clk_core and clk_cfg trees"
+
+# Power
+[power]
+workload = "test=workload"
