@@ -96,7 +96,10 @@ Port budgets
 The budgets count from the mean clock arrival at the block's port registers,
 and the chip has the rest of the period. Every data port has a register, or
 the TAP's own flop, beside its pin. The block is timed with every input
-driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
+driven by ``sg13g2_buf_4`` and every output loaded with 20 fF (about 100 um
+of wire and the input of a ``sg13g2_buf_4``). In the scan modes the tester
+drives and strobes every pin with one timing set at 25 MHz, so each port has
+half of the 40 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -113,19 +116,19 @@ driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
      - clk_core
      - west
      - 3.75 ns
-     - 3.75 ns
+     - 20 ns
    * - Egress stream
      - ``m_egr_*``
      - clk_core
      - east
      - 4.2 ns
-     - 4.2 ns
+     - 20 ns
    * - Configuration
      - ``s_cfg_*``, ``irq``
      - clk_cfg
      - north
      - 6.7 ns
-     - 6.7 ns
+     - 20 ns
    * - TAP
      - ``tms``, ``tdi``, ``tdo``
      - tck
@@ -136,7 +139,7 @@ driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
      - ``scan_in``, ``scan_out``
      - clk_core
      - north
-     - 4.17 ns
+     - Not used
      - 20 ns
    * - Test controls
      - ``scan_en``, ``test_mode``
@@ -144,17 +147,23 @@ driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
      - north
      - Constant 0
      - Constant in each mode
-   * - Asynchronous
-     - ``rst_core_n``, ``rst_cfg_n``, ``trst_n``, ``tick``
-     -
+   * - Resets and tick
+     - ``rst_core_n``, ``rst_cfg_n``, ``tick``
+     - clk_core, clk_cfg
      - north
-     - Synchronized inside
-     - Resets act directly
+     - Asynchronous
+     - 20 ns
+   * - TAP reset
+     - ``trst_n``
+     - tck
+     - north
+     - Asynchronous
+     - Held low
 
-Each budget applies to inputs and outputs alike. The scan data budget is
-half the clk_core period of the mode. ``scan_out`` follows the
-last flop of its chain in functional mode too, so the chip must ignore it
-there.
+Each budget applies to inputs and outputs alike. In the scan modes the
+reset synchronizers are bypassed, so ``rst_core_n`` and ``rst_cfg_n`` are
+timed against their clocks there. ``scan_out`` follows the last flop of its
+chain in functional mode too, so the chip must ignore it there.
 
 Scan
 ----
