@@ -82,7 +82,7 @@ First review
      - The beats that hold CRC bytes are kept in registers and written once, after the CRC, so a frame takes ``L + 1`` cycles.
      - test=e2e, with each CRC width across a beat boundary at the full rate
    * - DR-13
-     - The kit's slow Liberty gives up to 1.09 ns of hold on data and mask and 1.00 ns on address at the expected slews, not 0.85 ns.
+     - The kit's slow Liberty gives about 1 ns of hold on address, data and mask at the expected slews, not the 0.85 ns that the plan assumed.
      - minor
      - The specification takes the figures from the Liberty. The macro clocks are planned about 0.8 ns early at the slow corner and rechecked at the fast corner.
      - Sign-off slack, hold at both corners

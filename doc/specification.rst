@@ -325,10 +325,12 @@ meet are resolved as follows:
      - Cannot happen, because the egress unit reads committed frames only and the E2E unit writes only where there is room for the whole frame
 
 The timing figures below come from the kit's Liberty for the five macro
-kinds, at a clock slew of 0.192 ns, an input slew of 0.0288 ns and an output
-load of 5.1 fF (points of the tables), taking the worse of rise and fall.
-Times are in ns. A negative setup means that the input may still change that
-long after the clock edge.
+kinds, interpolated at a clock slew of 0.20 ns and input slews of 0.10 ns at
+the slow corner (1.08 V, 125 C), and at 0.10 ns and 0.05 ns at the fast
+corner (1.32 V, -55 C), with 5 fF on the read data output. Each figure is the
+worse of rise and fall, ports A and B and the BIST pins have the same
+figures, and times are in ns. A negative setup means that the input may
+still change that long after the clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -344,65 +346,67 @@ long after the clock edge.
      - Hold of address, fast
      - Hold of data and mask, fast
    * - 1P 512x16
-     - 6.31
-     - 2.34
-     - -0.74
-     - -0.60
-     - 1.00
-     - 0.77
-     - 0.47
-     - 0.31
+     - 6.32
+     - 2.32
+     - -0.69
+     - -0.54
+     - 0.94
+     - 0.71
+     - 0.38
+     - 0.28
    * - 1P 512x32
      - 6.45
-     - 2.39
-     - -0.74
-     - -0.77
-     - 1.00
+     - 2.37
+     - -0.69
+     - -0.72
      - 0.94
-     - 0.47
+     - 0.88
      - 0.38
+     - 0.34
    * - 1P 512x64
      - 6.48
-     - 2.40
-     - -0.74
-     - -0.86
-     - 1.00
-     - 1.09
-     - 0.47
-     - 0.43
+     - 2.38
+     - -0.69
+     - -0.80
+     - 0.94
+     - 1.02
+     - 0.38
+     - 0.39
    * - 2P 512x32
      - 6.62
-     - 2.43
-     - -0.74
-     - -0.89
-     - 1.00
-     - 1.07
-     - 0.47
-     - 0.41
+     - 2.42
+     - -0.69
+     - -0.83
+     - 0.94
+     - 1.01
+     - 0.38
+     - 0.38
    * - 2P 256x32
      - 5.33
-     - 1.96
-     - -0.74
-     - -0.89
-     - 1.00
-     - 1.07
-     - 0.47
-     - 0.41
+     - 1.94
+     - -0.69
+     - -0.83
+     - 0.94
+     - 1.01
+     - 0.38
+     - 0.38
 
-The enables (``MEN``, ``WEN`` and ``REN``) need up to 0.30 ns of setup and
-0.56 ns of hold at the slow corner, and 0.07 ns and 0.32 ns at the fast
-corner. The slow corner is 1.08 V at 125 C and the fast one 1.32 V at -55 C.
+The memory enable needs 0.35 ns of setup and 0.47 ns of hold at the slow
+corner, and 0.17 ns and 0.22 ns at the fast corner. Hold grows by about
+0.09 ns for each 0.1 ns of clock slew and falls by about as much for each
+0.1 ns of input slew.
 
 These figures set two rules. With the 5% derate, the slowest clock to
 output is 6.95 ns, so no logic fits between a macro and its read register.
-The hold at the inputs is longer than a register's clock to output, so the
+The egress macros read out about 1.3 ns sooner than the 512-word ones. The
+hold at the inputs is longer than a register's clock to output, so the
 macro clock pins are planned to arrive about 0.8 ns before those of the
 registers that feed and capture them at the slow corner. That leaves the
-launching register 0.29 ns of the 1.09 ns hold to cover with its own delay,
+launching register 0.22 ns of the 1.02 ns hold to cover with its own delay,
 and gives the read path 8.333 - 0.25 - (6.95 - 0.8) = 1.93 ns for the wire
 and the read register's setup. The early arrival is rechecked at the fast
-corner, where it shrinks with the tree's delay and the hold falls below
-0.5 ns.
+corner, where it shrinks with the tree's delay and the hold is 0.39 ns or
+less.
 
 Clocks
 ------
