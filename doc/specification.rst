@@ -205,8 +205,8 @@ because the scheduler needs two cycles a frame, and ``P`` is at least
 ``L + 1``, because the E2E unit needs that many cycles a frame.
 
 The peak workload is the longest list that can be due in one slot. It holds
-all 512 frames, with 2,048 placements (``P = 4``) and 8-byte payloads (``L = 1``),
-while an update arrives every cycle. Updates use port A of the signal
+all 512 frames, with 2,048 placements (``P = 4``) and 8-byte payloads
+(``L = 1``), while an update arrives every cycle. Updates use port A of the signal
 memory only, so they take no cycle from the packer. Then ``H = 12``, and
 ``NUM_SLOTS x P`` is 12 for three slots (no margin) and 16 for four. The
 scheduler and the E2E unit need 2 cycles a frame each, well within 4.
@@ -488,12 +488,12 @@ at least ``N - 1`` cycles. At power-up the same low time fills the three
 flops, which have no reset of their own.
 
 For ``rst_core_n``, four clk_core cycles give at least three cycles of core
-reset. clk_cfg sees the core's reset at its next edge, at most two clk_core cycles
-after the core reset begins. From that edge on, the clk_cfg ends of every
-toggle read 0, its ready outputs are low, and an access that it has already
-accepted completes with ``SLVERR``. The core's receiving flops take their
-first sample after at least three cycles of reset, so they find the toggles
-at 0 and cannot take a stale toggle as a new request. The wheel
+reset. The clk_cfg domain sees the core's reset at its next edge, at most two
+clk_core cycles after the core reset begins. From that edge on, the clk_cfg
+ends of every toggle read 0, its ready outputs are low, and an access that it
+has already accepted completes with ``SLVERR``. The core's receiving flops
+take their first sample after at least three cycles of reset, so they find
+the toggles at 0 and cannot take a stale toggle as a new request. The wheel
 clear that follows is not part of the reset and takes 512 cycles with
 ``busy`` set.
 
