@@ -206,8 +206,8 @@ because the scheduler needs two cycles a frame, and ``P`` is at least
 
 The peak workload is the longest list that can be due in one slot. It holds
 all 512 frames, with 2,048 placements (``P = 4``) and 8-byte payloads
-(``L = 1``), while an update arrives every cycle. Updates use port A of the signal
-memory only, so they take no cycle from the packer. Then ``H = 12``, and
+(``L = 1``), while an update arrives every cycle. Updates use port A of the
+signal memory only, so they take no cycle from the packer. Then ``H = 12``, and
 ``NUM_SLOTS x P`` is 12 for three slots (no margin) and 16 for four. The
 scheduler and the E2E unit need 2 cycles a frame each, well within 4.
 
