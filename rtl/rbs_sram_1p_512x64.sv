@@ -33,7 +33,7 @@ module rbs_sram_1p_512x64 (
   assign macro_men = men & enable;
   assign macro_bist_men = bist_men & enable;
 
-  // Macro
+  // Instantiate the macro
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(macro_men),

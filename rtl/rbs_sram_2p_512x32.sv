@@ -55,7 +55,7 @@ module rbs_sram_2p_512x32 (
   assign b_macro_men = b_men & enable;
   assign b_macro_bist_men = b_bist_men & enable;
 
-  // Macro
+  // Instantiate the macro
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(a_macro_men),
