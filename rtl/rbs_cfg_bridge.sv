@@ -63,7 +63,9 @@ module rbs_cfg_bridge
   output logic [8:0]  cfg_insert_frame,
   output logic [8:0]  cfg_insert_slot,
   input  logic        cfg_insert_ack,
-  input  logic        cfg_insert_err
+  input  logic        cfg_insert_err,
+
+  output logic        idle
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -79,6 +81,7 @@ module rbs_cfg_bridge
   localparam logic [2:0] WORD_SENT = 3'd6;
 
   logic [1:0]  state;
+  logic [1:0]  state_next;
   logic        req_rx;
   logic        req_seen;
   logic        take;
@@ -266,29 +269,28 @@ module rbs_cfg_bridge
                    | (cfg_insert_req & cfg_insert_ack);
   assign answer = ((state == CHECK) & ~(act & decode_unit)) | unit_done;
 
+  always_comb begin
+    case (state)
+      IDLE: begin
+        state_next = take ? CHECK : IDLE;
+      end
+      CHECK: begin
+        state_next = (act & decode_unit) ? UNIT : IDLE;
+      end
+      default: begin
+        state_next = unit_done ? IDLE : UNIT;
+      end
+    endcase
+  end
+
+  // Report idle to the MBIST controller only when no access can reach a unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      idle <= 1'b1;
     end else begin
-      case (state)
-        IDLE: begin
-          if (take) begin
-            state <= CHECK;
-          end
-        end
-        CHECK: begin
-          if (act & decode_unit) begin
-            state <= UNIT;
-          end else begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          if (unit_done) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state <= state_next;
+      idle <= (state_next == IDLE);
     end
   end
 

@@ -113,6 +113,7 @@ module rbs_top
   logic       ev_overrun;
   logic       ev_walk_limit;
   logic       frame_sent;
+  logic       bridge_idle;
   logic       ingress_idle;
   logic       scheduler_idle;
   logic       datapath_idle;
@@ -403,7 +404,8 @@ module rbs_top
     .cfg_insert_frame(cfg_insert_frame),
     .cfg_insert_slot(cfg_insert_slot),
     .cfg_insert_ack(cfg_insert_ack),
-    .cfg_insert_err(cfg_insert_err)
+    .cfg_insert_err(cfg_insert_err),
+    .idle(bridge_idle)
   );
 
   // Update ingress and event queue
@@ -632,8 +634,9 @@ module rbs_top
 
   // MBIST controller and TAP
   // The TAP synchronizes the done flag into tck and reads the results only while done is set, and the controller
-  // synchronizes the start level into clk_core.
-  assign engine_idle = ingress_idle & scheduler_idle & datapath_idle;
+  // synchronizes the start level into clk_core. The drain also waits for a configuration access that was accepted
+  // before hold rose and has not yet left its unit.
+  assign engine_idle = bridge_idle & ingress_idle & scheduler_idle & datapath_idle;
 
   rbs_mbist_ctrl u_mbist (
     .clk(clk_core),
