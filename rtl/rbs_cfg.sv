@@ -70,7 +70,7 @@ module rbs_cfg
   logic        desc_high_word;
   logic        unused_byte_offset;
 
-  // Byte offsets within a word are ignored by design
+  // Collect the byte offsets, which the map ignores
   assign unused_byte_offset = ^{s_cfg_awaddr[1:0], s_cfg_araddr[1:0]};
 
   // Detect handshakes at the pins
