@@ -51,6 +51,14 @@ modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Scan ports in operation
+# They carry nothing then, but half a core period keeps the chain ends near their pins.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Drivers and loads
 # A buf_4 of the neighbouring block drives each input, clocks too, and each output drives about 100 um of wire into a buf_4.
 [[timing.port]]
@@ -71,7 +79,7 @@ reason = "each reset is asserted and released through a three-flop synchronizer 
 scheme = "other"
 from = ["rst_core_n", "rst_cfg_n", "trst_n"]
 modes = ["scan_shift", "scan_capture"]
-reason = "test mode bypasses the reset synchronizers; the core and configuration resets are timed against the test clocks, and the TAP is held in reset"
+reason = "test mode bypasses the reset synchronizers, so the tester times the core and configuration resets against the test clocks and holds the TAP in reset"
 
 # Tick
 [[crossing]]
@@ -79,6 +87,28 @@ scheme = "synchroniser"
 from = ["tick"]
 modes = ["func", "mbist"]
 reason = "the tick is an outside pin, taken in by a two-flop synchronizer in the scheduler"
+
+# MBIST start and mask, from tck into clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+reason = "the start level passes a two-flop synchronizer in the MBIST controller"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_mask"]
+reason = "the mask is held while start is 1 and is taken at the synchronized rising edge of start"
+
+# MBIST status, from clk_core into tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy", "u_mbist.done"]
+reason = "busy and done pass a two-flop synchronizer in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.cycles", "u_collar_*.fail", "u_collar_*.fail_addr"]
+reason = "the results are stable while done is set, and the TAP captures them only while the synchronized done is 1"
 
 # Scan
 [[inserted]]
