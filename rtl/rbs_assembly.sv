@@ -30,7 +30,7 @@ module rbs_assembly #(
   logic             read_low_valid;
   logic             read_high_valid;
 
-  // Decode the two lanes of the window; the upper one falls off the slot at window 15
+  // Decode the lanes of the window
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       window_lanes[j] = (merge_window == 4'(j)) || (j > 0 && merge_window == 4'(j - 1));
@@ -84,7 +84,7 @@ module rbs_assembly #(
     end
   end
 
-  // Read one beat, two lanes, for the E2E unit
+  // Read one beat for the E2E unit
   assign read_low = lane[read_slot][2*read_beat];
   assign read_high = lane[read_slot][2*read_beat+1];
   assign read_low_valid = lane_valid[read_slot][2*read_beat];

@@ -7,7 +7,7 @@ module rbs_e2e
   import rbs_pkg::PROFILE_CRC32;
 #(
   parameter int unsigned NUM_SLOTS = rbs_pkg::NUM_SLOTS,
-  parameter int unsigned QUEUE_DEPTH = NUM_SLOTS + 2,
+  parameter int unsigned QUEUE_DEPTH = 6,
   localparam int unsigned SLOT_W = $clog2(NUM_SLOTS),
   localparam int unsigned QUEUE_W = $clog2(QUEUE_DEPTH)
 ) (
@@ -222,7 +222,8 @@ module rbs_e2e
   logic [31:0]         crc_value;
   logic [63:0]         patched;
 
-  // Frame queue, written at admission and read when the E2E unit starts the frame
+  // Queue the frames until they start. A frame enters nine cycles or more ahead of its
+  // start, so six entries keep up with the scheduler's one frame every two cycles.
   assign frame_queue_full = queue_count == (QUEUE_W + 1)'(QUEUE_DEPTH);
   assign queue_head = queue[queue_read];
 
@@ -368,7 +369,7 @@ module rbs_e2e
     end
   end
 
-  // Beat read
+  // Register the beat
   always_ff @(posedge pipe_clk) begin
     data1 <= item_header ? header_word : payload;
   end
@@ -471,7 +472,7 @@ module rbs_e2e
     end
   end
 
-  // Egress buffer write
+  // Write the egress buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egb_a_men <= 1'b0;

@@ -161,7 +161,7 @@ module rbs_packer
   logic              shift_clk;
   logic              merge_clk;
 
-  // Job buffer
+  // Buffer the next job
   assign job_ready = ~next_valid;
   assign take_next = next_valid & (~cur_valid | issue_last);
 
@@ -188,7 +188,7 @@ module rbs_packer
   assign room_ready = egb_needed <= BUFFER_WORDS;
   assign admit = slot_ready & room_ready & ~frame_queue_full;
 
-  // Issue one placement a cycle; a configuration access takes the layout port instead
+  // Issue one placement a cycle unless a configuration access takes the port
   assign cfg_take = cfg_lay_req & ~cfg_busy;
   assign issue = cur_valid & ~cfg_take & (cur_started | admit);
   assign issue_first = issue & ~cur_started;
@@ -239,7 +239,7 @@ module rbs_packer
     end
   end
 
-  // Pass the frame to the E2E queue when its first placement issues
+  // Queue the frame at admission
   assign frame_push = issue_first;
   assign frame_index = cur_info.frame;
   assign frame_length = cur_info.length;
@@ -276,7 +276,7 @@ module rbs_packer
     end
   end
 
-  // Reserve egress buffer words at admission, release them as the egress unit reads
+  // Reserve egress buffer words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egb_reserved <= '0;
@@ -287,7 +287,7 @@ module rbs_packer
     end
   end
 
-  // Layout request
+  // Request the layout entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lay_men <= '0;
@@ -319,7 +319,7 @@ module rbs_packer
 
   assign lay_bm = '1;
 
-  // Configuration access, answered when the read data is back
+  // Answer a configuration access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_busy <= 1'b0;
@@ -348,7 +348,7 @@ module rbs_packer
     cfg_bank[2] <= cfg_bank[1];
   end
 
-  // Layout read
+  // Track the layout read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1 <= '0;
@@ -422,7 +422,7 @@ module rbs_packer
     forward_data6 <= forward_data5;
   end
 
-  // Select the bank or the forwarded word and mask it to its width
+  // Select the bank or the forwarded word
   assign raw_value = forward_hit6 ? forward_data6 : sig_b_rdata[tag6.bank];
   assign width_mask = 32'hFFFF_FFFF >> (5'd31 - tag6.width_m1);
   assign span = 6'(tag6.position[4:0]) + 6'(tag6.width_m1);
@@ -460,7 +460,7 @@ module rbs_packer
     end
   end
 
-  // Shift into the 64-bit window at slot bit 32 * window
+  // Shift into the window
   assign shifted = 64'(value7) << shift7;
   assign shifted_mask = ({64{1'b1}} << shift7) & ~({64{1'b1}} << top7);
 
@@ -504,7 +504,7 @@ module rbs_packer
     end
   end
 
-  // Merge
+  // Drive the merge
   assign merge_valid = tag8.valid;
   assign merge_first = tag8.first;
   assign merge_write = tag8.write;
