@@ -4,11 +4,11 @@
 # In test mode it bypasses the synchronizer and reaches the TAP flops, which are off the chains and held in reset during scan.
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports trst_n]
 
-# Skip hold on trst_n, which tck does not sample as data
+# Skip hold on trst_n, whose early change the synchronizer absorbs
 set_false_path -hold -from [get_ports trst_n]
 
 # Bound the MBIST start and mask from tck into clk_core
-# Start passes a two-flop synchronizer and the mask is held while start is set, so a core period keeps every bit ahead of the synchronized start.
+# Start passes a two-flop synchronizer and the mask is held while start is set, so a bound within one core period keeps every bit ahead of the synchronized start.
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks tck] -to [get_clocks clk_core]
 
 # Bound the MBIST done flag and results from clk_core into tck
