@@ -295,7 +295,7 @@ nothing, and a refused read returns 0.
    * - ``0x6800`` to ``0x6FFF``
      - wheel links
      - RW
-     - Frame ``f`` at ``0x6800 + 4f``: bits 8:0 next frame
+     - Frame ``f`` at ``0x6800 + 4f``: bit 15 valid (a next frame follows), bits 8:0 next frame
 
 ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not 0.
 
@@ -392,8 +392,11 @@ of zeros, with its counter and CRC.
 Timing wheel
 ------------
 
-The wheel has 512 slots. Each tick advances the current slot by one and walks
-that slot's list. For each frame in the list, in list order, the scheduler
+The wheel has 512 slots. The current slot is 0 after a core reset, and each
+tick advances it by one and walks the new slot's list, so the first tick
+walks slot 1. A list starts at a head whose valid bit is set and ends at the
+first link whose valid bit is clear. When you build a list by writing heads
+and links, set bit 15 on every link but the last. For each frame in the list, in list order, the scheduler
 reads its descriptor. An enabled frame with a period other than 0 is sent and
 inserted at the head of slot ``(current + period) mod 512``. Any other frame
 is dropped from the wheel, and its ``listed`` bit is cleared. Inserting at
@@ -405,8 +408,9 @@ period; this is the list order.
 It is accepted whatever the run bit, and the frame is first sent when the
 wheel reaches that slot.
 
-A walk that reaches 512 frames stops, sets the walk limit event, and leaves
-the rest of the list unvisited. Ticks that arrive during a walk are counted,
+A walk visits at most 512 frames. If the list goes on past the 512th frame,
+the walk stops there, sets the walk limit event, and leaves the rest of the
+list unvisited. Ticks that arrive during a walk are counted,
 up to 7 pending; a tick beyond that sets the tick overrun event and is lost.
 ``tick`` must stay high and low for at least two ``clk_core`` cycles each.
 
