@@ -489,7 +489,9 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose Capture-IR
-value is ``0101``. ``tdo`` is driven from a flop on the rising edge of
+value is ``0101``. Its reset is released through a synchronizer on ``tck``,
+so the TAP stays in Test-Logic-Reset for the first three rising edges of
+``tck`` after ``trst_n`` rises. Hold ``tms`` high for those edges. ``tdo`` is driven from a flop on the rising edge of
 ``tck``; the chip's output stage retimes it to the falling edge. Data
 registers shift least significant bit first.
 
