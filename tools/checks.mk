@@ -1,0 +1,15 @@
+# Own checks run by the simulator
+
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS = $(foreach kind,1P_512x32 1P_512x64 1P_512x16 2P_512x32 2P_256x32,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_$(kind)_c2_bm_bist.v) \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+RTL_FILES = rtl/rbs_pkg.sv $(filter-out rtl/rbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Four-state run: no control output unknown after reset
+xprop:
+	@echo "xprop: four-state run of rbs_top from an unknown start"
+	$(POPPY) sim -DFUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xprop/rbs_xprop_tb.sv --top rbs_xprop_tb
+
+.PHONY: xprop
