@@ -1,0 +1,310 @@
+# Scan flops and chains
+
+set scan_flop_master sg13g2_sdfrbp_1
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_chain_count 8
+
+# Tell whether a master is a flop that scan replaces
+proc is_scan_candidate {master} {
+  return [string match sg13g2_dfrbp* [$master getName]]
+}
+
+# Return the registers of one clock as a set of database instances
+proc registers_of_clock {clock_name} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    dict set found [$block findInst [get_full_name $cell]] 1
+  }
+  return $found
+}
+
+# Swap every flop but those of the test clock for the scan flop
+# The new instance keeps the name, so that registers still pair with the RTL. Scan data stays open until
+# the chains are stitched by place, and scan enable goes straight to the port, which repair buffers later.
+proc scan_swap_flops {} {
+  global scan_flop_master
+  set block [ord::get_db_block]
+  set scan_master [[ord::get_db] findMaster $scan_flop_master]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set test_clock_flops [registers_of_clock tck]
+  set skipped 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_candidate [$inst getMaster]]} {
+      continue
+    }
+    if {[dict exists $test_clock_flops $inst]} {
+      incr skipped
+      continue
+    }
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $pins {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to $scan_flop_master, $skipped of the test clock left as they are"
+}
+
+# Return the net on an output pin, made if the pin has none
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Return the centre of an instance in microns
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Order units along a band-wise serpentine, downwards or upwards
+proc serpentine {units direction band} {
+  set rows [dict create]
+  foreach unit $units {
+    set y [dict get $unit y]
+    dict lappend rows [expr {int(floor($y / $band))}] $unit
+  }
+  set bands [lsort -integer [dict keys $rows]]
+  if {$direction eq "down"} {
+    set bands [lreverse $bands]
+  }
+  set ordered {}
+  set leftwards 0
+  foreach key $bands {
+    set sorted [lsort -real -command {apply {{a b} {expr {[dict get $a x] < [dict get $b x] ? -1 : 1}}}} [dict get $rows $key]]
+    if {$leftwards} {
+      set sorted [lreverse $sorted]
+    }
+    lappend ordered {*}$sorted
+    set leftwards [expr {!$leftwards}]
+  }
+  return $ordered
+}
+
+# Split units, sorted along one axis, into a number of parts of nearly equal flop counts
+proc split_by_flops {units parts} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [dict get $unit flops]]
+  }
+  set result {}
+  set part {}
+  set done 0
+  set index 1
+  foreach unit $units {
+    lappend part $unit
+    incr done [llength [dict get $unit flops]]
+    if {$index < $parts && $done >= round($total * $index / double($parts))} {
+      lappend result $part
+      set part {}
+      incr index
+    }
+  }
+  lappend result $part
+  return $result
+}
+
+# Stitch the scan chains by placement
+# Flops are taken in units: a flop whose output feeds only the data pin of one other scan flop of its
+# clock is followed by that flop, whose scan input then shares the data net. A synchronizer's first stage
+# is such a flop, so no chain ends on it. The units are cut into vertical stripes of equal flop counts,
+# and each chain runs down the left half of its stripe and back up the right half, so that both ends lie
+# towards the north pins. Flops of clk_cfg are kept together in each chain, and a lockup latch, open while
+# the launching clock is low, stands wherever the chain passes between the two clock trees.
+proc scan_stitch_chains {report_file} {
+  global scan_flop_master lockup_master tie_high_master scan_chain_count
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Gather the scan flops and their clocks
+  set config_flops [registers_of_clock clk_cfg]
+  set domain [dict create]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_flop_master} {
+      lappend flops $inst
+      if {[dict exists $config_flops $inst]} {
+        dict set domain $inst clk_cfg
+      } else {
+        dict set domain $inst clk_core
+      }
+    }
+  }
+
+  # Link each flop to the one that its output alone feeds
+  set follower [dict create]
+  set leader [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [$net getBTermCount] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [dict exists $domain $next] && $next ne $inst
+        && [dict get $domain $next] eq [dict get $domain $inst] && ![dict exists $leader $next]} {
+      dict set follower $inst $next
+      dict set leader $next $inst
+    }
+  }
+
+  # Make the units, breaking any ring of links at an arbitrary flop
+  set units {}
+  set visited [dict create]
+  foreach pass {heads rings} {
+    foreach inst $flops {
+      if {[dict exists $visited $inst] || ($pass eq "heads" && [dict exists $leader $inst])} {
+        continue
+      }
+      set members {}
+      set member $inst
+      while {$member ne "" && ![dict exists $visited $member]} {
+        dict set visited $member 1
+        lappend members $member
+        set member [expr {[dict exists $follower $member] ? [dict get $follower $member] : ""}]
+      }
+      lassign [instance_centre $inst] x y
+      lappend units [dict create flops $members x $x y $y domain [dict get $domain $inst]]
+    }
+  }
+  puts "scan: [llength $flops] scan flops in [llength $units] units"
+
+  # Cut the units into stripes and order each stripe
+  set by_x [lsort -real -command {apply {{a b} {expr {[dict get $a x] < [dict get $b x] ? -1 : 1}}}} $units]
+  set chains {}
+  foreach stripe [split_by_flops $by_x $scan_chain_count] {
+    lassign [split_by_flops $stripe 2] left right
+    set order [concat [serpentine $left down 15.12] [serpentine $right up 15.12]]
+    set core_units {}
+    set config_units {}
+    set first_config -1
+    foreach unit $order {
+      if {[dict get $unit domain] eq "clk_cfg"} {
+        if {$first_config < 0} {
+          set first_config [llength $core_units]
+        }
+        lappend config_units $unit
+      } else {
+        lappend core_units $unit
+      }
+    }
+    if {$first_config >= 0} {
+      set order [concat [lrange $core_units 0 [expr {$first_config - 1}]] $config_units [lrange $core_units $first_config end]]
+    }
+    lappend chains $order
+  }
+
+  # Match the chains to the scan ports from west to east
+  set ports_in {}
+  set ports_out {}
+  for {set i 0} {$i < $scan_chain_count} {incr i} {
+    lappend ports_in [$block findBTerm "scan_in\[$i\]"]
+    lappend ports_out [$block findBTerm "scan_out\[$i\]"]
+  }
+  set by_pin_x {apply {{a b} {expr {[[$a getBBox] xMin] < [[$b getBBox] xMin] ? -1 : 1}}}}
+  set ports_in [lsort -command $by_pin_x $ports_in]
+  set ports_out [lsort -command $by_pin_x $ports_out]
+
+  # Wire each chain
+  set scan_master [$db findMaster $scan_flop_master]
+  set latch_master [$db findMaster $lockup_master]
+  set tie_master [$db findMaster $tie_high_master]
+  set report [open $report_file w]
+  set lockups 0
+  set lengths {}
+  for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set port_in [lindex $ports_in $i]
+    set port_out [lindex $ports_out $i]
+    puts $report "chain $i [$port_in getName] [$port_out getName]"
+    set source_net [$port_in getNet]
+    if {$source_net eq "NULL"} {
+      set source_net [odb::dbNet_create $block "[$port_in getName]_chain"]
+      $port_in connect $source_net
+    }
+    set previous ""
+    set length 0
+    foreach unit [lindex $chains $i] {
+      foreach inst [dict get $unit flops] {
+        if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst]} {
+          set x [[$previous getBBox] xMin]
+          set y [[$previous getBBox] yMin]
+          set name "scan_lockup_${i}_$lockups"
+          set latch [odb::dbInst_create $block $latch_master $name]
+          set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+          set tie_net [odb::dbNet_create $block "${name}_reset_n"]
+          [$tie findITerm L_HI] connect $tie_net
+          [$latch findITerm RESET_B] connect $tie_net
+          [$latch findITerm D] connect $source_net
+          [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+          set source_net [output_net $latch Q]
+          foreach placed [list $latch $tie] {
+            $placed setLocation $x $y
+            $placed setPlacementStatus PLACED
+          }
+          puts $report "  $name"
+          incr lockups
+        }
+        [$inst findITerm SCD] connect $source_net
+        puts $report "  [$inst getName]"
+        set source_net [output_net $inst Q]
+        set previous $inst
+        incr length
+      }
+    }
+
+    # Drive the scan output from the last flop, dropping the tie that held it at 0
+    set old_net [$port_out getNet]
+    $port_out disconnect
+    if {$old_net ne "NULL" && [$old_net getBTermCount] == 0} {
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $port_out connect $source_net
+    lappend lengths $length
+    puts "scan: chain $i from [$port_in getName] to [$port_out getName], $length flops"
+  }
+  close $report
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  puts "scan: $scan_chain_count chains, lengths $lengths, spread $spread, $lockups lockup latches"
+  if {$spread > 8} {
+    error "scan: chain lengths spread by $spread flops"
+  }
+}

@@ -1,0 +1,54 @@
+# Libraries and wire values
+
+set design_top rbs_top
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+set_thread_count $::env(THREADS)
+
+# Read the physical views, for stages that start from a netlist or DEF
+proc read_physical_views {} {
+  global kit sram_masters
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+  }
+}
+
+# Read the slow corner
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Set wire values and cell choices on a linked design
+# Resistance is the sheet resistance over the least width, with 20 ohm a cut. Capacitance is that of a
+# wire between neighbours two tracks away in the kit's nominal extraction rules, which is about twice
+# what the technology LEF's plate and edge values give.
+proc set_wire_values {} {
+  set_layer_rc -layer Metal1 -resistance 8.4e-4 -capacitance 1.7e-4
+  set_layer_rc -layer Metal2 -resistance 5.2e-4 -capacitance 2.1e-4
+  set_layer_rc -layer Metal3 -resistance 5.2e-4 -capacitance 2.0e-4
+  set_layer_rc -layer Metal4 -resistance 5.2e-4 -capacitance 2.4e-4
+  set_layer_rc -layer Metal5 -resistance 5.2e-4 -capacitance 2.5e-4
+  foreach cut {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $cut -resistance 2.0e-2
+  }
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+
+  # Bar cells that only the flow places on purpose
+  set_dont_use {
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
+    sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+    sg13g2_dlh* sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+  }
+}
