@@ -4,8 +4,9 @@ Design review of rbs_top
 Before any design work the plan of ``rbs_top`` was reviewed by reviewers who
 had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and kept only faults that they could show.
-Each fault below has its failing case, the fix now in the Specification of
-rbs_top or in Interface of rbs_top, and the test or run that covers it.
+Each fault below has its failing case, the fix as built and described in the
+Specification of rbs_top or in Interface of rbs_top, and the test or run that
+covers it.
 Testbench runs are named by their ``test=`` argument, and sign-off checks by
 their names.
 
@@ -24,12 +25,12 @@ First review
    * - DR-1
      - On-change frame 17 is triggered in three consecutive cycles. Its descriptor is read at c and c+2, both before the write-back at c+3, so the frames carry counters k, k and k+1. An insert can see a stale ``listed`` bit the same way.
      - serious
-     - The scheduler forwards its pending written-back fields when the next frame's index matches.
+     - When a work item reads a descriptor that the item before it is still writing back, the scheduler forwards the written counter and ``listed`` bit. This covers wheel and on-change frames in any order and ``INSERT``. Inserts into one slot need no forwarding, because each head read and write finish before the next head read.
      - test=descriptors, with back-to-back triggers of one frame and of a due periodic frame
    * - DR-2
      - Configuration writes period 0 between the scheduler's read and write-back, and the write-back restores the old period. A whole-word rewrite clears the ``listed`` bit of a listed frame, a second insert is accepted and ``links[9] = 9`` makes an endless walk. A walk between two 32-bit writes sends a torn descriptor.
      - serious
-     - The scheduler owns the ``listed`` bit and the alive counter and writes them through the bit mask. Configuration stages 64 bits and commits them in one write, never between the scheduler's read and write-back. A walk stops at 512 frames with the walk limit event.
+     - The scheduler owns the ``listed`` bit and the alive counter and writes them through the bit mask. Configuration stages 64 bits and commits them in one write, never between the scheduler's read and write-back. A walk visits at most 512 frames and sets the walk limit event when the list goes on.
      - test=descriptors, with rewrites while the frame is due, an insert of a listed frame and a looped list written while stopped
    * - DR-3
      - After an odd number of accesses every toggle is 1. ``rst_core_n`` alone clears the core's copies, so the core replays the last request and clk_cfg takes a stray answer as the end of its next access.
@@ -44,7 +45,7 @@ First review
    * - DR-5
      - Frame 12 has no placements and gets the slot that held frame 3, so frame 3's bytes leave under frame 12's header, and the slot may never be freed.
      - serious
-     - A slot is cleared at allocation, and a frame with no placements passes as one clear-only job that carries the end of frame. Configuration refuses a length over 64 bytes and a placement past 512 bits, and bits past the frame's length are not sent.
+     - A slot is cleared at allocation, and a frame with no placements passes as one clear-only placement that carries the end of frame. Configuration refuses a length over 64 bytes and a placement past bit 511. A layout entry does not know its frame, so the E2E unit clears the bits past the frame's length.
      - test=e2e, with a zero-placement frame after a full one, and test=descriptors for the refused writes
    * - DR-6
      - ``tdo`` launched on the falling edge at 20 ns must reach the pin by 19.75 ns to meet a 20 ns budget to the next rising edge, about 1 ns short.
@@ -72,14 +73,14 @@ First review
      - A write with a partial strobe waits one cycle when port B reads its word.
      - test=collisions, with every strobe pattern
    * - DR-11
-     - A slot is held from the frame's first layout read until the E2E unit commits it (``H = P + L + 7``), so three slots with ``P = 3`` and ``L = 1`` merge 9 placements in 11 cycles.
+     - A slot is taken at the frame's first layout read and held through the whole pipeline until the E2E unit commits the frame, so three slots with ``P = 3`` and ``L = 1`` merge 9 placements in 11 cycles.
      - minor
-     - The specification states ``NUM_SLOTS x P >= H`` with ``H`` derived from the pipeline, and ``NUM_SLOTS`` is chosen only among values that sustain the peak workload.
+     - A slot is allocated at the frame's first merge, with the clear folded into per-lane valid bits, and held until the E2E unit's last read of it. The specification derives the rate condition from this hold time, and ``NUM_SLOTS`` is chosen only among values that sustain the peak workload.
      - test=workload, sign-off goals on ``bench_placements_per_kcycle``
    * - DR-12
      - A CRC-32 at payload bytes 6 to 9 spans two beats, and two patch writes make the E2E unit take ``L + 3`` cycles.
      - minor
-     - The beats that hold CRC bytes are kept in registers and written once, after the CRC, so a frame takes ``L + 1`` cycles.
+     - The beats that hold CRC bytes are patched in the E2E unit's pipeline once the CRC is final, and the header is written last and commits the frame, so the CRC adds no cycle to a frame.
      - test=e2e, with each CRC width across a beat boundary at the full rate
    * - DR-13
      - The kit's slow Liberty gives about 1 ns of hold on address, data and mask at the expected slews, not the 0.85 ns that the plan assumed.
@@ -99,7 +100,7 @@ First review
    * - DR-16
      - With the last read element through port A, the two-port macros take 11 operations an address, about 5,700 cycles with idle cycles.
      - minor
-     - The figure is corrected, and it stays within 8,000.
+     - The specification gives the exact count from the first March cycle to ``done``, which stays within 8,000. The drain before the March is not counted.
      - test=mbist, which asserts completion within 8,000 cycles, and sign-off gatesim, which runs it on the routed netlist
    * - FP-1
      - The west macro column uses nearly the whole core height. If the post-route cell area is smaller than planned, the outline at 56% needs narrower channels or another arrangement of the signal-value pairs.
@@ -129,12 +130,12 @@ A second review of the plan found five more faults.
    * - DR-18
      - A reset of one domain alone changes its toggles, and the other domain takes the change as a valid request or answer before the reset flag arrives.
      - serious
-     - Each received toggle passes one flop more than the reset flag and is ignored while the flag is set. The payload registers have no reset.
+     - Each side reads the other domain's synchronized reset as its flag, and a received toggle passes through one flop, so the flag is always seen before a toggle that the reset cleared. While the flag is set both toggle ends are held at 0. The bridge finishes a request that it has taken without answering it and keeps its own copy of the request payload.
      - test=resets
    * - DR-19
      - Neither scan nor MBIST tests the functional wiring into the SRAMs, because the memory enables are held in test mode and MBIST uses the BIST ports.
      - serious
-     - Each collar holds scan observation flops over its macro's functional inputs, XOR-compressed.
+     - Every collar holds scan observation flops over its macro's functional inputs, XOR-compressed, clocked only in test mode and kept by a keep attribute.
      - The scan shift simulation, which is not built yet
    * - DR-20
      - A configuration write to a signal value has no defined way into port A while updates arrive every cycle.

@@ -62,9 +62,12 @@ Resets and tick
 
 ``rst_core_n``, ``rst_cfg_n`` and ``trst_n`` may be asserted alone or
 together, at any time. Their minimum low times and what each does alone are
-given in Interface of rbs_top, section Resets. At power-up, hold each of them
-low for at least its minimum length with its clock running. After
-``rst_core_n``, software must rebuild the wheel before it sets ``run``.
+given in Interface of rbs_top, section Resets. At power-up, hold each of
+them low for at least its minimum length with its clock running. After
+``rst_core_n``, software must rebuild the wheel before it sets ``run``. The
+TAP's reset is released through a synchronizer on ``tck``, so keep ``tck``
+running after ``trst_n`` rises and hold ``tms`` high for the edges that
+Interface of rbs_top, section Test access port, gives.
 
 ``tick`` is an asynchronous input, synchronized inside the block and counted
 on its rising edge. It needs no timing relation to any clock, only the
@@ -193,11 +196,12 @@ clk_core at 120 MHz and is controlled through the TAP.
 4. Read the failure flag and the first failing address of each macro, and
    the cycle count.
 
-The register layouts and the macro numbers are given in Interface of rbs_top,
-section Test access port. A run first drains the engine, so the egress
-stream's receiver must keep taking beats until the frames in flight have
-left. The March itself takes under 8,000 clk_core cycles, and the count of
-the last run is given in the README's results table. Afterwards every memory
+The register layouts and the macro numbers are given in Interface of
+rbs_top, section Test access port. A run first drains the engine, so the
+egress stream's receiver must keep taking beats until the frames in flight
+have left, and the drain lasts as long as the receiver needs for them. The
+March then runs for a fixed number of clk_core cycles, which the
+Specification of rbs_top gives in section MBIST. Afterwards every memory
 holds 0 and the engine is cleared as after a core reset, so the chip's
 software must load the configuration again, rebuild the wheel and set
 ``run``. A core reset during a run stops it and clears its results.
