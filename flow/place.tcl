@@ -9,10 +9,75 @@ read_db $::env(INPUT_DB)
 set_wire_values
 read_sdc $::env(SDC)
 
+# Put each macro's read registers in rows along its pin edge
+# Every SRAM output goes straight into a register of its wrapper, and the clock to output leaves about
+# 1.4 ns of the period, so these registers must sit at the pins and not where their readers pull them.
+# They stay fixed through the first global placement and are legalized with the rest.
+proc place_read_registers {macro} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {int(3.78 * $dbu)}]
+  set halo [expr {int(10.0 * $dbu)}]
+  set core_y [[$block getCoreArea] yMin]
+  set box [$macro getBBox]
+  set pins_north [expr {[$macro getOrient] eq "MX"}]
+
+  # Find the register that each output pin feeds
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] eq $::scan_flop_master} {
+        lappend registers [list [[$iterm getBBox] xMin] [$load getInst]]
+      }
+    }
+  }
+  set registers [lsort -integer -index 0 $registers]
+
+  # Deal them over as many rows as their widths need, in pin order
+  set width 0
+  foreach entry $registers {
+    incr width [[[lindex $entry 1] getMaster] getWidth]
+  }
+  set rows [expr {int(ceil(double($width) / [$box dx]))}]
+  if {$pins_north} {
+    set first_row [expr {$core_y + int(ceil(double([$box yMax] + $halo - $core_y) / $row_height)) * $row_height}]
+  } else {
+    set first_row [expr {$core_y + int(floor(double([$box yMin] - $halo - $core_y) / $row_height)) * $row_height - $row_height}]
+  }
+  set next_free [lrepeat $rows [$box xMin]]
+  set index 0
+  foreach entry $registers {
+    lassign $entry pin_x inst
+    set row [expr {$index % $rows}]
+    set x [expr {max($pin_x, [lindex $next_free $row])}]
+    set y [expr {$pins_north ? $first_row + $row * $row_height : $first_row - $row * $row_height}]
+    $inst setLocation $x $y
+    $inst setOrient [expr {($y - $core_y) / $row_height % 2 == 0 ? "R0" : "MX"}]
+    $inst setPlacementStatus FIRM
+    lset next_free $row [expr {$x + [[$inst getMaster] getWidth]}]
+    incr index
+  }
+  puts "place: [llength $registers] read registers of [$macro getName] in $rows rows"
+  return [lmap entry $registers {lindex $entry 1}]
+}
+
+set read_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend read_registers {*}[place_read_registers $inst]
+  }
+}
+
 # Place the cells a first time
 # The density aim keeps the logic near its macros' channels; the free area is about three times the cells.
 set density 0.60
 global_placement -timing_driven -density $density
+foreach inst $read_registers {
+  $inst setPlacementStatus PLACED
+}
 puts "place: first global placement done"
 
 # Stitch the scan chains by location

@@ -111,22 +111,25 @@ proc split_by_flops {units parts} {
   set done 0
   set index 1
   foreach unit $units {
-    lappend part $unit
-    incr done [llength [dict get $unit flops]]
-    if {$index < $parts && $done >= round($total * $index / double($parts))} {
+    set size [llength [dict get $unit flops]]
+    set target [expr {round($total * $index / double($parts))}]
+    if {$index < $parts && [llength $part] > 0 && abs($done + $size - $target) > abs($done - $target)} {
       lappend result $part
       set part {}
       incr index
     }
+    lappend part $unit
+    incr done $size
   }
   lappend result $part
   return $result
 }
 
 # Stitch the scan chains by placement
-# Flops are taken in units: a flop whose output feeds only the data pin of one other scan flop of its
-# clock is followed by that flop, whose scan input then shares the data net. A synchronizer's first stage
-# is such a flop, so no chain ends on it. The units are cut into vertical stripes of equal flop counts,
+# Flops are taken in units of up to three: a flop whose output feeds only the data pin of one other scan
+# flop of its clock is followed by that flop, whose scan input then shares the data net. A synchronizer's
+# first stage is such a flop, so no chain ends on it. Longer runs are cut into units, which keeps the
+# chain lengths within a few flops of each other. The units are cut into vertical stripes of equal flop counts,
 # and each chain runs down the left half of its stripe and back up the right half, so that both ends lie
 # towards the north pins. Flops of clk_cfg are kept together in each chain, and a lockup latch, open while
 # the launching clock is low, stands wherever the chain passes between the two clock trees.
@@ -186,7 +189,7 @@ proc scan_stitch_chains {report_file} {
       }
       set members {}
       set member $inst
-      while {$member ne "" && ![dict exists $visited $member]} {
+      while {$member ne "" && ![dict exists $visited $member] && [llength $members] < 3} {
         dict set visited $member 1
         lappend members $member
         set member [expr {[dict exists $follower $member] ? [dict get $follower $member] : ""}]
