@@ -3,7 +3,7 @@
 package rbs_pkg;
 
   // Sizes
-  localparam int unsigned NUM_SLOTS = 4;
+  localparam int unsigned NUM_SLOTS = 5;
   localparam int unsigned FRAMES = 512;
   localparam int unsigned SIGNALS = 2048;
   localparam int unsigned PLACEMENTS = 2048;
