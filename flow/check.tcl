@@ -31,15 +31,36 @@ foreach query $queries {
 puts "check: constraints read"
 
 # Find endpoints that no constraint times
+# The timer also lists endpoints that the mode leaves idle or times otherwise, and these pass: a pin that
+# a delay limit times, a scan data pin while the mode holds scan enable at 0, and any data pin of a
+# register whose clock the mode holds still.
+proc idle_in_mode {pin_name} {
+  set pin [get_pins $pin_name]
+  if {[llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+    return 1
+  }
+  set instance [file dirname $pin_name]
+  if {[file tail $pin_name] eq "SCD" && [sta::pin_sim_logic_value [get_pins $instance/SCE]] eq "0"} {
+    return 1
+  }
+  set clock_pin [get_pins -quiet $instance/CLK]
+  return [expr {[llength $clock_pin] > 0 && [sta::pin_sim_logic_value $clock_pin] in {0 1}}]
+}
 check_setup -verbose -unconstrained_endpoints > $stage_dir/unconstrained.rpt
 set unconstrained_report [open $stage_dir/unconstrained.rpt]
+set idle 0
 foreach line [split [read $unconstrained_report] \n] {
-  if {[regexp {^\s+(\S+)\s*$} $line -> pin]} {
+  if {![regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    continue
+  }
+  if {[string match */* $pin] && [idle_in_mode $pin]} {
+    incr idle
+  } else {
     lappend faults "unconstrained endpoint: $pin"
   }
 }
 close $unconstrained_report
-puts "check: endpoints checked"
+puts "check: endpoints checked, $idle listed by the timer are idle or timed by a delay limit in this mode"
 
 # Check each macro: fixed, R0 or MX, on the grid, inside the core, apart from the others by its halo
 set core [$block getCoreArea]
