@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Draw the core grid
 # Metal1 rails feed the rows and join vertical TopMetal1 straps, which carry the current to the north
-# and south edges.
+# and south edges. Straps 8 um wide every 30 um cover 27% of TopMetal1, above the kit's least density
+# of 25%.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -followpins -width 0.44
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 60.0 -spacing 22.0 -offset 15.0
@@ -26,9 +27,9 @@ add_pdn_stripe -grid mesh -layer Metal5 -width 2.0 -pitch 37.8 -spacing 16.9 -of
 add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 
 # Draw the macro grid
-# Metal5 straps cross the upright Metal4 supply pins of each SRAM. VDD comes first at 5 um and repeats
-# every 40 um, so that a VDD strap crosses the short VDD pins in the 47 um band at the pin edge in
-# either orientation, and the others the array supply above it.
+# Metal5 straps cross the upright Metal4 supply pins of each SRAM. The first VDD strap is centred 3 um
+# inside the macro and they repeat every 40 um, so that a VDD strap crosses the short VDD pins in the
+# 47 um band at the pin edge in either orientation, and the others the array supply above it.
 define_pdn_grid -macro -name sram -cells {RM_IHPSG13_.*} -grid_over_boundary -halo {2 2 2 2} -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 40.0 -spacing 17.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

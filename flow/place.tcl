@@ -72,7 +72,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Place the cells a first time
-# The density aim keeps the logic near its macros' channels; the free area is about three times the cells.
+# The free area is about three times the cells, so the logic is packed to 60% for short wires rather
+# than spread over the whole core.
 set density 0.60
 global_placement -timing_driven -density $density
 foreach inst $read_registers {
