@@ -1,4 +1,4 @@
-# Restbus frame engine: sign-off configuration of the block rbs_top
+# Sign-off of rbs_top
 include = "signoff/rbs_top.limits.toml"
 design = "design.json"
 
@@ -67,14 +67,12 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # Resets
-# Each reset enters its own domain through a three-flop synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "trst_n"]
 modes = ["func", "mbist"]
 reason = "each reset is asserted and released through a three-flop synchronizer of its own clock"
 
-# Test mode bypasses the reset synchronizers, and the tester holds the resets steady while it shifts.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_cfg_n", "trst_n"]
