@@ -13,3 +13,15 @@ xprop:
 	$(POPPY) sim -DFUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xprop/rbs_xprop_tb.sv --top rbs_xprop_tb
 
 .PHONY: xprop
+
+# Scan shift through every chain of the stitched netlist
+SCAN_NETLIST ?= $(OUT)/place/place.v
+SCAN_CHAINS ?= $(OUT)/place/scan_chains.rpt
+
+scan:
+	@echo "scan: shift through every chain of $(SCAN_NETLIST)"
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do test -s $$file || { echo "scan: $$file is missing"; exit 1; }; done
+	timeout 1800 $(POPPY) sim -nospecify --timescale 1ns/1ps $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_scan_tb.sv \
+	  --top rbs_scan_tb +chains=$(SCAN_CHAINS)
+
+.PHONY: scan
