@@ -25,3 +25,17 @@ scan:
 	  --top rbs_scan_tb +chains=$(SCAN_CHAINS)
 
 .PHONY: scan
+
+# MBIST through the TAP on the routed or placed netlist, results as a hand-off view
+MBIST_NETLIST ?= $(OUT)/place/place.v
+MBIST_RESULTS ?= $(OUT)/views/mbist_results.txt
+
+mbist:
+	@echo "mbist: March C- on every macro of $(MBIST_NETLIST)"
+	@test -s $(MBIST_NETLIST) || { echo "mbist: $(MBIST_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(dir $(MBIST_RESULTS))
+	rm -f $(MBIST_RESULTS)
+	timeout 1800 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
+	  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +results=$(MBIST_RESULTS) +netlist=$(MBIST_NETLIST)
+
+.PHONY: mbist
