@@ -39,3 +39,21 @@ mbist:
 	  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +results=$(MBIST_RESULTS) +netlist=$(MBIST_NETLIST)
 
 .PHONY: mbist
+
+# Clock report and utilization of the final layout, one scene for each corner
+CLOCK_DEF ?= $(OUT)/final/$(TOP).def
+CLOCK_REPORT ?= $(OUT)/checks/clock_report.txt
+CLOCK_PARASITICS ?=
+EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CHECK_THREADS ?= 4
+
+clock-report:
+	@echo "clock: clock report of $(CLOCK_DEF)"
+	@test -s $(CLOCK_DEF) || { echo "clock: $(CLOCK_DEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	rm -f $(CLOCK_REPORT)
+	INPUT_DEF=$(CLOCK_DEF) SDC=$(SDC_FUNC) REPORT=$(CLOCK_REPORT) PARASITICS=$(CLOCK_PARASITICS) \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) THREADS=$(CHECK_THREADS) \
+	  timeout 1800 $(LAYOUT) -threads $(CHECK_THREADS) scripts/clock_report.tcl
+
+.PHONY: clock-report
