@@ -57,3 +57,14 @@ clock-report:
 	  timeout 1800 $(LAYOUT) -threads $(CHECK_THREADS) scripts/clock_report.tcl
 
 .PHONY: clock-report
+
+# TopMetal2 spacing beside wide lines in the final GDS
+TOPMETAL2_GDS ?= $(OUT)/final/$(TOP).gds
+KLAYOUT_PYTHON ?= python3
+
+topmetal2:
+	@echo "topmetal2: spacing of wide TopMetal2 lines in $(TOPMETAL2_GDS)"
+	@test -s $(TOPMETAL2_GDS) || { echo "topmetal2: $(TOPMETAL2_GDS) is missing"; exit 1; }
+	timeout 1800 $(KLAYOUT_PYTHON) scripts/topmetal2_spacing.py $(TOPMETAL2_GDS) $(TOP)
+
+.PHONY: topmetal2
