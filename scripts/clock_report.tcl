@@ -1,7 +1,5 @@
 # Clock report of a layout
 
-set corners {slow typical fast}
-source [file join [file dirname [info script]] .. flow setup.tcl]
 set report_path $::env(REPORT)
 set clock_names {clk_core clk_cfg tck}
 set utilization_target 56.0
@@ -21,13 +19,40 @@ proc judge {ok text} {
   }
 }
 
+# Read the timing views of every corner, then the physical views
+# The SRAMs' fast view is characterized at -55 C and the cells' at -40 C; both stand for the fast corner.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach {corner cell_view macro_view} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typical typ_1p20V_25C typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_view.lib
+  }
+}
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
 # Read the layout and the functional constraints
 puts "clock: reading $::env(INPUT_DEF)"
-read_physical_views
 read_def $::env(INPUT_DEF)
-set_wire_values
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
+set design_top [$block getName]
 set_propagated_clock [all_clocks]
 
 # Leave out the derates for on-chip variation, so that the figures are the tree's own
@@ -50,8 +75,9 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
   extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
   set parasitics "extracted from the routed wires with [file tail $::env(EXTRACTION_RULES)], one set for all corners"
 } else {
+  source $::env(WIRE_VALUES)
   estimate_parasitics -placement
-  set parasitics "estimated from the placement (no routed wires in the layout)"
+  set parasitics "estimated from the placement with [file tail $::env(WIRE_VALUES)] (no routed wires in the layout)"
 }
 puts "clock: parasitics $parasitics"
 
@@ -181,7 +207,7 @@ foreach {direction from_clock to_clock from_unit to_unit} {
   judge [expr {[dict size $pairs] > 0}] "configuration $direction found between $from_unit and $to_unit"
 }
 
-# Measure the utilization as the floorplan counts it: cells without fill and decap, and macros, over the core
+# Measure the utilization as the floorplan counts it, from cells without fill and decap and from macros
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0

@@ -177,7 +177,7 @@ module rbs_mbist_tb;
     // Let the wheel clear after the core reset finish
     repeat (700) @(posedge clk_core);
 
-    // Start March C- on all macros: start goes from 0 to 1 at Update-DR
+    // Start March C- on all macros, with start going from 0 to 1 at Update-DR
     tap_instruction(IR_MBIST_CTRL, captured);
     if (captured !== 4'b0101) $fatal(1, "mbist: Capture-IR shifted out %b, expected 0101", captured);
     tap_data(14, {134'h0, {MACROS{1'b1}}, 1'b0}, unused);

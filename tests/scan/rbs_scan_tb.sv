@@ -30,7 +30,7 @@ module rbs_scan_tb;
   logic irq;
   logic tdo;
 
-  // Shift mode: resets released, TAP held in reset
+  // Hold the resets released and the TAP in reset, as in shift
   rbs_top dut (
     .clk_core(clk_core),
     .clk_cfg(clk_cfg),
@@ -88,7 +88,7 @@ module rbs_scan_tb;
   logic pattern[CHAINS][MAX_CYCLES];
   logic observed[CHAINS][MAX_CYCLES];
 
-  // Read the chain definition: a header line for each chain, then its members in shift order
+  // Read the chain definition, a header line for each chain followed by its members in shift order
   task automatic read_chains(input string path);
     int file;
     int chain;
@@ -167,7 +167,7 @@ module rbs_scan_tb;
       end
     end
 
-    // Shift: sample every output and present the next input bit between rising edges
+    // Sample every output and present the next input bit between rising edges
     $display("scan: test_mode 1, scan_en 1, shifting %0d cycles of %0.1f ns", cycles, 2 * HALF_PERIOD_NS);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int port = 0; port < CHAINS; port++) begin
