@@ -45,6 +45,7 @@ CLOCK_DEF ?= $(OUT)/final/$(TOP).def
 CLOCK_REPORT ?= $(OUT)/checks/clock_report.txt
 CLOCK_PARASITICS ?=
 EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+WIRE_VALUES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 CHECK_THREADS ?= 4
 
 clock-report:
@@ -53,7 +54,7 @@ clock-report:
 	@mkdir -p $(dir $(CLOCK_REPORT))
 	rm -f $(CLOCK_REPORT)
 	INPUT_DEF=$(CLOCK_DEF) SDC=$(SDC_FUNC) REPORT=$(CLOCK_REPORT) PARASITICS=$(CLOCK_PARASITICS) \
-	  EXTRACTION_RULES=$(EXTRACTION_RULES) THREADS=$(CHECK_THREADS) \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) WIRE_VALUES=$(WIRE_VALUES) \
 	  timeout 1800 $(LAYOUT) -threads $(CHECK_THREADS) scripts/clock_report.tcl
 
 .PHONY: clock-report
