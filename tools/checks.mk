@@ -17,11 +17,12 @@ xprop:
 # Scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(OUT)/place/place.v
 SCAN_CHAINS ?= $(OUT)/place/scan_chains.rpt
+CHECK_THREADS ?= 4
 
 scan:
 	@echo "scan: shift through every chain of $(SCAN_NETLIST)"
 	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do test -s $$file || { echo "scan: $$file is missing"; exit 1; }; done
-	timeout 1800 $(POPPY) sim -nospecify --timescale 1ns/1ps $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_scan_tb.sv \
+	timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_scan_tb.sv \
 	  --top rbs_scan_tb +chains=$(SCAN_CHAINS)
 
 .PHONY: scan
@@ -35,7 +36,7 @@ mbist:
 	@test -s $(MBIST_NETLIST) || { echo "mbist: $(MBIST_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(dir $(MBIST_RESULTS))
 	rm -f $(MBIST_RESULTS)
-	timeout 1800 $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
+	timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
 	  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +results=$(MBIST_RESULTS) +netlist=$(MBIST_NETLIST)
 
 .PHONY: mbist
@@ -46,7 +47,6 @@ CLOCK_REPORT ?= $(OUT)/checks/clock_report.txt
 CLOCK_PARASITICS ?=
 EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 WIRE_VALUES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-CHECK_THREADS ?= 4
 
 clock-report:
 	@echo "clock: clock report of $(CLOCK_DEF)"
