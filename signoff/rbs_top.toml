@@ -121,6 +121,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit where a chain passes between the clk_core and clk_cfg trees"
 
+# Ignored input bits
+[[allow]]
+what = "unread_input"
+names = ["s_cfg_awaddr[0]", "s_cfg_awaddr[1]", "s_cfg_araddr[0]", "s_cfg_araddr[1]", "s_upd_tdata[43]", "s_upd_tdata[44]", "s_upd_tdata[45]", "s_upd_tdata[46]", "s_upd_tdata[47]", "s_upd_tdata[57]", "s_upd_tdata[58]", "s_upd_tdata[59]", "s_upd_tdata[60]", "s_upd_tdata[61]", "s_upd_tdata[62]"]
+reason = "configuration addresses are word addresses with bits 1:0 ignored, and an update beat ignores bits 47:43 and 62:57"
+
 # Power
 [power]
 workload = "test=workload"
