@@ -10,6 +10,10 @@ synth = "build/rbs_top/synth/rbs_top.v"
 def = "build/rbs_top/final/rbs_top.def"
 gds = "build/rbs_top/final/rbs_top.gds"
 
+# The kit's own technology and cell views, which the layout is built from
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # Modes
 [[mode]]
 name = "func"
