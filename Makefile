@@ -21,10 +21,12 @@ DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
 SDC_FUNC ?= constraints/func.sdc
 SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
+MODES ?= func scan_shift scan_capture mbist
 
 SYNTH_DIR := $(OUT)/synth
 FLOORPLAN_DIR := $(OUT)/floorplan
 PLACE_DIR := $(OUT)/place
+CTS_DIR := $(OUT)/cts
 EQUIVALENCE_DIR := $(OUT)/eqcheck
 
 # Stamp a stage's inputs by content
@@ -36,7 +38,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place report ci ci-place eqcheck clean FORCE
+.PHONY: all synth floorplan place cts report ci ci-place eqcheck clean FORCE
 
 all: report ci-place eqcheck
 
@@ -69,6 +71,16 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(SDC_FUNC) \
 	  $(LAYOUT) -threads $(THREADS) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+
+# Clock trees, with timing repaired at both corners
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl,$(TOOL_VERSIONS))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
+	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png

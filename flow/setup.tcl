@@ -22,10 +22,27 @@ proc read_physical_views {} {
   }
 }
 
-# Read the slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# Read the corners, the slow one alone unless a stage names more
+# The SRAMs' fast view is characterized at -55 C and the cells' at -40 C; both stand for the fast corner. With
+# several corners, the first one times the design until define_mode_scenes gives each mode and corner a scene.
+if {![info exists corners]} {
+  set corners slow
+}
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typical {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner_libraries [dict create]
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cell_view macro_view
+  dict lappend corner_libraries $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+  foreach master $sram_masters {
+    dict lappend corner_libraries $corner $kit/sg13g2_sram/lib/${master}_$macro_view.lib
+  }
+  foreach library [dict get $corner_libraries $corner] {
+    read_liberty $library
+  }
 }
 
 # Set wire values and cell choices on a linked design
