@@ -27,6 +27,7 @@ SYNTH_DIR := $(OUT)/synth
 FLOORPLAN_DIR := $(OUT)/floorplan
 PLACE_DIR := $(OUT)/place
 CTS_DIR := $(OUT)/cts
+ROUTE_DIR := $(OUT)/route
 EQUIVALENCE_DIR := $(OUT)/eqcheck
 
 # Stamp a stage's inputs by content
@@ -38,7 +39,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts report ci ci-place eqcheck clean FORCE
+.PHONY: all synth floorplan place cts route report ci ci-place eqcheck clean FORCE
 
 all: report ci-place eqcheck
 
@@ -81,6 +82,16 @@ $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
 	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+
+# Global and detailed routing, antenna repair and fill
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/route.tcl,$(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb MODES="$(MODES)" SDC_DIR=constraints \
+	  $(LAYOUT) -threads $(THREADS) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png
