@@ -28,6 +28,9 @@ FLOORPLAN_DIR := $(OUT)/floorplan
 PLACE_DIR := $(OUT)/place
 CTS_DIR := $(OUT)/cts
 ROUTE_DIR := $(OUT)/route
+ECO_DIR := $(OUT)/eco
+FINAL_DIR := $(OUT)/final
+VIEWS_DIR := $(OUT)/views
 EQUIVALENCE_DIR := $(OUT)/eqcheck
 
 # Stamp a stage's inputs by content
@@ -39,7 +42,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route report ci ci-place eqcheck clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views report ci ci-place eqcheck clean FORCE
 
 all: report ci-place eqcheck
 
@@ -92,6 +95,70 @@ $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb MODES="$(MODES)" SDC_DIR=constraints \
 	  $(LAYOUT) -threads $(THREADS) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+# Timing ECO on the routed design, which passes it on unchanged when nothing fails
+# With SIGNOFF_DIR set to a sign-off run's output on the final layout, its parasitics time the design, as long as
+# the final stage was written from this same routed design.
+SIGNOFF_DIR ?=
+SIGNOFF_SPEFS := $(wildcard $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR)/parasitics/*.spef))
+
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/route.odb $(SIGNOFF_SPEFS) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/eco.tcl,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/route.odb MODES="$(MODES)" SDC_DIR=constraints \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(FINAL_DIR)/source.sha256 \
+	  $(LAYOUT) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+# Final database, DEF, netlist, constraints and parasitics of each corner
+final: $(FINAL_DIR)/rbs_top.def
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/eco.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/final.tcl,$(TOOL_VERSIONS))
+
+$(FINAL_DIR)/rbs_top.def: $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ECO_DIR)/eco.odb MODES="$(MODES)" SDC_DIR=constraints \
+	  $(LAYOUT) -threads $(THREADS) flow/final.tcl 2>&1 | tee $(FINAL_DIR)/final.log
+	sha256sum $(ECO_DIR)/eco.odb | cut -d ' ' -f 1 > $(FINAL_DIR)/source.sha256
+
+# GDS of the final layout, with the kit's cell and SRAM layouts
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := $(shell sed -n '/^set sram_masters/,/^}/{/RM_/p}' flow/setup.tcl)
+LEF_FILES := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/gds/$(master).gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+gds: $(FINAL_DIR)/rbs_top.gds
+
+$(FINAL_DIR)/rbs_top.gds: $(FINAL_DIR)/rbs_top.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" 2>&1 | tee $(FINAL_DIR)/gds.log
+
+# Hand-off views: abstract, timing views at three corners, netlist, parasitics and constraints
+# Each corner's timing view is written in a session of its own.
+VIEW_CORNERS := slow typical fast
+
+views: $(VIEWS_DIR)/rbs_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rbs_top_$(corner).lib $(VIEWS_DIR)/rbs_top_$(corner).spef) \
+  $(VIEWS_DIR)/rbs_top.v $(VIEWS_DIR)/rbs_top.sdc
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/rbs_top.def FORCE
+	$(call stamp,$(FINAL_DIR)/rbs_top.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rbs_top_$(corner).spef) \
+	  $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/views.tcl,$(TOOL_VERSIONS))
+
+$(VIEWS_DIR)/rbs_top_%.lib: $(VIEWS_DIR)/inputs.sha256
+	CORNER=$* STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) SDC_DIR=constraints \
+	  $(LAYOUT) -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/rbs_top.lef: $(VIEWS_DIR)/rbs_top_typical.lib
+
+$(VIEWS_DIR)/rbs_top_%.spef: $(VIEWS_DIR)/inputs.sha256
+	cp $(FINAL_DIR)/$(@F) $@
+
+$(VIEWS_DIR)/rbs_top.v $(VIEWS_DIR)/rbs_top.sdc: $(VIEWS_DIR)/inputs.sha256
+	cp $(FINAL_DIR)/$(@F) $@
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png
