@@ -130,6 +130,28 @@ detailed_placement
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Keep the port buffers through the repairs
+# Timing repair may otherwise take a port buffer out again, as it did on s_upd_tvalid. The nets between the pins
+# and their buffers are left alone from here on.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![is_repeater [$iterm getInst]] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts: $kept port nets kept"
+
 # Take the SRAM clock pins off clk_core
 # They go back on the tree once it is built, a few levels above their neighbouring registers, so that they are
 # clocked about 0.8 ns early at the slow corner. The SRAM inputs need 0.9 to 1.07 ns of hold there.

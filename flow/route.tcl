@@ -50,7 +50,10 @@ foreach bterm [$block getBTerms] {
   }
   set pin_box [$bterm getBBox]
   set diode [odb::dbInst_create $block $diode_master "diode_[string map {[ _ ] {}} [$bterm getName]]"]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation [$pin_box xMin] [$pin_box yMin]
   $diode setPlacementStatus PLACED
   incr diodes
