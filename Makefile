@@ -42,9 +42,9 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final gds views picture report ci ci-place eqcheck clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early eqcheck signoff clean FORCE
 
-all: report ci-place eqcheck
+all: gds views report ci-place ci-targets eqcheck
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -202,7 +202,41 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 	  RTL_FILES="$(DESIGN_FILES)" RTL_INCLUDES="$(DESIGN_INCLUDES)" $(EQUIVALENCE)
 	touch $@
 
-ci: ci-place eqcheck
+# Floorplan and scan targets of the placed layout
+ci-targets: $(PLACE_DIR)/targets/pass
+
+$(PLACE_DIR)/targets/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.rpt $(sort $(wildcard flow/*.tcl)),$(TOOL_VERSIONS))
+
+$(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
+	rm -f $@
+	STAGE_DIR=$(PLACE_DIR)/targets INPUT_DB=$(PLACE_DIR)/place.odb CHAINS=$(PLACE_DIR)/scan_chains.rpt \
+	  $(LAYOUT) -threads $(THREADS) flow/targets.tcl 2>&1 | tee $(PLACE_DIR)/targets/targets.log
+	touch $@
+
+# Sign-off checks of the sources and of the placed layout's constraints
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP).ci
+
+ci-early: $(PLACE_DIR)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(TOP).early
+
+ci: ci-place ci-targets eqcheck ci-early ci-signoff
+
+# Whole sign-off of the final layout, then the project's own checks on it
+# Every check runs, and the target fails if any one failed.
+FINAL_CHECKS := xprop scan mbist clock-report topmetal2
+
+signoff: gds views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)
