@@ -142,7 +142,20 @@ $(FINAL_DIR)/rbs_top.gds: $(FINAL_DIR)/rbs_top.def flow/gds.py
 VIEW_CORNERS := slow typical fast
 
 views: $(VIEWS_DIR)/rbs_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rbs_top_$(corner).lib $(VIEWS_DIR)/rbs_top_$(corner).spef) \
-  $(VIEWS_DIR)/rbs_top.v $(VIEWS_DIR)/rbs_top.sdc
+  $(VIEWS_DIR)/rbs_top.v $(VIEWS_DIR)/rbs_top.sdc $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt \
+  $(VIEWS_DIR)/mbist_results.txt
+
+# Test views: scan chain definition, TAP instruction map and MBIST results of the routed netlist
+$(VIEWS_DIR)/rbs_top_scan_chains.txt: $(PLACE_DIR)/scan_chains.rpt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv
+	mkdir -p $(@D)
+	python3 scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv $@
+
+$(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def tests/mbist/rbs_mbist_tb.sv
+	$(MAKE) --no-print-directory mbist MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_RESULTS=$@
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/rbs_top.def FORCE
 	$(call stamp,$(FINAL_DIR)/rbs_top.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rbs_top_$(corner).spef) \
