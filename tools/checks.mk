@@ -69,3 +69,18 @@ topmetal2:
 	timeout 1800 $(KLAYOUT_PYTHON) scripts/topmetal2_spacing.py $(TOPMETAL2_GDS) $(TOP)
 
 .PHONY: topmetal2
+
+# Scan capture of stuck-at faults on the functional SRAM inputs, against the fault-free netlist
+CAPTURE_NETLIST ?= $(OUT)/place/place.v
+CAPTURE_CHAINS ?= $(OUT)/place/scan_chains.rpt
+CAPTURE_DIR ?= $(OUT)/checks/scan_capture
+CAPTURE_PATTERNS ?= 8
+
+scan-capture:
+	@echo "scan-capture: SRAM input faults in $(CAPTURE_NETLIST)"
+	@for file in $(CAPTURE_NETLIST) $(CAPTURE_CHAINS); do test -s $$file || { echo "scan-capture: $$file is missing"; exit 1; }; done
+	timeout 1800 python3 tests/scan/capture_faults.py $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_DIR) \
+	  $(foreach file,$(CELL_MODELS) $(SRAM_MODELS),--library $(file)) --patterns $(CAPTURE_PATTERNS) --jobs $(CHECK_THREADS) \
+	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
+
+.PHONY: scan-capture
