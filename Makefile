@@ -241,13 +241,14 @@ ci: ci-place ci-targets eqcheck ci-early ci-signoff
 
 # Whole sign-off of the final layout, then the project's own checks on it
 # Every check runs, and the target fails if any one failed.
-FINAL_CHECKS := xprop scan mbist clock-report topmetal2
+FINAL_CHECKS := xprop scan scan-capture mbist clock-report topmetal2
 
 signoff: gds views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	    CAPTURE_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	done; \
 	exit $$status
 
