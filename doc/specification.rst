@@ -835,26 +835,35 @@ drop figures are given in the README's results table.
 Choosing NUM_SLOTS
 ------------------
 
-``NUM_SLOTS`` is the sizing parameter, planned at 4 and accepted from 3 to 6,
-at about 1,800 cells a slot. The cells are counted at synthesis, and
-``NUM_SLOTS`` is set to the value whose count comes nearest 32,000 among the
-values that sustain the peak workload's rate (see `Sustained rate`_). With
-``P = 4`` and ``L = 1`` every accepted value sustains it.
+``NUM_SLOTS`` is the sizing parameter, planned at 4 and accepted from 3 to 6.
+The cells are counted at synthesis, and ``NUM_SLOTS`` is set to the value
+whose count comes nearest 32,000 among the values that sustain the peak
+workload's rate (see `Sustained rate`_). With ``P = 4`` and ``L = 1`` every
+accepted value sustains it, since a slot is held only ``P + L`` cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
 
    * - NUM_SLOTS
-     - Cells after synthesis
-   * - 3
-     - Not synthesized
+     - Standard cells after synthesis
+     - Of which logic cells (no buffers or ties)
+     - Registers
    * - 4
-     - 28,602, of which 13 are macros
+     - 28,589
+     - 26,320
+     - 6,739
    * - 5
-     - Not synthesized
+     - 30,974
+     - 28,726
+     - 7,286
    * - 6
-     - Not synthesized
+     - 33,426
+     - 30,825
+     - 7,822
 
-The count for 4 slots comes from the first synthesis, of the RTL at commit
-``ab6a25f`` at the slow corner, before scan insertion.
+A slot costs about 2,400 cells, more than the 1,800 first estimated, mostly in
+the masked merge of every bit and the read multiplexer. Five slots come
+nearest to 32,000, so ``NUM_SLOTS`` is 5. The counts come from synthesis at
+the slow corner, before scan insertion, of the RTL at commits ``ab6a25f``
+(four slots) and ``3721c7b`` (five and six), and are recorded in the run
+table.
