@@ -97,7 +97,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Set the macro plan
 # Channel widths are those of the plan, scaled together where the west stack must fit a lower core.
 # A pair of facing macros shares one channel for both read registers and collars.
-set edge_margin 10.0
+set edge_margin 20.0
 set halo 10.0
 set halo_x 15.0
 set layout_gap 30.0
@@ -115,9 +115,12 @@ if {$scale < 0.65} {
 }
 
 # Place one macro, snapped to sites and rows
+# Its west edge also lies on a boundary of the global router's gcells, which are 15 sites wide. A gcell that a macro
+# edge cuts keeps only a few tracks, and the router left such edges beside macro corners over their capacity.
+set gcell_width 7.2
 proc place_sram {inst x y orient} {
-  global core_x core_y site_width row_height
-  set x [expr {$core_x + round($x / $site_width) * $site_width}]
+  global core_x core_y site_width row_height gcell_width
+  set x [expr {round(($core_x + $x) / $gcell_width) * $gcell_width}]
   set y [expr {$core_y + round($y / $row_height) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

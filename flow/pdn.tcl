@@ -16,7 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -followpins -width 0.44
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 60.0 -spacing 22.0 -offset 15.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Join each rail to the straps above it by a stack three cuts wide
+# A stack as wide as the strap takes every vertical track under it on Metal2 and Metal4, a quarter of the core's.
+# Three cuts a rail still carry a row's current with a drop of well under a millivolt.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 
 # Draw the Metal5 mesh as a grid of its own
 # The horizontal Metal5 straps join the TopMetal1 straps across the core. In the rails' grid they would

@@ -11,29 +11,51 @@ set_wire_values
 read_modes_with_trees $::env(MODES) $::env(SDC_DIR)
 set block [ord::get_db_block]
 
+# Drop the congestion reports of an earlier run
+# The router writes a report only where a route ends with overflow, so an old one could otherwise stand.
+file delete {*}[glob -nocomplain $stage_dir/congestion*.rpt]
+
 # Reserve routing resources
-# The via stacks from the rails up to the TopMetal1 straps already take about a quarter of the vertical tracks on
-# Metal2 and Metal4, so Metal2 keeps only 0.3 of its tracks back for pin access: at 0.45 the 10 um strips between
-# the macro stacks and the core edge overflowed. Metal3 keeps little back too: at 0.5 the channel between the lower
-# signal-value pair overflowed at its east mouth, where all the channel's wires turn towards the packer.
+# Metal2 keeps 0.3 of its tracks back for pin access and Metal3 0.15: at 0.45 and 0.5 the mouth of the channel between
+# the lower signal-value pair overflowed, where all the channel's wires turn towards the packer. Detailed routing
+# closes in seconds with what is left.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# Return the tracks by which the congestion report's gcell edges exceed their adjusted capacity, in all and at worst
-proc overflow_of {report_file} {
+# Drop the overflow markers ahead of a complete global route
+# The router stores a marker for each gcell edge over its adjusted capacity. A route that ends without overflow, or an
+# incremental one that touches no net, stores none and leaves those of the route before, so markers are dropped only
+# where every net is routed again, and stale ones can only stop the flow, never pass it.
+proc clear_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+# Return the tracks by which the last global route exceeds the adjusted capacity, in all and on the worst edge
+proc route_overflow {{category ""}} {
+  if {$category eq ""} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+      return {0 0}
+    }
+  }
   set total 0
   set worst 0
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    foreach line [split [read $report] \n] {
-      if {[regexp {congestion:(\d+)} $line -> excess]} {
-        incr total $excess
-        set worst [expr {max($worst, $excess)}]
-      }
+  foreach marker [$category getMarkers] {
+    if {![regexp {congestion:(\d+)} [$marker getComment] -> excess]} {
+      error "route: overflow marker without a count: [$marker getComment]"
     }
-    close $report
+    incr total $excess
+    set worst [expr {max($worst, $excess)}]
+  }
+  foreach inner [$category getMarkerCategories] {
+    lassign [route_overflow $inner] inner_total inner_worst
+    incr total $inner_total
+    set worst [expr {max($worst, $inner_worst)}]
   }
   return [list $total $worst]
 }
@@ -63,9 +85,10 @@ detailed_placement
 puts "route: $diodes diodes at the input pins"
 
 # Route globally
+clear_overflow
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-set overflow [overflow_of $stage_dir/congestion.rpt]
-puts "route: global route over the adjusted capacity by [lindex $overflow 0] tracks, at most [lindex $overflow 1] on one edge"
+lassign [route_overflow] excess_tracks excess_edge
+puts "route: global route over the adjusted capacity by $excess_tracks tracks, at most $excess_edge on one edge"
 
 # Repair slew, load and fanout on the routes, on the nets of held ports too
 estimate_parasitics -global_routing
@@ -76,7 +99,6 @@ restore_held_ports $held
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-set overflow [overflow_of $stage_dir/congestion.rpt]
 
 # Time every mode on the routes
 estimate_parasitics -global_routing
@@ -109,20 +131,8 @@ if {$failing} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
-  set overflow [overflow_of $stage_dir/congestion_repair.rpt]
   estimate_parasitics -global_routing
   report_scene_timing $stage_dir groute_repaired
-}
-
-# Stop ahead of detailed routing on overflow or missed timing
-# A detailed route of a congested or failing design costs most of the run and settles nothing. A few edges over
-# their adjusted capacity by one track pass: the global router leaves them beside macro corners whatever the
-# adjustments, and detailed routing has the tracks that the adjustment holds back for pin access.
-write_db $stage_dir/groute.odb
-set worst [worst_setup_slack]
-lassign $overflow excess_tracks excess_edge
-if {$excess_tracks > 5 || $excess_edge > 1 || $worst < -0.1} {
-  error "route: global route ends $excess_tracks tracks over the adjusted capacity and with [format %.3f $worst] ns of setup slack"
 }
 
 # Protect long nets against antenna charge
@@ -132,6 +142,27 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_antenna.rpt
 check_placement
+
+# Route every net again where overflow may be left
+# An incremental update reroutes only the nets that an edit touched, and can leave an edge beside a macro corner a
+# track over its capacity. A complete route rips up and reroutes the neighbours as well.
+lassign [route_overflow] excess_tracks excess_edge
+if {$excess_tracks > 0} {
+  puts "route: incremental routes may end $excess_tracks tracks over the adjusted capacity; routing all nets again"
+  clear_overflow
+  global_route -congestion_report_file $stage_dir/congestion_final.rpt
+  estimate_parasitics -global_routing
+}
+
+# Stop ahead of detailed routing on any overflow or missed timing
+# A detailed route of a congested or failing design costs most of the run and settles nothing.
+write_db $stage_dir/groute.odb
+set worst [worst_setup_slack]
+lassign [route_overflow] excess_tracks excess_edge
+puts "route: global route ends $excess_tracks tracks over the adjusted capacity, with [format %.3f $worst] ns of setup slack"
+if {$excess_tracks > 0 || $worst < -0.1} {
+  error "route: global route ends $excess_tracks tracks over the adjusted capacity and with [format %.3f $worst] ns of setup slack"
+}
 
 # Fill the rows
 # Plain fill cells only: the kit's decap cells break rule M1.b beside some neighbours.
