@@ -179,7 +179,7 @@ foreach bterm [$block getBTerms] {
     lappend update_pins $name
   } elseif {[string match m_egr_* $name]} {
     lappend egress_pins $name
-  } else {
+  } elseif {![string match scan_in* $name] && ![string match scan_out* $name]} {
     lappend north_pins $name
   }
 }
@@ -192,8 +192,19 @@ set north_high [expr {$core_x + $descriptors_x - $halo}]
 set_io_pin_constraint -pin_names $update_pins -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $egress_pins -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
+
+# Place the scan ports in pairs along the north edge
+# scan_in[i] and scan_out[i] stand side by side, and the pairs follow their index from west to east, because scan
+# stitching gives chain i the i-th stripe of flops from the west.
+set scan_pitch [expr {($north_high - $north_low) / $scan_chain_count}]
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+  set pair_x [expr {$north_low + ($i + 0.5) * $scan_pitch}]
+  place_pin -pin_name "scan_in\[$i\]" -layer Metal4 -location [list [expr {$pair_x - 2.4}] $die_height] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$i\]" -layer Metal4 -location [list [expr {$pair_x + 2.4}] $die_height] -force_to_die_boundary
+}
+
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
-puts "floorplan: [llength $update_pins] pins west, [llength $egress_pins] east, [llength $north_pins] north"
+puts "floorplan: [llength $update_pins] pins west, [llength $egress_pins] east, [llength $north_pins] north and [expr {2 * $scan_chain_count}] scan pins north"
 
 # Swap the flops for scan flops ahead of the grid
 scan_swap_flops

@@ -225,16 +225,24 @@ proc scan_stitch_chains {report_file} {
     lappend chains $order
   }
 
-  # Match the chains to the scan ports from west to east
+  # Take the scan ports of each chain by index
+  # The floorplan puts the port pairs in index order from west to east, as the stripes are, so chain i runs from
+  # scan_in[i] to scan_out[i] and ends near its own pins.
   set ports_in {}
   set ports_out {}
   for {set i 0} {$i < $scan_chain_count} {incr i} {
     lappend ports_in [$block findBTerm "scan_in\[$i\]"]
     lappend ports_out [$block findBTerm "scan_out\[$i\]"]
   }
-  set by_pin_x {apply {{a b} {expr {[[$a getBBox] xMin] < [[$b getBBox] xMin] ? -1 : 1}}}}
-  set ports_in [lsort -command $by_pin_x $ports_in]
-  set ports_out [lsort -command $by_pin_x $ports_out]
+  for {set i 1} {$i < $scan_chain_count} {incr i} {
+    foreach ports [list $ports_in $ports_out] {
+      set west [lindex $ports [expr {$i - 1}]]
+      set east [lindex $ports $i]
+      if {[[$west getBBox] xMin] >= [[$east getBBox] xMin]} {
+        error "scan: [$west getName] lies east of [$east getName]; the chains would cross"
+      }
+    }
+  }
 
   # Wire each chain
   set scan_master [$db findMaster $scan_flop_master]

@@ -212,10 +212,14 @@ set handle [open $::env(CHAINS)]
 set chains {}
 set chain -1
 set ends {}
+set crossed {}
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^chain (\d+) (\S+) (\S+)} $line -> chain scan_in scan_out]} {
     dict set chains $chain {}
     lappend ends $scan_in $scan_out
+    if {$scan_in ne "scan_in\[$chain\]" || $scan_out ne "scan_out\[$chain\]"} {
+      lappend crossed "$chain: $scan_in to $scan_out"
+    }
   } elseif {$chain >= 0 && [regexp {^\s+(\S+)} $line -> name]} {
     dict lappend chains $chain $name
   }
@@ -231,6 +235,8 @@ dict for {chain members} $chains {
 set lengths [lsort -integer $lengths]
 set spread [expr {[llength $lengths] ? [lindex $lengths end] - [lindex $lengths 0] : -1}]
 target chain_count [expr {[dict size $chains] == 8 && [llength [lsort -unique $ends]] == 16}] "[dict size $chains] chains, [llength [lsort -unique $ends]] distinct ends"
+target chain_ports [expr {[llength $crossed] == 0 && [dict size $chains] > 0}] \
+  "[expr {[llength $crossed] ? "chains off their own ports: [join $crossed {, }]" : "chain i runs from scan_in\[i\] to scan_out\[i\]"}]"
 target chain_balance [expr {$spread >= 0 && $spread <= 8}] "lengths [lindex $lengths 0] to [lindex $lengths end]"
 
 # Check that every scan flop outside the TAP is on exactly one chain
