@@ -134,3 +134,10 @@ reason = "configuration addresses are word addresses with bits 1:0 ignored, and 
 # Power
 [power]
 workload = "test=workload"
+
+# Own checks, each planted with a fault that it must catch
+[[fault]]
+name = "ingress_ready_no_reset"
+patch = "tests/faults/ingress_ready_no_reset.patch"
+command = "make xprop"
+says = "control outputs unknown after reset"
