@@ -60,21 +60,27 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core at the planned utilization
-# Scan adds the difference of the scan flop over each flop. The clock tree, timing repair and the scan
-# enable tree are taken as 15% of the scanned cell area, which is what they add at the slow corner
-# when placement starts with the clock met.
+# The outline is frozen with the RTL. The core holds the routed layout's standard cells (without fill and decap)
+# and the macros at 56%, near 3:2 and on whole sites and rows. The netlist's own estimate adds the scan flops'
+# growth and 15% for the clock tree, repairs and the scan enable tree; it is printed beside the frozen area, so
+# that a netlist which no longer fits the outline shows.
 set utilization 0.56
 set aspect 1.5
+set routed_cell_area 810821.0
 set tree_and_repair 0.15
 set expected_cells [expr {($cell_area + $scan_growth) * (1.0 + $tree_and_repair)}]
-set core_area [expr {($expected_cells + $macro_area) / $utilization}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2 (%d flops, scan adds %.0f), expected %.0f um2, macros %.0f um2" \
-  $cell_area $flop_count $scan_growth $expected_cells $macro_area]
+puts [format "floorplan: cells %.0f um2 (%d flops, scan adds %.0f), expected %.0f um2, routed %.0f um2, macros %.0f um2" \
+  $cell_area $flop_count $scan_growth $expected_cells $routed_cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
+if {$expected_cells > 1.05 * $routed_cell_area} {
+  puts [format "floorplan: the netlist's estimate is %.0f%% over the routed cell area; size the outline again" \
+    [expr {100.0 * ($expected_cells / $routed_cell_area - 1.0)}]]
+}
 
 # Make the die
 # The north and south margins hold the supply bars, and the core starts on the routing grid of both
