@@ -12,3 +12,10 @@ signoff-3,74a9454,sign-off,0.956,,0.045,,0,813054,40445,s_upd_tvalid left withou
 groute-final,65a08ae,global route,0.071,0,-0.049,4,,,,adjustments 0.3/0.15/0.1; before repair on the routes
 route-final,65a08ae,route,0.312,0,0.039,4,0,,,flow extraction; worst of eight scenes
 signoff-4,65a08ae,sign-off,0.339,,0.044,4,0,812621,40444,slack electrical and clocks pass; utilization 55.5%
+groute-stacks-19,2b08460,global route,0.312,0,0.039,3,0,,,stacks as wide as the straps; 10 um margin; 3 tracks over in the west strip after the repairs; route-stage timing
+groute-stacks-2,2b08460,global route,0.330,0,0.040,0,0,,,stacks two cuts wide (scripts of 39f3b62 in trial); Metal2 gcell tracks 578725 to 730975
+groute-margin-20,2b08460,global route,0.499,0,0.079,1,0,,,stacks two cuts wide and 20 um margin; one edge over at u_value1's west corner
+groute-gcell-edges,2b08460,global route,1.456,0,0.131,0,0,,,as above with macro west edges on gcell boundaries
+route-run1,e9b96a6,route,1.109,0,0.029,0,0,810821,40433,stacks three cuts wide; 20 um margin; scan ports in index order; routed cell area taken for the outline
+groute-egress-channel,e9b96a6,global route,1.325,0,0.040,0,0,,,trial: egress pins beside the egress channel; egress nets 60370 um against 61355 um; not taken
+signoff-5,cbcbea8,sign-off,1.437,0,0.018,0,0,807457,40041,core 2408.64 x 1606.50 um; utilization 55.9%; drop 0.21% VDD and 0.19% VSS; slack electrical clocks routing antenna grid ir pass
