@@ -1,4 +1,4 @@
-Run 007: whole sign-off of the routed layout
+Run 008: whole sign-off of the routed layout
 ============================================
 
 The layout that run 004 judged by timing alone was given to the whole

@@ -1,11 +1,11 @@
-Run 008: the project's own checks and their faults
+Run 009: the project's own checks and their faults
 ==================================================
 
 The sign-off command does not measure the scan chains, MBIST on the routed
 netlist, unknown outputs after reset, the clock figures beside its own, the
 TopMetal2 spacing, the floorplan targets or the observation of the SRAM
 inputs, so the project checks these itself. Each check was run on the routed
-layout of run 007 (the floorplan targets on its placed layout), and each was
+layout of run 008 (the floorplan targets on its placed layout), and each was
 run once on a damaged input to see it fail.
 
 .. list-table::

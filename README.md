@@ -13,7 +13,7 @@ on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
 ## Targets and results
 
 Figures come from the whole sign-off run of commit `2b08460` on the layout
-that `make` built from the scripts of commit `e7e9f41` (runs/007), unless a
+that `make` built from the scripts of commit `e7e9f41` (runs/008), unless a
 row names another run. Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C.
 Every timing figure has 5% OCV and 0.25 ns (setup) or 0.05 ns (hold) of
 uncertainty, on parasitics extracted from the routed layout.
@@ -30,15 +30,15 @@ uncertainty, on parasitics extracted from the routed layout.
 | Utilization | 56% | 55.5% |
 | Outline | near 3:2 | die 2,438.88 x 1,651.86 um, core 2,419.68 x 1,614.06 um |
 | Static IR drop | 1.6% at the peak workload's power | 0.148% (1.78 mV) at 69.8 mW |
-| Scan | 8 chains within 8 flops, lockup latches between trees | 8 chains of 887 and 888 flops, 5 lockup latches, shift passes on the routed netlist (runs/008) |
-| MBIST | 13 macros within 8,000 cycles, passing on the routed netlist | all 13 pass in 5,638 cycles (runs/008) |
+| Scan | 8 chains within 8 flops, lockup latches between trees | 8 chains of 887 and 888 flops, 5 lockup latches, shift passes on the routed netlist (runs/009) |
+| MBIST | 13 macros within 8,000 cycles, passing on the routed netlist | all 13 pass in 5,638 cycles (runs/009) |
 | DRC, LVS | clean | 0 markers, LVS clean |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 |
 
 ## Status
 
-The whole sign-off run gives SIGNOFF PASS on that layout (runs/007), and the
+The whole sign-off run gives SIGNOFF PASS on that layout (runs/008), and the
 project's own checks pass on it except one. The design is not signed off,
 because that check fails:
 
