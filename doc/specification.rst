@@ -759,8 +759,8 @@ signal-value pairs.
 
 At RTL freeze the outline was recomputed from the routed layout. Its standard
 cells took 810,821 um2 without fill, so the core at 56% is 2,408.64 by
-1,606.50 um (5,018 sites by 425 rows, 1.499:1), and the die, with the ring
-of supply bars, is 2,427.84 by 1,644.30 um (3.99 mm2). The floorplan script
+1,606.50 um (5,018 sites by 425 rows, 1.499:1), and the die, with the supply
+bars along the north and south edges, is 2,427.84 by 1,644.30 um (3.99 mm2). The floorplan script
 scales the planning values of the channels to this core, and the frozen
 layout reaches 55.9%. The run table gives the run.
 
