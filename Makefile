@@ -42,7 +42,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early eqcheck signoff clean FORCE
+.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early eqcheck signoff clean FORCE
 
 all: gds views report ci-place ci-targets eqcheck
 
@@ -96,6 +96,18 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb MODES="$(MODES)" SDC_DIR=constraints \
 	  $(LAYOUT) -threads $(THREADS) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
+# Collar observation moved onto the nets that drive the SRAM pins, with the edited nets routed again
+OBSERVE_DIR := $(OUT)/observe
+
+observe: $(OBSERVE_DIR)/observe.odb
+
+$(OBSERVE_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/route.odb flow/setup.tcl flow/observe.tcl,$(TOOL_VERSIONS))
+
+$(OBSERVE_DIR)/observe.odb: $(OBSERVE_DIR)/inputs.sha256
+	STAGE_DIR=$(OBSERVE_DIR) INPUT_DB=$(ROUTE_DIR)/route.odb \
+	  $(LAYOUT) -threads $(THREADS) flow/observe.tcl 2>&1 | tee $(OBSERVE_DIR)/observe.log
+
 # Timing ECO on the routed design, which passes it on unchanged when nothing fails
 # With SIGNOFF_DIR set to a sign-off run's output on the final layout, its parasitics time the design, as long as
 # the final stage was written from this same routed design.
@@ -104,11 +116,11 @@ SIGNOFF_SPEFS := $(wildcard $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR)/parasitics/*.spef
 
 eco: $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/route.odb $(SIGNOFF_SPEFS) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/eco.tcl,$(TOOL_VERSIONS))
+$(ECO_DIR)/inputs.sha256: $(OBSERVE_DIR)/observe.odb FORCE
+	$(call stamp,$(OBSERVE_DIR)/observe.odb $(SIGNOFF_SPEFS) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/eco.tcl,$(TOOL_VERSIONS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
-	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/route.odb MODES="$(MODES)" SDC_DIR=constraints \
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(OBSERVE_DIR)/observe.odb MODES="$(MODES)" SDC_DIR=constraints \
 	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(FINAL_DIR)/source.sha256 \
 	  $(LAYOUT) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 

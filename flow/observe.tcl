@@ -1,0 +1,566 @@
+# Collar observation of the SRAM pin nets
+
+source [file dirname [info script]]/setup.tcl
+set stage_dir $::env(STAGE_DIR)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Read the routed design
+read_db $::env(INPUT_DB)
+set_wire_values
+set block [ord::get_db_block]
+
+# Return whether a cell passes its one input on, as is or inverted
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]]
+}
+
+# Return the input pins of a cell, by pin name
+proc input_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $pins]
+}
+
+# Return the net at the head of a net's repeater chain and whether the chain inverts
+proc chain_root {net} {
+  set inverted 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return [list $net $inverted]
+    }
+    set inst [$driver getInst]
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Return a key for the logic behind a net, with the chain's inversion apart
+# Repeaters are looked through, and a gate is known by its function and the keys of its inputs, a few levels deep, so
+# that a gate that synthesis duplicated gives the same key as its original. Registers, ports and macro outputs end
+# the key by their own name.
+proc logic_key {net depth} {
+  global key_cache
+  lassign [chain_root $net] root inverted
+  set id "[$root getName]/$depth"
+  if {![info exists key_cache($id)]} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL"} {
+      set key_cache($id) [list port [$root getName]]
+    } else {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_tielo* [$master getName]]} {
+        set key_cache($id) {const 0}
+      } elseif {[string match sg13g2_tiehi* [$master getName]]} {
+        set key_cache($id) {const 1}
+      } elseif {$depth == 0 || [$master isBlock] || [$master isSequential] || [llength [input_pins $inst]] == 0} {
+        set key_cache($id) [list pin [$inst getName]/[[$driver getMTerm] getName]]
+      } else {
+        set key [list [regsub {_\d+$} [$master getName] {}]]
+        foreach iterm [input_pins $inst] {
+          lappend key [[$iterm getMTerm] getName] [logic_key [$iterm getNet] [expr {$depth - 1}]]
+        }
+        set key_cache($id) $key
+      }
+    }
+  }
+  return [list $inverted $key_cache($id)]
+}
+
+# Return whether a cell is an exclusive-or gate
+proc is_parity_gate {inst} {
+  return [regexp {^sg13g2_x(n)?or2_} [[$inst getMaster] getName]]
+}
+
+# Return the cells of an observation flop's cone and the cone's inputs
+# The cone is the tree of exclusive-or gates and repeaters ahead of the flop's D pin. An input whose chain root is
+# a gate of the tree is inside it.
+proc observe_cone {flop} {
+  set cone [dict create cells {} inputs {}]
+  set pending {}
+  set net [[$flop findITerm D] getNet]
+  if {$net ne "NULL"} {
+    lappend pending $net
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set root [lindex [chain_root $net] 0]
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![is_parity_gate [$driver getInst]]} {
+      continue
+    }
+    while {$net ne $root} {
+      set repeater [[$net getFirstOutput] getInst]
+      dict lappend cone cells $repeater
+      set net [[$repeater findITerm A] getNet]
+    }
+    set gate [$driver getInst]
+    if {$gate in [dict get $cone cells]} {
+      continue
+    }
+    dict lappend cone cells $gate
+    foreach iterm [input_pins $gate] {
+      set source [[lindex [chain_root [$iterm getNet]] 0] getFirstOutput]
+      if {$source ne "NULL" && [is_parity_gate [$source getInst]]} {
+        lappend pending [$iterm getNet]
+      } else {
+        dict lappend cone inputs $iterm
+      }
+    }
+  }
+  return $cone
+}
+
+# Copy an observation flop's cone for the flop alone, and return the copy
+# Collars whose macros share their inputs share the tree in the netlist, while each macro has its own pin nets.
+proc copy_cone {flop cone prefix} {
+  global block copies touched
+  set net_copies [dict create]
+  set cells {}
+  foreach cell [dict get $cone cells] {
+    incr copies
+    set copy [odb::dbInst_create $block [$cell getMaster] ${prefix}_cell_$copies]
+    $copy setLocation {*}[$cell getLocation]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set net_copies [[$iterm getNet] getName] [odb::dbNet_create $block ${prefix}_net_$copies]
+      }
+    }
+    lappend cells [list $cell $copy]
+  }
+  set inputs {}
+  foreach pair $cells {
+    lassign $pair cell copy
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+      if {[dict exists $net_copies [$net getName]]} {
+        $copy_iterm connect [dict get $net_copies [$net getName]]
+      } else {
+        $copy_iterm connect $net
+        if {$iterm in [dict get $cone inputs]} {
+          lappend inputs $copy_iterm
+        }
+      }
+    }
+  }
+  set d_pin [$flop findITerm D]
+  dict set touched [[$d_pin getNet] getName] 1
+  $d_pin connect [dict get $net_copies [[$d_pin getNet] getName]]
+  return [dict create cells [lmap pair $cells {lindex $pair 1}] inputs $inputs]
+}
+
+# Move the inputs of the gate behind a cone input onto pin nets, where the gate serves the cone alone, and return
+# how many moved
+# Synthesis merged some pin signals into the gate ahead of the first exclusive-or. Only inputs of the pin net's own
+# polarity move, since the gate's function can't be changed.
+proc move_gate_inputs {iterm macro port} {
+  global pin_keys pin_nets touched cone_cells
+  set root [lindex [chain_root [$iterm getNet]] 0]
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set gate [$driver getInst]
+  set master [$gate getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$gate isDoNotTouch] || [is_parity_gate $gate]} {
+    return 0
+  }
+  set loads 0
+  foreach load [$root getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || [$root getBTermCount] > 0} {
+    return 0
+  }
+  set count 0
+  foreach input [input_pins $gate] {
+    lassign [logic_key [$input getNet] 4] inverted key
+    if {![dict exists $pin_keys [list $macro $port $key]]} {
+      continue
+    }
+    foreach candidate [dict get $pin_keys [list $macro $port $key]] {
+      lassign $candidate pin_net pin_inverted
+      if {$pin_inverted != $inverted} {
+        continue
+      }
+      dict set pin_nets [$pin_net getName] $pin_net
+      if {[$input getNet] ne $pin_net} {
+        dict set touched [[$input getNet] getName] 1
+        dict set touched [$pin_net getName] 1
+        set kept [$pin_net isDoNotTouch]
+        $pin_net setDoNotTouch 0
+        $input connect $pin_net
+        $pin_net setDoNotTouch $kept
+        incr count
+      }
+      break
+    }
+  }
+  if {$count > 0 && $gate ni $cone_cells} {
+    lappend cone_cells $gate
+    foreach pin [$gate getITerms] {
+      if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} {
+        dict set touched [[$pin getNet] getName] 1
+      }
+    }
+  }
+  return $count
+}
+
+# Take the fill out and start an incremental global route, which follows the edits below
+remove_fillers
+global_route -start_incremental
+
+# Collect the driven functional input nets of each macro port
+set pin_keys [dict create]
+set pin_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![regexp {^([AB])_(MEN|WEN|REN|ADDR|DIN|BM)\M} $pin -> port] || $net eq "NULL"} {
+      continue
+    }
+    lassign [logic_key $net 4] inverted key
+    if {[lindex $key 0] eq "const"} {
+      continue
+    }
+    dict lappend pin_keys [list [$inst getName] $port $key] [list $net $inverted]
+    incr pin_count
+  }
+}
+puts "observe: $pin_count driven functional input pins on the macros"
+
+# Give each observation flop a cone of its own
+# The observation flops are found by name, u_collar_NAME.observe[4 * port + group], and watch the macro u_NAME.
+set moved 0
+set unmatched 0
+set unmatched_inputs {}
+set touched [dict create]
+set flipped [dict create]
+set pin_nets [dict create]
+set claimed [dict create]
+set copies 0
+set cone_cells {}
+set copies_made 0
+set cones {}
+set flops [dict create]
+foreach inst [$block getInsts] {
+  set flop_name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_collar_\w+\.observe\[\d+\]} $flop_name] && [[$inst getMaster] isSequential]} {
+    dict set flops $flop_name $inst
+  }
+}
+foreach flop_name [lsort -dictionary [dict keys $flops]] {
+  set flop [dict get $flops $flop_name]
+  regexp {^u_collar_(\w+)\.observe\[(\d+)\]} $flop_name -> name index
+  set macro u_$name.u_macro
+  set port [expr {$index / 4 == 0 ? "A" : "B"}]
+  set cone [observe_cone $flop]
+  set shared 0
+  foreach cell [dict get $cone cells] {
+    if {[dict exists $claimed [$cell getName]]} {
+      set shared 1
+    }
+    dict set claimed [$cell getName] 1
+  }
+  if {$shared} {
+    set cone [copy_cone $flop $cone u_collar_${name}_observe$index]
+    incr copies_made [llength [dict get $cone cells]]
+  }
+  lappend cone_cells {*}[dict get $cone cells]
+  foreach cell [dict get $cone cells] {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  lappend cones [list $flop_name $macro $port [dict get $cone inputs]]
+}
+
+# Move each collar input onto the net of the macro pin that carries the same signal
+foreach entry $cones {
+  lassign $entry flop_name macro port inputs
+  foreach iterm $inputs {
+    lassign [logic_key [$iterm getNet] 4] inverted key
+    if {![dict exists $pin_keys [list $macro $port $key]]} {
+      set gate_moved [move_gate_inputs $iterm $macro $port]
+      if {$gate_moved > 0} {
+        incr moved $gate_moved
+        continue
+      }
+      incr unmatched
+      lappend unmatched_inputs "$flop_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName] $key"
+      continue
+    }
+    set candidates [dict get $pin_keys [list $macro $port $key]]
+    set choice [lindex $candidates 0]
+    foreach candidate [lsort -command {apply {{a b} {expr {[lindex $a 1] - [lindex $b 1]}}}} $candidates] {
+      if {![dict exists $pin_nets [[lindex $candidate 0] getName]]} {
+        set choice $candidate
+        if {[lindex $candidate 1] == $inverted} {
+          break
+        }
+      }
+    }
+    lassign $choice pin_net pin_inverted
+    set old_net [$iterm getNet]
+    dict set pin_nets [$pin_net getName] $pin_net
+    if {$old_net eq $pin_net} {
+      continue
+    }
+    set kept [$pin_net isDoNotTouch]
+    $pin_net setDoNotTouch 0
+    $iterm connect $pin_net
+    $pin_net setDoNotTouch $kept
+    dict set touched [$old_net getName] 1
+    dict set touched [$pin_net getName] 1
+    if {$inverted != $pin_inverted} {
+      dict incr flipped [[$iterm getInst] getName]
+    }
+    incr moved
+  }
+}
+puts "observe: $moved collar inputs moved onto macro pin nets, $unmatched left where they are"
+puts "observe: $copies_made cells copied for collars that shared a tree"
+
+# Give the flipped gates the opposite function where an odd number of their inputs changed polarity
+set changed 0
+dict for {name count} $flipped {
+  if {$count % 2 == 0} {
+    continue
+  }
+  incr changed
+  set gate [$block findInst $name]
+  set other [expr {[string match sg13g2_xor2_* [[$gate getMaster] getName]] ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
+  set nets [dict create]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set nets [expr {[$iterm isOutputSignal] ? "out" : [[$iterm getMTerm] getName]}] [$iterm getNet]
+    }
+  }
+  set location [$gate getLocation]
+  set orient [$gate getOrient]
+  set cone_cells [lsearch -all -inline -not -exact $cone_cells $gate]
+  odb::dbInst_destroy $gate
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $other] $name]
+  $gate setOrient $orient
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  lappend cone_cells $gate
+  foreach iterm [$gate getITerms] {
+    set pin [expr {[$iterm isOutputSignal] ? "out" : [[$iterm getMTerm] getName]}]
+    if {[dict exists $nets $pin]} {
+      $iterm connect [dict get $nets $pin]
+    }
+  }
+}
+puts "observe: $changed gates changed between exclusive-or and its inverse"
+
+# Remove the cells that drive nothing now, back to the registers
+proc remove_unloaded {net} {
+  global block touched removed
+  if {[$net getBTermCount] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] || [$net isDoNotTouch]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      return
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  foreach input $inputs {
+    dict set touched [$input getName] 1
+    remove_unloaded $input
+  }
+}
+set removed 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+puts "observe: $removed cells removed that drove nothing"
+
+# Strengthen the repeaters that drive the pin nets now read by a collar
+# The collar's gate adds a wire to each such net, which a weak repeater can't bring within the slew limit at the
+# macro pins, and the net can no longer be buffered. The drive follows the net's half perimeter: 4 up to 150 um,
+# 8 beyond.
+proc net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+set upsized 0
+set resized_cells {}
+dict for {name net} $pin_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set wanted [expr {[net_span $net] > 150.0 ? 8 : 4}]
+  if {$size >= $wanted} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$wanted]
+  lappend resized_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  incr upsized
+}
+puts "observe: $upsized repeaters on the pin nets made stronger"
+
+# Place each cone cell amid the cells that drive it, leaves first
+# The gates that read the pin nets then sit by the pins' drivers, which keeps the added wire on the functional nets short.
+foreach cell [lreverse $cone_cells] {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    incr x $driver_x
+    incr y $driver_y
+    incr count
+  }
+  if {$count > 0} {
+    $cell setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+}
+
+# Legalize the cone cells alone
+set movable [dict create]
+foreach cell [concat $cone_cells $resized_cells] {
+  dict set movable [$cell getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Keep later repairs off the pin nets that the collars read
+# A buffer inserted on such a net would part the pins from the observation again.
+dict for {name net} $pin_nets {
+  $net setDoNotTouch 1
+}
+
+# Take the wires off the edited nets, and route them again
+set rerouted 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "observe: $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# Cure antennas that the new routes made
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+  puts "observe: antenna check $round finds $violations violating nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_placement
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+}
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement
+write_db $stage_dir/observe.odb
+
+# Report the pin nets that no collar reads
+set report [open $stage_dir/observe.rpt w]
+set seen 0
+dict for {id entries} $pin_keys {
+  foreach entry $entries {
+    set net [lindex $entry 0]
+    if {[dict exists $pin_nets [$net getName]]} {
+      incr seen
+    } else {
+      puts $report "unobserved [lindex $id 0] [lindex $id 1] [$net getName] [lindex $id 2]"
+    }
+  }
+}
+foreach line $unmatched_inputs {
+  puts $report "unmatched $line"
+}
+close $report
+puts "observe: $seen of $pin_count pin nets read by a collar"
+puts "observe: written to $stage_dir"
