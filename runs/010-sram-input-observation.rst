@@ -47,6 +47,6 @@ pending list with its figure.
 
 The ECO stage now finds limit faults on 14 nets inside the new trees and runs
 its repair round, whose hold repair adds 586 buffers, so the cell area rose
-from 812,621 to about 821,000 um2. Sign-off's slack, electrical, routing,
+from 807,457 um2 (run 007) to 820,998 um2 (run 011). Sign-off's slack, electrical, routing,
 antenna, equivalence, RTL and structure checks passed on the result, and the
 scan shift and MBIST runs passed on its netlist.

@@ -19,3 +19,5 @@ groute-gcell-edges,2b08460,global route,1.456,0,0.131,0,0,,,as above with macro 
 route-run1,e9b96a6,route,1.109,0,0.029,0,0,810821,40433,stacks three cuts wide; 20 um margin; scan ports in index order; routed cell area taken for the outline
 groute-egress-channel,e9b96a6,global route,1.325,0,0.040,0,0,,,trial: egress pins beside the egress channel; egress nets 60370 um against 61355 um; not taken
 signoff-5,cbcbea8,sign-off,1.437,0,0.018,0,0,807457,40041,core 2408.64 x 1606.50 um; utilization 55.9%; drop 0.21% VDD and 0.19% VSS; slack electrical clocks routing antenna grid ir pass
+signoff-rel1,b0cd64c,sign-off (whole),1.437,0,0.018,0,0,807457,40041,frozen outline before the observation stage; SIGNOFF PASS with 30 checks including the planted fault
+signoff-rel2,eceace4,sign-off (whole),1.421,0,0.081,0,0,820998,40985,observation stage after routing; SIGNOFF PASS with 30 checks; figures recorded in runs/signoff.csv
