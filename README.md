@@ -12,50 +12,50 @@ on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `2b08460` on the layout
-that `make` built from the scripts of commit `e7e9f41` (runs/008), unless a
-row names another run. Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C.
-Every timing figure has 5% OCV and 0.25 ns (setup) or 0.05 ns (hold) of
-uncertainty, on parasitics extracted from the routed layout.
+Figures come from the whole sign-off run of the layout that `make` builds
+from commit `eceace4` (runs/011), unless a row names another run. Slow is
+1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure has 5% OCV
+and 0.25 ns (setup) or 0.05 ns (hold) of uncertainty, on parasitics
+extracted from the routed layout.
 
 | Target | Specification | Result |
 |---|---|---|
-| `clk_core` | 120 MHz (8.333 ns) at the slow corner | met, worst setup slack +0.339 ns (func and mbist, slow) |
+| `clk_core` | 120 MHz (8.333 ns) at the slow corner | met, setup slack +1.495 ns in func and mbist at slow |
 | `clk_cfg`, `tck` | 60 MHz (16.666 ns) edge-aligned, 25 MHz asynchronous | met in every mode |
-| Hold | every mode at slow and fast | met, worst +0.044 ns (func and mbist, fast) |
-| Scan shift and capture | 25 MHz on both functional clocks | met, setup +1.504 ns, hold +0.090 ns |
+| Hold | every mode at slow and fast | met, worst +0.081 ns (func and mbist, fast) |
+| Scan shift and capture | 25 MHz on both functional clocks | met, setup +1.421 ns, hold +0.106 ns |
 | Sustained rate | one placement a cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) |
-| Size | about 32,000 cells | 30,974 cells synthesized (28,726 logic cells), 40,444 placed with scan, clock trees, repair and ties |
+| Size | about 32,000 cells | 30,974 cells synthesized (28,726 logic cells), 40,985 placed with scan, clock trees, repair and ties |
 | Assembly slots | 3 to 6 | 5, the count nearest 32,000 cells (runs/001) |
-| Utilization | 56% | 55.5% |
-| Outline | near 3:2 | die 2,438.88 x 1,651.86 um, core 2,419.68 x 1,614.06 um |
-| Static IR drop | 1.6% at the peak workload's power | 0.148% (1.78 mV) at 69.8 mW |
-| Scan | 8 chains within 8 flops, lockup latches between trees | 8 chains of 887 and 888 flops, 5 lockup latches, shift passes on the routed netlist (runs/009) |
-| MBIST | 13 macros within 8,000 cycles, passing on the routed netlist | all 13 pass in 5,638 cycles (runs/009) |
-| DRC, LVS | clean | 0 markers, LVS clean |
+| Utilization | 56% | 56.2% |
+| Outline | near 3:2 | die 2,427.84 x 1,644.30 um (3.99 mm2), core 2,408.64 x 1,606.50 um, frozen at RTL freeze (runs/007) |
+| Static IR drop | 1.6% at the peak workload's power | 0.214% (2.57 mV) at 70.2 mW |
+| Scan | 8 chains within 8 flops, lockup latches between trees | 8 chains of 887 and 888 flops, 5 lockup latches, shift passes on the routed netlist |
+| MBIST | 13 macros within 8,000 cycles, passing on the routed netlist | all 13 pass in 5,638 cycles |
+| Routing | no overflow, no violation | 0 global-route overflow, 0 router and DRC markers, LVS clean |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 |
 
 ## Status
 
-The whole sign-off run gives SIGNOFF PASS on that layout (runs/008), and the
-project's own checks pass on it except one. The design is not signed off,
-because that check fails:
+The sign-off command gives SIGNOFF PASS on that layout, with every check
+passing (runs/011). The design is not signed off, because one of the
+project's own checks fails on it and stands in `signoff/pending`:
 
-- The scan capture check of the SRAM inputs detects 23 of 106 sampled
-  stuck-at faults on the functional SRAM input nets (25 more cannot be
-  tested by construction). The collars' observation flops read those signals
-  upstream of the repeaters that drive the macro pins. It is listed in
-  `signoff/pending`.
+- The scan capture check of the SRAM inputs detects 63 of 108 sampled
+  stuck-at faults on the functional SRAM input nets, with 25 more that cannot
+  be tested by construction. It misses MEN stuck-at-1 on 12 pins, because
+  the collars compress the enables ahead of the wrappers' gate, the
+  stuck-at-0 of 7 tied mask pins, and one data pin that its patterns do not
+  excite (runs/010).
 
-Also open:
+The other own checks pass on the routed netlist and layout: the four-state
+reset run, the scan shift, MBIST through the TAP, the clock report and the
+TopMetal2 spacing (runs/009, runs/011). Also open:
 
-- The global route before detailed routing leaves a few edges over by one
-  track beside macro corners, and the flow goes on to detailed routing when
-  no edge is over by more than one track.
-- The project's own equivalence check of the routed netlist (outside CI) came
-  out undecided. The sign-off command's equivalence and RTL checks of the
-  final netlist pass.
+- The project's own equivalence check of the routed netlist (outside CI)
+  came out undecided. The sign-off command's equivalence and RTL checks of
+  the final netlist pass.
 - Five mutants survive. None of them can be reached at the ports while the
   memories work.
 
