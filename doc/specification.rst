@@ -638,9 +638,15 @@ the BIST ports. Every collar therefore holds scan observation flops over its
 macro's functional inputs. For each port, four flops take the XOR of the
 enables, of the address, of the data and of the mask. They are clocked
 through a clock gate only in test mode and carry a keep attribute, because
-nothing reads them until the chains are stitched. A scan shift simulation
-runs a pattern through every chain. The chain lengths are given in the
-README's results table.
+nothing reads them until the chains are stitched. Synthesis and timing
+repair leave the XOR inputs upstream of the repeaters that drive the macro
+pins, so after routing a layout stage moves each XOR input onto the net at
+the pin and holds that net against later repair. A fault on the enables
+cannot be observed this way, because the collars compress the enables ahead
+of the wrappers' gate, and a tied mask pin has no test path. A scan shift
+simulation runs a pattern through every chain, and a scan capture check
+samples stuck-at faults on the SRAM input nets. The chain lengths and the
+capture figures are given in the README's results table and status.
 
 MBIST
 ~~~~~
