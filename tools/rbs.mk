@@ -19,7 +19,8 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version
 SYNTHESIS = $(GATESYN) tools/synth.tcl
 LAYOUT = $(LAYPNR) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
-EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/eqcheck.sh
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash $(EQUIVALENCE_SCRIPT)
 
 # Check that the tools are the versions named above
 tool-versions:
