@@ -31,7 +31,7 @@ ROUTE_DIR := $(OUT)/route
 ECO_DIR := $(OUT)/eco
 FINAL_DIR := $(OUT)/final
 VIEWS_DIR := $(OUT)/views
-EQUIVALENCE_DIR := $(OUT)/eqcheck
+EQUIVALENCE_DIR := $(OUT)/equivalence
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash of its files and words changes, so that a stage reruns on
@@ -42,9 +42,9 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early eqcheck signoff clean FORCE
+.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early equivalence signoff clean FORCE
 
-all: gds views report ci-place ci-targets eqcheck
+all: gds views report ci-place ci-targets equivalence
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -216,10 +216,10 @@ $(PLACE_DIR)/check/pass: $(PLACE_DIR)/check/inputs.sha256
 	touch $@
 
 # Equivalence of the placed netlist with the RTL, scan held off
-eqcheck: $(EQUIVALENCE_DIR)/pass
+equivalence: $(EQUIVALENCE_DIR)/pass
 
 $(EQUIVALENCE_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.v $(SYNTH_DIR)/$(TOP).v $(DESIGN_FILES) tools/eqcheck.sh,$(TOOL_VERSIONS) $(DESIGN_INCLUDES))
+	$(call stamp,$(PLACE_DIR)/place.v $(SYNTH_DIR)/$(TOP).v $(DESIGN_FILES) $(EQUIVALENCE_SCRIPT),$(TOOL_VERSIONS) $(DESIGN_INCLUDES))
 
 $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 	rm -f $@
@@ -249,7 +249,7 @@ ci-signoff:
 ci-early: $(PLACE_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(TOP).early
 
-ci: ci-place ci-targets eqcheck ci-early ci-signoff
+ci: ci-place ci-targets equivalence ci-early ci-signoff
 
 # Whole sign-off of the final layout, then the project's own checks on it
 # Every check runs, and the target fails if any one failed.
