@@ -11,6 +11,7 @@ module rbs_sram_1p_512x64 (
   input  logic [63:0] din,
   input  logic [63:0] bm,
   output logic [63:0] rdata,
+  output logic        macro_men,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -21,7 +22,6 @@ module rbs_sram_1p_512x64 (
 );
 
   logic        enable;
-  logic        macro_men;
   logic        macro_bist_men;
   logic        read_issued;
   logic        read_pending;

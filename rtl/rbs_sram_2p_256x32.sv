@@ -11,6 +11,7 @@ module rbs_sram_2p_256x32 (
   input  logic [31:0] a_din,
   input  logic [31:0] a_bm,
   output logic [31:0] a_rdata,
+  output logic        a_macro_men,
   input  logic        a_bist_en,
   input  logic        a_bist_men,
   input  logic        a_bist_wen,
@@ -25,6 +26,7 @@ module rbs_sram_2p_256x32 (
   input  logic [31:0] b_din,
   input  logic [31:0] b_bm,
   output logic [31:0] b_rdata,
+  output logic        b_macro_men,
   input  logic        b_bist_en,
   input  logic        b_bist_men,
   input  logic        b_bist_wen,
@@ -35,13 +37,11 @@ module rbs_sram_2p_256x32 (
 );
 
   logic        enable;
-  logic        a_macro_men;
   logic        a_macro_bist_men;
   logic        a_read_issued;
   logic        a_read_pending;
   logic        a_read_clk;
   logic [31:0] a_dout;
-  logic        b_macro_men;
   logic        b_macro_bist_men;
   logic        b_read_issued;
   logic        b_read_pending;
