@@ -41,7 +41,7 @@
     "inc": [],
     "data": null,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=mbist", "+test=resets", "+test=collisions", "+test=descriptors", "+test=e2e", "+test=streams", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=mbist", "+test=mbist_faults", "+test=resets", "+test=collisions", "+test=descriptors", "+test=e2e", "+test=streams", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rbs_model.sv",
