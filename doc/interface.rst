@@ -464,6 +464,9 @@ through a synchronizer, both when it asserts and when it releases, and each
 domain sees the other's reset as a flag. In test mode the synchronizers are
 bypassed.
 
+While ``test_mode`` is 1, every memory enable, functional and BIST, is held at
+0, so no memory is read or written.
+
 .. list-table::
    :header-rows: 1
 
@@ -550,7 +553,11 @@ two-port macros writing through port A and reading through port B, and a
 final ``up(r0)`` through port A. The 256-word macros skip the upper
 addresses. The cycle count runs from the start of the March to ``done`` and
 is below 8,000. When the run ends, the engine is cleared as after a core
-reset: ``run`` is 0 and the wheel clear runs. Every memory then holds 0.
+reset: ``run`` is 0 and the wheel clear runs. Every selected memory then holds
+0, and the macros left out of the mask keep their contents.
+
+A run clears the failure flag and first failing address of every macro when
+it starts, so a macro left out of the mask reads flag 0 and address 0.
 
 The first failing address of a macro is the address of the first read whose
 data differs from the expected word; it is 0 when the macro passed.
