@@ -212,6 +212,9 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
 puts "floorplan: [llength $update_pins] pins west, [llength $egress_pins] east, [llength $north_pins] north and [expr {2 * $scan_chain_count}] scan pins north"
 
+# Observe the tied SRAM inputs
+observe_tied_pins
+
 # Swap the flops for scan flops ahead of the grid
 scan_swap_flops
 

@@ -58,6 +58,143 @@ proc scan_swap_flops {} {
   puts "scan: $swapped flops swapped to $scan_flop_master, $skipped of the test clock left as they are"
 }
 
+# Return the value of a tie cell that drives a net, or nothing
+proc tie_value {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  switch -glob [[[$driver getInst] getMaster] getName] {
+    sg13g2_tielo* {return 0}
+    sg13g2_tiehi* {return 1}
+  }
+  return ""
+}
+
+# Return a new gate of a kind on a list of nets, with its output net
+proc tie_gate {kind inputs prefix} {
+  global tie_gates
+  set block [ord::get_db_block]
+  set size [llength $inputs]
+  set master [expr {$kind eq "inv" ? "sg13g2_inv_1" : "sg13g2_${kind}${size}_1"}]
+  incr tie_gates
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_gate_$tie_gates]
+  set output [odb::dbNet_create $block ${prefix}_net_$tie_gates]
+  foreach net $inputs pin [lrange {A B C D} 0 [expr {$size - 1}]] {
+    [$gate findITerm $pin] connect $net
+  }
+  [$gate findITerm [expr {$kind in {and} ? "X" : "Y"}]] connect $output
+  return $output
+}
+
+# Observe the tied SRAM inputs by scan
+# Synthesis ties every constant macro input to one of two tie cells, and repair would give each pin a tie cell of
+# its own that no flop reads. Each macro instead gets its own tie cells, seven pins to a net so that the fanout
+# limit of 8 holds with the observing gate, and a gate tree reads all its tie nets into one of its collar's
+# observation flops whose input is constant. The tree gives that flop the same constant, so a stuck-at of the
+# opposite value on any tie net flips the captured bit. The tie nets are kept from repair.
+proc observe_tied_pins {} {
+  global tie_gates
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set tie_gates 0
+  set tie_nets 0
+  set tied_pins 0
+  foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+
+    # Collect the tied functional pins by value, from west to east
+    set tied [dict create 0 {} 1 {}]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![regexp {^[AB]_(MEN|WEN|REN|ADDR|DIN|BM)\M} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set value [tie_value $net]
+      if {$value eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tied $value [list $x $iterm]
+      incr tied_pins
+    }
+    if {[llength [dict get $tied 0]] + [llength [dict get $tied 1]] == 0} {
+      continue
+    }
+
+    # Find the collar flop with a constant input
+    regexp {^u_(\w+)\.u_macro$} [$macro getName] -> unit
+    set flop ""
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp "^u_collar_$unit\\.observe\\\[\\d+\\\]" $name] && [[$inst getMaster] isSequential]} {
+        set data [[$inst findITerm D] getNet]
+        if {$data ne "NULL" && [tie_value $data] ne "" && ($flop eq "" || $name < $flop_name)} {
+          set flop $inst
+          set flop_name $name
+        }
+      }
+    }
+    if {$flop eq ""} {
+      error "scan: no observation flop of u_collar_$unit has a constant input for the tied pins of [$macro getName]"
+    }
+    set constant [tie_value [[$flop findITerm D] getNet]]
+
+    # Give each group of seven pins a tie cell and net
+    set prefix u_collar_${unit}_tied
+    set ones {}
+    set zeros {}
+    foreach value {0 1} {
+      set pins [lmap entry [lsort -integer -index 0 [dict get $tied $value]] {lindex $entry 1}]
+      for {set first 0} {$first < [llength $pins]} {incr first 7} {
+        incr tie_nets
+        set tie [odb::dbInst_create $block [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
+          ${prefix}_tie_$tie_nets]
+        set net [odb::dbNet_create $block ${prefix}_tie_net_$tie_nets]
+        [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+        foreach iterm [lrange $pins $first [expr {$first + 6}]] {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lappend [expr {$value ? "ones" : "zeros"}] $net
+      }
+    }
+
+    set tie_net_list [concat $zeros $ones]
+
+    # Invert the tie-low nets four at a time, so that every tree input is 1
+    for {set first 0} {$first < [llength $zeros]} {incr first 4} {
+      set chunk [lrange $zeros $first [expr {$first + 3}]]
+      lappend ones [tie_gate [expr {[llength $chunk] == 1 ? "inv" : "nor"}] $chunk $prefix]
+    }
+
+    # Combine the inputs by AND, the last gate giving the flop its constant
+    while {[llength $ones] > 4} {
+      set next {}
+      for {set first 0} {$first < [llength $ones]} {incr first 4} {
+        set chunk [lrange $ones $first [expr {$first + 3}]]
+        lappend next [expr {[llength $chunk] == 1 ? $chunk : [tie_gate and $chunk $prefix]}]
+      }
+      set ones $next
+    }
+    if {[llength $ones] == 1} {
+      set observed [expr {$constant ? [lindex $ones 0] : [tie_gate inv $ones $prefix]}]
+    } else {
+      set observed [tie_gate [expr {$constant ? "and" : "nand"}] $ones $prefix]
+    }
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $observed
+
+    # Keep the tie nets from repair
+    foreach net $tie_net_list {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "scan: $tied_pins tied SRAM inputs on $tie_nets tie nets, read by $tie_gates gates into observation flops"
+}
+
 # Return the net on an output pin, made if the pin has none
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
