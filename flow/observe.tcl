@@ -223,6 +223,53 @@ proc move_gate_inputs {iterm macro port} {
 remove_fillers
 global_route -start_incremental
 
+# Split the pin nets that leave no room for an observing gate
+# A collar gate on a pin net adds a load, and the kit's fanout limit is 8. A net that already has 8 loads gives half
+# of them to a buffer, so that both nets carry the same signal with room for a gate, and they pair below. Tie nets
+# are left alone, because the floorplan gave each its observing gate.
+set split_cells {}
+set split_touched {}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^[AB]_(MEN|WEN|REN|ADDR|DIN|BM)\M} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $loads] < 8 || $driver eq "NULL" || [$net isSpecial] ||
+        [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master [$net getName]_split]
+    set split_net [odb::dbNet_create $block [$net getName]_split]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+      $load disconnect
+      $load connect $split_net
+    }
+    $net setDoNotTouch $kept
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend split_cells $buffer
+    lappend split_touched [$net getName] [$split_net getName]
+  }
+}
+puts "observe: [llength $split_cells] pin nets split for room"
+
 # Collect the driven functional input nets of each macro port
 set pin_keys [dict create]
 set pin_count 0
@@ -266,6 +313,80 @@ foreach inst [$block getInsts] {
     dict set flops $flop_name $inst
   }
 }
+foreach net_name $split_touched {
+  dict set touched $net_name 1
+}
+
+# Return the output of an AND-OR gate for its input values
+proc and_or_value {master values} {
+  lassign $values a1 a2 b1 b2
+  switch -glob $master {
+    sg13g2_a22oi_* {return [expr {!(($a1 && $a2) || ($b1 && $b2))}]}
+    sg13g2_o22ai_* {return [expr {!(($a1 || $a2) && ($b1 || $b2))}]}
+  }
+  return ""
+}
+
+# Rewrite the AND-OR gates of the trees that synthesis made from an exclusive-or
+# Such a gate reads both polarities of two signals, and no input could move onto a pin net without changing its
+# function. An exclusive-or of the two signals' chain roots takes its place.
+set rewritten 0
+foreach flop_name [lsort -dictionary [dict keys $flops]] {
+  foreach iterm [dict get [observe_cone [dict get $flops $flop_name]] inputs] {
+    set driver [[lindex [chain_root [$iterm getNet]] 0] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {![regexp {^sg13g2_(a22oi|o22ai)_} $master]} {
+      continue
+    }
+    set roots {}
+    set inputs {}
+    foreach pin {A1 A2 B1 B2} {
+      lassign [chain_root [[$gate findITerm $pin] getNet]] root inverted
+      if {$root ni $roots} {
+        lappend roots $root
+      }
+      lappend inputs [lsearch $roots $root] $inverted
+    }
+    if {[llength $roots] != 2} {
+      continue
+    }
+    set table {}
+    foreach {x y} {0 0 0 1 1 0 1 1} {
+      set values [lmap {index inverted} $inputs {expr {($index == 0 ? $x : $y) ^ $inverted}}]
+      lappend table [and_or_value $master $values]
+    }
+    switch -- $table {
+      {0 1 1 0} {set other sg13g2_xor2_1}
+      {1 0 0 1} {set other sg13g2_xnor2_1}
+      default {continue}
+    }
+    set output [$driver getNet]
+    set name [$gate getName]
+    set location [$gate getLocation]
+    foreach pin {A1 A2 B1 B2} {
+      dict set touched [[[$gate findITerm $pin] getNet] getName] 1
+    }
+    odb::dbInst_destroy $gate
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $other] $name]
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect [lindex $roots 0]
+    [$gate findITerm B] connect [lindex $roots 1]
+    foreach out [$gate getITerms] {
+      if {[$out isOutputSignal]} {
+        $out connect $output
+      }
+    }
+    dict set touched [$output getName] 1
+    incr rewritten
+  }
+}
+puts "observe: $rewritten AND-OR gates of the trees rewritten as exclusive-or"
+
 foreach flop_name [lsort -dictionary [dict keys $flops]] {
   set flop [dict get $flops $flop_name]
   regexp {^u_collar_(\w+)\.observe\[(\d+)\]} $flop_name -> name index
@@ -372,6 +493,195 @@ dict for {name count} $flipped {
   }
 }
 puts "observe: $changed gates changed between exclusive-or and its inverse"
+
+# Return a new gate of a master on a list of nets, with its output net
+proc observe_gate {master inputs prefix} {
+  global block added_cells touched
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_[llength $added_cells]]
+  set output [odb::dbNet_create $block ${prefix}_net_[llength $added_cells]]
+  lappend added_cells $gate
+  foreach net $inputs pin [lrange {A B C D} 0 [expr {[llength $inputs] - 1}]] {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$gate findITerm $pin] connect $net
+    $net setDoNotTouch $kept
+    dict set touched [$net getName] 1
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  dict set touched [$output getName] 1
+  return $output
+}
+
+# Pair the pin nets that no collar input reached
+# Synthesis drops collar inputs that cancel in a parity, such as a write enable beside the read enable that is its
+# inverse, or one signal that reaches several pins of a macro through repeaters. Two such nets of one macro with
+# the same logic key give an exclusive-or, or its inverse where they differ by an inversion, which is 0 in a working
+# design. A net left over pairs with an observed net of its logic, and its term then goes to another flop of the
+# collar, so that the observed net's faults don't cancel. The terms of a flop join its tree through an OR tree and
+# one exclusive-or ahead of the D pin, which keeps the flop's function.
+proc observing_flops {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+# Return the number of input pins on a net
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Return a partner of the same logic for a pin net that has none, as {net inversion}, or nothing
+# The partner is a copy of the net's driver on the same inputs, placed beside it, so that the pair gate loads no
+# weak gate further up. A net driven straight by a register has no partner.
+proc own_partner {net} {
+  global block added_cells touched
+  lassign [chain_root $net] root inverted
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
+    return ""
+  }
+  foreach input [input_pins $gate] {
+    if {[load_count [$input getNet]] >= 8} {
+      return ""
+    }
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] u_collar_partner_[llength $added_cells]]
+  set output [odb::dbNet_create $block u_collar_partner_net_[llength $added_cells]]
+  lappend added_cells $copy
+  foreach input [input_pins $gate] {
+    set input_net [$input getNet]
+    set kept [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+    $input_net setDoNotTouch $kept
+    dict set touched [$input_net getName] 1
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $output
+  dict set touched [$output getName] 1
+  return [list $output $inverted]
+}
+
+set collar_flops [dict create]
+foreach entry $cones {
+  lassign $entry flop_name macro
+  dict lappend collar_flops $macro [dict get $flops $flop_name]
+}
+set groups [dict create]
+dict for {id entries} $pin_keys {
+  lassign $id macro port key
+  foreach entry $entries {
+    dict set groups [list $macro $key] [[lindex $entry 0] getName] $entry
+  }
+}
+set added_cells {}
+set terms [dict create]
+set paired 0
+set unpaired {}
+dict for {id members} $groups {
+  lassign $id macro key
+  set open {}
+  set observed {}
+  dict for {name entry} $members {
+    if {[dict exists $pin_nets $name]} {
+      lappend observed $entry
+    } else {
+      lappend open $entry
+    }
+  }
+  if {[llength $open] == 0} {
+    continue
+  }
+  if {![dict exists $collar_flops $macro]} {
+    lappend unpaired {*}[lmap entry $open {list $macro [[lindex $entry 0] getName]}]
+    continue
+  }
+
+  # Take the nets two at a time, the last one with an observed net
+  set partner_flops {}
+  if {[llength $open] % 2 == 1} {
+    set partner ""
+    if {[llength $observed] == 0} {
+      set partner [own_partner [lindex $open end 0]]
+    }
+    if {[llength $observed] == 0 && $partner eq ""} {
+      lappend unpaired [list $macro [[lindex $open end 0] getName]]
+      set open [lrange $open 0 end-1]
+    } elseif {[llength $observed] == 0} {
+      lappend open $partner
+    } else {
+      lappend open [lindex $observed 0]
+      set partner_flops [observing_flops [lindex $observed 0 0]]
+    }
+  }
+  set target ""
+  foreach flop [dict get $collar_flops $macro] {
+    if {$flop ni $partner_flops} {
+      set target $flop
+      break
+    }
+  }
+  foreach {first second} $open {
+    lassign $first net_a inverted_a
+    lassign $second net_b inverted_b
+    set master [expr {$inverted_a == $inverted_b ? "sg13g2_xor2_1" : "sg13g2_xnor2_1"}]
+    dict lappend terms [$target getName] [observe_gate $master [list $net_a $net_b] u_collar_pair]
+    foreach net [list $net_a $net_b] {
+      dict set pin_nets [$net getName] $net
+    }
+    incr paired 2
+  }
+}
+
+# Join each flop's pair terms ahead of its D pin
+dict for {name nets} $terms {
+  set flop [$block findInst $name]
+  while {[llength $nets] > 1} {
+    set next {}
+    for {set first 0} {$first < [llength $nets]} {incr first 4} {
+      set chunk [lrange $nets $first [expr {$first + 3}]]
+      lappend next [expr {[llength $chunk] == 1 ? $chunk : [observe_gate sg13g2_or[llength $chunk]_1 $chunk u_collar_pair]}]
+    }
+    set nets $next
+  }
+  set data [$flop findITerm D]
+  set old_net [$data getNet]
+  $data disconnect
+  $data connect [observe_gate sg13g2_xor2_1 [list $old_net [lindex $nets 0]] u_collar_pair]
+}
+puts "observe: $paired pin nets paired into [dict size $terms] flops, [llength $unpaired] left without a partner"
 
 # Remove the cells that drive nothing now, back to the registers
 proc remove_unloaded {net} {
@@ -491,13 +801,80 @@ foreach cell [lreverse $cone_cells] {
   }
 }
 
+# Place the pair gates amid the cells that drive them, in the order they were made
+foreach cell $added_cells {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    incr x $driver_x
+    incr y $driver_y
+    incr count
+  }
+  if {$count > 0} {
+    $cell setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+  $cell setPlacementStatus PLACED
+}
+lappend cone_cells {*}$added_cells
+
 # Legalize the cone cells alone
 set movable [dict create]
-foreach cell [concat $cone_cells $resized_cells] {
+foreach cell [concat $cone_cells $resized_cells $split_cells] {
   dict set movable [$cell getName] 1
 }
 foreach inst [$block getInsts] {
   if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Buffer the long nets of the trees
+# A tree gate sits by the pins that it reads, and legalizing in a full channel can move it further, so the net on to
+# the next gate or the observation flop can run for hundreds of microns, past the slew limit of the smallest
+# exclusive-or. A buffer beside the driver takes that wire.
+set buffers 0
+set tree_buffers {}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach cell $cone_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [net_span $net] <= 200.0} {
+      continue
+    }
+    incr buffers
+    set buffer [odb::dbInst_create $block $buffer_master u_collar_tree_buffer_$buffers]
+    set driven [odb::dbNet_create $block u_collar_tree_buffer_net_$buffers]
+    $iterm disconnect
+    $iterm connect $driven
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$cell getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend tree_buffers $buffer
+    dict set touched [$driven getName] 1
+    dict set touched [$net getName] 1
+  }
+}
+puts "observe: $buffers long tree nets buffered"
+
+# Legalize the buffers alone
+foreach inst [$block getInsts] {
+  if {$inst ni $tree_buffers && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
