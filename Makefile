@@ -21,7 +21,8 @@ DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
 SDC_FUNC ?= constraints/func.sdc
 SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
-MODES ?= func scan_shift scan_capture mbist
+# The modes that hold test_mode at 0 come first, as flow/timing.tcl explains
+MODES ?= func mbist scan_shift scan_capture
 
 SYNTH_DIR := $(OUT)/synth
 FLOORPLAN_DIR := $(OUT)/floorplan

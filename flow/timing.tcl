@@ -10,7 +10,10 @@ proc define_mode_scenes {mode} {
 
 # Read the constraints of each mode against the built trees
 # The modes are those of sign-off, each from its own file, so that repairs see every check that sign-off times: the
-# shift paths in scan_shift, the collars in mbist. Port budgets then count from the mean arrival at the registers.
+# shift paths in scan_shift, the collars in mbist. Port budgets then count from the register nearest the mean clock
+# arrival over the scenes defined so far. Each mode's scenes are therefore defined just before its constraints are
+# read, and the modes that hold test_mode at 0 must come first: a collar's observation flop, whose clock runs only in
+# test mode, could otherwise become the reference of func or mbist and give their ports no clock latency at all.
 # A mode's constraints are read so only once with the trees in a session, since an input delay that names a
 # register can't be replaced.
 proc read_modes_with_trees {modes sdc_dir} {
@@ -19,8 +22,6 @@ proc read_modes_with_trees {modes sdc_dir} {
     if {"${mode}_[lindex $::corners 0]" ni [scene_names]} {
       define_mode_scenes $mode
     }
-  }
-  foreach mode $modes {
     read_sdc -mode $mode [file join $sdc_dir $mode.sdc]
     set_mode $mode
     foreach clock [all_clocks] {
