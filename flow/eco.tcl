@@ -91,7 +91,11 @@ if {!$editing} {
 }
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+
+# Pad only the ends that miss hold
+# Ends that meet hold by less than the margin are left alone, because padding them all costs hundreds of buffers in
+# the macro channels for paths that sign-off passes.
+repair_timing -hold -hold_margin 0.05 -hold_missed_only
 
 # Legalize the new and resized cells alone
 # Every other cell is locked, so that the routes that stay fit their pins.
