@@ -43,7 +43,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early equivalence signoff clean FORCE
+.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early equivalence signoff signoff-command own-checks clean FORCE
 
 all: gds views report ci-place ci-targets equivalence
 
@@ -252,17 +252,35 @@ ci-early: $(PLACE_DIR)/place.odb
 
 ci: ci-place ci-targets equivalence ci-early ci-signoff
 
-# Whole sign-off of the final layout, then the project's own checks on it
-# Every check runs, and the target fails if any one failed.
+# Whole sign-off of the final layout and the project's own checks on it
+# The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
+# target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 FINAL_CHECKS := xprop scan scan-capture mbist clock-report topmetal2
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
+CHECKS_LOG := $(OUT)/checks/own_checks.log
 
 signoff: gds views
+	mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(CHECKS_LOG))
+	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks
+
+signoff-command:
+	@echo "signoff: sign-off command, log in $(SIGNOFF_LOG)"
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	tail -45 $(SIGNOFF_LOG); \
+	exit $$status
+
+own-checks:
+	@echo "signoff: own checks, log in $(CHECKS_LOG)"
+	status=0; \
 	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v \
-	    CAPTURE_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
-	done; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	    CAPTURE_NETLIST=$(FINAL_DIR)/$(TOP).v; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "own-checks: $$check $$result in $$(( $$(date +%s) - start )) s"; \
+	done > $(CHECKS_LOG) 2>&1; \
+	grep "^own-checks:\|^capture: .*detected\|^capture:   " $(CHECKS_LOG) || true; \
 	exit $$status
 
 clean:
