@@ -150,13 +150,45 @@ $(FINAL_DIR)/rbs_top.gds: $(FINAL_DIR)/rbs_top.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" 2>&1 | tee $(FINAL_DIR)/gds.log
 
-# Hand-off views: abstract, timing views at three corners, netlist, parasitics and constraints
+# Hand-off views: abstract, timing views at three corners, netlist, parasitics and constraints of each mode
 # Each corner's timing view is written in a session of its own.
 VIEW_CORNERS := slow typical fast
+MODE_VIEWS := $(foreach mode,$(MODES),$(VIEWS_DIR)/rbs_top_$(mode).sdc)
+DELAY_VIEWS := $(foreach mode,scan_shift mbist,$(foreach corner,slow fast,$(VIEWS_DIR)/rbs_top_$(mode)_$(corner).sdf))
 
 views: $(VIEWS_DIR)/rbs_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rbs_top_$(corner).lib $(VIEWS_DIR)/rbs_top_$(corner).spef) \
-  $(VIEWS_DIR)/rbs_top.v $(VIEWS_DIR)/rbs_top.sdc $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt \
-  $(VIEWS_DIR)/mbist_results.txt
+  $(VIEWS_DIR)/rbs_top.v $(MODE_VIEWS) $(VIEWS_DIR)/rbs_top_clock_skew.txt $(VIEWS_DIR)/constraints.pass \
+  $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt $(VIEWS_DIR)/mbist_results.txt
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/rbs_top.def FORCE
+	$(call stamp,$(FINAL_DIR)/rbs_top.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rbs_top_$(corner).spef) \
+	  $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/views.tcl scripts/mode_views.tcl,$(TOOL_VERSIONS) $(MODES))
+
+$(VIEWS_DIR)/rbs_top_%.lib: $(VIEWS_DIR)/inputs.sha256
+	CORNER=$* STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) SDC_DIR=constraints \
+	  $(LAYOUT) -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/rbs_top.lef: $(VIEWS_DIR)/rbs_top_typical.lib
+
+$(VIEWS_DIR)/rbs_top_%.spef: $(VIEWS_DIR)/inputs.sha256
+	cp $(FINAL_DIR)/$(@F) $@
+
+$(VIEWS_DIR)/rbs_top.v: $(VIEWS_DIR)/inputs.sha256
+	cp $(FINAL_DIR)/$(@F) $@
+
+# Constraints of each mode and delays for the netlist runs, written from the final database
+$(VIEWS_DIR)/rbs_top_clock_skew.txt: $(VIEWS_DIR)/inputs.sha256
+	STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) SDC_DIR=constraints MODES="$(MODES)" \
+	  $(LAYOUT) -threads $(THREADS) scripts/mode_views.tcl 2>&1 | tee $(VIEWS_DIR)/mode_views.log
+
+$(MODE_VIEWS) $(DELAY_VIEWS): $(VIEWS_DIR)/rbs_top_clock_skew.txt
+
+# Time the final design again under the written constraints alone, against the final stage's figures
+$(VIEWS_DIR)/constraints.pass: $(MODE_VIEWS) scripts/check_mode_sdc.tcl
+	rm -f $@
+	FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) MODES="$(MODES)" \
+	  $(LAYOUT) -threads $(THREADS) scripts/check_mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/check_mode_sdc.log
+	touch $@
 
 # Test views: scan chain definition, TAP instruction map and MBIST results of the routed netlist
 $(VIEWS_DIR)/rbs_top_scan_chains.txt: $(PLACE_DIR)/scan_chains.rpt
@@ -169,22 +201,6 @@ $(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv
 
 $(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def tests/mbist/rbs_mbist_tb.sv
 	$(MAKE) --no-print-directory mbist MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_RESULTS=$@
-
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/rbs_top.def FORCE
-	$(call stamp,$(FINAL_DIR)/rbs_top.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rbs_top_$(corner).spef) \
-	  $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/views.tcl,$(TOOL_VERSIONS))
-
-$(VIEWS_DIR)/rbs_top_%.lib: $(VIEWS_DIR)/inputs.sha256
-	CORNER=$* STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) SDC_DIR=constraints \
-	  $(LAYOUT) -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
-
-$(VIEWS_DIR)/rbs_top.lef: $(VIEWS_DIR)/rbs_top_typical.lib
-
-$(VIEWS_DIR)/rbs_top_%.spef: $(VIEWS_DIR)/inputs.sha256
-	cp $(FINAL_DIR)/$(@F) $@
-
-$(VIEWS_DIR)/rbs_top.v $(VIEWS_DIR)/rbs_top.sdc: $(VIEWS_DIR)/inputs.sha256
-	cp $(FINAL_DIR)/$(@F) $@
 
 # Picture of the routed design for the documents, in 64 colours to keep it small
 picture: doc/images/rbs_top.png
