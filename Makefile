@@ -191,9 +191,12 @@ $(VIEWS_DIR)/constraints.pass: $(MODE_VIEWS) scripts/check_mode_sdc.tcl
 	touch $@
 
 # Test views: scan chain definition, TAP instruction map and MBIST results of the routed netlist
-$(VIEWS_DIR)/rbs_top_scan_chains.txt: $(PLACE_DIR)/scan_chains.rpt
-	mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(PLACE_DIR)/scan_chains.rpt $(MODE_VIEWS) scripts/scan_chains.py \
+  tests/scan/rbs_scan_tb.sv tests/scan/rbs_capture_tb.sv
+	python3 scripts/scan_chains.py $(FINAL_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.rpt $@ \
+	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --shift-constraints $(VIEWS_DIR)/rbs_top_scan_shift.sdc --capture-constraints $(VIEWS_DIR)/rbs_top_scan_capture.sdc \
+	  --shift-bench tests/scan/rbs_scan_tb.sv --capture-bench tests/scan/rbs_capture_tb.sv
 
 $(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv
 	mkdir -p $(@D)
