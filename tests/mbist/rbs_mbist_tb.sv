@@ -110,6 +110,37 @@ module rbs_mbist_tb;
     return padded;
   endfunction
 
+  // Hold one bit of one word of one macro's model after every clock, for the planted-fault run
+  // The bit is written at the falling edge, after the write of the rising edge and ahead of the next read.
+  bit planted = 1'b0;
+  int plant_macro;
+  int plant_address;
+  int plant_bit;
+  int plant_value = 1;
+
+  task automatic plant();
+    case (plant_macro)
+      0: dut.\u_value0.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[plant_address][plant_bit] = plant_value[0];
+      1: dut.\u_value1.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[plant_address][plant_bit] = plant_value[0];
+      2: dut.\u_value2.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[plant_address][plant_bit] = plant_value[0];
+      3: dut.\u_value3.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[plant_address][plant_bit] = plant_value[0];
+      4: dut.\u_layout0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      5: dut.\u_layout1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      6: dut.\u_layout2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      7: dut.\u_layout3.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      8: dut.\u_desc.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      9: dut.\u_heads.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      10: dut.\u_links.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[plant_address][plant_bit] = plant_value[0];
+      11: dut.\u_egress0.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[plant_address][plant_bit] = plant_value[0];
+      12: dut.\u_egress1.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[plant_address][plant_bit] = plant_value[0];
+      default: $fatal(1, "mbist: no macro %0d to plant a fault in", plant_macro);
+    endcase
+  endtask
+
+  always @(negedge clk_core) begin
+    if (planted) plant();
+  end
+
   // Present TMS and TDI for one rising edge of TCK, and take TDO as it stands before that edge
   task automatic tap_clock(input bit tms_value, input bit tdi_value, output logic tdo_value);
     @(negedge tck);
@@ -146,11 +177,18 @@ module rbs_mbist_tb;
   initial begin
     string results_path;
     string netlist;
+    string delays;
+    string plant_text;
     int results;
+    int expect_macro;
+    int expect_address;
+    int depth;
+    int width;
     logic [3:0] captured;
     logic [147:0] status;
     logic [147:0] unused;
     logic [12:0] failures;
+    logic [8:0] addresses[MACROS];
     int cycles;
     int polls;
     int passed;
@@ -158,14 +196,39 @@ module rbs_mbist_tb;
 
     if (!$value$plusargs("results=%s", results_path)) $fatal(1, "mbist: give the results file as +results=FILE");
     if (!$value$plusargs("netlist=%s", netlist)) netlist = "unnamed";
+    if (!$value$plusargs("delays=%s", delays)) delays = "zero delay";
+
+    // Take the planted fault and the failure that it must give
+    plant_text = "none";
+    if ($value$plusargs("plant_macro=%d", plant_macro)) begin
+      if (!$value$plusargs("plant_address=%d", plant_address)) $fatal(1, "mbist: give +plant_address with +plant_macro");
+      if (!$value$plusargs("plant_bit=%d", plant_bit)) $fatal(1, "mbist: give +plant_bit with +plant_macro");
+      void'($value$plusargs("plant_value=%d", plant_value));
+      if (plant_macro < 0 || plant_macro >= MACROS) $fatal(1, "mbist: no macro %0d to plant a fault in", plant_macro);
+      depth = plant_macro >= 11 ? 256 : 512;
+      width = plant_macro == 8 ? 64 : plant_macro inside {9, 10} ? 16 : 32;
+      if (plant_address < 0 || plant_address >= depth || plant_bit < 0 || plant_bit >= width || !(plant_value inside {0, 1}))
+        $fatal(1, "mbist: macro %0d has no bit %0d of word %0d to hold at %0d", plant_macro, plant_bit, plant_address,
+               plant_value);
+      if (!$value$plusargs("expect_macro=%d", expect_macro)) expect_macro = plant_macro;
+      if (!$value$plusargs("expect_address=%d", expect_address)) expect_address = plant_address;
+      plant_text = $sformatf("macro %0d (%s), bit %0d of address %0d held at %0d after every clock", plant_macro,
+                             MACRO_NAMES[plant_macro], plant_bit, plant_address, plant_value);
+      planted = 1'b1;
+      $display("mbist: planted fault: %s, expected to fail macro %0d alone at address %0d", plant_text, expect_macro,
+               expect_address);
+    end
 
     // Reset every domain, then leave Test-Logic-Reset for Run-Test/Idle
+    // The resets are released at a falling edge of clk_core, clear of every rising edge of the three clocks, so that
+    // a run with annotated delays meets the recovery checks of the first synchronizer stages.
     $display("mbist: resets asserted");
     repeat (25) @(posedge clk_core);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     trst_n = 1'b1;
-    $display("mbist: resets released");
+    $display("mbist: resets released at %0.0f ns", $realtime);
     repeat (5) tap_clock(1, 0, unused[0]);
     tap_clock(0, 0, unused[0]);
 
@@ -194,37 +257,52 @@ module rbs_mbist_tb;
     end while (status[1] !== 1'b1 && polls < POLL_LIMIT);
     if (status[1] !== 1'b1) $fatal(1, "mbist: done not set after %0d polls", polls);
     if (status[0] !== 1'b0) $fatal(1, "mbist: busy still set with done");
-
-    // Judge each macro and the cycle count
+    if ($isunknown(status)) $fatal(1, "mbist: MBIST_STATUS holds unknown bits: %h", status);
     failures = status[14:2];
     cycles = status[147:132];
-    if ($isunknown(status)) $fatal(1, "mbist: MBIST_STATUS holds unknown bits: %h", status);
-    passed = 0;
-    failed = 0;
+    for (int m = 0; m < MACROS; m++) addresses[m] = status[15 + 9 * m +: 9];
+
+    // Write the run's results
     results = $fopen(results_path, "w");
     if (results == 0) $fatal(1, "mbist: cannot write %s", results_path);
-    $fdisplay(results, "MBIST results of rbs_top");
-    $fdisplay(results, "");
+    $fdisplay(results, "Run: %s", planted ? "planted fault" : "fault-free");
     $fdisplay(results, "Netlist: %s", netlist);
+    $fdisplay(results, "Delays: %s", delays);
+    $fdisplay(results, "Planted fault: %s", plant_text);
     $fdisplay(results, "Algorithm: March C-, all %0d macros, started through the TAP (MBIST_CTRL)", MACROS);
     $fdisplay(results, "");
     $fdisplay(results, "%s%s%s%s%s", column("Macro", 6), column("Instance", 11), column("Contents", 21), column("Result", 7),
               "First failing address");
     for (int m = 0; m < MACROS; m++) begin
-      logic [8:0] address;
-      address = status[15 + 9 * m +: 9];
       $fdisplay(results, "%s%s%s%s%0d", column($sformatf("%0d", m), 6), column(MACRO_NAMES[m], 11),
-                column(MACRO_USES[m], 21), column(failures[m] ? "fail" : "pass", 7), address);
-      if (failures[m]) begin
-        $display("mbist: macro %0d (%s) FAILED, first failing address %0d", m, MACRO_NAMES[m], address);
-        failed++;
-      end else begin
-        $display("mbist: macro %0d (%s) passed", m, MACRO_NAMES[m]);
-        passed++;
-      end
+                column(MACRO_USES[m], 21), column(failures[m] ? "fail" : "pass", 7), addresses[m]);
     end
     $fdisplay(results, "");
     $fdisplay(results, "Cycles: %0d clk_core cycles from the start of the March to done (limit %0d)", cycles, CYCLE_LIMIT);
+
+    // Judge each macro and the cycle count
+    // In the planted-fault run the planted macro must fail at the expected address, and every other macro pass.
+    passed = 0;
+    failed = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      bit should_fail;
+      should_fail = planted && m == expect_macro;
+      if (failures[m] == should_fail && (!should_fail || addresses[m] == expect_address)) begin
+        if (failures[m]) $display("mbist: macro %0d (%s) failed at address %0d as planted", m, MACRO_NAMES[m], addresses[m]);
+        else $display("mbist: macro %0d (%s) passed", m, MACRO_NAMES[m]);
+        passed++;
+      end else begin
+        if (failures[m] && !should_fail)
+          $display("mbist: macro %0d (%s) FAILED, first failing address %0d", m, MACRO_NAMES[m], addresses[m]);
+        else if (!failures[m])
+          $display("mbist: macro %0d (%s) FAILED to fail, expected first failing address %0d", m, MACRO_NAMES[m],
+                   expect_address);
+        else
+          $display("mbist: macro %0d (%s) FAILED at address %0d, expected %0d", m, MACRO_NAMES[m], addresses[m],
+                   expect_address);
+        failed++;
+      end
+    end
     if (cycles > 0 && cycles < CYCLE_LIMIT) begin
       $display("mbist: cycle count %0d passed", cycles);
       passed++;
@@ -232,11 +310,16 @@ module rbs_mbist_tb;
       $display("mbist: cycle count %0d FAILED, limit %0d", cycles, CYCLE_LIMIT);
       failed++;
     end
-    $fdisplay(results, "Result: %s", failed == 0 ? "pass" : "fail");
+    if (planted) $fdisplay(results, "Result: %s", failed == 0 ?
+                           $sformatf("as planted, macro %0d alone failed, first at address %0d", expect_macro, expect_address) :
+                           "not as planted");
+    else $fdisplay(results, "Result: %s", failed == 0 ? "pass" : "fail");
     $fclose(results);
     $display("mbist: results written to %s", results_path);
 
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 && planted)
+      $fatal(1, "mbist: the planted fault in macro %0d at address %0d was not found as expected", plant_macro, plant_address);
     if (failed != 0) $error("mbist: %0d checks failed", failed);
     $finish;
   end
