@@ -27,19 +27,97 @@ scan:
 
 .PHONY: scan
 
-# MBIST through the TAP on the routed or placed netlist, results as a hand-off view
+# MBIST through the TAP on the routed or placed netlist, fault-free and with a planted fault, results as a hand-off view
+# The planted run holds one bit of one word of one macro's model after every clock and must find that macro alone
+# failing, at that address (MBIST_EXPECT can name another to see the run fail). On the final netlist the fault-free
+# run is repeated with the delays of each EDGE:FILE in MBIST_SDF, and a timing check violation fails it once the resets
+# are released. While a reset is asserted, the flops that it clears change their outputs at any time in the cycle, so the
+# checks of their loads, which that reset clears as well, are counted apart and do not fail the run.
 MBIST_NETLIST ?= $(OUT)/place/place.v
 MBIST_RESULTS ?= $(OUT)/views/mbist_results.txt
+MBIST_PLANT ?= +plant_macro=9 +plant_address=300 +plant_bit=5
+MBIST_EXPECT ?=
+MBIST_SDF ?= $(if $(filter $(OUT)/final/$(TOP).v,$(MBIST_NETLIST)),max:$(OUT)/views/rbs_top_mbist_slow.sdf min:$(OUT)/views/rbs_top_mbist_fast.sdf)
+MBIST_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
+  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST)
 
 mbist:
 	@echo "mbist: March C- on every macro of $(MBIST_NETLIST)"
 	@test -s $(MBIST_NETLIST) || { echo "mbist: $(MBIST_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(dir $(MBIST_RESULTS))
-	rm -f $(MBIST_RESULTS)
-	timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
-	  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +results=$(MBIST_RESULTS) +netlist=$(MBIST_NETLIST)
+	rm -f $(MBIST_RESULTS) $(MBIST_RESULTS).*
+	$(MBIST_RUN) -DFUNCTIONAL -nospecify +results=$(MBIST_RESULTS).run0
+	@echo "mbist: planted fault $(MBIST_PLANT) $(MBIST_EXPECT)"
+	$(MBIST_RUN) -DFUNCTIONAL -nospecify +results=$(MBIST_RESULTS).run9 $(MBIST_PLANT) $(MBIST_EXPECT)
+	run=1; for delays in $(MBIST_SDF); do \
+	  edge=$${delays%%:*}; file=$${delays#*:}; corner=$$(basename $$file .sdf); corner=$${corner##*_}; \
+	  echo "mbist: $$corner delays ($$edge) from $$file"; \
+	  test -s $$file || { echo "mbist: $$file is missing"; exit 1; }; \
+	  status=0; \
+	  $(MBIST_RUN) -sdf $$edge:rbs_mbist_tb.dut=$$file -tchk_report $(MBIST_RESULTS).violations$$run \
+	    +results=$(MBIST_RESULTS).run$$run "+delays=SDF, $$corner corner ($$edge), $$file" 2>&1 | tee $(MBIST_RESULTS).log || status=1; \
+	  test -s $(MBIST_RESULTS).violations$$run || { echo "mbist: no timing check report"; exit 1; }; \
+	  released=$$(sed -n 's/^mbist: resets released at \([0-9]*\) ns$$/\1/p' $(MBIST_RESULTS).log); \
+	  test -n "$$released" || { echo "mbist: no reset release found"; exit 1; }; \
+	  violations=$$(awk -v from=$$((released * 1000)) 'NR > 1 && $$1 >= from' $(MBIST_RESULTS).violations$$run | wc -l); \
+	  in_reset=$$(awk -v from=$$((released * 1000)) 'NR > 1 && $$1 < from' $(MBIST_RESULTS).violations$$run | wc -l); \
+	  annotated=$$(sed -n 's/.*coverage: \([0-9]*\) of \([0-9]*\) .*/\1 of \2 instances fully annotated/p' $(MBIST_RESULTS).log | head -1); \
+	  test -n "$$annotated" || { echo "mbist: no annotation found"; exit 1; }; \
+	  echo "mbist: $$violations timing check violations after the resets were released, $$in_reset while they were asserted"; \
+	  test $$status -eq 0 -a $$violations -eq 0 || { echo "mbist: the run with $$corner delays failed"; exit 1; }; \
+	  echo "Annotation: $$annotated" >> $(MBIST_RESULTS).run$$run; \
+	  echo "Timing check violations: $$violations after the resets were released at $$released ns," \
+	    "$$in_reset while they were asserted" >> $(MBIST_RESULTS).run$$run; \
+	  run=$$((run + 1)); \
+	done
+	{ echo "MBIST results of rbs_top"; \
+	  echo "Written by make mbist (tests/mbist/rbs_mbist_tb.sv) from runs of the simulator on the netlist below."; \
+	  for part in $(MBIST_RESULTS).run*; do echo; cat $$part; done; } > $(MBIST_RESULTS).next
+	rm -f $(MBIST_RESULTS).run* $(MBIST_RESULTS).violations* $(MBIST_RESULTS).log
+	mv $(MBIST_RESULTS).next $(MBIST_RESULTS)
+	@echo "mbist: results written to $(MBIST_RESULTS)"
 
 .PHONY: mbist
+
+# Scan shift of the routed netlist without delays and with those of each EDGE:FILE in SCAN_SDF, as a hand-off view
+# A timing check violation fails a run with delays.
+SCAN_RESULTS ?= $(OUT)/views/scan_results.txt
+SCAN_SDF ?= max:$(OUT)/views/rbs_top_scan_shift_slow.sdf min:$(OUT)/views/rbs_top_scan_shift_fast.sdf
+SCAN_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
+  tests/scan/rbs_scan_tb.sv --top rbs_scan_tb +chains=$(SCAN_CHAINS)
+
+scan-results:
+	@echo "scan-results: shift through every chain of $(SCAN_NETLIST) with and without delays"
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do test -s $$file || { echo "scan-results: $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(SCAN_RESULTS))
+	rm -f $(SCAN_RESULTS) $(SCAN_RESULTS).*
+	$(SCAN_RUN) -nospecify 2>&1 | tee $(SCAN_RESULTS).log0
+	grep -q '^8 passed, 0 failed$$' $(SCAN_RESULTS).log0
+	echo "zero delay: $$(grep -c 'passed, scan_out' $(SCAN_RESULTS).log0) chains passed" > $(SCAN_RESULTS).lines
+	for delays in $(SCAN_SDF); do \
+	  edge=$${delays%%:*}; file=$${delays#*:}; corner=$$(basename $$file .sdf); corner=$${corner##*_}; \
+	  echo "scan-results: $$corner delays ($$edge) from $$file"; \
+	  test -s $$file || { echo "scan-results: $$file is missing"; exit 1; }; \
+	  status=0; \
+	  $(SCAN_RUN) -sdf $$edge:rbs_scan_tb.dut=$$file -tchk_report $(SCAN_RESULTS).violations 2>&1 | tee $(SCAN_RESULTS).log || status=1; \
+	  grep -q '^8 passed, 0 failed$$' $(SCAN_RESULTS).log || status=1; \
+	  test -s $(SCAN_RESULTS).violations || { echo "scan-results: no timing check report"; exit 1; }; \
+	  violations=$$(tail -n +2 $(SCAN_RESULTS).violations | wc -l); \
+	  echo "scan-results: $$violations timing check violations"; \
+	  test $$status -eq 0 -a $$violations -eq 0 || { echo "scan-results: the run with $$corner delays failed"; exit 1; }; \
+	  annotated=$$(sed -n 's/.*coverage: \([0-9]*\) of \([0-9]*\) .*/\1 of \2 instances fully annotated/p' $(SCAN_RESULTS).log | head -1); \
+	  test -n "$$annotated" || { echo "scan-results: no annotation found"; exit 1; }; \
+	  echo "SDF, $$corner corner ($$edge): $$(grep -c 'passed, scan_out' $(SCAN_RESULTS).log) chains passed," \
+	    "$$violations timing check violations, $$annotated, $$file" >> $(SCAN_RESULTS).lines; \
+	done
+	{ echo "Scan shift results of rbs_top"; \
+	  echo "Written by make scan-results (tests/scan/rbs_scan_tb.sv) from runs of the simulator on $(SCAN_NETLIST)"; \
+	  echo "with the chains of $(SCAN_CHAINS)."; echo; cat $(SCAN_RESULTS).lines; } > $(SCAN_RESULTS).next
+	rm -f $(SCAN_RESULTS).log* $(SCAN_RESULTS).lines $(SCAN_RESULTS).violations
+	mv $(SCAN_RESULTS).next $(SCAN_RESULTS)
+	@echo "scan-results: results written to $(SCAN_RESULTS)"
+
+.PHONY: scan-results
 
 # Clock report and utilization of the final layout, one scene for each corner
 CLOCK_DEF ?= $(OUT)/final/$(TOP).def
