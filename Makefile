@@ -150,7 +150,7 @@ $(FINAL_DIR)/rbs_top.gds: $(FINAL_DIR)/rbs_top.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top_name=$(TOP) -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" 2>&1 | tee $(FINAL_DIR)/gds.log
 
-# Hand-off views: abstract, timing views at three corners, netlist, parasitics and constraints of each mode
+# Hand-off views: abstract, timing views at three corners, netlist, parasitics, constraints of each mode and test views
 # Each corner's timing view is written in a session of its own.
 VIEW_CORNERS := slow typical fast
 MODE_VIEWS := $(foreach mode,$(MODES),$(VIEWS_DIR)/rbs_top_$(mode).sdc)
@@ -158,7 +158,7 @@ DELAY_VIEWS := $(foreach mode,scan_shift mbist,$(foreach corner,slow fast,$(VIEW
 
 views: $(VIEWS_DIR)/rbs_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rbs_top_$(corner).lib $(VIEWS_DIR)/rbs_top_$(corner).spef) \
   $(VIEWS_DIR)/rbs_top.v $(MODE_VIEWS) $(VIEWS_DIR)/rbs_top_clock_skew.txt $(VIEWS_DIR)/constraints.pass \
-  $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt $(VIEWS_DIR)/mbist_results.txt
+  $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt $(VIEWS_DIR)/mbist_results.txt $(VIEWS_DIR)/scan_results.txt
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/rbs_top.def FORCE
 	$(call stamp,$(FINAL_DIR)/rbs_top.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rbs_top_$(corner).spef) \
@@ -190,7 +190,7 @@ $(VIEWS_DIR)/constraints.pass: $(MODE_VIEWS) scripts/check_mode_sdc.tcl
 	  $(LAYOUT) -threads $(THREADS) scripts/check_mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/check_mode_sdc.log
 	touch $@
 
-# Test views: scan chain definition, TAP instruction map and MBIST results of the routed netlist
+# Test views: scan chain definition, TAP instruction map, and the MBIST and scan shift results of the routed netlist
 $(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(PLACE_DIR)/scan_chains.rpt $(MODE_VIEWS) scripts/scan_chains.py \
   tests/scan/rbs_scan_tb.sv tests/scan/rbs_capture_tb.sv
 	python3 scripts/scan_chains.py $(FINAL_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.rpt $@ \
@@ -202,8 +202,11 @@ $(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv
 	mkdir -p $(@D)
 	python3 scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv $@
 
-$(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def tests/mbist/rbs_mbist_tb.sv
+$(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def $(DELAY_VIEWS) tests/mbist/rbs_mbist_tb.sv
 	$(MAKE) --no-print-directory mbist MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_RESULTS=$@
+
+$(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEWS) tests/scan/rbs_scan_tb.sv
+	$(MAKE) --no-print-directory scan-results SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$< SCAN_RESULTS=$@
 
 # Picture of the routed design for the documents, in 64 colours to keep it small
 picture: doc/images/rbs_top.png
