@@ -121,6 +121,134 @@ foreach layer $layers {
   }
 }
 
+# Return the pin layers of a master's terminal
+proc pin_layers {mterm} {
+  global pin_layer_names
+  set key [[$mterm getMaster] getName]/[$mterm getName]
+  if {![info exists pin_layer_names($key)]} {
+    set names {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL"} {
+          lappend names [[$shape getTechLayer] getName]
+        }
+      }
+    }
+    set pin_layer_names($key) [lsort -unique $names]
+  }
+  return $pin_layer_names($key)
+}
+
+# Return whether a guide on the layer overlaps the box
+proc guide_overlaps {guide_boxes layer box} {
+  if {![dict exists $guide_boxes $layer]} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  foreach guide_box [dict get $guide_boxes $layer] {
+    lassign $guide_box gx0 gy0 gx1 gy1
+    if {$x1 > $gx0 && $x0 < $gx1 && $y1 > $gy0 && $y0 < $gy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the pins that no guide of their net reaches on the pin's own layers
+# The router routes such a net again while it counts, and the demand would then no longer be that of the stored
+# guides. Detailed routing adds antenna diodes after the global route, and their pins are the only ones accepted.
+set diode_pins {}
+set stray_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guide_boxes [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict lappend guide_boxes [[$guide getLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[dict size $guide_boxes] == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set pin_box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    set reached 0
+    foreach layer_name [pin_layers [$iterm getMTerm]] {
+      if {[guide_overlaps $guide_boxes $layer_name $pin_box]} {
+        set reached 1
+        break
+      }
+    }
+    if {$reached} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend stray_pins "$pin_name on [$net getName]"
+      continue
+    }
+
+    # Count the gcells between the diode and the nearest guide of its net
+    set px0 [$grid getXIdx [$pin xMin]]
+    set px1 [$grid getXIdx [$pin xMax]]
+    set py0 [$grid getYIdx [$pin yMin]]
+    set py1 [$grid getYIdx [$pin yMax]]
+    set distance ""
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set gx0 [$grid getXIdx [expr {[$box xMin] + 1}]]
+      set gx1 [$grid getXIdx [expr {[$box xMax] - 1}]]
+      set gy0 [$grid getYIdx [expr {[$box yMin] + 1}]]
+      set gy1 [$grid getYIdx [expr {[$box yMax] - 1}]]
+      set gap [expr {max(0, $gx0 - $px1, $px0 - $gx1) + max(0, $gy0 - $py1, $py0 - $gy1)}]
+      if {$distance eq "" || $gap < $distance} {
+        set distance $gap
+      }
+    }
+    lappend diode_pins [list $iterm $net $pin_name $distance]
+  }
+  foreach bterm [$net getBTerms] {
+    set reached 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[guide_overlaps $guide_boxes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+          set reached 1
+          break
+        }
+      }
+    }
+    if {!$reached} {
+      lappend stray_pins "port [$bterm getName]"
+    }
+  }
+}
+if {[llength $stray_pins] > 0} {
+  error "channels: [llength $stray_pins] pins other than antenna diodes lie outside the guides of their nets,\
+    first [lindex $stray_pins 0]"
+}
+set diode_reach 0
+foreach entry $diode_pins {
+  incr diode_reach [lindex $entry 3]
+}
+if {[llength $diode_pins] == 0} {
+  puts "channels: the guides of every net reach all of its pins"
+} else {
+  puts "channels: [llength $diode_pins] antenna diode pins outside the guides of their nets, which leave out\
+    a demand of at least $diode_reach"
+}
+
+# Take those diodes off their nets in memory, so that the router keeps every stored guide
+foreach entry $diode_pins {
+  lassign $entry iterm net
+  set untouchable [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $untouchable
+}
+
 # Have the router count its gcell usage again from the guides, with the detailed wires taken off in memory
 # Only a complete global route writes the usage into the design, so after an incremental route (as in an ECO) the
 # stored figures are those of an earlier route. The router treats drawn signal wires as blockages, and with them in
@@ -140,9 +268,9 @@ if {[$grid getGridX] ne [lrange $grid_x 0 end-1] || [$grid getGridY] ne [lrange 
   error "channels: the router changed the gcell grid while counting its usage again"
 }
 
-# Check that the router kept the demand of the guides as it was
-count_demand recount
-set kept [expr {[array size recount] == [array size demand]}]
+# Check that the router kept the guides and their demand as they were
+set recount_guides [lindex [count_demand recount] 0]
+set kept [expr {$recount_guides == $guide_count && [array size recount] == [array size demand]}]
 foreach {key crossing} [array get demand] {
   if {![info exists recount($key)] || $recount($key) != $crossing} {
     set kept 0
@@ -460,7 +588,30 @@ puts $report "Both come from the router's gcell usage, which the router counted 
 puts $report "The usage stored in the layout differs from that count in $stale gcell layers."
 puts $report [format "Over the whole grid the router's usage exceeds capacity by %.0f tracks in %d gcell layers." $excess \
   $excess_gcells]
+if {[llength $diode_pins] == 0} {
+  puts $report "The guides of every net reach all of its pins."
+} else {
+  puts $report "The guides do not reach [llength $diode_pins] antenna diode pins, as where detailed routing adds"
+  puts $report "diodes after the global route. The diodes were taken off their nets for the count, so that the router"
+  puts $report "kept every stored guide, and the demand is that of the stored guides."
+  if {$diode_reach == 0} {
+    puts $report "Each diode lies in a gcell that the guides of its net cover, so reaching it needs no gcell edge"
+    puts $report "crossing."
+  } else {
+    puts $report "Reaching them from the guides adds a demand of at least $diode_reach in all, which the figures"
+    puts $report "leave out."
+  }
+}
 puts $report ""
+if {[llength $diode_pins] > 0} {
+  puts $report "Antenna diode pins outside the guides of their nets"
+  puts $report [format "%-32s %-32s %12s" Pin Net "Gcells away"]
+  foreach entry $diode_pins {
+    lassign $entry iterm net pin_name distance
+    puts $report [format "%-32s %-32s %12d" $pin_name [$net getName] $distance]
+  }
+  puts $report ""
+}
 puts $report "Macros (um)"
 puts $report [format "%-24s %-34s %8s %8s %8s %8s" Macro Master X0 Y0 X1 Y1]
 foreach inst $macros {
