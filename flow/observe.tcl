@@ -250,7 +250,7 @@ foreach inst [$block getInsts] {
         [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $buffer_master [$net getName]_split]
+    set buffer [odb::dbInst_create $block $buffer_master [$net getName]_split_buffer]
     set split_net [odb::dbNet_create $block [$net getName]_split]
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0

@@ -122,7 +122,10 @@ if {$failing} {
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.05
+
+  # Pad only the ends under the hold margin, to the margin
+  # Padding every end further added about 500 hold buffers here, mostly on shift paths in the macro channels.
+  repair_timing -hold -hold_margin 0.05 -hold_missed_only
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
