@@ -208,6 +208,15 @@ $(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def $(DELAY_VIEWS) tests/mb
 $(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEWS) tests/scan/rbs_scan_tb.sv
 	$(MAKE) --no-print-directory scan-results SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$< SCAN_RESULTS=$@
 
+# Table of the abstract's pins in the integration notes
+# LAYOUT_COMMIT names the commit whose layout the build holds, which the table cites.
+.PHONY: pin-table
+
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+pin-table: $(VIEWS_DIR)/rbs_top.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< doc/integration.rst --commit $(LAYOUT_COMMIT)
+
 # Picture of the routed design for the documents, in 64 colours to keep it small
 picture: doc/images/rbs_top.png
 
