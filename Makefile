@@ -36,10 +36,10 @@ EQUIVALENCE_DIR := $(OUT)/equivalence
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash of its files and words changes, so that a stage reruns on
-# an edit and not on a date.
+# an edit and not on a date. The hashes leave out the file names, so that a copied build folder stays current.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.next
+	@{ for file in $(1); do sha256sum < $$file; done; echo '$(2)'; } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
