@@ -152,13 +152,16 @@ topmetal2:
 CAPTURE_NETLIST ?= $(OUT)/place/place.v
 CAPTURE_CHAINS ?= $(OUT)/place/scan_chains.rpt
 CAPTURE_DIR ?= $(OUT)/checks/scan_capture
-CAPTURE_PATTERNS ?= 8
+CAPTURE_LIBERTY ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CAPTURE_SAMPLE ?= 0
+CAPTURE_PINS ?=
 
 scan-capture:
 	@echo "scan-capture: SRAM input faults in $(CAPTURE_NETLIST)"
 	@for file in $(CAPTURE_NETLIST) $(CAPTURE_CHAINS); do test -s $$file || { echo "scan-capture: $$file is missing"; exit 1; }; done
-	timeout 1800 python3 tests/scan/capture_faults.py $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_DIR) \
-	  $(foreach file,$(CELL_MODELS) $(SRAM_MODELS),--library $(file)) --patterns $(CAPTURE_PATTERNS) --jobs $(CHECK_THREADS) \
+	timeout 7200 python3 tests/scan/capture_faults.py $(CAPTURE_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_DIR) \
+	  $(foreach file,$(CELL_MODELS) $(SRAM_MODELS),--library $(file)) --liberty $(CAPTURE_LIBERTY) \
+	  --sample $(CAPTURE_SAMPLE) $(if $(CAPTURE_PINS),--pins '$(CAPTURE_PINS)') --jobs $(CHECK_THREADS) \
 	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
 
 .PHONY: scan-capture
