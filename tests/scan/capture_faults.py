@@ -3,7 +3,10 @@
 
 import argparse
 import collections
+import itertools
+import math
 import os
+import random
 import re
 import subprocess
 import sys
@@ -12,8 +15,12 @@ import time
 FUNCTIONAL = re.compile(r"^[AB]_(MEN|WEN|REN|ADDR|DIN|BM)$")
 TIE_CELLS = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 
-# Sampled pins of each macro, port B only where the macro has one
-SAMPLE_PINS = [("A", "ADDR", 3), ("A", "DIN", 5), ("A", "BM", 5), ("A", "MEN", None), ("B", "ADDR", 3), ("B", "MEN", None)]
+# Inputs that the capture bench holds, all others draw a new random value for each pattern
+HELD_INPUTS = {"test_mode": 1, "scan_en": 0, "rst_core_n": 1, "rst_cfg_n": 1, "trst_n": 0, "tick": 0, "tck": 0,
+               "tms": 1, "tdi": 0}
+
+# Expected number of detectable faults that the patterns leave unexcited, over the whole list
+ESCAPE_BOUND = 0.05
 
 
 def pin_name(pin, index, width):
@@ -68,6 +75,61 @@ class Netlist:
 
     def kind(self, name):
         return self.cells[name][0] if name in self.cells else "port"
+
+    # Chance that a net is 1 in the capture cycle, with every scan flop loaded at random
+    # Gate inputs count as independent, so reconvergent logic is estimated. Constants from held inputs, tie cells
+    # and flops held in reset are exact.
+    def probability(self, net, functions, memo):
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            inputs, evaluate = self.evaluation(current, functions)
+            waiting = [source for source in inputs if source not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = evaluate([memo[source] for source in inputs])
+            stack.pop()
+        return memo[net]
+
+    # Return the nets that a net's value depends on, and how it follows from their chances
+    def evaluation(self, net, functions):
+        constant = re.match(r"1'b([01])$", net)
+        if constant:
+            return [], lambda values: float(constant.group(1))
+        if net not in self.driver:
+            port = re.sub(r"\[\d+\]$", "", plain(net))
+            return [], lambda values: float(HELD_INPUTS.get(port, 0.5))
+        name, pin = self.driver[net]
+        kind, pins = self.cells[name]
+        if kind in TIE_CELLS:
+            return [], lambda values: float(TIE_CELLS[kind])
+        if kind.startswith("sg13g2_dfrbpq") and "RESET_B" in pins:
+            reset = pins["RESET_B"][0]
+            return [reset], lambda values: 0.0 if values[0] == 0.0 else 0.5
+        function = functions.get(kind, {}).get(pin)
+        if function is None:
+            return [], lambda values: 0.5
+        names = sorted(set(re.findall(r"[A-Za-z_]\w*", function)) - {"and", "or", "not"})
+        sources = [pins[input_pin][0] for input_pin in names]
+        expression = compile(function.strip(), kind, "eval")
+
+        def evaluate(values):
+            total = 0.0
+            for bits in itertools.product((0, 1), repeat=len(names)):
+                weight = 1.0
+                for bit, value in zip(bits, values):
+                    weight *= value if bit else 1.0 - value
+                if weight and eval(expression, {}, dict(zip(names, bits))):
+                    total += weight
+            return total
+
+        return sources, evaluate
 
     def macros(self):
         return sorted(name for name, (kind, pins) in self.cells.items() if kind.startswith("RM_"))
@@ -149,6 +211,33 @@ def read_outputs(libraries):
     return outputs
 
 
+# Read the function of each combinational output from the Liberty file, as a Python expression
+def read_functions(path):
+    functions = {}
+    cell = None
+    pin = None
+    for line in open(path):
+        found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            cell = found.group(1)
+            functions[cell] = {}
+            continue
+        found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if found and cell and pin:
+            function = found.group(1)
+            if re.search(r"\bIQN?\b", function):
+                continue
+            function = function.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+            functions[cell][pin] = function
+    if not functions:
+        sys.exit(f"capture: no cell functions read from {path}")
+    return functions
+
+
 class Fault:
     def __init__(self, net, value, pins, driver, tie):
         self.net = net
@@ -161,6 +250,7 @@ class Fault:
         self.shift = False
         self.detection = None
         self.unknown = 0
+        self.excitation = None
 
     def name(self):
         return f"{self.pins[0]} stuck-at-{self.value}"
@@ -181,6 +271,8 @@ def census(netlist):
                 driver = netlist.driver.get(net, ("port", ""))[0]
                 if netlist.kind(driver) in TIE_CELLS or net.startswith("1'b"):
                     counts["tied"] += 1
+                    if netlist.cone(net, False)[1]:
+                        counts["tied observed"] += 1
                     continue
                 affected, observers, shift = netlist.cone(net, False)
                 if shift:
@@ -197,33 +289,56 @@ def census(netlist):
     driven = totals["pins"] - totals["tied"]
     print(f"capture:   {'all':<10} {totals['pins']:4} {totals['tied']:4} {totals['collar']:4} {totals['flops']:4} "
           f"{totals['shift']:4} {totals['none']:4}")
-    print(f"capture: {totals['collar']} of {driven} driven functional input nets reach a collar's observation flop, "
+    print(f"capture: {totals['collar']} of {driven} driven functional input pins reach a collar's observation flop, "
           f"{totals['collar'] + totals['flops'] + totals['shift']} reach any scan flop, {totals['none']} reach none")
+    print(f"capture: {totals['tied observed']} of {totals['tied']} tied functional input pins reach an observation flop")
 
 
-# Pick the sampled faults, one for each net and value
-def sample(netlist):
+# List a fault for each value on every net that drives a functional macro input, tie nets included
+def fault_list(netlist):
     faults = {}
     for macro in netlist.macros():
-        for port, pin, index in SAMPLE_PINS:
-            net = netlist.net_of(macro, port, pin, index)
-            if net is None:
+        for pin, nets in sorted(netlist.cells[macro][1].items()):
+            if not FUNCTIONAL.match(pin):
                 continue
-            label = f"{plain(macro).split('.')[0]} {port}_{pin}" + ("" if index is None else f"[{index}]")
-            driver = netlist.driver.get(net)
-            if driver is None:
-                sys.exit(f"capture: net {net} of {label} has no driver")
-            tie = TIE_CELLS.get(netlist.kind(driver[0]))
-            for value in (0, 1):
-                key = (net, value)
-                if key in faults:
-                    faults[key].pins.append(label)
-                else:
-                    faults[key] = Fault(net, value, [label], driver, tie)
-    faults = list(faults.values())
+            for position, net in enumerate(nets):
+                label = f"{plain(macro).split('.')[0]} {pin_name(pin, len(nets) - 1 - position, len(nets))}"
+                driver = netlist.driver.get(net)
+                if driver is None:
+                    sys.exit(f"capture: net {net} of {label} has no driver")
+                tie = TIE_CELLS.get(netlist.kind(driver[0]))
+                for value in (0, 1):
+                    key = (net, value)
+                    if key in faults:
+                        faults[key].pins.append(label)
+                    else:
+                        faults[key] = Fault(net, value, [label], driver, tie)
+    return list(faults.values())
+
+
+# Derive the pattern count from the chance that each fault is excited
+# Every tree between a macro input net and its observation flop passes a change on in every pattern: parity trees
+# do so by construction, and the OR and AND trees of the pair and tie terms do because all their other inputs hold
+# the value that lets it through in a working design. A fault is then detected in a pattern when that pattern drives
+# its net to the opposite of the stuck value, which happens with chance q. N patterns leave it undetected with
+# chance (1 - q)^N, so N = ln(bound / F) / ln(1 - q_min) keeps the expected number of undetected faults among F
+# below the bound.
+def pattern_count(faults, netlist, functions):
+    memo = {}
     for fault in faults:
-        fault.affected, fault.observers, fault.shift = netlist.cone(fault.net, True)
-    return faults
+        one = netlist.probability(fault.net, functions, memo)
+        fault.excitation = one if fault.value == 0 else 1.0 - one
+    excited = [fault for fault in faults if fault.excitation > 0.0]
+    if not excited:
+        sys.exit("capture: no fault can be excited")
+    lowest = min(excited, key=lambda fault: fault.excitation)
+    count = math.ceil(math.log(ESCAPE_BOUND / len(excited)) / math.log(1.0 - lowest.excitation))
+    print(f"capture: {len(excited)} faults can be excited, the least often {lowest.name()} (net {lowest.net}) "
+          f"with q = {lowest.excitation:.4f}")
+    print(f"capture: N = ln({ESCAPE_BOUND} / {len(excited)}) / ln(1 - {lowest.excitation:.4f}) = {count} patterns")
+    histogram = collections.Counter(round(fault.excitation, 3) for fault in excited)
+    print("capture: excitation chances: " + ", ".join(f"{q} x{n}" for q, n in sorted(histogram.items())[:12]))
+    return count
 
 
 # Group faults whose captured flops do not overlap, so that one run serves them all
@@ -322,7 +437,10 @@ def main():
     parser.add_argument("chains")
     parser.add_argument("work")
     parser.add_argument("--library", action="append", default=[])
-    parser.add_argument("--patterns", type=int, default=4)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--sample", type=int, default=0)
+    parser.add_argument("--pins", default="", help="only the faults whose pins match this expression")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     if "--" not in sys.argv:
         sys.exit("capture: give the simulator command after --")
@@ -336,8 +454,20 @@ def main():
     netlist = Netlist(options.netlist, options.library)
     census(netlist)
 
-    # Sample the faults and share runs among them
-    faults = sample(netlist)
+    # List the faults, or a sample of them, and derive the pattern count
+    faults = fault_list(netlist)
+    print(f"capture: {len(faults)} faults on {len(set(f.net for f in faults))} nets that drive functional macro inputs")
+    if options.pins:
+        faults = [fault for fault in faults if any(re.search(options.pins, pin) for pin in fault.pins)]
+        print(f"capture: {len(faults)} of them on pins that match {options.pins}")
+    if options.sample:
+        faults = random.Random(options.seed).sample(faults, min(options.sample, len(faults)))
+        print(f"capture: {len(faults)} of them sampled with seed {options.seed}")
+    options.patterns = pattern_count(faults, netlist, read_functions(options.liberty))
+
+    # Share runs among faults whose captured flops do not overlap
+    for fault in faults:
+        fault.affected, fault.observers, fault.shift = netlist.cone(fault.net, True)
     batches = group(faults)
     print(f"capture: {len(faults)} faults on {len(set(f.net for f in faults))} nets of {len(netlist.macros())} macros, "
           f"{len(batches)} faulty copies")
@@ -387,7 +517,9 @@ def main():
     passed = 0
     failed = 0
     detected = 0
+    classes = collections.defaultdict(collections.Counter)
     for fault in faults:
+        macro = fault.pins[0].split()[0]
         shared = f" (net {fault.net}, also {', '.join(fault.pins[1:])})" if len(fault.pins) > 1 else f" (net {fault.net})"
         if fault.detection is not None:
             pattern, flop = fault.detection
@@ -395,16 +527,21 @@ def main():
             print(f"capture: {fault.name()}{shared} detected by {how} in pattern {pattern} at {flop}")
             passed += 1
             detected += 1
+            classes[macro]["detected"] += 1
             continue
         listed = None
         if fault.tie == fault.value:
-            listed = f"the pin is tied to {fault.value}, so this is the fault-free netlist"
-        elif fault.pins[0].endswith("_MEN") and fault.value == 0:
-            listed = "the wrapper holds MEN at 0 in test mode, so stuck-at-0 is never excited"
+            listed = "tied"
+            reason = f"the pin is tied to {fault.value}, so this is the fault-free netlist"
+        elif fault.pins[0].endswith("_MEN") and fault.value == 0 and fault.excitation == 0.0:
+            listed = "held"
+            reason = "the wrapper holds MEN at 0 in test mode, so stuck-at-0 is never excited"
         if listed:
-            print(f"capture: {fault.name()}{shared} not detected, listed: {listed}")
+            print(f"capture: {fault.name()}{shared} not detected, listed: {reason}")
             passed += 1
+            classes[macro][listed] += 1
             continue
+        classes[macro]["missed"] += 1
         reach, observers, shift = netlist.cone(fault.net, False)
         if fault.tie is not None:
             reason = f"tied to {fault.tie} by {fault.driver[0]}, and only the macro reads the net"
@@ -421,6 +558,15 @@ def main():
             reason += f", {fault.unknown} bits unknown"
         print(f"capture: {fault.name()}{shared} NOT DETECTED: {reason}")
         failed += 1
+
+    # Count the classes by macro
+    print("capture: faults by macro: detected, untestable as tied value, untestable as enable held in test mode, missed")
+    totals = collections.Counter()
+    for macro in sorted(classes):
+        counts = classes[macro]
+        totals.update(counts)
+        print(f"capture:   {macro:<10} {counts['detected']:5} {counts['tied']:5} {counts['held']:5} {counts['missed']:5}")
+    print(f"capture:   {'all':<10} {totals['detected']:5} {totals['tied']:5} {totals['held']:5} {totals['missed']:5}")
 
     if unexplained:
         print(f"capture: {unexplained} differing bits lie outside the cone of every fault of their copy")
