@@ -559,38 +559,95 @@ proc load_count {net} {
   return $count
 }
 
-# Return a partner of the same logic for a pin net that has none, as {net inversion}, or nothing
-# The partner is a copy of the net's driver on the same inputs, placed beside it, so that the pair gate loads no
-# weak gate further up. A net driven straight by a register has no partner.
-proc own_partner {net} {
-  global block added_cells touched
-  lassign [chain_root $net] root inverted
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set gate [$driver getInst]
-  if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
-    return ""
-  }
-  foreach input [input_pins $gate] {
-    if {[load_count [$input getNet]] >= 8} {
-      return ""
+# Return whether a net drives another through repeaters
+proc feeds {upstream net} {
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq $upstream} {
+      return 1
     }
   }
-  set copy [odb::dbInst_create $block [$gate getMaster] u_collar_partner_[llength $added_cells]]
-  set output [odb::dbNet_create $block u_collar_partner_net_[llength $added_cells]]
-  lappend added_cells $copy
-  foreach input [input_pins $gate] {
-    set input_net [$input getNet]
-    set kept [$input_net isDoNotTouch]
-    $input_net setDoNotTouch 0
-    [$copy findITerm [[$input getMTerm] getName]] connect $input_net
-    $input_net setDoNotTouch $kept
-    dict set touched [$input_net getName] 1
+  return 0
+}
+
+# Return a partner of the same logic for a pin net that has none, as {net inversion}, or nothing
+# The partner is a copy of the net's driver on the same inputs, placed beside it, so that the pair gate loads no
+# weak gate further up. Where the driver's inputs have no room, the repeaters up to the first cell with room are
+# copied too. Where the chain starts at a register, a pin net of the same logic at another macro serves, which
+# another collar observes, so that the two terms of a fault cannot cancel.
+proc own_partner {net macro key} {
+  global block added_cells touched pin_keys
+  lassign [chain_root $net] root inverted
+
+  # Walk up to the first cell whose inputs have room
+  set chain {}
+  set current $net
+  while {1} {
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} {
+      set chain {}
+      break
+    }
+    set gate [$driver getInst]
+    lappend chain $driver
+    set room 1
+    foreach input [input_pins $gate] {
+      if {[load_count [$input getNet]] >= 8} {
+        set room 0
+      }
+    }
+    if {$room} {
+      break
+    }
+    if {![is_repeater $gate] || [llength $chain] >= 8} {
+      set chain {}
+      break
+    }
+    set current [[$gate findITerm A] getNet]
   }
-  [$copy findITerm [[$driver getMTerm] getName]] connect $output
-  dict set touched [$output getName] 1
+
+  # Take a pin net of another macro where no copy can be made
+  if {[llength $chain] == 0} {
+    dict for {id entries} $pin_keys {
+      lassign $id other_macro other_port other_key
+      if {$other_macro eq $macro || $other_key ne $key} {
+        continue
+      }
+      foreach entry $entries {
+        set other [lindex $entry 0]
+        if {[load_count $other] < 8 && ![feeds $net $other] && ![feeds $other $net]} {
+          return $entry
+        }
+      }
+    }
+    return ""
+  }
+
+  # Copy the chain from that cell down
+  set output ""
+  foreach driver [lreverse $chain] {
+    set gate [$driver getInst]
+    set copy [odb::dbInst_create $block [$gate getMaster] u_collar_partner_[llength $added_cells]]
+    set copy_net [odb::dbNet_create $block u_collar_partner_net_[llength $added_cells]]
+    lappend added_cells $copy
+    foreach input [input_pins $gate] {
+      set input_net [expr {$output eq "" ? [$input getNet] : $output}]
+      set kept [$input_net isDoNotTouch]
+      $input_net setDoNotTouch 0
+      [$copy findITerm [[$input getMTerm] getName]] connect $input_net
+      $input_net setDoNotTouch $kept
+      dict set touched [$input_net getName] 1
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    dict set touched [$copy_net getName] 1
+    set output $copy_net
+  }
   return [list $output $inverted]
 }
 
@@ -630,11 +687,17 @@ dict for {id members} $groups {
   }
 
   # Take the nets two at a time, the last one with an observed net
+  # Failing that, the last one pairs with a copy of its driver, or with the first net of its group, whose two terms
+  # then meet in the OR tree and can't cancel.
   set partner_flops {}
   if {[llength $open] % 2 == 1} {
     set partner ""
     if {[llength $observed] == 0} {
-      set partner [own_partner [lindex $open end 0]]
+      set partner [own_partner [lindex $open end 0] $macro $key]
+    }
+    if {[llength $observed] == 0 && $partner eq "" && [llength $open] >= 3 &&
+        ![feeds [lindex $open 0 0] [lindex $open end 0]] && ![feeds [lindex $open end 0] [lindex $open 0 0]]} {
+      set partner [lindex $open 0]
     }
     if {[llength $observed] == 0 && $partner eq ""} {
       lappend unpaired [list $macro [[lindex $open end 0] getName]]
@@ -654,14 +717,32 @@ dict for {id members} $groups {
     }
   }
   foreach {first second} $open {
-    lassign $first net_a inverted_a
-    lassign $second net_b inverted_b
-    set master [expr {$inverted_a == $inverted_b ? "sg13g2_xor2_1" : "sg13g2_xnor2_1"}]
-    dict lappend terms [$target getName] [observe_gate $master [list $net_a $net_b] u_collar_pair]
-    foreach net [list $net_a $net_b] {
-      dict set pin_nets [$net getName] $net
+    set pairs [list [list $first $second]]
+
+    # Give each net a partner of its own where one drives the other
+    # A fault on the driving net would reach both inputs of the pair gate and cancel.
+    if {[feeds [lindex $first 0] [lindex $second 0]] || [feeds [lindex $second 0] [lindex $first 0]]} {
+      set pairs {}
+      foreach entry [list $first $second] {
+        set partner [own_partner [lindex $entry 0] $macro $key]
+        if {$partner eq ""} {
+          lappend unpaired [list $macro [[lindex $entry 0] getName]]
+        } else {
+          lappend pairs [list $entry $partner]
+        }
+      }
     }
-    incr paired 2
+    foreach pair $pairs {
+      lassign $pair entry_a entry_b
+      lassign $entry_a net_a inverted_a
+      lassign $entry_b net_b inverted_b
+      set master [expr {$inverted_a == $inverted_b ? "sg13g2_xor2_1" : "sg13g2_xnor2_1"}]
+      dict lappend terms [$target getName] [observe_gate $master [list $net_a $net_b] u_collar_pair]
+      foreach net [list $net_a $net_b] {
+        dict set pin_nets [$net getName] $net
+      }
+      incr paired 2
+    }
   }
 }
 
@@ -682,6 +763,40 @@ dict for {name nets} $terms {
   $data connect [observe_gate sg13g2_xor2_1 [list $old_net [lindex $nets 0]] u_collar_pair]
 }
 puts "observe: $paired pin nets paired into [dict size $terms] flops, [llength $unpaired] left without a partner"
+
+# Give the observing loads of an overfull pin net a buffer of their own
+# A net that several pairs read, or that feeds a partner's copy, can pass the fanout limit. The buffer still passes
+# a fault on the pin net on to the pair gates.
+set relieved 0
+dict for {name net} $pin_nets {
+  if {[load_count $net] <= 8} {
+    continue
+  }
+  set moving {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] in $added_cells} {
+      lappend moving $iterm
+    }
+  }
+  incr relieved
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] u_collar_relief_$relieved]
+  set relief_net [odb::dbNet_create $block u_collar_relief_net_$relieved]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $relief_net
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $relief_net
+  }
+  $net setDoNotTouch $kept
+  lappend added_cells $buffer
+  dict set touched [$net getName] 1
+  dict set touched [$relief_net getName] 1
+}
+puts "observe: $relieved overfull pin nets relieved by a buffer"
 
 # Remove the cells that drive nothing now, back to the registers
 proc remove_unloaded {net} {
@@ -802,7 +917,11 @@ foreach cell [lreverse $cone_cells] {
 }
 
 # Place the pair gates amid the cells that drive them, in the order they were made
+# Copies and buffers already stand beside the cells that they copy or relieve.
 foreach cell $added_cells {
+  if {[$cell getPlacementStatus] eq "PLACED"} {
+    continue
+  }
   set x 0
   set y 0
   set count 0
