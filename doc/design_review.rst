@@ -135,8 +135,8 @@ A second review of the plan found five more faults.
    * - DR-19
      - Neither scan nor MBIST tests the functional wiring into the SRAMs, because the memory enables are held in test mode and MBIST uses the BIST ports.
      - serious
-     - Every collar holds scan observation flops over its macro's functional inputs, XOR-compressed, clocked only in test mode and kept by a keep attribute. After routing, a layout stage moves each XOR input onto the net that drives the macro pin, because synthesis and repair had left the taps upstream of the repeaters. Still open: the enables are compressed ahead of the wrapper's gate, and the tied mask pins have no test path.
-     - The scan capture check, which detects 63 of 108 sampled stuck-at faults on the routed netlist and misses 20, listed as pending
+     - Every collar holds scan observation flops over its macro's functional inputs, XOR-compressed, clocked only in test mode and kept by a keep attribute, and reads the enable that the macro pin receives. The floorplan gives the tied inputs tie nets of their own, read into a constant observation flop. After routing, a layout stage moves each XOR input onto the net that drives the macro pin and pairs the pin nets whose inputs cancelled in the parity.
+     - The scan capture check, which simulates every stuck-at fault of the nets that drive the SRAM inputs on the routed netlist of the closing run (runs/013)
    * - DR-20
      - A configuration write to a signal value has no defined way into port A while updates arrive every cycle.
      - serious

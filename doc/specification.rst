@@ -636,17 +636,63 @@ Neither scan nor MBIST would otherwise see the functional wiring into the
 macros, because the memory enables are held at 0 in test mode and MBIST uses
 the BIST ports. Every collar therefore holds scan observation flops over its
 macro's functional inputs. For each port, four flops take the XOR of the
-enables, of the address, of the data and of the mask. They are clocked
-through a clock gate only in test mode and carry a keep attribute, because
-nothing reads them until the chains are stitched. Synthesis and timing
-repair leave the XOR inputs upstream of the repeaters that drive the macro
-pins, so after routing a layout stage moves each XOR input onto the net at
-the pin and holds that net against later repair. A fault on the enables
-cannot be observed this way, because the collars compress the enables ahead
-of the wrappers' gate, and a tied mask pin has no test path. A scan shift
-simulation runs a pattern through every chain, and a scan capture check
-samples stuck-at faults on the SRAM input nets. The chain lengths and the
-capture figures are given in the README's results table and status.
+enables, of the address, of the data and of the mask. The enable that a
+collar reads is the one that the macro pin receives, behind the wrapper's
+test-mode gate. The flops are clocked through a clock gate only in test mode
+and carry a keep attribute, because nothing reads them until the chains are
+stitched.
+
+The layout completes the observation in three places:
+
+- At the floorplan, every tied functional input gets tie cells of its own
+  macro, seven pins to a tie net, and the tie nets of a macro feed a small
+  AND tree into one of its collar's observation flops whose input is
+  constant. The tree gives that flop the same constant, so a tie net stuck at
+  its opposite value flips the captured bit.
+- After routing, a layout stage moves each XOR input onto the net that drives
+  the matching macro pin, because synthesis and repair leave it upstream of
+  the repeaters. Where synthesis let two inputs cancel in the parity (a write
+  enable beside its inverse, or one signal on several pins), the stage joins
+  the two pin nets by an XOR gate, which is 0 in a working design, and ORs
+  such terms into the D input of one flop through one more XOR gate. A pin
+  net with no partner, or one that drives its partner through a repeater (a
+  read enable made by inverting the write enable, where a fault on the write
+  enable would reach both inputs and cancel), pairs with a copy of its
+  driving gate, or else with a pin net of the same logic at another macro. A
+  pin net that already has 8 loads first gives half of them to a buffer, so
+  that the observing gate stays within the fanout limit. The stage then holds
+  the pin nets against later repair.
+- The same stage buffers every tree net longer than 200 um, because the
+  smallest XOR gate can't drive such a wire within the slew limit.
+
+A scan shift simulation runs a pattern through every chain, and a scan
+capture check (``make scan-capture``) simulates every stuck-at-0 and
+stuck-at-1 fault on every net that drives a functional SRAM input, tie nets
+included, on the routed netlist. Each fault's copy of the netlist gets the
+same pseudo-random patterns as the fault-free netlist, and a fault is
+detected when a captured bit differs. Two classes cannot be detected by
+construction and are listed with their reason: a tie net stuck at its own
+value, which is the fault-free netlist, and an enable stuck at 0, because
+test mode holds every macro enable at 0. Every other fault must be detected.
+
+The pattern count follows from the trees. Each tree passes a change at one
+input on to its flop in every pattern: a parity tree does so by
+construction, and the OR and AND trees of the pair and tie terms do so
+because all their other inputs hold, in a working design, the value that lets
+it through. A fault is therefore detected in the first pattern that drives its
+net to the opposite of the stuck value. With a chance ``q`` of that in each
+pattern, ``N`` patterns miss it with a chance of ``(1 - q)^N``. The check
+computes ``q`` for every fault from the scan flops, each loaded at random,
+through the cell functions of the Liberty file, with the inputs that the
+capture setup holds (``test_mode`` 1, ``scan_en`` 0 in capture, resets
+released, TAP in reset) as constants. It then takes the smallest ``q`` of
+the faults that can be excited, and sets ``N = ln(0.05 / F) / ln(1 - q)``,
+so that the expected number of undetected faults among the ``F`` listed
+stays below 0.05. Gate inputs count as independent, so ``q`` is an estimate
+where logic reconverges. On the closing layout (run 013) the smallest ``q``,
+0.25, belongs to data inputs of the descriptor memory, and with 1,251 faults
+that can be excited ``N`` is 36 patterns. The check prints its derivation with
+every run.
 
 MBIST
 ~~~~~

@@ -21,3 +21,6 @@ groute-egress-channel,e9b96a6,global route,1.325,0,0.040,0,0,,,trial: egress pin
 signoff-5,cbcbea8,sign-off,1.437,0,0.018,0,0,807457,40041,core 2408.64 x 1606.50 um; utilization 55.9%; drop 0.21% VDD and 0.19% VSS; slack electrical clocks routing antenna grid ir pass
 signoff-rel1,b0cd64c,sign-off (whole),1.437,0,0.018,0,0,807457,40041,frozen outline before the observation stage; SIGNOFF PASS with 30 checks including the planted fault
 signoff-rel2,eceace4,sign-off (whole),1.421,0,0.081,0,0,820998,40985,observation stage after routing; SIGNOFF PASS with 30 checks; figures recorded in runs/signoff.csv
+trial-ties,f0aa84a,final,0.166,0,0.078,,0,828818,41284,tie nets observed from the floorplan; func and mbist port budgets referenced to an observation flop that has no clock there; 3 ns of hold cells on inputs; flow extraction
+trial-observe,2080e6c,final,1.432,0,0.053,,0,822419,40605,modes read func and mbist first; every pin net observed; scan capture 1243 of 1364 faults detected and 8 missed on enables where one drove the other; flow extraction
+closing,7071433,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff from a fresh clone; SIGNOFF PASS with 30 checks; every own check passed; scan capture 1251 of 1364 detected and 113 untestable by construction; runs/013

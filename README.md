@@ -10,54 +10,59 @@ on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
 
 ![Layout of rbs_top](doc/images/rbs_top.png)
 
+## Release 1.0
+
+Release 1.0 is the block as `make` builds it from this commit. The design,
+its constraints and its scripts last changed in commit `7071433`, whose
+closing run (runs/013) is the source of every figure below: `make signoff`
+from a fresh clone with an empty `build/` and 8 threads gave SIGNOFF PASS
+with 30 checks, and every one of the project's own checks passed. The
+pending list `signoff/pending` is empty. The commits after `7071433` add
+documents and records only.
+
 ## Targets and results
 
-Figures come from the whole sign-off run of the layout that `make` builds
-from commit `eceace4` (runs/011), unless a row names another run. Slow is
-1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure has 5% OCV
-and 0.25 ns (setup) or 0.05 ns (hold) of uncertainty, on parasitics
-extracted from the routed layout.
+Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
+has 5% OCV and the uncertainties below, on parasitics extracted from the
+routed layout.
 
-| Target | Specification | Result |
+| Target | Specification | Result (runs/013) |
 |---|---|---|
-| `clk_core` | 120 MHz (8.333 ns) at the slow corner | met, setup slack +1.495 ns in func and mbist at slow |
-| `clk_cfg`, `tck` | 60 MHz (16.666 ns) edge-aligned, 25 MHz asynchronous | met in every mode |
-| Hold | every mode at slow and fast | met, worst +0.081 ns (func and mbist, fast) |
-| Scan shift and capture | 25 MHz on both functional clocks | met, setup +1.421 ns, hold +0.106 ns |
-| Sustained rate | one placement a cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) |
-| Size | about 32,000 cells | 30,974 cells synthesized (28,726 logic cells), 40,985 placed with scan, clock trees, repair and ties |
-| Assembly slots | 3 to 6 | 5, the count nearest 32,000 cells (runs/001) |
-| Utilization | 56% | 56.2% |
-| Outline | near 3:2 | die 2,427.84 x 1,644.30 um (3.99 mm2), core 2,408.64 x 1,606.50 um, frozen at RTL freeze (runs/007) |
-| Static IR drop | 1.6% at the peak workload's power | 0.214% (2.57 mV) at 70.2 mW |
-| Scan | 8 chains within 8 flops, lockup latches between trees | 8 chains of 887 and 888 flops, 5 lockup latches, shift passes on the routed netlist |
-| MBIST | 13 macros within 8,000 cycles, passing on the routed netlist | all 13 pass in 5,638 cycles |
-| Routing | no overflow, no violation | 0 global-route overflow, 0 router and DRC markers, LVS clean |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 |
+| `clk_core` | 120 MHz, at the slow corner with OCV, hold at fast too | setup +1.468 ns in func and mbist at slow, hold +0.062 ns at fast |
+| `clk_cfg`, `tck` | 60 MHz edge-aligned from the same source, 25 MHz asynchronous | met in every mode and corner |
+| Uncertainty | setup 250 ps, hold 50 ps | applied in every mode |
+| Modes | functional, scan shift and capture at 25 MHz on both functional clocks, MBIST at 120 MHz under TAP control | all four met at slow, typical and fast; scan +1.730 ns setup, +0.093 ns hold |
+| Input and output delay | update stream 3.75 ns, egress 4.2 ns, AXI4-Lite 6.7 ns, TAP 20 ns | met; port skew 0.240 ns |
+| Sustained rate | one placement per cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) |
+| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,126 cells synthesized (28,741 logic cells), 40,161 placed with scan, clock trees, repair and ties |
+| Outline | rectangle near 3:2, at 56% utilization | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), utilization 56.2% |
+| Edges | updates west, egress east, AXI4-Lite and TAP north | as specified, checked in CI |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 |
+| IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.6 mW |
+| Supply | six taps per rail from TopMetal2 straps on the north and south edges | six taps per rail on each edge; no TopMetal2 drawn in the block |
+| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 and 888 flops, 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast |
+| SRAM inputs in scan | every stuck-at fault of the nets that drive the SRAM inputs detected or untestable by construction | 1,251 of 1,364 detected, 113 untestable by construction, 0 missed |
+| MBIST | March C- on every macro through the TAP, pass/fail and failing address per macro, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles on the routed netlist, also with delays at slow and fast; a planted fault fails only its macro at its address |
+| Routing | no overflow, no violation, DRC and LVS clean | 0 overflow before detailed routing, 0 router and DRC markers, LVS clean |
+| Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS on that layout, with every check
-passing (runs/011). The design is not signed off, because one of the
-project's own checks fails on it and stands in `signoff/pending`:
+Closed: the sign-off command's whole run passes on the layout of `7071433`,
+and so do the project's own checks on its routed netlist: the four-state
+reset run, the scan shift through all 8 chains, the scan capture check of the
+SRAM inputs on every fault, MBIST through the TAP, the clock report and the
+TopMetal2 spacing (runs/013). The hold buffers that the observation stage had
+caused fell from 1,096 to 631 (runs/013).
 
-- The scan capture check of the SRAM inputs detects 63 of 108 sampled
-  stuck-at faults on the functional SRAM input nets, with 25 more that cannot
-  be tested by construction. It misses MEN stuck-at-1 on 12 pins, because
-  the collars compress the enables ahead of the wrappers' gate, the
-  stuck-at-0 of 7 tied mask pins, and one data pin that its patterns do not
-  excite (runs/010).
+Open, and listed in the closing run's record:
 
-The other own checks pass on the routed netlist and layout: the four-state
-reset run, the scan shift, MBIST through the TAP, the clock report and the
-TopMetal2 spacing (runs/009, runs/011). Also open:
-
-- The project's own equivalence check of the routed netlist (outside CI)
-  came out undecided. The sign-off command's equivalence and RTL checks of
-  the final netlist pass.
-- Five mutants survive. None of them can be reached at the ports while the
-  memories work.
+- Mutants 5 and 18 survive. Neither changes anything that a port or an MBIST
+  result shows (runs/013).
+- The project keeps no equivalence proof of the routed netlist of its own; a
+  trial of one ended without an answer (runs/012). The sign-off command's
+  equivalence and RTL checks pass on it.
 
 ## Test command
 
@@ -66,14 +71,17 @@ make ci
 ```
 
 `.ci/run` calls it on every landing. It runs the sign-off command's lock,
-design and bench checks (with mutants), the flow through global placement with
-its placed-design check, the equivalence of the placed netlist with the RTL,
-and the sign-off command's early run on the placed layout.
+design, bench, coverage and mutant checks, the flow through global placement
+with its placed-design check and its floorplan and scan targets, the
+equivalence of the placed netlist with the RTL, and the sign-off command's
+early run on the placed layout.
 
-`make` rebuilds every result from the committed files, `make signoff` runs the
-whole sign-off and the project's own checks, and `make views` writes the
-hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, MBIST
-results).
+`make` rebuilds every result from the committed files. `make signoff` runs
+the whole sign-off and the project's own checks side by side, and
+`make views` writes the hand-off views into `build/rbs_top/views`: GDS, LEF,
+Liberty at three corners, netlist, SPEF, an SDC for each mode, SDF, the scan
+chain definition, the TAP instruction map and the MBIST and scan results of
+the routed netlist.
 
 ## Tools
 
