@@ -24,3 +24,4 @@ signoff-rel2,eceace4,sign-off (whole),1.421,0,0.081,0,0,820998,40985,observation
 trial-ties,f0aa84a,final,0.166,0,0.078,,0,828818,41284,tie nets observed from the floorplan; func and mbist port budgets referenced to an observation flop that has no clock there; 3 ns of hold cells on inputs; flow extraction
 trial-observe,2080e6c,final,1.432,0,0.053,,0,822419,40605,modes read func and mbist first; every pin net observed; scan capture 1243 of 1364 faults detected and 8 missed on enables where one drove the other; flow extraction
 closing,7071433,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff from a fresh clone; SIGNOFF PASS with 30 checks; every own check passed; scan capture 1251 of 1364 detected and 113 untestable by construction; runs/013
+release-1.0,f847fca,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff with --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; the same routed netlist as the closing run; runs/014

@@ -12,13 +12,15 @@ on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
 
 ## Release 1.0
 
-Release 1.0 is the block as `make` builds it from this commit. The design,
-its constraints and its scripts last changed in commit `7071433`, whose
-closing run (runs/013) is the source of every figure below: `make signoff`
-from a fresh clone with an empty `build/` and 8 threads gave SIGNOFF PASS
-with 30 checks, and every one of the project's own checks passed. The
-pending list `signoff/pending` is empty. The commits after `7071433` add
-documents and records only.
+Release 1.0 is commit `f847fca`. The design, its constraints and its
+scripts last changed in commit `7071433`, whose closing run (runs/013) is the
+source of every figure below: `make signoff` from a fresh clone with an empty
+`build/` and 8 threads gave SIGNOFF PASS with 30 checks, and every one of the
+project's own checks passed. The release run (runs/014) repeated it from a
+fresh clone of `f847fca` with the sign-off command's release bars, in 36
+minutes: SIGNOFF PASS with 31 checks, every own check passing, the same
+routed netlist and the same figures. The pending list `signoff/pending` is
+empty. The commits after `7071433` add documents and records only.
 
 ## Targets and results
 
