@@ -257,6 +257,11 @@ module rbs_e2e
     end
   end
 
+  // Check the queue pointers
+  // The check is held off until rst_n is a known 1, because the reset synchronizer starts unknown.
+  queue_bounds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_write < QUEUE_DEPTH && queue_read < QUEUE_DEPTH && queue_count <= QUEUE_DEPTH);
+
   // Sequence a frame as its payload beats and then its header, one item a cycle
   assign start = (phase == PHASE_IDLE) && (done_count != '0);
   assign item_valid = start || (phase != PHASE_IDLE);
