@@ -3,7 +3,18 @@
 TOP := rbs_top
 BUILD ?= build
 THREADS ?= 8
-OUT := $(BUILD)/$(TOP)
+
+# Speed grade, by its clk_core frequency in MHz: 120 (release 1.0) or 150
+# It selects the design description, the constraints' periods and the sign-off configuration's variable, and each
+# grade builds into a folder of its own.
+GRADE ?= 120
+ifeq ($(filter $(GRADE),120 150),)
+  $(error GRADE must be 120 or 150, not $(GRADE))
+endif
+export GRADE
+DESIGN_JSON := designs/$(TOP)_$(GRADE).json
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+OUT := $(BUILD)/$(TOP)_$(GRADE)
 
 include tools/rbs.mk
 include $(wildcard tools/checks.mk)
@@ -16,9 +27,9 @@ SHELL := bash
 export PDK_ROOT ?= /opt/pdk
 export THREADS
 
-# Sources, in the order of design.json
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+# Sources, in the order of the design description
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))')
 SDC_FUNC ?= constraints/func.sdc
 SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
 # The modes that hold test_mode at 0 come first, as flow/timing.tcl explains
@@ -273,13 +284,14 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 
 # Sign-off checks of the sources and of the placed layout's constraints
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
+SIGNOFF_NAME := $(TOP)-$(GRADE)
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP).ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
 ci-early: $(PLACE_DIR)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(TOP).early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early
 
 ci: ci-place ci-targets equivalence ci-early ci-signoff
 
@@ -288,7 +300,7 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 FINAL_CHECKS := xprop scan scan-capture mbist clock-report topmetal2
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
+SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
 CHECKS_LOG := $(OUT)/checks/own_checks.log
 
 signoff: gds views

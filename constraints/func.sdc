@@ -2,9 +2,10 @@
 
 set constraints [file dirname [info script]]
 
-# Set the functional periods
-set core_period 8.333
-set cfg_period 16.666
+# Set the functional periods of the speed grade
+source [file join $constraints grade.sdc]
+set core_period $func_core_period
+set cfg_period $func_cfg_period
 source [file join $constraints clocks.sdc]
 
 # Hold scan and test mode off, so that every path is timed as in operation

@@ -26,7 +26,7 @@ set_output_delay {*}$cfg_arrival -min 0.0 $config_outputs
 
 # Time the scan ports against clk_core
 # They carry nothing in operation, but half a core period still keeps the chain ends near their pins.
-set_input_delay {*}$core_arrival -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -max $half_period_bound [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max $half_period_bound [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]

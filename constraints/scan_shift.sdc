@@ -3,6 +3,8 @@
 set constraints [file dirname [info script]]
 
 # Run both functional clocks at the 25 MHz test rate
+# The grade still sets the bounds on the test clock's crossings.
+source [file join $constraints grade.sdc]
 set core_period 40.0
 set cfg_period 40.0
 source [file join $constraints clocks.sdc]

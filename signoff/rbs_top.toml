@@ -1,14 +1,19 @@
 # Sign-off of rbs_top
 include = "signoff/rbs_top.limits.toml"
-design = "design.json"
+name = "rbs_top-$grade"
+design = "designs/rbs_top_$grade.json"
+
+# Speed grade by its clk_core frequency in MHz, 120 or 150, as make's GRADE
+[vars]
+grade = "120"
 
 # clk_cfg rises with every second clk_core edge from the same source
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/rbs_top/synth/rbs_top.v"
-def = "build/rbs_top/final/rbs_top.def"
-gds = "build/rbs_top/final/rbs_top.gds"
+synth = "build/rbs_top_$grade/synth/rbs_top.v"
+def = "build/rbs_top_$grade/final/rbs_top.def"
+gds = "build/rbs_top_$grade/final/rbs_top.gds"
 
 # The kit's own technology and cell views, which the layout is built from
 [platform]
@@ -18,18 +23,22 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "scan_capture"
 sdc = ["constraints/scan_capture.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { GRADE = "$grade" }
 
 # Macros
 [[macro]]
@@ -56,12 +65,13 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 # Scan ports in operation
-# They carry nothing then, but half a core period keeps the chain ends near their pins.
+# They carry nothing then, but 48% of the core period keeps the chain ends near their pins (4.0 ns at 120 MHz,
+# 3.2 ns at 150 MHz).
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_pct = [0.0, 48.0]
+output_pct = [0.0, 48.0]
 
 # Drivers and loads
 # A buf_4 of the neighbouring block drives each input, clocks too, and each output drives about 100 um of wire into a buf_4.
@@ -141,3 +151,8 @@ name = "ingress_ready_no_reset"
 patch = "tests/faults/ingress_ready_no_reset.patch"
 command = "make xprop"
 says = "control outputs unknown after reset"
+
+[[fault]]
+name = "e2e_queue_pointer"
+patch = "tests/faults/e2e_queue_pointer.patch"
+fails = "bench:run/test=e2e"

@@ -92,10 +92,16 @@ module rbs_mbist_tb;
   );
 
   // Drive clk_cfg from clk_core, so that every second rising edge is shared
+  // The core period is +period_ns=, 8.333 ns unless given
+  real period_ns;
+  real high_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #4.166 clk_core = 1'b0;
-      #4.167 clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+      #(period_ns - high_ns) clk_core = 1'b1;
       clk_cfg = ~clk_cfg;
     end
   end
@@ -268,6 +274,7 @@ module rbs_mbist_tb;
     $fdisplay(results, "Run: %s", planted ? "planted fault" : "fault-free");
     $fdisplay(results, "Netlist: %s", netlist);
     $fdisplay(results, "Delays: %s", delays);
+    $fdisplay(results, "Clocks: clk_core %0.3f ns, clk_cfg %0.3f ns, tck 40 ns", period_ns, 2.0 * period_ns);
     $fdisplay(results, "Planted fault: %s", plant_text);
     $fdisplay(results, "Algorithm: March C-, all %0d macros, started through the TAP (MBIST_CTRL)", MACROS);
     $fdisplay(results, "");

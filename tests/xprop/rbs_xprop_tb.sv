@@ -74,10 +74,16 @@ module rbs_xprop_tb;
   );
 
   // Drive both functional clocks from one process
+  // The core period is +period_ns=, 8.333 ns unless given
+  real period_ns;
+  real high_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #4.166 clk_core = 1'b0;
-      #4.167 clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+      #(period_ns - high_ns) clk_core = 1'b1;
       clk_cfg = ~clk_cfg;
     end
   end
