@@ -10,7 +10,8 @@ RTL_FILES = rtl/rbs_pkg.sv $(filter-out rtl/rbs_pkg.sv,$(sort $(wildcard rtl/*.s
 # Four-state run: no control output unknown after reset
 xprop:
 	@echo "xprop: four-state run of rbs_top from an unknown start"
-	$(POPPY) sim -DFUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xprop/rbs_xprop_tb.sv --top rbs_xprop_tb
+	$(POPPY) sim -DFUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/xprop/rbs_xprop_tb.sv --top rbs_xprop_tb \
+	  +period_ns=$(CORE_PERIOD)
 
 .PHONY: xprop
 
@@ -39,7 +40,7 @@ MBIST_PLANT ?= +plant_macro=9 +plant_address=300 +plant_bit=5
 MBIST_EXPECT ?=
 MBIST_SDF ?= $(if $(filter $(OUT)/final/$(TOP).v,$(MBIST_NETLIST)),max:$(OUT)/views/rbs_top_mbist_slow.sdf min:$(OUT)/views/rbs_top_mbist_fast.sdf)
 MBIST_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
-  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST)
+  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST) +period_ns=$(CORE_PERIOD)
 
 mbist:
 	@echo "mbist: March C- on every macro of $(MBIST_NETLIST)"
