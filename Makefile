@@ -228,6 +228,16 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 pin-table: $(VIEWS_DIR)/rbs_top.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< doc/integration.rst --commit $(LAYOUT_COMMIT)
 
+# Routes of the worst SRAM paths in func at the slow corner, with the nets that detour
+.PHONY: sram-routes
+
+SRAM_PATHS ?= 200
+
+sram-routes: $(FINAL_DIR)/rbs_top.def scripts/sram_routes.tcl
+	mkdir -p $(OUT)/checks
+	FINAL_DIR=$(FINAL_DIR) REPORT=$(OUT)/checks/sram_routes.txt PATHS=$(SRAM_PATHS) \
+	  $(LAYOUT) -threads $(THREADS) scripts/sram_routes.tcl 2>&1 | tee $(OUT)/checks/sram_routes.log
+
 # Picture of the routed design for the documents, in 64 colours to keep it small
 picture: doc/images/rbs_top.png
 

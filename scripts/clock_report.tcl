@@ -207,6 +207,65 @@ foreach {direction from_clock to_clock from_unit to_unit} {
   judge [expr {[dict size $pairs] > 0}] "configuration $direction found between $from_unit and $to_unit"
 }
 
+# Measure each SRAM's clock branch against the registers that capture its read data
+# A capture register is one whose D or SCD pin sits on a net driven by a macro output, with no cell between.
+set sram_cells {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] in $sram_masters} {
+    lappend sram_cells $cell
+  }
+}
+set sram_lines {}
+foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_cells] {
+  set name [get_full_name $cell]
+  set sram_pins {}
+  set captures [dict create]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} {
+      lappend sram_pins [get_full_name $pin]
+      continue
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] eq "input" && [get_property $load lib_pin_name] in {D SCD}} {
+          set clock_pin [clock_pin_of $load]
+          if {$clock_pin ne ""} {
+            dict set captures $clock_pin 1
+          }
+        }
+      }
+    }
+  }
+
+  foreach corner $corners {
+    set branch {}
+    foreach pin $sram_pins {
+      if {[dict exists $latency $corner $pin]} {
+        lappend branch [dict get $latency $corner $pin]
+      }
+    }
+    set capture {}
+    foreach pin [dict keys $captures] {
+      if {[dict exists $latency $corner $pin]} {
+        lappend capture [dict get $latency $corner $pin]
+      }
+    }
+    set branch_mean [lindex [spread $branch] 1]
+    lassign [spread $capture] capture_low capture_mean capture_high
+    if {$branch_mean eq "-" || $capture_mean eq "-"} {
+      set lead -
+    } else {
+      set lead [format %.3f [expr {$capture_mean - $branch_mean}]]
+    }
+    lappend sram_lines [format "%-18s %-8s %5d %8s %9d %8s %8s %8s %8s" $name $corner [llength $branch] $branch_mean \
+      [llength $capture] $capture_low $capture_mean $capture_high $lead]
+    puts "clock: $name at $corner, branch $branch_mean ns at [llength $branch] pins,\
+      [llength $capture] read data registers at $capture_mean ns mean, lead $lead ns"
+  }
+}
+
+judge [expr {[llength $sram_cells] == 13}] "[llength $sram_cells] of 13 SRAM clock branches measured"
+
 # Measure the utilization as the floorplan counts it, from cells without fill and decap and from macros
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -256,6 +315,15 @@ puts $report ""
 puts $report "Skew at the configuration transfer registers (capture clock arrival less launch clock arrival)"
 puts $report [format "%-9s %-9s %-9s %-8s %6s %7s %8s %8s %8s %8s" Transfer From To Corner Pairs Launch Capture Min Mean Max]
 foreach line $transfer_lines {
+  puts $report $line
+}
+puts $report ""
+puts $report "Clock branch of each SRAM and its lead on the registers that capture its read data"
+puts $report "Latency is the mean insertion delay at the macro's timed clock pins. Read data registers have their D or SCD"
+puts $report "pin on a macro output net. Lead is their mean insertion delay less the latency. A dash marks a figure without"
+puts $report "a timed pin to count from."
+puts $report [format "%-18s %-8s %5s %8s %9s %8s %8s %8s %8s" SRAM Corner Pins Latency Registers Min Mean Max Lead]
+foreach line $sram_lines {
   puts $report $line
 }
 puts $report ""
