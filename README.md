@@ -8,7 +8,7 @@ slots, and an E2E unit adds the alive counter and CRC before the frame leaves
 on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
 13 SRAM macros, full scan and MBIST through an IEEE 1149.1 TAP.
 
-![Layout of rbs_top](doc/images/rbs_top.png)
+![Layout of rbs_top](doc/images/rbs_top_120.png)
 
 ## Release 1.0
 
