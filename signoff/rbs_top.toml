@@ -3,12 +3,12 @@ include = "signoff/rbs_top.limits.toml"
 name = "rbs_top-$grade"
 design = "designs/rbs_top_$grade.json"
 
+# clk_cfg rises with every second clk_core edge from the same source
+related_clocks = [["clk_core", "clk_cfg"]]
+
 # Speed grade by its clk_core frequency in MHz, 120 or 150, as make's GRADE
 [vars]
 grade = "120"
-
-# clk_cfg rises with every second clk_core edge from the same source
-related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/rbs_top_$grade/synth/rbs_top.v"
