@@ -348,7 +348,7 @@ def main():
         write("The generator traced every scan input in the final netlist back to the cell before it, through the\n")
         write("buffers and delay cells that repair added, and stopped on any difference from the chain report.\n")
         write("That the chains shift in this order after the clock tree, repair and ECO stages is shown by the scan\n")
-        write("shift check on the routed netlist (make scan SCAN_NETLIST=build/rbs_top/final/rbs_top.v). The scan\n")
+        write("shift check on the routed netlist (make scan with SCAN_NETLIST set to the final netlist). The scan\n")
         write("results view repeats it with the chains of this file, without delays and with those of the slow and\n")
         write("fast corners.\n\n")
 
