@@ -147,3 +147,72 @@ A second review of the plan found five more faults.
      - minor
      - The wheel clear zeroes the counter together with the ``listed`` bit, so the first transmission carries 0.
      - test=resets, test=e2e
+
+Review of the 150 MHz grade
+---------------------------
+
+The plan for a second speed grade at 150 MHz was reviewed against the
+budgets before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-22
+     - A clk_cfg of 13.333 ns beside a clk_core of 6.667 ns leaves a 1 ps setup window at every clk_cfg to clk_core transfer at the second core edge, the fault of DR-7 again.
+     - serious
+     - 6.666 ns and 13.332 ns, exactly double, in the constraints (grade.sdc), the design description, the specification and the integration notes.
+     - Sign-off setup and hold of the 150 MHz grade, runs/016
+   * - DR-23
+     - If 150 MHz were missed, releasing the fastest grade that closes as signed off would meet the limit of 8.333 ns while the grade's target was missed, and contradict the empty pending list of a release.
+     - serious
+     - After three different, well-founded attempts, the grade's items stay on the pending list under its own name with its best period and limiting class, and it is handed off from its best routed database as not signed off. The 120 MHz grade's release run must still pass.
+     - The release run of each grade, runs/017. The 150 MHz grade met its timing targets, so the fallback was not needed
+   * - DR-24
+     - The plan quoted 6.4 ns clock to output for every macro, while the two-port 512x32 of V0 to V3 takes about 6.6 ns at the slow corner and 6.9 ns with the late derate.
+     - minor
+     - Each macro's read lead is derived from its own Liberty figures (Specification, SRAM clocks at 150 MHz), and the flow measures every read path before it adds delay.
+     - Sign-off setup at the slow corner of the 150 MHz grade, runs/015 and runs/016
+   * - DR-25
+     - The reasons of the 8.0 ns bounds between tck and clk_core and of the 4.0 ns half-period bounds rest on the 8.333 ns period.
+     - minor
+     - The bounds are derived for each grade as 96% of one or of half a core period, 6.4 and 3.2 ns at 150 MHz, with their reasons in the specification (Clocks, Speed grades).
+     - The sign-off checks exceptions, constrained and sdc of each grade, runs/016
+
+Findings of release 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - RF-1
+     - The clock skew figure grew from 0.225 ns (run 011) to 0.374 ns (run 013), with no record of why.
+     - minor
+     - The tree of run 013 came out shallower, so the SRAM clock branches were hung higher: four on a level-2 trunk and three on a level-3 net below it, with 0.3 to 1.7 mm of wire. That load slowed about 1,200 registers under the trunk by 0.16 to 0.27 ns, while the rest of the tree became 0.23 ns faster. The skew of each tree and each SRAM branch's latency and lead are in the clock report of each grade.
+     - make clock-report, runs/016
+   * - RF-2
+     - After the observation stage, gcells in the macro channels are over capacity in the stored global route, which could make SRAM paths detour.
+     - minor
+     - None of the nets of the 200 worst SRAM paths detours in either grade. Over the 2,000 worst SRAM paths at 150 MHz, the nets that detour are repeater nets to the address and enable pins of V0 to V3 that go round the macros, on paths with 1.2 ns or more of slack, so the observation stage was left as it is.
+     - make sram-routes, runs/016
+   * - RF-3
+     - The E2E frame queue has six entries under a three-bit pointer, and synthesis warns that a read can pass the array's end.
+     - minor
+     - An assertion in the E2E unit checks at every clock that both pointers stay below six and the count at most six. The netlist does not change.
+     - Every bench run; the planted fault e2e_queue_pointer fails nine of them
+   * - RF-4
+     - The equivalence results were stated without the bounds that the sign-off command's own notes put on them.
+     - minor
+     - The run records and the README quote the notes: the RTL comparison rests on 20,000 random cycles for 18 compare points of the E2E data terms, and both comparisons hold scan_en and test_mode at 0.
+     - runs/016, README

@@ -547,6 +547,123 @@ clocks.
 Crossings between asynchronous clocks are bounded by ``set_max_delay`` with
 ``set_false_path -hold``, never by clock groups.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two grades of the same RTL, named by the clk_core
+frequency. The 120 MHz grade is that of release 1.0. You select a grade with
+``GRADE`` in make, which also sets it for the constraints, the design
+description and the sign-off configuration. Everything else in this
+specification holds for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 25 25
+
+   * - Grade
+     - clk_core
+     - clk_cfg
+     - Bound of one core period
+     - Bound of half a core period
+   * - 120 (default)
+     - 8.333 ns
+     - 16.666 ns
+     - 8.0 ns
+     - 4.0 ns
+   * - 150
+     - 6.666 ns
+     - 13.332 ns
+     - 6.4 ns
+     - 3.2 ns
+
+At 150 MHz clk_cfg is 13.332 ns, exactly twice 6.666 ns, for the same reason
+as at 120 MHz: 13.333 ns would leave a 1 ps setup window at every clk_cfg to
+clk_core transfer. ``tck`` stays at 40 ns, and both scan modes stay at 25 MHz
+on both functional clocks.
+
+The bounds are 96% of one or of half a core period, rounded to 0.1 ns, which
+keeps the 250 ps setup uncertainty in hand. The bound of one core period
+holds the MBIST start and mask from tck into clk_core and the done flag and
+results back. Start passes two synchronizer flops and the mask is taken one
+cycle after the synchronized start rises. The first flop can take start at
+the first core edge after its launch, so a mask bit that arrives within one
+core period is stable at least a cycle before it is taken. Done returns
+through two flops of tck, and the results have been stable since the core
+cycle in which done was set. The bound of half a core period holds the wire
+from ``rst_core_n``, ``rst_cfg_n``, ``tick`` and ``trst_n`` to the first flop
+of their synchronizers, and the scan ports in operation, whose flops are
+placed at their pins.
+
+SRAM clocks at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.666 ns the macros' read paths bind. Timed at 150 MHz, the routed layout
+of release 1.0 misses setup at 320 read registers (the worst is layout L3 at
+-0.233 ns, then V0 to V3 at -0.13 to -0.21 ns), while every other class of
+path keeps its margin: the SRAM inputs keep 0.707 ns of setup and 0.051 ns of
+hold at the fast corner, the ports 3.2 ns, the clk_cfg and clk_core
+transfers 1.6 ns, and one counter of the configuration bridge misses by
+4 ps. The read register takes the macro's output with no wire delay to
+speak of (under 1 ps in the worst path), so moving it nearer the pins gains
+nothing.
+
+A read register needs its clock later than the macro's by at least
+``1.05 x Tco + Tsu + 0.25 - T``, with the clock to output ``Tco`` from the
+table above, the register's setup ``Tsu`` of about 0.33 ns at the slow corner,
+and the period ``T``. The flow keeps a further 0.15 ns for the routes.
+
+.. list-table:: Read lead needed at the slow corner, in ns
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Macro
+     - 120 MHz
+     - 150 MHz
+     - 150 MHz with 0.15 ns kept
+     - Instances
+   * - 2P 512x32
+     - none
+     - 0.87
+     - 1.02
+     - V0 to V3
+   * - 1P 512x64
+     - none
+     - 0.72
+     - 0.87
+     - D
+   * - 1P 512x32
+     - none
+     - 0.69
+     - 0.84
+     - L0 to L3
+   * - 1P 512x16
+     - none
+     - 0.55
+     - 0.70
+     - H, K
+   * - 2P 256x32
+     - none
+     - none
+     - none
+     - E0, E1
+
+The macro's clock pins keep their place about 0.8 ns ahead of the registers
+around them, which the hold at the macro inputs sets in both grades. The
+wrapper's read registers sit behind a clock gate of their own, which makes
+their clock about 0.35 ns later than that of their ungated neighbours, so
+the tree alone gives the read registers a lead of 0.57 to 0.91 ns (release
+1.0). Where a macro's read path keeps less than 0.15 ns, the flow puts delay
+cells ahead of the read clock gate, which clocks nothing but the registers
+behind the macro's outputs, until the margin is met. The paths that start at
+those registers keep 0.9 ns or more at 150 MHz, and their hold at the fast
+corner 1.48 ns or more, so each read gate can move by up to 0.5 ns. Hanging
+the macro itself higher on the tree was tried first and dropped. Only the
+trunk nets near the root arrive early enough, and each long branch wire
+hung on a trunk makes every register below it later. In the first trial at
+150 MHz the register tree arrived 1 ns later once seven branches hung on the
+root nets. At 120 MHz every read path keeps over 1.4 ns and no delay cell is
+added.
+
 Resets
 ------
 
@@ -601,7 +718,7 @@ Modes
      - Clocks
      - Case analysis
    * - func
-     - clk_core 8.333 ns, clk_cfg 16.666 ns, tck 40 ns
+     - clk_core 8.333 ns (6.666 ns at 150 MHz), clk_cfg 16.666 ns (13.332 ns), tck 40 ns
      - ``scan_en`` 0, ``test_mode`` 0
    * - scan_shift
      - clk_core, clk_cfg and tck at 40 ns

@@ -1,17 +1,33 @@
 name,figure,value
-rbs_top,bench_peak_end_ns,594380
-rbs_top,bench_peak_start_ns,578381
-rbs_top,bench_placements_per_kcycle,1000
-rbs_top,cell_area_um2,819022
-rbs_top,core_area_um2,3.86948e+06
-rbs_top,die_area_um2,3.9921e+06
-rbs_top,excepted_endpoints,2068
-rbs_top,exceptions,17
-rbs_top,hold_slack_ns,0.061908
-rbs_top,max_delays_ns,12
-rbs_top,period_ns,8.333
-rbs_top,power_mw,70.6321
-rbs_top,setup_slack_ns,1.4683
-rbs_top,synth_cells,31113
-rbs_top,timed_endpoints,70574
-rbs_top,wire_length_um,3.21188e+06
+rbs_top-120,bench_peak_end_ns,594380
+rbs_top-120,bench_peak_start_ns,578381
+rbs_top-120,bench_placements_per_kcycle,1000
+rbs_top-120,cell_area_um2,819022
+rbs_top-120,core_area_um2,3.86948e+06
+rbs_top-120,die_area_um2,3.9921e+06
+rbs_top-120,excepted_endpoints,2068
+rbs_top-120,exceptions,17
+rbs_top-120,hold_slack_ns,0.061908
+rbs_top-120,max_delays_ns,12
+rbs_top-120,period_ns,8.333
+rbs_top-120,power_mw,70.6321
+rbs_top-120,setup_slack_ns,1.4683
+rbs_top-120,synth_cells,31113
+rbs_top-120,timed_endpoints,70574
+rbs_top-120,wire_length_um,3.21188e+06
+rbs_top-150,bench_peak_end_ns,475409
+rbs_top-150,bench_peak_start_ns,462610
+rbs_top-150,bench_placements_per_kcycle,1000
+rbs_top-150,cell_area_um2,824280
+rbs_top-150,core_area_um2,3.86948e+06
+rbs_top-150,die_area_um2,3.9921e+06
+rbs_top-150,excepted_endpoints,2068
+rbs_top-150,exceptions,17
+rbs_top-150,hold_slack_ns,0.038165
+rbs_top-150,max_delays_ns,9.6
+rbs_top-150,period_ns,6.666
+rbs_top-150,power_mw,89.8374
+rbs_top-150,setup_slack_ns,0.052032
+rbs_top-150,synth_cells,31021
+rbs_top-150,timed_endpoints,70578
+rbs_top-150,wire_length_um,3.16787e+06

@@ -6,65 +6,84 @@ of all 16 bus channels: a 512-slot timing wheel and an event queue pick the
 frames, a packer merges one signal placement a cycle into 512-bit assembly
 slots, and an E2E unit adds the alive counter and CRC before the frame leaves
 on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
-13 SRAM macros, full scan and MBIST through an IEEE 1149.1 TAP.
+13 SRAM macros, full scan and MBIST through an IEEE 1149.1 TAP, and also
+built as a 150 MHz grade.
 
 ![Layout of rbs_top](doc/images/rbs_top_120.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `f847fca`. The design, its constraints and its
-scripts last changed in commit `7071433`, whose closing run (runs/013) is the
-source of every figure below: `make signoff` from a fresh clone with an empty
-`build/` and 8 threads gave SIGNOFF PASS with 30 checks, and every one of the
-project's own checks passed. The release run (runs/014) repeated it from a
-fresh clone of `f847fca` with the sign-off command's release bars, in 36
-minutes: SIGNOFF PASS with 31 checks, every own check passing, the same
-routed netlist and the same figures. The pending list `signoff/pending` is
-empty. The commits after `7071433` add documents and records only.
+Release 1.1 adds a 150 MHz grade of the same RTL to the 120 MHz grade of
+release 1.0. `make` and `make signoff` build and sign off the 120 MHz grade;
+with `GRADE=150` they build and sign off the 150 MHz grade in a build folder
+of its own. Both grades ran the whole sign-off in run 016 at commit `ea80979`, with
+the sign-off configuration as corrected in `0a86e36`.
+
+The 120 MHz grade is signed off: its routed netlist and its sign-off figures
+are those of release 1.0 (runs/013), and every check of the sign-off command
+and every own check passes. The 150 MHz grade meets every timing, layout and
+power target, but it is not signed off: at 6.666 ns one run of the locked
+testbench fails on a race at its own end, and that run and the checks that
+need it stand in `signoff/pending` (runs/016).
+
+The picture above is the 120 MHz grade; the 150 MHz grade's is
+`doc/images/rbs_top_150.png`.
 
 ## Targets and results
 
 Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
 has 5% OCV and the uncertainties below, on parasitics extracted from the
-routed layout.
+routed layout. The 120 MHz figures come from runs/013, which run 016
+repeated, and the 150 MHz figures from runs/016.
 
-| Target | Specification | Result (runs/013) |
-|---|---|---|
-| `clk_core` | 120 MHz, at the slow corner with OCV, hold at fast too | setup +1.468 ns in func and mbist at slow, hold +0.062 ns at fast |
-| `clk_cfg`, `tck` | 60 MHz edge-aligned from the same source, 25 MHz asynchronous | met in every mode and corner |
-| Uncertainty | setup 250 ps, hold 50 ps | applied in every mode |
-| Modes | functional, scan shift and capture at 25 MHz on both functional clocks, MBIST at 120 MHz under TAP control | all four met at slow, typical and fast; scan +1.730 ns setup, +0.093 ns hold |
-| Input and output delay | update stream 3.75 ns, egress 4.2 ns, AXI4-Lite 6.7 ns, TAP 20 ns | met; port skew 0.240 ns |
-| Sustained rate | one placement per cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) |
-| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,126 cells synthesized (28,741 logic cells), 40,161 placed with scan, clock trees, repair and ties |
-| Outline | rectangle near 3:2, at 56% utilization | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), utilization 56.2% |
-| Edges | updates west, egress east, AXI4-Lite and TAP north | as specified, checked in CI |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 |
-| IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.6 mW |
-| Supply | six taps per rail from TopMetal2 straps on the north and south edges | six taps per rail on each edge; no TopMetal2 drawn in the block |
-| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 and 888 flops, 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast |
-| SRAM inputs in scan | every stuck-at fault of the nets that drive the SRAM inputs detected or untestable by construction | 1,251 of 1,364 detected, 113 untestable by construction, 0 missed |
-| MBIST | March C- on every macro through the TAP, pass/fail and failing address per macro, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles on the routed netlist, also with delays at slow and fast; a planted fault fails only its macro at its address |
-| Routing | no overflow, no violation, DRC and LVS clean | 0 overflow before detailed routing, 0 router and DRC markers, LVS clean |
-| Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 |
+| Target | Specification | 120 MHz grade | 150 MHz grade |
+|---|---|---|---|
+| `clk_core` | 120 MHz, or 150 MHz in the second grade, at the slow corner with OCV, hold at fast too | setup +1.468 ns in func and mbist at slow, hold +0.062 ns at fast | setup +0.052 ns at slow, hold +0.038 ns at fast |
+| `clk_cfg`, `tck` | twice the `clk_core` period, edge-aligned from the same source; 25 MHz asynchronous | 16.666 ns and 40 ns, met in every mode and corner | 13.332 ns and 40 ns, met in every mode and corner |
+| Uncertainty | setup 250 ps, hold 50 ps | applied in every mode | applied in every mode |
+| Modes | functional, scan shift and capture at 25 MHz on both functional clocks, MBIST at the `clk_core` rate under TAP control | all four met at slow, typical and fast; scan +1.730 ns setup, +0.093 ns hold | all four met; scan +0.951 ns setup, +0.066 ns hold |
+| Input and output delay | update stream 3.75 ns, egress 4.2 ns, AXI4-Lite 6.7 ns, TAP 20 ns | met; port skew 0.240 ns | met; port skew 0.494 ns (limit 0.5 ns) |
+| Sustained rate | one placement per cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) | 1,000 placements per 1,000 cycles |
+| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,126 cells synthesized (28,741 logic cells), 40,161 placed | 5 slots; 31,034 synthesized (28,816 logic cells), 40,268 placed |
+| Outline | rectangle near 3:2, at 56% utilization | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), 56.2% | the same die, 56.3% |
+| Edges | updates west, egress east, AXI4-Lite and TAP north | as specified, checked in CI | as specified |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 |
+| IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.6 mW | 0.245% (2.94 mV) at 89.8 mW |
+| Supply | six taps per rail from TopMetal2 straps on the north and south edges | six taps per rail on each edge; no TopMetal2 in the block | the same |
+| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 and 888 flops, 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast | the same |
+| SRAM inputs in scan | every stuck-at fault of the nets that drive the SRAM inputs detected or untestable by construction | 1,251 of 1,364 detected, 113 untestable by construction, 0 missed | 1,208 of 1,322 detected, 114 untestable by construction, 0 missed |
+| MBIST | March C- on every macro through the TAP, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles, also with delays at slow and fast | all 13 pass in 5,638 cycles at 150 MHz, also with delays at slow and fast |
+| Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same |
+| Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | not measured: needs every bench run (pending) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | not measured: needs every bench run (pending) |
+
+The sign-off command's notes bound its equivalence results in both grades:
+the RTL comparison holds `scan_en` and `test_mode` at 0, leaves out the scan
+outputs, and rests on 20,000 random cycles for 18 of its 24,708 compare
+points (the E2E unit's data terms); the netlist comparison also holds
+`scan_en` and `test_mode` at 0.
 
 ## Status
 
-Closed: the sign-off command's whole run passes on the layout of `7071433`,
-and so do the project's own checks on its routed netlist: the four-state
-reset run, the scan shift through all 8 chains, the scan capture check of the
-SRAM inputs on every fault, MBIST through the TAP, the clock report and the
-TopMetal2 spacing (runs/013). The hold buffers that the observation stage had
-caused fell from 1,096 to 631 (runs/013).
+Closed: the 120 MHz grade is signed off, and the 150 MHz grade meets its
+clock, port, MBIST, scan, power and layout targets on the frozen outline
+(runs/016). The plan of the SRAM clocks at 150 MHz is in the specification
+(Clocks, SRAM clocks at 150 MHz) and runs/015.
 
-Open, and listed in the closing run's record:
+Open, and listed:
 
+- At 150 MHz the locked testbench's run `test=random,seed=2` clears `run`
+  while a tick is still pending, which the design discards as specified;
+  the run, gatesim of it on both netlists, coverage and mutants stand in
+  `signoff/pending` under `rbs_top-150` (runs/016).
 - Mutants 5 and 18 survive. Neither changes anything that a port or an MBIST
   result shows (runs/013).
 - The project keeps no equivalence proof of the routed netlist of its own; a
   trial of one ended without an answer (runs/012). The sign-off command's
-  equivalence and RTL checks pass on it.
+  equivalence and RTL checks pass on both grades.
+- Synthesis warns that reads of the packer's free list and the assembly's
+  lane arrays can pass their ends, as it did for the E2E queue before its
+  assertion; they have no assertion yet.
 
 ## Test command
 
@@ -80,7 +99,8 @@ early run on the placed layout.
 
 `make` rebuilds every result from the committed files. `make signoff` runs
 the whole sign-off and the project's own checks side by side, and
-`make views` writes the hand-off views into `build/rbs_top/views`: GDS, LEF,
+`make views` writes the hand-off views into `build/rbs_top_120/views`, or
+`build/rbs_top_150/views` with `GRADE=150`: GDS, LEF,
 Liberty at three corners, netlist, SPEF, an SDC for each mode, SDF, the scan
 chain definition, the TAP instruction map and the MBIST and scan results of
 the routed netlist.
