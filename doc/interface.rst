@@ -305,8 +305,8 @@ to ``ID``, ``STATUS`` or ``SENT`` is refused with ``SLVERR``.
 
 Setting ``run`` starts the wheel; ticks are counted only while it is 1. While MBIST
 owns the engine (``STATUS.mbist``), every memory access is refused with
-``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks are discarded
-and the frames in flight leave. Wheel heads and links may only be accessed
+``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks and the
+on-change frames still waiting in the event queue are discarded, and the frames in flight leave. Wheel heads and links may only be accessed
 while ``run``, ``busy`` and ``active`` are all 0; otherwise the access is
 refused with ``SLVERR``.
 

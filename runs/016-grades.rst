@@ -186,3 +186,39 @@ the tick, so it expects six more frames and slot 37. The design behaves as
 specified, and the testbench is locked, so the miss and the checks that
 need every run to pass stay listed in ``signoff/pending`` for the 150 MHz
 grade. The same run passes at 120 MHz.
+
+Further seeds
+-------------
+
+The sign-off command runs the random test with seeds 1 and 2 only. As a probe
+outside sign-off, the same testbench, compiled as the sign-off command
+compiles it, ran ``test=random`` with seeds 1 to 40 at both periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Seed
+     - First failure
+   * - 6.666 ns
+     - 2
+     - 6 wheel frames never left, the pending tick described above
+   * - 6.666 ns
+     - 16, 38
+     - 3 and 1 on-change frames never left: the testbench triggers them 8 cycles before it clears ``run``, and the engine drops the event queue while stopped
+   * - 8.333 ns
+     - 34
+     - frame 25 beat 2 differs from the model
+
+Seeds 16 and 38 end the same way as seed 2, with triggers in place of a tick.
+Interface of rbs_top had not said what becomes of the queued
+on-change frames when ``run`` is cleared; it now says that they are
+discarded, as the design has always done.
+
+Seed 34 at 120 MHz is not diagnosed in full. Frame 25 was due at 138,735 ns
+and left at 141,573 ns, and between 139,965 and 141,465 ns the testbench
+rewrote its ten placement entries one by one. The model tries at most 64 of
+the 1,024 mixes of old and new entries, and a mix in which the later entries
+are still old lies beyond them, which would explain the mismatch; whether
+the design read such a mix was not traced. The seed is not among the runs
+that sign-off uses, and the finding stays open.

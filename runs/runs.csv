@@ -32,3 +32,5 @@ grade150-cts,80ca6b6,clock tree,0.036,0,0.100,,,,,150 MHz: second pass of the re
 grade150-final,80ca6b6,final,0.029,0,0.026,0,0,824280,40268,150 MHz; flow extraction; route stage +0.026 ns; runs/015
 signoff-grade120,ea80979,sign-off (whole),1.468,0,0.062,0,0,819022,40161,120 MHz grade; routed netlist of runs/013; crossings failed on a misplaced related_clocks key and passed when fixed; runs/016
 signoff-grade150,ea80979,sign-off (whole),0.052,0,0.038,0,0,824280,40268,150 MHz grade; timing layout and decks pass; test=random seed 2 fails on the testbench's end race; IR 0.245% at 89.8 mW; runs/016
+release-1.1-grade120,4551c70,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; routed netlist of runs/013; runs/017
+release-1.1-grade150,4551c70,sign-off (whole),0.052,0,0.038,0,0,824280,40268,make signoff --release from a fresh clone; SIGNOFF FAIL with 27 passed on the listed bench miss; every own check passed; runs/017

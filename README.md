@@ -13,18 +13,24 @@ built as a 150 MHz grade.
 
 ## Release 1.1
 
-Release 1.1 adds a 150 MHz grade of the same RTL to the 120 MHz grade of
-release 1.0. `make` and `make signoff` build and sign off the 120 MHz grade;
-with `GRADE=150` they build and sign off the 150 MHz grade in a build folder
-of its own. Both grades ran the whole sign-off in run 016 at commit `ea80979`, with
-the sign-off configuration as corrected in `0a86e36`.
+Release 1.1 is commit `4551c70`. It adds a 150 MHz grade of the same RTL to
+the 120 MHz grade of release 1.0. `make` and `make signoff` build and sign
+off the 120 MHz grade; with `GRADE=150` they build and sign off the 150 MHz
+grade in a build folder of its own. The release run of each grade (runs/017)
+built it from a fresh clone of `4551c70` with an empty `build/` and ran
+`make signoff` with the sign-off command's release bars. It repeated the
+routed netlists and figures of run 016, the first whole sign-off of both
+grades. The commits after `4551c70` add documents and records only.
 
-The 120 MHz grade is signed off: its routed netlist and its sign-off figures
-are those of release 1.0 (runs/013), and every check of the sign-off command
-and every own check passes. The 150 MHz grade meets every timing, layout and
-power target, but it is not signed off: at 6.666 ns one run of the locked
+The 120 MHz grade is signed off: SIGNOFF PASS with 31 checks under the
+release bars and every own check passing. Its routed netlist and its
+sign-off figures are those of release 1.0 (runs/013). The 150 MHz grade
+meets every timing, layout, power and test target and passes every own
+check, but it is not signed off: at 6.666 ns one run of the locked
 testbench fails on a race at its own end, and that run and the checks that
-need it stand in `signoff/pending` (runs/016).
+need it (gatesim of it, coverage, mutants) stand in `signoff/pending`, so
+its release run ends in SIGNOFF FAIL with 27 checks passed (runs/016,
+runs/017).
 
 The picture above is the 120 MHz grade; the 150 MHz grade's is
 `doc/images/rbs_top_150.png`.
@@ -33,8 +39,9 @@ The picture above is the 120 MHz grade; the 150 MHz grade's is
 
 Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
 has 5% OCV and the uncertainties below, on parasitics extracted from the
-routed layout. The 120 MHz figures come from runs/013, which run 016
-repeated, and the 150 MHz figures from runs/016.
+routed layout. The 120 MHz figures come from runs/013, which runs 016 and
+017 repeated, and the 150 MHz figures from runs/016, which run 017
+repeated.
 
 | Target | Specification | 120 MHz grade | 150 MHz grade |
 |---|---|---|---|
@@ -65,9 +72,9 @@ points (the E2E unit's data terms); the netlist comparison also holds
 
 ## Status
 
-Closed: the 120 MHz grade is signed off, and the 150 MHz grade meets its
-clock, port, MBIST, scan, power and layout targets on the frozen outline
-(runs/016). The plan of the SRAM clocks at 150 MHz is in the specification
+Closed: the 120 MHz grade is signed off (runs/017), and the 150 MHz grade
+meets its clock, port, MBIST, scan, power and layout targets on the frozen
+outline (runs/016, runs/017). The plan of the SRAM clocks at 150 MHz is in the specification
 (Clocks, SRAM clocks at 150 MHz) and runs/015.
 
 Open, and listed:
@@ -76,6 +83,11 @@ Open, and listed:
   while a tick is still pending, which the design discards as specified;
   the run, gatesim of it on both netlists, coverage and mutants stand in
   `signoff/pending` under `rbs_top-150` (runs/016).
+- A probe of seeds 1 to 40 of the same random run (runs/016) fails on seeds
+  16 and 38 at 150 MHz, which end like seed 2 with triggers in place of a
+  tick, and on seed 34 at 120 MHz, where frame 25 differs from the model
+  after its placements were rewritten while it waited; seed 34 is not
+  diagnosed in full.
 - Mutants 5 and 18 survive. Neither changes anything that a port or an MBIST
   result shows (runs/013).
 - The project keeps no equivalence proof of the routed netlist of its own; a
