@@ -215,10 +215,13 @@ Interface of rbs_top had not said what becomes of the queued
 on-change frames when ``run`` is cleared; it now says that they are
 discarded, as the design has always done.
 
-Seed 34 at 120 MHz is not diagnosed in full. Frame 25 was due at 138,735 ns
-and left at 141,573 ns, and between 139,965 and 141,465 ns the testbench
-rewrote its ten placement entries one by one. The model tries at most 64 of
-the 1,024 mixes of old and new entries, and a mix in which the later entries
-are still old lies beyond them, which would explain the mismatch; whether
-the design read such a mix was not traced. The seed is not among the runs
-that sign-off uses, and the finding stays open.
+Seed 34 at 120 MHz is a limit of the model. Frame 25 was due at 138,735 ns
+and left at 141,573 ns. Meanwhile the testbench rewrote its placement
+entries 600 to 609 one by one, 167 ns apart, from 139,882 ns on. A probe on
+the packer shows the frame packed at 140,432 ns from entries 600 to 606, of
+which 600 to 603 had been rewritten and 604 to 606 not yet, each read after
+the writes before it. The model tries at most 64 of the 128 mixes of old and
+new entries for the frame's seven placements, and this mix, the 113th in its
+order, is not among them. The design read what the memory held, so the
+testbench's model is at fault; the seed is not among the runs that sign-off
+uses.

@@ -85,9 +85,10 @@ Open, and listed:
   `signoff/pending` under `rbs_top-150` (runs/016).
 - A probe of seeds 1 to 40 of the same random run (runs/016) fails on seeds
   16 and 38 at 150 MHz, which end like seed 2 with triggers in place of a
-  tick, and on seed 34 at 120 MHz, where frame 25 differs from the model
-  after its placements were rewritten while it waited; seed 34 is not
-  diagnosed in full.
+  tick, and on seed 34 at 120 MHz, where the model tries only 64 of the 128
+  mixes of old and new placements that a frame read while the testbench
+  rewrote them, and misses the one the design read. Both are faults of the
+  locked testbench, and neither seed is among the sign-off runs.
 - Mutants 5 and 18 survive. Neither changes anything that a port or an MBIST
   result shows (runs/013).
 - The project keeps no equivalence proof of the routed netlist of its own; a
