@@ -131,10 +131,84 @@ of V0 port A and V3 port B, after it.
      - 0.580 (L3) to 0.894 (L0)
      - 0.666 (H) to 1.103 (V2)
 
+.. list-table:: SRAM clock branches at the slow corner (make clock-report, no derates), in ns
+   :header-rows: 1
+
+   * - Macro
+     - 120 MHz latency
+     - 120 MHz lead of its read registers
+     - 150 MHz latency
+     - 150 MHz lead of its read registers
+   * - ``u_desc``
+     - 0.839
+     - 0.792
+     - 0.619
+     - 0.938
+   * - ``u_egress0``
+     - 0.846
+     - 0.732
+     - 0.800
+     - 0.832
+   * - ``u_egress1``
+     - 0.844
+     - 0.739
+     - 0.785
+     - 0.864
+   * - ``u_heads``
+     - 0.919
+     - 0.694
+     - 0.928
+     - 0.666
+   * - ``u_layout0``
+     - 0.920
+     - 0.894
+     - 0.846
+     - 0.842
+   * - ``u_layout1``
+     - 1.079
+     - 0.684
+     - 0.836
+     - 0.925
+   * - ``u_layout2``
+     - 0.953
+     - 0.802
+     - 0.824
+     - 0.963
+   * - ``u_layout3``
+     - 0.969
+     - 0.580
+     - 0.837
+     - 0.954
+   * - ``u_links``
+     - 0.924
+     - 0.677
+     - 0.915
+     - 0.675
+   * - ``u_value0``
+     - 1.088
+     - 0.699
+     - 0.829
+     - 1.020
+   * - ``u_value1``
+     - 1.088
+     - 0.717
+     - 0.834
+     - 1.093
+   * - ``u_value2``
+     - 0.809
+     - 0.783
+     - 0.960
+     - 1.103
+   * - ``u_value3``
+     - 0.850
+     - 0.749
+     - 0.962
+     - 1.090
+
 At 150 MHz the clk_core skew is the delay given on purpose to the read
 registers of V0 to V3 and L0 to L3, which arrive up to 2.07 ns where the
-mean is 1.56 ns. Every SRAM branch, by macro and corner, is in the clock
-report of each grade.
+mean is 1.56 ns. The clock report of each grade gives the same for the
+typical and fast corners.
 
 Clock skew of release 1.0
 -------------------------
