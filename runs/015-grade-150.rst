@@ -53,7 +53,7 @@ Attempts
    registers still missed: V0 port A and V3 port B. The tree stage ended at
    -0.200 ns.
 3. A second pass after the setup repair, then the repair again (commit
-   ``80ca6b6``). 30 delay cells on 12 of the 19 read gates (the four layout
+   ``56a1f4b``). 30 delay cells on 12 of the 19 read gates (the four layout
    gates, both gates of V1 to V3 and of V0), and the tree stage met setup:
 
    ::

@@ -3,8 +3,8 @@ Run 016: sign-off of both grades
 
 Each grade was built with 8 threads and signed off with ``make signoff
 GRADE=... SIGNOFF_FLAGS=--record``, the two side by side: the 120 MHz grade
-from a clone of commit ``ea80979`` with the tree stage of ``80ca6b6``, the
-150 MHz grade in the working copy at ``ea80979``. Both were first run with
+in a clone of commit ``ea80979``, the 150 MHz grade in the working copy at
+the same commit. Both were first run with
 ``related_clocks`` misplaced under ``[vars]`` of the sign-off configuration,
 which made the crossings check fail in both grades on 459 unlisted
 crossings between clk_core and clk_cfg. With the key back in place

@@ -28,8 +28,8 @@ release-1.0,f847fca,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff
 grade150-at-1.0,f847fca,final,-0.233,-52.104,0.051,,,,,release 1.0 layout timed at 6.666 ns with its own flow extraction; 320 SRAM read registers fail; runs/015
 grade150-hang,6d271d9,clock tree,,,,,,,,150 MHz trial: SRAM branches hung higher until the read path kept 0.15 ns; register tree 1 ns later; stopped; runs/015
 grade150-gates,6d271d9,clock tree,-0.200,-8.117,0.100,,,,,150 MHz trial: delay cells ahead of the read clock gates before the setup repair; two gates held back; runs/015
-grade150-cts,80ca6b6,clock tree,0.036,0,0.100,,,,,150 MHz: second pass of the read gate delays after the setup repair; 30 delay cells on 12 gates; runs/015
-grade150-final,80ca6b6,final,0.029,0,0.026,0,0,824280,40268,150 MHz; flow extraction; route stage +0.026 ns; runs/015
+grade150-cts,56a1f4b,clock tree,0.036,0,0.100,,,,,150 MHz: second pass of the read gate delays after the setup repair; 30 delay cells on 12 gates; runs/015
+grade150-final,56a1f4b,final,0.029,0,0.026,0,0,824280,40268,150 MHz; flow extraction; route stage +0.026 ns; runs/015
 signoff-grade120,ea80979,sign-off (whole),1.468,0,0.062,0,0,819022,40161,120 MHz grade; routed netlist of runs/013; crossings failed on a misplaced related_clocks key and passed when fixed; runs/016
 signoff-grade150,ea80979,sign-off (whole),0.052,0,0.038,0,0,824280,40268,150 MHz grade; timing layout and decks pass; test=random seed 2 fails on the testbench's end race; IR 0.245% at 89.8 mW; runs/016
 release-1.1-grade120,4551c70,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; routed netlist of runs/013; runs/017
