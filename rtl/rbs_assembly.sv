@@ -5,6 +5,7 @@ module rbs_assembly #(
   localparam int unsigned SLOT_W = $clog2(NUM_SLOTS)
 ) (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              scan_en,
   input  logic              merge_valid,
   input  logic              merge_first,
@@ -90,5 +91,10 @@ module rbs_assembly #(
   assign read_low_valid = lane_valid[read_slot][2*read_beat];
   assign read_high_valid = lane_valid[read_slot][2*read_beat+1];
   assign read_data = {read_high & {32{read_high_valid}}, read_low & {32{read_low_valid}}};
+
+  // Check the slot of the read
+  // The slots hold no reset, so rst_n serves only to hold this check off until the E2E unit's slot is known.
+  read_slot_bounds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_slot < NUM_SLOTS);
 
 endmodule

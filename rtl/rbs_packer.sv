@@ -188,6 +188,10 @@ module rbs_packer
   assign room_ready = egb_needed <= BUFFER_WORDS;
   assign admit = slot_ready & room_ready & ~frame_queue_full;
 
+  // Check the slot that admission looks up
+  alloc_slot_bounds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    alloc_slot < NUM_SLOTS);
+
   // Issue one placement a cycle unless a configuration access takes the port
   assign cfg_take = cfg_lay_req & ~cfg_busy;
   assign issue = cur_valid & ~cfg_take & (cur_started | admit);

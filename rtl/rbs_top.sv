@@ -578,6 +578,7 @@ module rbs_top
 
   rbs_assembly u_assembly (
     .clk(clk_core),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .merge_valid(merge_valid),
     .merge_first(merge_first),

@@ -156,3 +156,13 @@ says = "control outputs unknown after reset"
 name = "e2e_queue_pointer"
 patch = "tests/faults/e2e_queue_pointer.patch"
 fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "packer_alloc_slot"
+patch = "tests/faults/packer_alloc_slot.patch"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "assembly_read_slot"
+patch = "tests/faults/assembly_read_slot.patch"
+fails = "bench:run/test=e2e"
