@@ -442,7 +442,7 @@ Where two requests meet on one address or resource, the outcome is:
    * - Configuration access to a signal value while updates arrive every cycle
      - The configuration access takes the write port for one cycle, and the update is held, so an update to the same signal is written after the configuration write
    * - Configuration write to a placement of a frame being packed
-     - The packer uses the old or the new entry; the order is free
+     - The packer reads the frame's entries in list order, one a cycle, and each configuration access to that layout memory stalls it for one cycle. An entry read after the write gives the new value, and an entry read before it the old value
    * - Descriptor commit while the frame is being served
      - The commit waits until the scheduler has written the frame back; the transmission in progress uses the fields it read
    * - Two transmissions of one frame in a row
