@@ -766,17 +766,26 @@ puts "observe: $paired pin nets paired into [dict size $terms] flops, [llength $
 
 # Give the observing loads of an overfull pin net a buffer of their own
 # A net that several pairs read, or that feeds a partner's copy, can pass the fanout limit. The buffer still passes
-# a fault on the pin net on to the pair gates.
+# a fault on the pin net on to the pair gates. A net that no added cell reads was filled by the collar gates moved
+# onto it, so those move instead, because a buffer left without loads would be removed below.
 set relieved 0
 dict for {name net} $pin_nets {
   if {[load_count $net] <= 8} {
     continue
   }
-  set moving {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] in $added_cells} {
-      lappend moving $iterm
+  foreach observing [list $added_cells $cone_cells] {
+    set moving {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] in $observing} {
+        lappend moving $iterm
+      }
     }
+    if {[llength $moving] > 0} {
+      break
+    }
+  }
+  if {[llength $moving] == 0} {
+    error "observe: [$net getName] has [load_count $net] loads and none that observes it"
   }
   incr relieved
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] u_collar_relief_$relieved]
