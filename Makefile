@@ -79,13 +79,17 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	  $(LAYOUT) -threads $(THREADS) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 
 # Global placement with the scan chains stitched
+# At 150 MHz the tree stage clocks the SRAM read registers late, so they are kept off the chain ends, where a
+# scan port would see the delay as skew. The 120 MHz chains stay as signed off.
+SCAN_READ_FREE_ENDS := $(if $(filter 150,$(GRADE)),1,0)
+
 place: $(PLACE_DIR)/place.odb
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl,$(TOOL_VERSIONS) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
-	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(SDC_FUNC) \
+	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(SDC_FUNC) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS) \
 	  $(LAYOUT) -threads $(THREADS) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
 # Clock trees, with timing repaired at both corners

@@ -746,7 +746,10 @@ after global placement, and their lengths are within 8 flops of each other.
 A lockup latch (``sg13g2_dllrq_1``) is inserted wherever a chain passes from
 one of the clk_core and clk_cfg trees to the other. The tck flops of the TAP
 are not on the chains, because the TAP is the test access and is held in
-reset during scan. No chain ends on the first flop of a synchronizer.
+reset during scan. No chain ends on the first flop of a synchronizer. In the
+150 MHz grade no flop behind an SRAM read clock gate starts or ends a chain,
+because those flops are clocked late on purpose (Clocks, SRAM clocks at
+150 MHz) and a scan port would see that delay as skew.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
 
 Neither scan nor MBIST would otherwise see the functional wiring into the

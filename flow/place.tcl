@@ -84,7 +84,7 @@ puts "place: first global placement done"
 # Stitch the scan chains by location
 # The lockup latches start on their launching flops and are legalized with the rest. A second global
 # placement is left out, because one without timing weights undoes what the first gained.
-scan_stitch_chains $stage_dir/scan_chains.rpt
+scan_stitch_chains $stage_dir/scan_chains.rpt $::env(SCAN_READ_FREE_ENDS)
 global_connect
 
 # Buffer long and heavy nets

@@ -3,6 +3,7 @@
 set scan_flop_master sg13g2_sdfrbp_1
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
+set clock_gate_master sg13g2_slgcp_1
 set scan_chain_count 8
 
 # Tell whether a master is a flop that scan replaces
@@ -262,6 +263,122 @@ proc split_by_flops {units parts} {
   return $result
 }
 
+# Return the clock gate that drives a clock pin through repeaters, or nothing
+proc driving_clock_gate {iterm} {
+  global clock_gate_master
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq $clock_gate_master} {
+      return $driver
+    }
+    if {![string match {sg13g2_[bi][un][fv]_*} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Return the flops behind the SRAMs' read clock gates as a set
+# A read gate is a clock gate whose registers take a macro output. Every flop that it clocks is counted, since
+# the tree stage delays the gate and with it all of them.
+proc read_gated_flops {flops} {
+  set gate_of [dict create]
+  foreach inst $flops {
+    set gate [driving_clock_gate [$inst findITerm CLK]]
+    if {$gate ne ""} {
+      dict set gate_of $inst $gate
+    }
+  }
+
+  # Find the gates from the macro outputs
+  set read_gates [dict create]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [dict exists $gate_of $register]} {
+          dict set read_gates [dict get $gate_of $register] 1
+        }
+      }
+    }
+  }
+
+  set found [dict create]
+  dict for {inst gate} $gate_of {
+    if {[dict exists $read_gates $gate]} {
+      dict set found $inst 1
+    }
+  }
+  puts "scan: [dict size $found] flops behind [dict size $read_gates] SRAM read clock gates"
+  if {[dict size $read_gates] == 0} {
+    error "scan: no SRAM read clock gate found"
+  }
+  return $found
+}
+
+# Return the names of a unit's flops
+proc unit_names {unit} {
+  return [join [lmap inst [dict get $unit flops] {string map {\\ {}} [$inst getName]}] {, }]
+}
+
+# Move whole units so that no flop behind a read gate starts or ends a chain
+# The nearest unit that is clear of the read gates takes the end, from the clk_core units on the same side of the
+# clk_cfg group, so that the lockup latches stay as they are. A unit whose last flop feeds a follower cannot end
+# a chain, which keeps a synchronizer's first stage off the scan output.
+proc clear_chain_ends {order chain read_gated follower} {
+  set domains [lmap unit $order {dict get $unit domain}]
+  set config [lsearch -all -exact $domains clk_cfg]
+  set first_config [expr {[llength $config] ? [lindex $config 0] : [llength $order]}]
+  set last_config [expr {[llength $config] ? [lindex $config end] : -1}]
+
+  # Clear the scan output end
+  set last [lindex [dict get [lindex $order end] flops] end]
+  if {[dict exists $read_gated $last]} {
+    set found -1
+    for {set i [expr {[llength $order] - 2}]} {$i > $last_config} {incr i -1} {
+      set flop [lindex [dict get [lindex $order $i] flops] end]
+      if {![dict exists $read_gated $flop] && ![dict exists $follower $flop]} {
+        set found $i
+        break
+      }
+    }
+    if {$found < 0} {
+      error "scan: chain $chain has no unit clear of the read gates to end on"
+    }
+    set unit [lindex $order $found]
+    set order [concat [lreplace $order $found $found] [list $unit]]
+    puts "scan: chain $chain end moved past [expr {[llength $order] - 1 - $found}] units: [unit_names $unit]"
+  }
+
+  # Clear the scan input end
+  set first [lindex [dict get [lindex $order 0] flops] 0]
+  if {[dict exists $read_gated $first]} {
+    set found -1
+    for {set i 1} {$i < min($first_config, [llength $order] - 1)} {incr i} {
+      if {![dict exists $read_gated [lindex [dict get [lindex $order $i] flops] 0]]} {
+        set found $i
+        break
+      }
+    }
+    if {$found < 0} {
+      error "scan: chain $chain has no unit clear of the read gates to start on"
+    }
+    set unit [lindex $order $found]
+    set order [concat [list $unit] [lreplace $order $found $found]]
+    puts "scan: chain $chain start moved past $found units: [unit_names $unit]"
+  }
+  return $order
+}
+
 # Stitch the scan chains by placement
 # Flops are taken in units of up to three: a flop whose output feeds only the data pin of one other scan
 # flop of its clock is followed by that flop, whose scan input then shares the data net. A synchronizer's
@@ -269,8 +386,9 @@ proc split_by_flops {units parts} {
 # chain lengths within a few flops of each other. The units are cut into vertical stripes of equal flop counts,
 # and each chain runs down the left half of its stripe and back up the right half, so that both ends lie
 # towards the north pins. Flops of clk_cfg are kept together in each chain, and a lockup latch, open while
-# the launching clock is low, stands wherever the chain passes between the two clock trees.
-proc scan_stitch_chains {report_file} {
+# the launching clock is low, stands wherever the chain passes between the two clock trees. With read_free_ends
+# set, no flop behind an SRAM read clock gate starts or ends a chain.
+proc scan_stitch_chains {report_file read_free_ends} {
   global scan_flop_master lockup_master tie_high_master scan_chain_count
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -336,6 +454,12 @@ proc scan_stitch_chains {report_file} {
     }
   }
   puts "scan: [llength $flops] scan flops in [llength $units] units"
+  if {$read_free_ends ni {0 1}} {
+    error "scan: read_free_ends must be 0 or 1, not '$read_free_ends'"
+  }
+  if {$read_free_ends} {
+    set read_gated [read_gated_flops $flops]
+  }
 
   # Cut the units into stripes and order each stripe
   set by_x [lsort -real -command {apply {{a b} {expr {[dict get $a x] < [dict get $b x] ? -1 : 1}}}} $units]
@@ -358,6 +482,9 @@ proc scan_stitch_chains {report_file} {
     }
     if {$first_config >= 0} {
       set order [concat [lrange $core_units 0 [expr {$first_config - 1}]] $config_units [lrange $core_units $first_config end]]
+    }
+    if {$read_free_ends} {
+      set order [clear_chain_ends $order [llength $chains] $read_gated $follower]
     }
     lappend chains $order
   }
