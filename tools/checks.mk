@@ -166,3 +166,45 @@ scan-capture:
 	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
 
 .PHONY: scan-capture
+
+# Testbench and model with the changes that wait for the lock
+# The locked copies stay as they are. This applies signoff/lock_changes to copies of them in the build folder,
+# runs the model's placement-mix case, every bench run and the random run with seeds 1 to PROBE_SEEDS.
+PROBE_SEEDS ?= 40
+# The random test seeds the main process's generator with +seed, and only Verilator's own build, which the
+# sign-off bench uses, passes that seed on to the test's process. Poppy's build gives every seed the same run,
+# so the probe is built with Verilator.
+VERILATOR ?= verilator
+BENCH_TESTS = workload mbist mbist_faults resets collisions descriptors e2e streams
+# A planted fault of tests/faults, when given, is applied to a copy of the RTL
+FAULT ?=
+LOCK_CHANGES_DIR ?= $(OUT)/lock_changes$(if $(FAULT),_$(basename $(notdir $(FAULT))))
+LOCK_CHANGES_RTL = $(if $(FAULT),$(addprefix $(LOCK_CHANGES_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+
+lock-changes:
+	@echo "lock-changes: testbench and model with signoff/lock_changes, clk_core $(CORE_PERIOD) ns"
+	rm -rf $(LOCK_CHANGES_DIR)
+	mkdir -p $(LOCK_CHANGES_DIR)/tb $(LOCK_CHANGES_DIR)/model $(LOCK_CHANGES_DIR)/runs
+	cp tb/rbs_tb.sv $(LOCK_CHANGES_DIR)/tb/
+	cp model/rbs_model.sv $(LOCK_CHANGES_DIR)/model/
+	cd $(LOCK_CHANGES_DIR) && patch -s -p1 < $(CURDIR)/signoff/lock_changes/testbench.patch && patch -s -p1 < $(CURDIR)/signoff/lock_changes/model.patch
+	$(if $(FAULT),cp -r rtl $(LOCK_CHANGES_DIR)/ && patch -s -d $(LOCK_CHANGES_DIR) -p1 < $(FAULT) && echo "lock-changes: planted fault $(FAULT)")
+	@echo "lock-changes: placement mixes of the model"
+	$(POPPY) sim $(firstword $(LOCK_CHANGES_RTL)) $(LOCK_CHANGES_DIR)/model/rbs_model.sv tests/cases/model_placement_mix.sv --top model_placement_mix \
+	  > $(LOCK_CHANGES_DIR)/runs/model_mix.log 2>&1 || { tail -5 $(LOCK_CHANGES_DIR)/runs/model_mix.log; exit 1; }
+	@grep -q "model_placement_mix: PASS" $(LOCK_CHANGES_DIR)/runs/model_mix.log || { echo "lock-changes: model case did not pass"; exit 1; }
+	@echo "lock-changes: building the testbench"
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --top-module rbs_tb --Mdir $(LOCK_CHANGES_DIR)/obj -o bench -j $(CHECK_THREADS) \
+	  $(SRAM_MODELS) $(CELL_MODELS) $(LOCK_CHANGES_RTL) $(LOCK_CHANGES_DIR)/model/rbs_model.sv $(LOCK_CHANGES_DIR)/tb/rbs_tb.sv \
+	  > $(LOCK_CHANGES_DIR)/build.log 2>&1 || { tail -20 $(LOCK_CHANGES_DIR)/build.log; exit 1; }
+	@cd $(LOCK_CHANGES_DIR)/runs && failed=0 && \
+	for run in $(foreach test,$(BENCH_TESTS),$(test):1) $(foreach seed,$(shell seq 1 $(PROBE_SEEDS)),random:$(seed)); do \
+	  test=$${run%%:*}; seed=$${run#*:}; log=$$test.$$seed.log; \
+	  timeout 1800 ../obj/bench +verilator+seed+1 +test=$$test +seed=$$seed +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then echo "lock-changes: test=$$test seed=$$seed PASS"; \
+	  else failed=$$((failed + 1)); echo "lock-changes: test=$$test seed=$$seed FAIL: $$(grep -m1 -E 'BENCH FAIL|Error|error' $$log)"; fi; \
+	done; \
+	echo "lock-changes: $$failed runs failed"; test $$failed -eq 0
+
+.PHONY: lock-changes
