@@ -259,7 +259,7 @@ nothing, and a refused read returns 0.
    * - ``0x0008``
      - ``STATUS``
      - RO
-     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (walk or frames in flight), bit 3 ``mbist`` (MBIST owns the engine), bits 24:16 current wheel slot
+     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (the scheduler walks a slot or holds frame jobs that the packer has not taken), bit 3 ``mbist`` (MBIST owns the engine), bits 24:16 current wheel slot
    * - ``0x000C``
      - ``EVENTS``
      - RW1C
@@ -306,7 +306,7 @@ to ``ID``, ``STATUS`` or ``SENT`` is refused with ``SLVERR``.
 Setting ``run`` starts the wheel; ticks are counted only while it is 1. While MBIST
 owns the engine (``STATUS.mbist``), every memory access is refused with
 ``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks and the
-on-change frames still waiting in the event queue are discarded, and the frames in flight leave. Wheel heads and links may only be accessed
+on-change frames still waiting in the event queue are discarded, and every frame that the scheduler has already served leaves, including the frame jobs that still wait for the packer. A frame is served when the scheduler advances its alive counter. ``active`` does not cover the frames that the packer has taken, so ``SENT`` and the egress stream show when the last of them has left. Wheel heads and links may only be accessed
 while ``run``, ``busy`` and ``active`` are all 0; otherwise the access is
 refused with ``SLVERR``.
 
