@@ -130,14 +130,19 @@ $(OBSERVE_DIR)/observe.odb: $(OBSERVE_DIR)/inputs.sha256
 SIGNOFF_DIR ?=
 SIGNOFF_SPEFS := $(wildcard $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR)/parasitics/*.spef))
 
+# Nets that the ECO routes again
+# In the 150 MHz grade the router's pin patch on net3744 leaves a Metal2 notch that sign-off's routing check flags
+# and the router's own check passes (runs/018). A new route of that net alone clears it.
+ECO_REROUTE_NETS := $(if $(filter 150,$(GRADE)),net3744)
+
 eco: $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha256: $(OBSERVE_DIR)/observe.odb FORCE
-	$(call stamp,$(OBSERVE_DIR)/observe.odb $(SIGNOFF_SPEFS) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/eco.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(OBSERVE_DIR)/observe.odb $(SIGNOFF_SPEFS) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/eco.tcl,$(TOOL_VERSIONS) ECO_REROUTE_NETS=$(ECO_REROUTE_NETS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(OBSERVE_DIR)/observe.odb MODES="$(MODES)" SDC_DIR=constraints \
-	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(FINAL_DIR)/source.sha256 \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(FINAL_DIR)/source.sha256 ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
 	  $(LAYOUT) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
 # Final database, DEF, netlist, constraints and parasitics of each corner

@@ -70,6 +70,16 @@ if {$held_violations > 0} {
 restore_held_ports $held
 report_scene_timing $stage_dir eco_before
 
+# Find the nets to route again
+set reroute_nets {}
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco: no routed net $name to route again"
+  }
+  lappend reroute_nets $net
+}
+
 # Pass the design on unchanged when nothing fails
 set failing [expr {$held_violations + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 foreach scene [sta::scenes] {
@@ -77,7 +87,7 @@ foreach scene [sta::scenes] {
     incr failing
   }
 }
-if {$failing == 0} {
+if {$failing == 0 && [llength $reroute_nets] == 0} {
   file copy -force $::env(INPUT_DB) $stage_dir/eco.odb
   file mtime $stage_dir/eco.odb [clock seconds]
   puts "eco: nothing fails, the routed design passes on unchanged"
@@ -89,13 +99,15 @@ if {!$editing} {
   remove_fillers
   global_route -start_incremental
 }
-repair_design
-repair_timing -setup -setup_margin 0.05
+if {$failing > 0} {
+  repair_design
+  repair_timing -setup -setup_margin 0.05
 
-# Pad only the ends that miss hold
-# Ends that meet hold by less than the margin are left alone, because padding them all costs hundreds of buffers in
-# the macro channels for paths that sign-off passes.
-repair_timing -hold -hold_margin 0.05 -hold_missed_only
+  # Pad only the ends that miss hold
+  # Ends that meet hold by less than the margin are left alone, because padding them all costs hundreds of buffers
+  # in the macro channels for paths that sign-off passes.
+  repair_timing -hold -hold_margin 0.05 -hold_missed_only
+}
 
 # Legalize the new and resized cells alone
 # Every other cell is locked, so that the routes that stay fit their pins.
@@ -118,7 +130,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new, resized or moved"
 
-# Take the wires off every net of a changed cell, and route the edits
+# Take the wires off every net of a changed cell and every net to route again, and route the edits
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -127,6 +139,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $reroute_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
