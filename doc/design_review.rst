@@ -216,3 +216,72 @@ Findings of release 1.0
      - minor
      - The run records and the README quote the notes: the RTL comparison rests on 20,000 random cycles for 18 compare points of the E2E data terms, and both comparisons hold scan_en and test_mode at 0.
      - runs/016, README
+
+Review of the fix plan for the 150 MHz grade's bench miss
+---------------------------------------------------------
+
+The plan to mend the end of the random run, the model's placement mixes and
+the 150 MHz port skew was reviewed before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - The lock check runs in the whole run and in the early run, and the early run counts only its own pending rows. With the testbench and model changed and only whole-run rows listed, ``make ci`` fails and nothing lands.
+     - serious
+     - The sign-off command refuses a pending row for the lock under either name ("the lock can't be left open"), so no row can carry changed copies through CI. The testbench and model stay equal to the locked files, and the fixes stand as patches in ``signoff/lock_changes``, which ``make lock-changes`` applies to copies and runs. The 150 MHz grade's bench row and the four rows that depend on it stay listed until the lock holds the patches.
+     - ``make ci`` on a fresh clone beside the lock, runs/018
+   * - DR-27
+     - STATUS shows ``run``, ``busy``, ``active``, ``mbist`` and the slot, but no pending tick or queued trigger, and ``active`` does not cover the update ingress. A wait on STATUS alone can end while a trigger is still on its way to the event queue (seed 16 at 6.666 ns).
+     - serious
+     - The random run waits, within 8,000 core cycles, until the STATUS slot equals the model's, ``active`` is 0, every frame that the model expects has been received and none is half received, and only then clears ``run``. Nothing before the end changes.
+     - ``make lock-changes`` at both periods: every bench run and seeds 1 to 40 pass, and the planted faults ``last_tick_not_walked`` and ``egress_last_word_held`` fail at the wait, runs/018
+   * - DR-28
+     - Once the random run waits at its end, no run clears ``run`` with triggers queued, so the discard of queued on-change frames is checked nowhere.
+     - minor
+     - test=streams clears ``run`` with egress held, frame jobs waiting and triggers queued, finds the served frames by their alive counters, and checks that exactly those leave and nothing follows when ``run`` is set again.
+     - ``make lock-changes``, test=streams at both periods; the planted faults ``event_queue_kept_when_stopped``, ``event_queue_served_when_stopped`` and ``event_queue_full_ignored`` fail it, runs/018
+   * - DR-29
+     - A model that accepts any mix of old and new placement entries accepts 128 outcomes for seed 34's frame where the packer, reading in list order one a cycle, allows 8, so a stale entry read after its write completed would pass.
+     - minor
+     - The model accepts a mix only if the entries could have been read in list order, at most one cycle of stall apart, each inside its version's lifetime. The search finds every such mix and fails the frame past its bounds.
+     - ``tests/cases/model_placement_mix.sv`` in ``make lock-changes`` (the frame as sent passes, entry 600 read stale fails); seed 34 at 8.333 ns passes, runs/018
+   * - DR-30
+     - Chains are stitched at placement and the delay cells go in at the tree stage, so a rule on delayed read gates cannot be applied at stitching, and a read register also meets a port where it starts a chain.
+     - minor
+     - At stitching in the 150 MHz grade, no flop clocked through an SRAM read clock gate starts or ends a chain. The gates are found from the netlist, and the nearest whole unit clear of them takes each such end, so no chain ends on a synchronizer's first stage and the lengths stay within 8 flops. The 120 MHz grade stitches as before.
+     - Sign-off port skew of both grades, scan shift and scan capture, runs/018
+
+Findings of release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - RF-5
+     - Synthesis warns that the packer's read of its free list under the allocation slot, and the assembly's reads of its lanes under the read slot, can pass the end of the five slots. Neither had an assertion.
+     - minor
+     - The assertions ``alloc_slot_bounds`` in the packer and ``read_slot_bounds`` in the assembly check both slots at every clock out of reset. The synthesized netlists of both grades do not change.
+     - Every bench run; the planted faults ``packer_alloc_slot`` and ``assembly_read_slot`` fail nine of the ten bench runs and are faults of the sign-off configuration, runs/018
+   * - RF-6
+     - The README listed a missing own equivalence proof of the routed netlist as open, while the sign-off command's equivalence and RTL checks are the project's proof.
+     - minor
+     - The README quotes the sign-off notes on both comparisons and no longer lists the proof as open.
+     - Sign-off checks equiv and rtl of both grades, runs/018
+   * - RF-7
+     - Interface of rbs_top said that ``active`` shows a walk or frames in flight, and that the frames in flight leave when ``run`` is cleared. The design's ``active`` covers the walk and the frame jobs that the packer has not taken, and every frame that the scheduler has served leaves, including jobs that wait in the packer beyond the 4-entry job queue. It also left free the mix of old and new placements in a frame read while they are rewritten.
+     - minor
+     - The register map and the text on clearing ``run`` now state what the design does, and the placement rewrite row states the list order that the packer's pipeline gives. No RTL changed.
+     - test=streams and the model of ``make lock-changes``, runs/018

@@ -34,3 +34,7 @@ signoff-grade120,ea80979,sign-off (whole),1.468,0,0.062,0,0,819022,40161,120 MHz
 signoff-grade150,ea80979,sign-off (whole),0.052,0,0.038,0,0,824280,40268,150 MHz grade; timing layout and decks pass; test=random seed 2 fails on the testbench's end race; IR 0.245% at 89.8 mW; runs/016
 release-1.1-grade120,4551c70,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; routed netlist of runs/013; runs/017
 release-1.1-grade150,4551c70,sign-off (whole),0.052,0,0.038,0,0,824280,40268,make signoff --release from a fresh clone; SIGNOFF FAIL with 27 passed on the listed bench miss; every own check passed; runs/017
+signoff-grade120-018a,61f78ea,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --release from a fresh clone; SIGNOFF PASS with 31 checks; routed netlist of runs/013; runs/018
+signoff-grade150-018a,61f78ea,sign-off (whole),0.109,0,0.042,0,1,823625,40282,chain ends kept off the read registers; port skew 0.171 ns; routing failed on one Metal2 notch of net3744; runs/018
+signoff-grade120-018,68f5e9f,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; routed netlist of runs/013; runs/018
+signoff-grade150-018,68f5e9f,sign-off (whole),0.109,0,0.042,0,0,823625,40282,make signoff --record from a fresh clone; SIGNOFF OPEN with 26 passed and the listed bench items open; net3744 routed again by the ECO; every own check passed; runs/018

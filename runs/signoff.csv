@@ -18,16 +18,16 @@ rbs_top-120,wire_length_um,3.21188e+06
 rbs_top-150,bench_peak_end_ns,475409
 rbs_top-150,bench_peak_start_ns,462610
 rbs_top-150,bench_placements_per_kcycle,1000
-rbs_top-150,cell_area_um2,824280
+rbs_top-150,cell_area_um2,823625
 rbs_top-150,core_area_um2,3.86948e+06
 rbs_top-150,die_area_um2,3.9921e+06
 rbs_top-150,excepted_endpoints,2068
 rbs_top-150,exceptions,17
-rbs_top-150,hold_slack_ns,0.038165
+rbs_top-150,hold_slack_ns,0.042053
 rbs_top-150,max_delays_ns,9.6
 rbs_top-150,period_ns,6.666
-rbs_top-150,power_mw,89.8374
-rbs_top-150,setup_slack_ns,0.052032
+rbs_top-150,power_mw,89.8721
+rbs_top-150,setup_slack_ns,0.108595
 rbs_top-150,synth_cells,31021
 rbs_top-150,timed_endpoints,70578
-rbs_top-150,wire_length_um,3.16787e+06
+rbs_top-150,wire_length_um,3.17568e+06
