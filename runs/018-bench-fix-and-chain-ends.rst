@@ -105,24 +105,38 @@ rejects the frame as sent and accepts the planted one.
 Planted faults of the changed testbench
 ---------------------------------------
 
-Each fault is applied to a copy of the RTL with ``make lock-changes
-FAULT=tests/faults/NAME.patch``.
+Each fault was applied to a copy of the RTL with ``make lock-changes
+FAULT=tests/faults/NAME.patch PROBE_SEEDS=2`` at 8.333 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
-     - First failing line
+     - Runs failed
+     - First failing line of the run that the fault is aimed at
    * - ``last_tick_not_walked``
-     - ``random: engine not finished 8000 cycles after the last step: STATUS slot 32 (model 33), active 0, 6 wheel and 0 on-change frames expected``
+     - 9 of 10
+     - random, seed 1: ``random: engine not finished 8000 cycles after the last step: STATUS slot 65 (model 66), active 0, 3 wheel and 0 on-change frames expected, 0 beats of a frame received``
    * - ``egress_last_word_held``
-     - ``random: engine not finished 8000 cycles after the last step: ... 0 wheel and 1 on-change frames expected, 4 beats of a frame received``
+     - 10 of 10
+     - random, seed 1: ``random: engine not finished 8000 cycles after the last step: STATUS slot 66 (model 66), active 0, 0 wheel and 1 on-change frames expected, 4 beats of a frame received``
    * - ``event_queue_kept_when_stopped``
-     - ``streams: update stream still held 100 cycles after run was cleared``, then ``17 frames left after the engine went quiet``
+     - 1 of 10
+     - streams: ``streams: update stream still held 100 cycles after run was cleared``
    * - ``event_queue_served_when_stopped``
-     - ``streams: update stream still held 100 cycles after run was cleared``, then ``45 frames left after run was cleared, expected the 35 served``
+     - 1 of 10
+     - streams: ``streams: update stream still held 100 cycles after run was cleared``
    * - ``event_queue_full_ignored``
-     - ``streams: no job and trigger left waiting: stream held 0 cycles, 64 triggers, 32 served, 29 committed``
+     - 2 of 10
+     - streams: ``frame 37 at 161089.390 ns was not expected``, ahead of the fixed case
+
+The first two also fail the other runs at their ends, as the locked
+testbench does. In the sign-off command's bench (``--only bench`` on a
+copy with both the patched testbench and the fault), the fixed case itself
+reports the last three: ``17 frames left after the engine
+went quiet``, ``45 frames left after run was cleared, expected the 35
+served`` and ``no job and trigger left waiting: stream held 0 cycles, 64
+triggers, 32 served, 29 committed``.
 
 Seeds 1 to 40
 -------------
