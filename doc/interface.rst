@@ -306,7 +306,7 @@ to ``ID``, ``STATUS`` or ``SENT`` is refused with ``SLVERR``.
 Setting ``run`` starts the wheel; ticks are counted only while it is 1. While MBIST
 owns the engine (``STATUS.mbist``), every memory access is refused with
 ``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks and the
-on-change frames still waiting in the event queue are discarded, and every frame that the scheduler has already served leaves, including the frame jobs that still wait for the packer. A frame is served when the scheduler advances its alive counter. ``active`` does not cover the frames that the packer has taken, so ``SENT`` and the egress stream show when the last of them has left. Wheel heads and links may only be accessed
+on-change frames still waiting in the event queue are discarded, and every frame that the scheduler has already served leaves, including the frame jobs that still wait for the packer. A frame is served when the scheduler advances its alive counter. While ``run`` is 0 the scheduler drops one queued trigger a cycle, and later triggers the same way, so once the queue has drained, triggers no longer hold the update stream. ``active`` does not cover the frames that the packer has taken, so ``SENT`` and the egress stream show when the last of them has left. Wheel heads and links may only be accessed
 while ``run``, ``busy`` and ``active`` are all 0; otherwise the access is
 refused with ``SLVERR``.
 
