@@ -318,6 +318,6 @@ These were found on the way and are not mended:
   it can, and pass for that reason.
 - The model checks the order of frames but not when a walk happens; a fault
   that walks every slot one tick late passes the random run until its end.
-- Interface of rbs_top does not say how soon after ``run`` is cleared the
-  event queue is emptied and ``s_upd_tready`` rises; the fixed case allows
-  100 cycles.
+- Interface of rbs_top had not said how soon after ``run`` is cleared the
+  event queue is emptied. It now says that the queue drains at one trigger a
+  cycle; the fixed case allows 100 cycles for the held update beat.
