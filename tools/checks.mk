@@ -167,9 +167,22 @@ scan-capture:
 
 .PHONY: scan-capture
 
-# Testbench and model with the changes that wait for the lock
-# The locked copies stay as they are. This applies signoff/lock_changes to copies of them in the build folder,
-# runs the model's placement-mix case, every bench run and the random run with seeds 1 to PROBE_SEEDS.
+# Placement mixes of the reference model
+# The case accepts the frame that the engine sent and rejects a planted frame that no read in list order gives.
+MODEL_CASES_DIR ?= $(OUT)/model_cases
+
+model-cases:
+	@echo "model-cases: placement mixes of model/rbs_model.sv"
+	rm -rf $(MODEL_CASES_DIR)
+	mkdir -p $(MODEL_CASES_DIR)
+	$(POPPY) sim rtl/rbs_pkg.sv model/rbs_model.sv tests/cases/model_placement_mix.sv --top model_placement_mix \
+	  > $(MODEL_CASES_DIR)/model_mix.log 2>&1 || { tail -5 $(MODEL_CASES_DIR)/model_mix.log; exit 1; }
+	@grep "^model_placement_mix:" $(MODEL_CASES_DIR)/model_mix.log
+	@grep -q "^model_placement_mix: PASS" $(MODEL_CASES_DIR)/model_mix.log || { echo "model-cases: model_placement_mix failed"; exit 1; }
+
+.PHONY: model-cases
+
+# Every bench test and the random run with seeds 1 to PROBE_SEEDS at the grade's period
 PROBE_SEEDS ?= 40
 # The random test seeds the main process's generator with +seed, and only Verilator's own build, which the
 # sign-off bench uses, passes that seed on to the test's process. Poppy's build gives every seed the same run,
@@ -178,33 +191,26 @@ VERILATOR ?= verilator
 BENCH_TESTS = workload mbist mbist_faults resets collisions descriptors e2e streams
 # A planted fault of tests/faults, when given, is applied to a copy of the RTL
 FAULT ?=
-LOCK_CHANGES_DIR ?= $(OUT)/lock_changes$(if $(FAULT),_$(basename $(notdir $(FAULT))))
-LOCK_CHANGES_RTL = $(if $(FAULT),$(addprefix $(LOCK_CHANGES_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+SEED_PROBE_DIR ?= $(OUT)/seed_probe$(if $(FAULT),_$(basename $(notdir $(FAULT))))
+SEED_PROBE_RTL = $(if $(FAULT),$(addprefix $(SEED_PROBE_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 
-lock-changes:
-	@echo "lock-changes: testbench and model with signoff/lock_changes, clk_core $(CORE_PERIOD) ns"
-	rm -rf $(LOCK_CHANGES_DIR)
-	mkdir -p $(LOCK_CHANGES_DIR)/tb $(LOCK_CHANGES_DIR)/model $(LOCK_CHANGES_DIR)/runs
-	cp tb/rbs_tb.sv $(LOCK_CHANGES_DIR)/tb/
-	cp model/rbs_model.sv $(LOCK_CHANGES_DIR)/model/
-	cd $(LOCK_CHANGES_DIR) && patch -s -p1 < $(CURDIR)/signoff/lock_changes/testbench.patch && patch -s -p1 < $(CURDIR)/signoff/lock_changes/model.patch
-	$(if $(FAULT),cp -r rtl $(LOCK_CHANGES_DIR)/ && patch -s -d $(LOCK_CHANGES_DIR) -p1 < $(FAULT) && echo "lock-changes: planted fault $(FAULT)")
-	@echo "lock-changes: placement mixes of the model"
-	$(POPPY) sim $(firstword $(LOCK_CHANGES_RTL)) $(LOCK_CHANGES_DIR)/model/rbs_model.sv tests/cases/model_placement_mix.sv --top model_placement_mix \
-	  > $(LOCK_CHANGES_DIR)/runs/model_mix.log 2>&1 || { tail -5 $(LOCK_CHANGES_DIR)/runs/model_mix.log; exit 1; }
-	@grep -q "model_placement_mix: PASS" $(LOCK_CHANGES_DIR)/runs/model_mix.log || { echo "lock-changes: model case did not pass"; exit 1; }
-	@echo "lock-changes: building the testbench"
+seed-probe:
+	@echo "seed-probe: every bench test and seeds 1 to $(PROBE_SEEDS) of the random run, clk_core $(CORE_PERIOD) ns"
+	rm -rf $(SEED_PROBE_DIR)
+	mkdir -p $(SEED_PROBE_DIR)/runs
+	$(if $(FAULT),cp -r rtl $(SEED_PROBE_DIR)/ && patch -s -d $(SEED_PROBE_DIR) -p1 < $(FAULT) && echo "seed-probe: planted fault $(FAULT)")
+	@echo "seed-probe: building the testbench"
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --x-initial unique --x-assign unique --top-module rbs_tb --Mdir $(LOCK_CHANGES_DIR)/obj -o bench -j $(CHECK_THREADS) \
-	  $(SRAM_MODELS) $(CELL_MODELS) $(LOCK_CHANGES_RTL) $(LOCK_CHANGES_DIR)/model/rbs_model.sv $(LOCK_CHANGES_DIR)/tb/rbs_tb.sv \
-	  > $(LOCK_CHANGES_DIR)/build.log 2>&1 || { tail -20 $(LOCK_CHANGES_DIR)/build.log; exit 1; }
-	@cd $(LOCK_CHANGES_DIR)/runs && failed=0 && \
+	  --x-initial unique --x-assign unique --top-module rbs_tb --Mdir $(SEED_PROBE_DIR)/obj -o bench -j $(CHECK_THREADS) \
+	  $(SRAM_MODELS) $(CELL_MODELS) $(SEED_PROBE_RTL) model/rbs_model.sv tb/rbs_tb.sv \
+	  > $(SEED_PROBE_DIR)/build.log 2>&1 || { tail -20 $(SEED_PROBE_DIR)/build.log; exit 1; }
+	@cd $(SEED_PROBE_DIR)/runs && failed=0 && \
 	for run in $(foreach test,$(BENCH_TESTS),$(test):1) $(foreach seed,$(shell seq 1 $(PROBE_SEEDS)),random:$(seed)); do \
 	  test=$${run%%:*}; seed=$${run#*:}; log=$$test.$$seed.log; \
 	  timeout 1800 ../obj/bench +verilator+seed+1 +test=$$test +seed=$$seed +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
-	  if grep -q "^BENCH PASS" $$log; then echo "lock-changes: test=$$test seed=$$seed PASS"; \
-	  else failed=$$((failed + 1)); echo "lock-changes: test=$$test seed=$$seed FAIL: $$(grep -m1 -E 'BENCH FAIL|Error|error' $$log)"; fi; \
+	  if grep -q "^BENCH PASS" $$log; then echo "seed-probe: test=$$test seed=$$seed PASS"; \
+	  else failed=$$((failed + 1)); echo "seed-probe: test=$$test seed=$$seed FAIL: $$(grep -m1 -E 'BENCH FAIL|Error|error' $$log)"; fi; \
 	done; \
-	echo "lock-changes: $$failed runs failed"; test $$failed -eq 0
+	echo "seed-probe: $$failed runs failed"; test $$failed -eq 0
 
-.PHONY: lock-changes
+.PHONY: seed-probe
