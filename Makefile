@@ -313,7 +313,7 @@ ci-signoff:
 ci-early: $(PLACE_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early
 
-ci: ci-place ci-targets equivalence ci-early ci-signoff
+ci: ci-place ci-targets equivalence ci-early ci-signoff model-cases
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the

@@ -166,3 +166,34 @@ fails = "bench:run/test=e2e"
 name = "assembly_read_slot"
 patch = "tests/faults/assembly_read_slot.patch"
 fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "last_tick_not_walked"
+patch = "tests/faults/last_tick_not_walked.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "egress_last_word_held"
+patch = "tests/faults/egress_last_word_held.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "event_queue_kept_when_stopped"
+patch = "tests/faults/event_queue_kept_when_stopped.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_served_when_stopped"
+patch = "tests/faults/event_queue_served_when_stopped.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_full_ignored"
+patch = "tests/faults/event_queue_full_ignored.patch"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "model_any_mix"
+patch = "tests/faults/model_any_mix.patch"
+command = "make model-cases"
+says = "model_placement_mix: FAIL"
