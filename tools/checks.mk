@@ -5,7 +5,11 @@ SRAM_MODELS = $(foreach kind,1P_512x32 1P_512x64 1P_512x16 2P_512x32 2P_256x32,$
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-RTL_FILES = rtl/rbs_pkg.sv $(filter-out rtl/rbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# RTL_DIR names the sources that the simulations read, rtl/ or a changed copy of it
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+MODEL_DIR ?= model
+RTL_FILES = $(RTL_DIR)/rbs_pkg.sv $(filter-out $(RTL_DIR)/rbs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 # Four-state run: no control output unknown after reset
 xprop:
@@ -35,10 +39,10 @@ scan:
 # are released. While a reset is asserted, the flops that it clears change their outputs at any time in the cycle, so the
 # checks of their loads, which that reset clears as well, are counted apart and do not fail the run.
 MBIST_NETLIST ?= $(OUT)/place/place.v
-MBIST_RESULTS ?= $(OUT)/views/mbist_results.txt
+MBIST_RESULTS ?= $(VIEWS_DIR)/mbist_results.txt
 MBIST_PLANT ?= +plant_macro=9 +plant_address=300 +plant_bit=5
 MBIST_EXPECT ?=
-MBIST_SDF ?= $(if $(filter $(OUT)/final/$(TOP).v,$(MBIST_NETLIST)),max:$(OUT)/views/rbs_top_mbist_slow.sdf min:$(OUT)/views/rbs_top_mbist_fast.sdf)
+MBIST_SDF ?= $(if $(filter $(FINAL_DIR)/$(TOP).v,$(MBIST_NETLIST)),max:$(VIEWS_DIR)/rbs_top_mbist_slow.sdf min:$(VIEWS_DIR)/rbs_top_mbist_fast.sdf)
 MBIST_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
   tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST) +period_ns=$(CORE_PERIOD)
 
@@ -82,8 +86,8 @@ mbist:
 
 # Scan shift of the routed netlist without delays and with those of each EDGE:FILE in SCAN_SDF, as a hand-off view
 # A timing check violation fails a run with delays.
-SCAN_RESULTS ?= $(OUT)/views/scan_results.txt
-SCAN_SDF ?= max:$(OUT)/views/rbs_top_scan_shift_slow.sdf min:$(OUT)/views/rbs_top_scan_shift_fast.sdf
+SCAN_RESULTS ?= $(VIEWS_DIR)/scan_results.txt
+SCAN_SDF ?= max:$(VIEWS_DIR)/rbs_top_scan_shift_slow.sdf min:$(VIEWS_DIR)/rbs_top_scan_shift_fast.sdf
 SCAN_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
   tests/scan/rbs_scan_tb.sv --top rbs_scan_tb +chains=$(SCAN_CHAINS)
 
@@ -121,8 +125,8 @@ scan-results:
 .PHONY: scan-results
 
 # Clock report and utilization of the final layout, one scene for each corner
-CLOCK_DEF ?= $(OUT)/final/$(TOP).def
-CLOCK_REPORT ?= $(OUT)/checks/clock_report.txt
+CLOCK_DEF ?= $(FINAL_DIR)/$(TOP).def
+CLOCK_REPORT ?= $(CHECKS_DIR)/clock_report.txt
 CLOCK_PARASITICS ?=
 EXTRACTION_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 WIRE_VALUES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -139,7 +143,7 @@ clock-report:
 .PHONY: clock-report
 
 # TopMetal2 spacing beside wide lines in the final GDS
-TOPMETAL2_GDS ?= $(OUT)/final/$(TOP).gds
+TOPMETAL2_GDS ?= $(FINAL_DIR)/$(TOP).gds
 KLAYOUT_PYTHON ?= python3
 
 topmetal2:
@@ -152,7 +156,7 @@ topmetal2:
 # Scan capture of stuck-at faults on the functional SRAM inputs, against the fault-free netlist
 CAPTURE_NETLIST ?= $(OUT)/place/place.v
 CAPTURE_CHAINS ?= $(OUT)/place/scan_chains.rpt
-CAPTURE_DIR ?= $(OUT)/checks/scan_capture
+CAPTURE_DIR ?= $(CHECKS_DIR)/scan_capture
 CAPTURE_LIBERTY ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAPTURE_SAMPLE ?= 0
 CAPTURE_PINS ?=
@@ -172,10 +176,10 @@ scan-capture:
 MODEL_CASES_DIR ?= $(OUT)/model_cases
 
 model-cases:
-	@echo "model-cases: placement mixes of model/rbs_model.sv"
+	@echo "model-cases: placement mixes of $(MODEL_DIR)/rbs_model.sv"
 	rm -rf $(MODEL_CASES_DIR)
 	mkdir -p $(MODEL_CASES_DIR)
-	$(POPPY) sim rtl/rbs_pkg.sv model/rbs_model.sv tests/cases/model_placement_mix.sv --top model_placement_mix \
+	$(POPPY) sim $(RTL_DIR)/rbs_pkg.sv $(MODEL_DIR)/rbs_model.sv tests/cases/model_placement_mix.sv --top model_placement_mix \
 	  > $(MODEL_CASES_DIR)/model_mix.log 2>&1 || { tail -5 $(MODEL_CASES_DIR)/model_mix.log; exit 1; }
 	@grep "^model_placement_mix:" $(MODEL_CASES_DIR)/model_mix.log
 	@grep -q "^model_placement_mix: PASS" $(MODEL_CASES_DIR)/model_mix.log || { echo "model-cases: model_placement_mix failed"; exit 1; }
@@ -188,7 +192,7 @@ PROBE_SEEDS ?= 40
 # sign-off bench uses, passes that seed on to the test's process. Poppy's build gives every seed the same run,
 # so the probe is built with Verilator.
 VERILATOR ?= verilator
-BENCH_TESTS = workload mbist mbist_faults resets collisions descriptors e2e streams
+BENCH_TESTS = workload mbist mbist_faults resets collisions descriptors e2e streams $(EXTRA_BENCH_TESTS)
 # A planted fault of tests/faults, when given, is applied to a copy of the RTL
 FAULT ?=
 SEED_PROBE_DIR ?= $(OUT)/seed_probe$(if $(FAULT),_$(basename $(notdir $(FAULT))))
@@ -198,11 +202,11 @@ seed-probe:
 	@echo "seed-probe: every bench test and seeds 1 to $(PROBE_SEEDS) of the random run, clk_core $(CORE_PERIOD) ns"
 	rm -rf $(SEED_PROBE_DIR)
 	mkdir -p $(SEED_PROBE_DIR)/runs
-	$(if $(FAULT),cp -r rtl $(SEED_PROBE_DIR)/ && patch -s -d $(SEED_PROBE_DIR) -p1 < $(FAULT) && echo "seed-probe: planted fault $(FAULT)")
+	$(if $(FAULT),mkdir -p $(SEED_PROBE_DIR)/$(RTL_DIR) && cp $(RTL_DIR)/*.sv $(SEED_PROBE_DIR)/$(RTL_DIR)/ && patch -s -d $(SEED_PROBE_DIR) -p1 < $(FAULT) && echo "seed-probe: planted fault $(FAULT)")
 	@echo "seed-probe: building the testbench"
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --x-initial unique --x-assign unique --top-module rbs_tb --Mdir $(SEED_PROBE_DIR)/obj -o bench -j $(CHECK_THREADS) \
-	  $(SRAM_MODELS) $(CELL_MODELS) $(SEED_PROBE_RTL) model/rbs_model.sv tb/rbs_tb.sv \
+	  $(SRAM_MODELS) $(CELL_MODELS) $(SEED_PROBE_RTL) $(MODEL_DIR)/rbs_model.sv $(TB_DIR)/rbs_tb.sv \
 	  > $(SEED_PROBE_DIR)/build.log 2>&1 || { tail -20 $(SEED_PROBE_DIR)/build.log; exit 1; }
 	@cd $(SEED_PROBE_DIR)/runs && failed=0 && \
 	for run in $(foreach test,$(BENCH_TESTS),$(test):1) $(foreach seed,$(shell seq 1 $(PROBE_SEEDS)),random:$(seed)); do \
