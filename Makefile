@@ -16,6 +16,31 @@ DESIGN_JSON := designs/$(TOP)_$(GRADE).json
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 OUT := $(BUILD)/$(TOP)_$(GRADE)
 
+# Layout to finish, check and sign off: the STATUS ECO on the release layout, or with FROZEN=1 the release layout
+# itself. The release layout is built the same way in both cases.
+FROZEN ?= 0
+ifeq ($(filter $(FROZEN),0 1),)
+  $(error FROZEN must be 0 or 1, not $(FROZEN))
+endif
+STATUS_DIR := $(OUT)/status
+STATUS_SOURCES := $(BUILD)/status_sources
+ifeq ($(FROZEN),1)
+  LAYOUT_DIR := $(OUT)
+  SIGNOFF_TOML := signoff/$(TOP).toml
+  SIGNOFF_NAME := $(TOP)-$(GRADE)
+else
+  LAYOUT_DIR := $(STATUS_DIR)
+  SIGNOFF_TOML := signoff/$(TOP)_status.toml
+  SIGNOFF_NAME := $(TOP)-$(GRADE)-status
+  RTL_DIR := $(STATUS_SOURCES)/rtl
+  TB_DIR := $(STATUS_SOURCES)/tb
+  MODEL_DIR := $(STATUS_SOURCES)/model
+  EXTRA_BENCH_TESTS := status
+endif
+FINAL_DIR := $(LAYOUT_DIR)/final
+VIEWS_DIR := $(LAYOUT_DIR)/views
+CHECKS_DIR := $(LAYOUT_DIR)/checks
+
 include tools/rbs.mk
 include $(wildcard tools/checks.mk)
 
@@ -41,8 +66,6 @@ PLACE_DIR := $(OUT)/place
 CTS_DIR := $(OUT)/cts
 ROUTE_DIR := $(OUT)/route
 ECO_DIR := $(OUT)/eco
-FINAL_DIR := $(OUT)/final
-VIEWS_DIR := $(OUT)/views
 EQUIVALENCE_DIR := $(OUT)/equivalence
 
 # Stamp a stage's inputs by content
@@ -54,7 +77,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early equivalence signoff signoff-command own-checks clean FORCE
+.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early ci-status equivalence signoff signoff-command own-checks clean FORCE
 
 all: gds views report ci-place ci-targets equivalence
 
@@ -142,19 +165,74 @@ $(ECO_DIR)/inputs.sha256: $(OBSERVE_DIR)/observe.odb FORCE
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(OBSERVE_DIR)/observe.odb MODES="$(MODES)" SDC_DIR=constraints \
-	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(FINAL_DIR)/source.sha256 ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(OUT)/final/source.sha256 ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
 	  $(LAYOUT) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
+# STATUS ECO on the release layout
+# The changes of eco/status are applied to copies of the RTL, testbench and model. The changed RTL is synthesized
+# as the reference of the change and is not laid out. The ECO stage edits the release layout's final database.
+STATUS_PATCHES := eco/status/rtl.patch eco/status/testbench.patch eco/status/model.patch
+STATUS_DESIGN_JSON := designs/$(TOP)_status_$(GRADE).json
+STATUS_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATUS_DESIGN_JSON)"))["files"]))')
+STATUS_SYNTH_DIR := $(STATUS_DIR)/synth
+STATUS_ECO_DIR := $(STATUS_DIR)/eco
+FROZEN_DB := $(OUT)/final/$(TOP).odb
+
+.PHONY: status-sources status-synth status-eco frozen-final
+
+status-sources: $(STATUS_SOURCES)/applied
+
+$(STATUS_SOURCES)/inputs.sha256: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(STATUS_PATCHES),)
+
+$(STATUS_SOURCES)/applied: $(STATUS_SOURCES)/inputs.sha256
+	rm -rf $(STATUS_SOURCES)/rtl $(STATUS_SOURCES)/tb $(STATUS_SOURCES)/model $@
+	cp -r rtl tb model $(STATUS_SOURCES)/
+	for change in $(STATUS_PATCHES); do \
+	  echo "status-sources: applying $$change"; \
+	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(STATUS_SOURCES) < $$change || { echo "status-sources: $$change does not apply"; exit 1; }; \
+	done
+	touch $@
+
+status-synth: $(STATUS_SYNTH_DIR)/$(TOP).v
+
+$(STATUS_SYNTH_DIR)/inputs.sha256: $(STATUS_SOURCES)/applied FORCE
+	$(call stamp,$(STATUS_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS))
+
+$(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
+	SYNTH_DIR=$(STATUS_SYNTH_DIR) RTL_FILES="$(STATUS_FILES)" RTL_INCLUDES="" SDC=$(SDC_FUNC) \
+	  $(SYNTHESIS) 2>&1 | tee $(STATUS_SYNTH_DIR)/synth.log
+
+# The simulations of the ECO read the changed copies
+ifeq ($(FROZEN),0)
+xprop model-cases seed-probe: $(STATUS_SOURCES)/applied
+endif
+
+# The release layout's final stage, built as with FROZEN=1
+frozen-final:
+	$(MAKE) --no-print-directory final FROZEN=1
+
+status-eco: $(STATUS_ECO_DIR)/status.odb
+
+$(STATUS_ECO_DIR)/inputs.sha256: frozen-final FORCE
+	$(call stamp,$(FROZEN_DB) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/status_eco.tcl,$(TOOL_VERSIONS))
+
+$(STATUS_ECO_DIR)/status.odb: $(STATUS_ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(STATUS_ECO_DIR) INPUT_DB=$(FROZEN_DB) MODES="$(MODES)" SDC_DIR=constraints \
+	  $(LAYOUT) -threads $(THREADS) flow/status_eco.tcl 2>&1 | tee $(STATUS_ECO_DIR)/status_eco.log
+
 # Final database, DEF, netlist, constraints and parasitics of each corner
+FINAL_INPUT := $(if $(filter 1,$(FROZEN)),$(ECO_DIR)/eco.odb,$(STATUS_ECO_DIR)/status.odb)
+
 final: $(FINAL_DIR)/rbs_top.def
 
-$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/eco.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/final.tcl,$(TOOL_VERSIONS))
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUT) FORCE
+	$(call stamp,$(FINAL_INPUT) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/final.tcl,$(TOOL_VERSIONS))
 
 $(FINAL_DIR)/rbs_top.def: $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ECO_DIR)/eco.odb MODES="$(MODES)" SDC_DIR=constraints \
+	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(FINAL_INPUT) MODES="$(MODES)" SDC_DIR=constraints \
 	  $(LAYOUT) -threads $(THREADS) flow/final.tcl 2>&1 | tee $(FINAL_DIR)/final.log
-	sha256sum $(ECO_DIR)/eco.odb | cut -d ' ' -f 1 > $(FINAL_DIR)/source.sha256
+	sha256sum $(FINAL_INPUT) | cut -d ' ' -f 1 > $(FINAL_DIR)/source.sha256
 
 # GDS of the final layout, with the kit's cell and SRAM layouts
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -243,9 +321,9 @@ pin-table: $(VIEWS_DIR)/rbs_top.lef scripts/pin_table.py
 SRAM_PATHS ?= 200
 
 sram-routes: $(FINAL_DIR)/rbs_top.def scripts/sram_routes.tcl
-	mkdir -p $(OUT)/checks
-	FINAL_DIR=$(FINAL_DIR) REPORT=$(OUT)/checks/sram_routes.txt PATHS=$(SRAM_PATHS) \
-	  $(LAYOUT) -threads $(THREADS) scripts/sram_routes.tcl 2>&1 | tee $(OUT)/checks/sram_routes.log
+	mkdir -p $(CHECKS_DIR)
+	FINAL_DIR=$(FINAL_DIR) REPORT=$(CHECKS_DIR)/sram_routes.txt PATHS=$(SRAM_PATHS) \
+	  $(LAYOUT) -threads $(THREADS) scripts/sram_routes.tcl 2>&1 | tee $(CHECKS_DIR)/sram_routes.log
 
 # Picture of the routed design for the documents, in 64 colours to keep it small
 # Each grade has its own picture.
@@ -303,17 +381,23 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 	touch $@
 
 # Sign-off checks of the sources and of the placed layout's constraints
+# The release layout's configuration serves continuous integration, and the ECO's adds its bench on the changed copies.
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
-SIGNOFF_NAME := $(TOP)-$(GRADE)
+SIGNOFF_CONFIG := $(SIGNOFF_TOML) -D grade=$(GRADE)
+RELEASE_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
+	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).ci
 
 ci-early: $(PLACE_DIR)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early
+	$(SIGNOFF) run $(RELEASE_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).early
 
-ci: ci-place ci-targets equivalence ci-early ci-signoff model-cases
+ci-status: $(STATUS_SOURCES)/applied
+	$(SIGNOFF) run signoff/$(TOP)_status.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-status.ci
+
+ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status
+	$(MAKE) --no-print-directory model-cases FROZEN=1
+	$(MAKE) --no-print-directory model-cases FROZEN=0
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
@@ -321,9 +405,9 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff model-cases
 FINAL_CHECKS := xprop scan scan-capture mbist clock-report topmetal2
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
-CHECKS_LOG := $(OUT)/checks/own_checks.log
+CHECKS_LOG := $(CHECKS_DIR)/own_checks.log
 
-signoff: gds views
+signoff: gds views $(if $(filter 0,$(FROZEN)),status-synth)
 	mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(CHECKS_LOG))
 	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks
 
