@@ -259,7 +259,7 @@ nothing, and a refused read returns 0.
    * - ``0x0008``
      - ``STATUS``
      - RO
-     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (the scheduler walks a slot or holds frame jobs that the packer has not taken), bit 3 ``mbist`` (MBIST owns the engine), bits 24:16 current wheel slot
+     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (the scheduler walks a slot or holds frame jobs that the packer has not taken), bit 3 ``mbist`` (MBIST owns the engine), bit 4 ``pending`` and bit 5 ``sending`` (from release 1.3, see `Stopping the engine`_), bits 24:16 current wheel slot
    * - ``0x000C``
      - ``EVENTS``
      - RW1C
@@ -309,6 +309,40 @@ owns the engine (``STATUS.mbist``), every memory access is refused with
 on-change frames still waiting in the event queue are discarded, and every frame that the scheduler has already served leaves, including the frame jobs that still wait for the packer. A frame is served when the scheduler advances its alive counter. While ``run`` is 0 the scheduler drops one queued trigger a cycle, and later triggers the same way, so once the queue has drained, triggers no longer hold the update stream. ``active`` does not cover the frames that the packer has taken, so ``SENT`` and the egress stream show when the last of them has left. Wheel heads and links may only be accessed
 while ``run``, ``busy`` and ``active`` are all 0; otherwise the access is
 refused with ``SLVERR``.
+
+Stopping the engine
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds two read-only bits to ``STATUS``. Before it they read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Reads 1 while
+   * - 4
+     - ``pending``
+     - the scheduler counts a tick that it has not walked, the event queue holds a trigger, or the update ingress holds an accepted beat whose trigger has not yet reached the event queue
+   * - 5
+     - ``sending``
+     - the packer, the E2E unit or the egress unit holds any part of a frame: a frame job or frame being built, words committed to the egress buffer and not yet read, words read ahead and not yet offered, or a beat offered on the egress stream
+
+Both bits read 0 after a core reset. They are sampled in the cycle in which
+the read of ``STATUS`` is answered, like the other bits, and they never
+change the data of a memory read.
+
+``pending`` covers exactly what clearing ``run`` discards. To stop without
+losing work, stop the ticks and the updates, wait until ``pending`` reads 0,
+and then clear ``run``. Every frame that was served still leaves, so you do
+not have to wait for ``sending``, and the stop is lossless even while the
+egress receiver holds ``m_egr_tready`` low.
+
+The engine is quiet when ``active``, ``pending`` and ``sending`` all read 0.
+Wait for a quiet engine before a core reset, before MBIST, and before you
+rewrite layouts or descriptors that frames in flight still read. A core
+reset while ``sending`` is 1 loses the frames that the egress path still
+holds.
 
 Descriptors
 ~~~~~~~~~~~
@@ -555,6 +589,15 @@ addresses. The cycle count runs from the start of the March to ``done`` and
 is below 8,000. When the run ends, the engine is cleared as after a core
 reset: ``run`` is 0 and the wheel clear runs. Every selected memory then holds
 0, and the macros left out of the mask keep their contents.
+
+The drain waits only for the frames in flight and the configuration access in
+progress. If MBIST starts with ``run`` at 1, the triggers already queued and
+the ticks already counted stay through the March, and ticks that arrive during
+it are counted, so ``STATUS.pending`` reads 1 throughout. The end of MBIST
+clears ``run`` and discards them, and ``pending`` then reads 0 although that
+work was never done. Stop the engine first (``pending`` at 0, then ``run``
+cleared) to avoid this. ``STATUS.sending`` reads 0 while MBIST owns the
+drained engine.
 
 A run clears the failure flag and first failing address of every macro when
 it starts, so a macro left out of the mask reads flag 0 and address 0.

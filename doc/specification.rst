@@ -1011,6 +1011,102 @@ with ``peak_start_ns`` and ``peak_end_ns``. The drop is counted from the tap
 pins, and the chip's own drop to the taps comes on top of it. The power and
 drop figures are given in the README's results table.
 
+STATUS work bits (release 1.3)
+------------------------------
+
+Release 1.3 adds ``STATUS.pending`` (bit 4) and ``STATUS.sending`` (bit 5),
+which Interface of rbs_top defines, as a functional ECO on the release 1.2
+layout of each grade. The release RTL, constraints and flow stay as they are,
+so that ``make`` still builds the release layout. The change to the RTL, the
+testbench and the model is kept as patches in ``eco/status``, which make
+applies to copies in the build folder.
+
+Logic
+~~~~~
+
+Both bits are combinational terms of registers that exist already. Each
+enters the bridge's read data register only when that register loads a
+register read of ``STATUS`` in the check state, which the select below
+decodes. The word index alone would also select every memory access at an
+address 2 mod 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Registers
+     - Value
+   * - select
+     - bridge ``state``, ``decode_resp``, ``decode_unit``, ``write_q``, ``addr_q[2:0]``
+     - check state, response ``OKAY``, no unit, a read, word index 2
+   * - ``pending``
+     - scheduler ``pending``, event queue ``count``, ingress ``update_valid`` and ``update_trigger``, ``port_valid`` and ``port_push``
+     - a counted tick, a queued trigger, or a trigger in the pin or port stage of the ingress
+   * - ``sending``
+     - packer ``cur_valid`` and ``next_valid``; E2E ``queue_count``, ``done_count``, ``phase``, the valid bits of ``stage1`` to ``stage3``, ``egb_a_men`` and ``commit_ptr``; egress ``read_ptr``, ``out_ptr`` and ``m_egr_tvalid``
+     - the inverse of the egress unit's idle term, which also releases the MBIST drain
+
+Bit 4 of the read data becomes ``old | select & pending`` and bit 5
+``old | select & sending``. Synthesis keeps no name for the egress unit's
+idle term, which it merges into the MBIST drain's logic, so the ECO builds
+the term again from the registers. It needs the two 9-bit pointer
+comparisons of that term, and these set the size of the change.
+
+Making the ECO
+~~~~~~~~~~~~~~
+
+``flow/status_eco.tcl`` reads the grade's final database and finds the two
+read data registers and the 65 source registers by their names, stopping if
+one is missing. It adds each gate at the point nearest to the cells on its
+input nets, in the nearest run of fill cells wide enough for it, and removes
+only that fill. No other cell moves. The ECO's gates drive their long nets
+with a stronger cell, and repair may add buffers on new nets only, because
+every start cell and net is marked don't-touch during it. Only the new nets,
+the two nets that fed the read data registers' D pins and the 65 source nets
+lose their wires and are routed again. The leftover gaps are filled again.
+The changed RTL is synthesized as the reference of the equivalence check and
+is not laid out.
+
+Size
+~~~~
+
+The gates follow from the terms, with 4-input gates where the kit has them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Gates
+   * - select
+     - 3: ``nor4``, ``nor3``, ``and4``
+   * - ``pending``
+     - 7: three NOR trees of the counters, the ingress ``a22oi`` with a buffered copy of ``port_push``, a ``nand3`` and a ``nand2b``
+   * - pointer comparisons
+     - 27: 18 ``xor2``, four ``nor4``, a ``nand4`` and an ``or3``, with three buffers that carry pointer bits and the result across the egress unit
+   * - rest of ``sending``
+     - 6: four ``nor4``, a ``nand4`` and an ``or3``
+   * - merge
+     - 2: ``a21o``, one for each read data bit
+
+That is 45 gates. The longest new net runs about 1 mm, from the egress unit
+to the bridge, which a ``buf_4`` or an ``or3_2`` drives within the slew
+limit, so repair is expected to add nothing. The bound on ``cells_added``
+allows 10 buffers that repair may add, 55 cells in all. Fill cells do not
+count as cells. ``nets_rerouted`` counts the 45 new nets, the 65 source nets
+and the 2 former D nets, 112 in all, with up to 10 more for repair. The
+router also moves some neighbouring wires where it makes room for the new
+ones, and the bound allows one neighbour for every three routed nets: 122 +
+40 = 162.
+``cells_moved`` is 0.
+
+Timing
+~~~~~~
+
+The new paths run from register to register on ``clk_core`` and get a whole
+cycle, 8.333 ns at 120 MHz and 6.666 ns at 150 MHz. Every source net gains
+one load, or two where a pointer bit serves two comparisons, and the ECO's
+run record shows that no existing path loses its slack.
+
 Choosing NUM_SLOTS
 ------------------
 

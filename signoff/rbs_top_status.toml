@@ -13,18 +13,18 @@ gds = "build/rbs_top_$grade/status/final/rbs_top.gds"
 start = "build/rbs_top_$grade/final/rbs_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Size of the ECO
+# Size of the ECO, as the specification derives it (STATUS work bits, Size)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 55
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 162
 
 # Own checks and the bench, each planted with a fault that it must catch
 # A fault of the release RTL reaches the changed copies when they are made again from it.
