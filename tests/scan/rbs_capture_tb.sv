@@ -100,6 +100,7 @@ module rbs_capture_tb;
   int chain_count = 0;
   logic captured[CHAINS][MAX_LENGTH];
   bit [31:0] lfsr;
+  bit forced[int];
 
   // Read the chain definition, a header line for each chain followed by its members in shift order
   task automatic read_chains(input string path);
@@ -126,6 +127,36 @@ module rbs_capture_tb;
     end
     $fclose(file);
     if (chain_count != CHAINS) $fatal(1, "capture: %0d chains in %s, expected %0d", chain_count, path, CHAINS);
+  endtask
+
+  function automatic int forced_key(int pattern, int chain, int position);
+    return (pattern * CHAINS + chain) * MAX_LENGTH + position;
+  endfunction
+
+  // Read the flop values that replace the generator's bits, a line for each
+  // Any line that does not parse stops the run, so that a damaged file never passes as fewer forced values.
+  task automatic read_forced(input string path, input int patterns);
+    int file;
+    int pattern;
+    int chain;
+    int position;
+    int value;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "capture: cannot open the forced values %s", path);
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line == "\n") continue;
+      if ($sscanf(line, "pattern %d chain %d position %d value %d", pattern, chain, position, value) != 4)
+        $fatal(1, "capture: cannot read the line %s of %s", line, path);
+      if (pattern < 0 || pattern >= patterns || chain < 0 || chain >= CHAINS || position < 0 ||
+          position >= chain_length[chain] || value < 0 || value > 1)
+        $fatal(1, "capture: forced value out of range in %s: %s", path, line);
+      forced[forced_key(pattern, chain, position)] = value[0];
+    end
+    $fclose(file);
+    $display("capture: %0d forced flop values from %s", forced.num(), path);
   endtask
 
   // Step the pattern generator by one bit
@@ -157,6 +188,7 @@ module rbs_capture_tb;
   initial begin
     string chains_path;
     string stream_path;
+    string forced_path;
     int stream;
     int patterns;
     int seed;
@@ -173,6 +205,7 @@ module rbs_capture_tb;
       if (chain_length[c] > longest) longest = chain_length[c];
     end
     if (longest > MAX_LENGTH) $fatal(1, "capture: chains of %0d flops are longer than this bench allows", longest);
+    if ($value$plusargs("force=%s", forced_path)) read_forced(forced_path, patterns);
     stream = $fopen(stream_path, "w");
     if (stream == 0) $fatal(1, "capture: cannot write %s", stream_path);
     lfsr = 32'h1234_5679 * seed;
@@ -185,6 +218,9 @@ module rbs_capture_tb;
         for (int c = 0; c < CHAINS; c++) begin
           if (cycle < chain_length[c]) captured[c][chain_length[c] - 1 - cycle] = scan_out[chain_out[c]];
           scan_in[chain_in[c]] = next_bit();
+          // The bit shifted in now ends at position longest - 1 - cycle, counted from the scan input
+          if (longest - 1 - cycle < chain_length[c] && forced.exists(forced_key(pattern, c, longest - 1 - cycle)))
+            scan_in[chain_in[c]] = forced[forced_key(pattern, c, longest - 1 - cycle)];
         end
         @(negedge clk_core);
       end
