@@ -238,6 +238,386 @@ def read_functions(path):
     return functions
 
 
+# Three-valued truth table of a Liberty function, inputs and output in 0, 1 and 2 for unknown, with the prime
+# cubes that set the output to each value
+def truth_table(function):
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", function)) - {"and", "or", "not"})
+    expression = compile(function.strip(), "function", "eval")
+    rows = {bits: int(bool(eval(expression, {}, dict(zip(names, bits))))) for bits in itertools.product((0, 1), repeat=len(names))}
+    table = {}
+    for key in itertools.product((0, 1, 2), repeat=len(names)):
+        choices = [(value,) if value < 2 else (0, 1) for value in key]
+        results = {rows[bits] for bits in itertools.product(*choices)}
+        table[key] = results.pop() if len(results) == 1 else 2
+
+    def covers(wide, narrow):
+        return wide != narrow and all(a == 2 or a == b for a, b in zip(wide, narrow))
+
+    cubes = {}
+    for value in (0, 1):
+        setting = [key for key, out in table.items() if out == value]
+        cubes[value] = [key for key in setting if not any(covers(other, key) for other in setting)]
+    return names, table, cubes
+
+
+class TopUp:
+    """Deterministic capture patterns for faults whose cone is too deep for random loads"""
+
+    def __init__(self, netlist, functions, members, decisions):
+        self.netlist = netlist
+        self.functions = functions
+        self.decisions = decisions
+        self.position = {flop: (chain, index) for chain, flops in members.items() for index, flop in enumerate(flops)}
+        self.tables = {}
+        self.ids = {}
+        self.names = []
+        self.gates = []
+        self.gate_of = {}
+        self.source = {}
+        self.level = []
+        self.static_memo = {}
+        self.differ_memo = {}
+        self.unconnected = self.node_id("(unconnected)")
+        self.source[self.unconnected] = ("free", "an unconnected pin")
+
+    def node_id(self, net):
+        if net not in self.ids:
+            self.ids[net] = len(self.names)
+            self.names.append(net)
+            self.level.append(0)
+        return self.ids[net]
+
+    def table(self, kind, pin):
+        if (kind, pin) not in self.tables:
+            function = self.functions.get(kind, {}).get(pin)
+            self.tables[(kind, pin)] = truth_table(function) if function is not None else None
+        return self.tables[(kind, pin)]
+
+    # Value of a net in capture from held inputs and tie cells alone, every flop unknown
+    def static_value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.static_memo:
+                stack.pop()
+                continue
+            constant = re.match(r"1'b([01])$", current)
+            if constant or current not in self.netlist.driver:
+                port = re.sub(r"\[\d+\]$", "", plain(current))
+                self.static_memo[current] = int(constant.group(1)) if constant else HELD_INPUTS.get(port, 2)
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            kind, pins = self.netlist.cells[name]
+            found = self.table(kind, pin)
+            if kind in TIE_CELLS or found is None:
+                self.static_memo[current] = TIE_CELLS.get(kind, 2)
+                stack.pop()
+                continue
+            inputs = [pins[input_pin][0] if pins.get(input_pin, [""])[0] else None for input_pin in found[0]]
+            waiting = [source for source in inputs if source is not None and source not in self.static_memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            key = tuple(2 if source is None else self.static_memo[source] for source in inputs)
+            self.static_memo[current] = found[1][key]
+            stack.pop()
+        return self.static_memo[net]
+
+    # A scan flop on a chain whose set and reset stay released in capture
+    def scan_flop(self, name):
+        kind, pins = self.netlist.cells[name]
+        if not kind.startswith("sg13g2_sdf") or name not in self.position:
+            return False
+        return all(self.static_value(pins[pin][0]) == 1 for pin in ("RESET_B", "SET_B") if pin in pins)
+
+    # Classify a net as a source or as the output of a gate, and read its cone back to the sources
+    def build(self, net):
+        root = self.node_id(net)
+        stack = [root]
+        visited = set()
+        while stack:
+            current = stack[-1]
+            if current in self.source or current in self.gate_of:
+                stack.pop()
+                continue
+            name_of_net = self.names[current]
+            constant = re.match(r"1'b([01])$", name_of_net)
+            gate = None
+            if constant:
+                self.source[current] = ("const", int(constant.group(1)))
+            elif name_of_net not in self.netlist.driver:
+                port = re.sub(r"\[\d+\]$", "", plain(name_of_net))
+                held = HELD_INPUTS.get(port)
+                self.source[current] = ("const", held) if held is not None else ("free", f"input {plain(name_of_net)}")
+            else:
+                name, pin = self.netlist.driver[name_of_net]
+                kind, pins = self.netlist.cells[name]
+                found = self.table(kind, pin)
+                if kind in TIE_CELLS:
+                    self.source[current] = ("const", TIE_CELLS[kind])
+                elif kind.startswith("sg13g2_sdf") and pin in ("Q", "Q_N") and self.scan_flop(name):
+                    self.source[current] = ("flop", name, int(pin == "Q_N"))
+                elif found is None:
+                    self.source[current] = ("free", f"{kind} {name}")
+                else:
+                    inputs = [self.node_id(pins[input_pin][0]) if pins.get(input_pin, [""])[0] else self.unconnected
+                              for input_pin in found[0]]
+                    gate = (current, tuple(inputs), found[1], found[2], name)
+            if gate is None:
+                stack.pop()
+                continue
+            waiting = [source for source in gate[1] if source not in self.source and source not in self.gate_of]
+            if waiting and current not in visited:
+                visited.add(current)
+                stack.extend(waiting)
+                continue
+            if waiting:
+                sys.exit(f"capture: combinational loop through {self.names[current]}")
+            self.gate_of[current] = len(self.gates)
+            self.gates.append(gate)
+            self.level[current] = 1 + max((self.level[source] for source in gate[1]), default=0)
+            stack.pop()
+        return root
+
+    # Forward cone of a fault site to the D pins of scan flops, and the gates that set its values
+    def prepare(self, fault):
+        site = self.build(fault.net)
+        observed = {}
+        seen = {fault.net}
+        stack = [fault.net]
+        while stack:
+            net = stack.pop()
+            for name, pin in self.netlist.loads.get(net, []):
+                kind = self.netlist.kind(name)
+                if kind == "port":
+                    continue
+                pins = self.netlist.cells[name][1]
+                if kind.startswith("sg13g2_sdf") and pin == "D":
+                    if self.scan_flop(name) and self.static_value(pins["SCE"][0]) == 0:
+                        observed[self.build(net)] = name
+                    continue
+                for out in self.netlist.outputs[kind]:
+                    if out in pins and pins[out][0] and self.table(kind, out) is not None and pins[out][0] not in seen:
+                        seen.add(pins[out][0])
+                        stack.append(pins[out][0])
+        forward_nets = {self.build(net) for net in seen}
+        forward = sorted((self.gate_of[net] for net in forward_nets if net in self.gate_of and net != site),
+                         key=lambda index: self.level[self.gates[index][0]])
+
+        # Gather every gate that the fault-free values need
+        needed = set()
+        stack = [site] + [self.gates[index][0] for index in forward]
+        while stack:
+            net = stack.pop()
+            if net in needed:
+                continue
+            needed.add(net)
+            if net in self.gate_of:
+                stack.extend(self.gates[self.gate_of[net]][1])
+        good = sorted((self.gate_of[net] for net in needed if net in self.gate_of), key=lambda index: self.level[self.gates[index][0]])
+        sources = [net for net in needed if net in self.source]
+
+        # Count the gates from each forward net to the nearest observed D pin
+        distance = {net: 0 for net in observed}
+        for index in reversed(forward):
+            out = self.gates[index][0]
+            if out in distance:
+                for source in self.gates[index][1]:
+                    if source in forward_nets:
+                        distance[source] = min(distance.get(source, 1 << 30), distance[out] + 1)
+        return {"site": site, "forward": forward, "good": good, "sources": sources, "observed": observed,
+                "distance": distance}
+
+    # Lowest number of assigned sources that sets each net to 0 and to 1
+    def costs(self, cone, free_controlled):
+        infinite = float("inf")
+        cost = {}
+        for net in cone["sources"]:
+            kind = self.source[net]
+            if kind[0] == "const":
+                cost[net] = (0, infinite) if kind[1] == 0 else (infinite, 0)
+            elif kind[0] == "flop" or free_controlled:
+                cost[net] = (1, 1)
+            else:
+                cost[net] = (infinite, infinite)
+        for index in cone["good"]:
+            out, inputs, table, cubes, name = self.gates[index]
+            cost[out] = tuple(1 + min((sum(cost[source][bit] for source, bit in zip(inputs, cube) if bit != 2)
+                                       for cube in cubes[value]), default=infinite) for value in (0, 1))
+        return cost
+
+    def simulate(self, cone, assigned, stuck):
+        good = {}
+        for net in cone["sources"]:
+            kind = self.source[net]
+            if kind[0] == "const":
+                good[net] = kind[1]
+            else:
+                key = kind[1] if kind[0] == "flop" else self.names[net]
+                value = assigned.get(key, 2)
+                good[net] = value if value == 2 or kind[0] != "flop" else value ^ kind[2]
+        for index in cone["good"]:
+            out, inputs, table, cubes, name = self.gates[index]
+            good[out] = table[tuple(good[source] for source in inputs)]
+        faulty = dict(good)
+        faulty[cone["site"]] = stuck
+        for index in cone["forward"]:
+            out, inputs, table, cubes, name = self.gates[index]
+            faulty[out] = table[tuple(faulty[source] for source in inputs)]
+        return good, faulty
+
+    # Walk an objective back through the cheapest cubes to an unassigned source, the hardest input of a cube first
+    def backtrace(self, net, value, good, cost):
+        while net in self.gate_of:
+            out, inputs, table, cubes, name = self.gates[self.gate_of[net]]
+            best = None
+            for cube in cubes[value]:
+                if any(bit != 2 and good[source] != 2 and good[source] != bit for source, bit in zip(inputs, cube)):
+                    continue
+                total = sum(cost[source][bit] for source, bit in zip(inputs, cube) if bit != 2 and good[source] == 2)
+                if best is None or total < best[0]:
+                    best = (total, cube)
+            if best is None or best[0] == float("inf"):
+                return None
+            open_inputs = [(cost[source][bit], source, bit) for source, bit in zip(inputs, best[1])
+                           if bit != 2 and good[source] == 2]
+            if not open_inputs:
+                return None
+            hardest = max(open_inputs)
+            net, value = hardest[1], hardest[2]
+        kind = self.source.get(net)
+        if kind is None or kind[0] == "const" or cost[net][value] == float("inf"):
+            return None
+        if kind[0] == "flop":
+            return kind[1], value ^ kind[2]
+        return self.names[net], value
+
+    # Objectives that carry a difference through a gate: the inputs of its cheapest open values that make the
+    # output differ, hardest first, then single inputs that keep the difference open
+    def propagation(self, index, good, faulty, cost):
+        out, inputs, table, cubes, name = self.gates[index]
+        open_inputs = [position for position, source in enumerate(inputs) if good[source] == 2]
+        best = None
+        for values in itertools.product((0, 1, 2), repeat=len(open_inputs)):
+            chosen = dict(zip(open_inputs, values))
+            good_key = tuple(chosen.get(position, good[source]) for position, source in enumerate(inputs))
+            faulty_key = tuple(chosen[position] if position in chosen and faulty[source] == 2 else faulty[source]
+                               for position, source in enumerate(inputs))
+            good_out, faulty_out = table[good_key], table[faulty_key]
+            if good_out == 2 or faulty_out == 2 or good_out == faulty_out:
+                continue
+            total = sum(cost[inputs[position]][value] for position, value in chosen.items() if value != 2)
+            if best is None or total < best[0]:
+                best = (total, chosen)
+        objectives = []
+        if best is not None and best[0] != float("inf"):
+            needed = sorted(((cost[inputs[position]][value], inputs[position], value) for position, value in best[1].items()
+                             if value != 2), reverse=True)
+            objectives.extend((source, value) for total, source, value in needed)
+        for position in open_inputs:
+            source = inputs[position]
+            for value in sorted((0, 1), key=lambda value: cost[source][value]):
+                objectives.append((source, value))
+        return objectives
+
+    # Choose the next source to assign, or None when every source of the cone is assigned
+    def decide(self, cone, good, faulty, stuck, cost, assigned):
+        site = cone["site"]
+        objectives = []
+        if good[site] == 2:
+            objectives.append((site, 1 - stuck))
+        else:
+            frontier = []
+            for index in cone["forward"]:
+                out, inputs, table, cubes, name = self.gates[index]
+                if (good[out] == 2 or faulty[out] == 2) and any(
+                        good[source] != 2 and faulty[source] != 2 and good[source] != faulty[source] for source in inputs):
+                    frontier.append((cone["distance"].get(out, 1 << 30), index))
+            for distance, index in sorted(frontier):
+                objectives.extend(self.propagation(index, good, faulty, cost))
+        for net, value in objectives:
+            found = self.backtrace(net, value, good, cost)
+            if found is not None and found[0] not in assigned:
+                return found
+
+        # Fall back to any open source, which keeps the search complete
+        for net in cone["sources"]:
+            kind = self.source[net]
+            key = kind[1] if kind[0] == "flop" else self.names[net]
+            if kind[0] != "const" and key not in assigned and cost[net][0] != float("inf"):
+                return key, 0
+        return None
+
+    # Branch on source values until the fault shows at an observed D pin or no open path remains
+    # Returns ("test", values, flop, good value), ("untestable", decisions) or ("aborted", decisions).
+    def search(self, fault, cone, free_controlled=False):
+        stuck = fault.value
+        cost = self.costs(cone, free_controlled)
+        assigned = {}
+        stack = []
+        decisions = 0
+        while True:
+            good, faulty = self.simulate(cone, assigned, stuck)
+            for net, flop in cone["observed"].items():
+                if good[net] != 2 and faulty[net] != 2 and good[net] != faulty[net]:
+                    return "test", dict(assigned), flop, good[net]
+            choice = self.decide(cone, good, faulty, stuck, cost, assigned) if self.open_path(cone, good, faulty) else None
+            if choice is not None:
+                decisions += 1
+                if decisions > self.decisions:
+                    return "aborted", decisions
+                stack.append([choice[0], choice[1], False])
+                assigned[choice[0]] = choice[1]
+                continue
+            while stack and stack[-1][2]:
+                assigned.pop(stack.pop()[0])
+            if not stack:
+                return "untestable", decisions
+            stack[-1][1] ^= 1
+            stack[-1][2] = True
+            assigned[stack[-1][0]] = stack[-1][1]
+
+    # A path from the fault site to an observed D pin along which the difference can still pass
+    # A gate passes it on only if some values of its open inputs make the good and faulty outputs differ, where an
+    # input off the path has one value in both.
+    def open_path(self, cone, good, faulty):
+        site = cone["site"]
+        if good[site] != 2 and good[site] == faulty[site]:
+            return False
+        reached = {site}
+        for index in cone["forward"]:
+            out, inputs, table, cubes, name = self.gates[index]
+            if not any(source in reached for source in inputs):
+                continue
+            pairs = tuple((good[source], faulty[source]) if source in reached else (good[source], None) for source in inputs)
+            if self.may_differ(table, pairs):
+                reached.add(out)
+        return any(net in reached for net in cone["observed"])
+
+    def may_differ(self, table, pairs):
+        key = (id(table), pairs)
+        if key not in self.differ_memo:
+            choices = []
+            for good_value, faulty_value in pairs:
+                good_choices = (good_value,) if good_value != 2 else (0, 1)
+                if faulty_value is None:
+                    choices.append([(value, value) for value in good_choices])
+                else:
+                    faulty_choices = (faulty_value,) if faulty_value != 2 else (0, 1)
+                    choices.append([(a, b) for a in good_choices for b in faulty_choices])
+            self.differ_memo[key] = any(table[tuple(a for a, b in combination)] != table[tuple(b for a, b in combination)]
+                                        for combination in itertools.product(*choices))
+        return self.differ_memo[key]
+
+    def detects(self, fault, cone, assigned):
+        good, faulty = self.simulate(cone, assigned, fault.value)
+        for net, flop in cone["observed"].items():
+            if good[net] != 2 and faulty[net] != 2 and good[net] != faulty[net]:
+                return flop, good[net]
+        return None
+
+
 class Fault:
     def __init__(self, net, value, pins, driver, tie):
         self.net = net
@@ -251,6 +631,9 @@ class Fault:
         self.detection = None
         self.unknown = 0
         self.excitation = None
+        self.expected = None
+        self.untested = None
+        self.redundant = False
 
     def name(self):
         return f"{self.pins[0]} stuck-at-{self.value}"
@@ -314,6 +697,96 @@ def fault_list(netlist):
                     else:
                         faults[key] = Fault(net, value, [label], driver, tie)
     return list(faults.values())
+
+
+# List a fault for each value on the output net of every cell whose name matches
+def cell_faults(netlist, expression):
+    matched = sorted(name for name in netlist.cells if re.search(expression, name))
+    faults = {}
+    open_outputs = []
+    for name in matched:
+        kind, pins = netlist.cells[name]
+        for pin in sorted(netlist.outputs[kind]):
+            net = pins.get(pin, [""])[0]
+            if not net:
+                open_outputs.append(f"{name}/{pin}")
+                continue
+            for value in (0, 1):
+                if (net, value) in faults:
+                    faults[(net, value)].pins.append(f"{name}/{pin}")
+                else:
+                    faults[(net, value)] = Fault(net, value, [f"{name}/{pin}"], (name, pin), TIE_CELLS.get(kind))
+    return matched, list(faults.values()), open_outputs
+
+
+# Find flop values that detect each fault and pack them into as few patterns as they allow
+# A test leaves every other source unknown, so any values the generator puts there keep it a test, and two tests
+# that ask nothing different of the same flop share a pattern.
+def top_up(faults, netlist, functions, members, decisions):
+    search = TopUp(netlist, functions, members, decisions)
+    patterns = []
+    started = time.time()
+    for fault in faults:
+        cone = search.prepare(fault)
+        if not cone["observed"]:
+            fault.untested = "the net reaches no D pin of a scan flop"
+            print(f"capture: {fault.name()}: {fault.untested}")
+            continue
+        for number, values in enumerate(patterns):
+            found = search.detects(fault, cone, values)
+            if found:
+                fault.expected = (number, found[0], found[1])
+                print(f"capture: {fault.name()}: pattern {number} already detects it at {found[0]}")
+                break
+        if fault.expected:
+            continue
+        result = search.search(fault, cone)
+        if result[0] == "test":
+            values = result[1]
+            for number, pattern in enumerate(patterns):
+                if all(pattern.get(flop, value) == value for flop, value in values.items()):
+                    pattern.update(values)
+                    break
+            else:
+                patterns.append(dict(values))
+                number = len(patterns) - 1
+            fault.expected = (number, result[2], result[3])
+            print(f"capture: {fault.name()}: test of {len(values)} flop values in pattern {number}, observed at {result[2]}")
+            continue
+        if result[0] == "aborted":
+            fault.untested = f"no test found in {result[1]} decisions"
+            print(f"capture: {fault.name()}: {fault.untested}")
+            continue
+
+        # Search again with the inputs, macro outputs and plain flops set as well, to tell a redundant fault
+        sources = sum(1 for net in cone["sources"] if search.source[net][0] != "const")
+        relaxed = search.search(fault, cone, free_controlled=True)
+        if relaxed[0] == "untestable":
+            fault.redundant = True
+            fault.untested = (f"redundant: no values of the {sources} sources of its cone excite it and propagate it to a "
+                              f"scan flop (complete search, {relaxed[1]} decisions)")
+        elif relaxed[0] == "test":
+            needed = sorted(key for key in relaxed[1] if key not in search.position)
+            fault.untested = (f"no scan flop values excite it and propagate it, a test needs values at "
+                              f"{', '.join(plain(key) for key in needed[:4])}{' and more' if len(needed) > 4 else ''}, "
+                              f"which capture does not set")
+        else:
+            fault.untested = f"no scan flop values excite it and propagate it, and no test with the other sources was found in {relaxed[1]} decisions"
+        print(f"capture: {fault.name()}: {fault.untested}")
+
+    forced = sum(len(values) for values in patterns)
+    print(f"capture: {len(patterns)} top-up patterns with {forced} forced flop values, search took {time.time() - started:.1f} s")
+    return patterns
+
+
+# Write the values of the first patterns as the chain positions that the bench forces
+def write_forced(patterns, count, members, path):
+    positions = {flop: (chain, index) for chain, flops in members.items() for index, flop in enumerate(flops)}
+    with open(path, "w") as output:
+        for number, values in enumerate(patterns[:count]):
+            for flop, value in sorted(values.items(), key=lambda item: positions[item[0]]):
+                chain, position = positions[flop]
+                output.write(f"pattern {number} chain {chain} position {position} value {value}\n")
 
 
 # Derive the pattern count from the chance that each fault is excited
@@ -404,8 +877,8 @@ def read_members(path):
     return members
 
 
-# Run the simulations, at most jobs at once
-def simulate(runs, command, chains, jobs):
+# Run the simulations, at most jobs at once, each with the forced values of its pattern count if there are any
+def simulate(runs, command, chains, jobs, forced):
     waiting = sorted(runs, key=lambda run: -run[4])
     running = []
     failed = []
@@ -413,6 +886,8 @@ def simulate(runs, command, chains, jobs):
         while waiting and len(running) < jobs:
             name, netlist_path, stream_path, log_path, patterns = waiting.pop(0)
             arguments = command + [netlist_path, f"+chains={chains}", f"+stream={stream_path}", f"+patterns={patterns}"]
+            if patterns in forced:
+                arguments.append(f"+force={forced[patterns]}")
             log = open(log_path, "w")
             running.append((name, subprocess.Popen(arguments, stdout=log, stderr=subprocess.STDOUT), log, log_path))
             print(f"capture: started {name}")
@@ -442,6 +917,8 @@ def main():
     parser.add_argument("--pins", default="", help="only the faults whose pins match this expression")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cells", default="", help="faults on the outputs of the cells whose names match, with top-up patterns")
+    parser.add_argument("--decisions", type=int, default=20000, help="decisions of the top-up search for one fault")
     if "--" not in sys.argv:
         sys.exit("capture: give the simulator command after --")
     split = sys.argv.index("--")
@@ -452,44 +929,65 @@ def main():
 
     # Read the netlist and count what observes the functional inputs
     netlist = Netlist(options.netlist, options.library)
-    census(netlist)
-
-    # List the faults, or a sample of them, and derive the pattern count
-    faults = fault_list(netlist)
-    print(f"capture: {len(faults)} faults on {len(set(f.net for f in faults))} nets that drive functional macro inputs")
+    members_of = read_members(options.chains)
+    top_up_patterns = []
+    open_outputs = []
+    if options.cells:
+        matched, faults, open_outputs = cell_faults(netlist, options.cells)
+        if not matched:
+            sys.exit(f"capture: no cell matches {options.cells}")
+        print(f"capture: {len(faults)} faults on the outputs of {len(matched)} cells that match {options.cells}")
+        for output in open_outputs:
+            print(f"capture: {output} drives no net")
+    else:
+        census(netlist)
+        faults = fault_list(netlist)
+        print(f"capture: {len(faults)} faults on {len(set(f.net for f in faults))} nets that drive functional macro inputs")
     if options.pins:
         faults = [fault for fault in faults if any(re.search(options.pins, pin) for pin in fault.pins)]
         print(f"capture: {len(faults)} of them on pins that match {options.pins}")
     if options.sample:
         faults = random.Random(options.seed).sample(faults, min(options.sample, len(faults)))
         print(f"capture: {len(faults)} of them sampled with seed {options.seed}")
-    options.patterns = pattern_count(faults, netlist, read_functions(options.liberty))
+    if options.cells:
+        top_up_patterns = top_up(faults, netlist, read_functions(options.liberty), members_of, options.decisions)
+        options.patterns = max(1, len(top_up_patterns))
+    else:
+        options.patterns = pattern_count(faults, netlist, read_functions(options.liberty))
 
     # Share runs among faults whose captured flops do not overlap
     for fault in faults:
         fault.affected, fault.observers, fault.shift = netlist.cone(fault.net, True)
     batches = group(faults)
-    print(f"capture: {len(faults)} faults on {len(set(f.net for f in faults))} nets of {len(netlist.macros())} macros, "
-          f"{len(batches)} faulty copies")
+    where = f"{len(set(fault.pins[0].split('/')[0] for fault in faults))} cells" if options.cells else f"{len(netlist.macros())} macros"
+    print(f"capture: {len(faults)} faults on {len(set(f.net for f in faults))} nets of {where}, {len(batches)} faulty copies")
     runs = [("fault-free", options.netlist, f"{options.work}/good.txt", f"{options.work}/good.log", options.patterns)]
     for number, members in enumerate(batches):
         path = f"{options.work}/faulty{number}.v"
         write_faulty(netlist, members, path)
         # Unload one pattern where the fault holds a chain still, since every pattern shows it
         patterns = 1 if members[0].shift else options.patterns
+        # Stop a copy of top-up faults after the last pattern that its search tests ask for
+        if options.cells and all(fault.expected for fault in members):
+            patterns = min(patterns, 1 + max(fault.expected[0] for fault in members))
         runs.append((f"faulty copy {number}", path, f"{options.work}/faulty{number}.txt", f"{options.work}/faulty{number}.log",
                      patterns))
         print(f"capture: faulty copy {number}: " + ", ".join(fault.name() for fault in members))
 
     # Simulate the fault-free netlist and every copy with the same patterns
-    failed_runs = simulate(runs, command, options.chains, options.jobs)
+    forced = {}
+    for count in sorted(set(run[4] for run in runs)) if top_up_patterns else []:
+        forced[count] = f"{options.work}/forced{count}.txt"
+        write_forced(top_up_patterns, count, members_of, forced[count])
+    if forced:
+        print(f"capture: forced values for the {len(forced)} pattern counts of the runs written to {options.work}/forced*.txt")
+    failed_runs = simulate(runs, command, options.chains, options.jobs, forced)
     if failed_runs:
         print(f"capture: {len(failed_runs)} runs did not finish")
         print(f"0 passed, {len(faults)} failed")
         sys.exit(1)
 
     # Compare each copy's unloaded bits with the fault-free ones and credit each difference to its fault
-    members_of = read_members(options.chains)
     good = read_stream(f"{options.work}/good.txt", options.patterns)
     unexplained = 0
     for number, members in enumerate(batches):
@@ -513,14 +1011,41 @@ def main():
                 elif owner.detection is None:
                     owner.detection = (pattern, flop)
 
-    # Report every fault
+    # Check the fault-free values that the search expected at its observation flops
     passed = 0
     failed = 0
+    positions = {flop: (chain, index) for chain, flops in members_of.items() for index, flop in enumerate(flops)}
+    disagreements = 0
+    for fault in faults:
+        if fault.expected is None:
+            continue
+        pattern, flop, value = fault.expected
+        chain, index = positions[flop]
+        found = good[(pattern, chain)][index]
+        if found != str(value):
+            disagreements += 1
+            print(f"capture: {fault.name()}: the search expected {value} at {flop} in pattern {pattern}, the fault-free "
+                  f"netlist captured {found}")
+    if options.cells:
+        print(f"capture: {len([f for f in faults if f.expected])} fault-free values expected by the search, "
+              f"{disagreements} of them differ from the simulation")
+    failed += 1 if disagreements else 0
+
+    # Report every fault
     detected = 0
     classes = collections.defaultdict(collections.Counter)
+    for output in open_outputs:
+        print(f"capture: {output} NOT DETECTED: the output drives no net")
+        failed += 1
     for fault in faults:
-        macro = fault.pins[0].split()[0]
+        macro = "cells" if options.cells else fault.pins[0].split()[0]
         shared = f" (net {fault.net}, also {', '.join(fault.pins[1:])})" if len(fault.pins) > 1 else f" (net {fault.net})"
+        if fault.detection is not None and fault.redundant:
+            print(f"capture: {fault.name()}{shared} detected in pattern {fault.detection[0]} although the search found it "
+                  f"redundant")
+            failed += 1
+            classes[macro]["missed"] += 1
+            continue
         if fault.detection is not None:
             pattern, flop = fault.detection
             how = "a shift" if fault.shift else "capture"
@@ -536,6 +1061,9 @@ def main():
         elif fault.pins[0].endswith("_MEN") and fault.value == 0 and fault.excitation == 0.0:
             listed = "held"
             reason = "the wrapper holds MEN at 0 in test mode, so stuck-at-0 is never excited"
+        elif fault.redundant:
+            listed = "redundant"
+            reason = fault.untested
         if listed:
             print(f"capture: {fault.name()}{shared} not detected, listed: {reason}")
             passed += 1
@@ -543,7 +1071,13 @@ def main():
             continue
         classes[macro]["missed"] += 1
         reach, observers, shift = netlist.cone(fault.net, False)
-        if fault.tie is not None:
+        if options.cells:
+            if fault.untested:
+                reason = fault.untested
+            else:
+                pattern, flop, value = fault.expected
+                reason = f"the search's test in pattern {pattern} should show at {flop}, and no bit differed in simulation"
+        elif fault.tie is not None:
             reason = f"tied to {fault.tie} by {fault.driver[0]}, and only the macro reads the net"
         elif not reach:
             reason = "only macro pins read the net"
@@ -560,13 +1094,19 @@ def main():
         failed += 1
 
     # Count the classes by macro
-    print("capture: faults by macro: detected, untestable as tied value, untestable as enable held in test mode, missed")
     totals = collections.Counter()
-    for macro in sorted(classes):
-        counts = classes[macro]
-        totals.update(counts)
-        print(f"capture:   {macro:<10} {counts['detected']:5} {counts['tied']:5} {counts['held']:5} {counts['missed']:5}")
-    print(f"capture:   {'all':<10} {totals['detected']:5} {totals['tied']:5} {totals['held']:5} {totals['missed']:5}")
+    if options.cells:
+        for counts in classes.values():
+            totals.update(counts)
+        print(f"capture: faults on cells that match {options.cells}: {len(faults)}, detected {totals['detected']}, "
+              f"redundant {totals['redundant']}, missed {totals['missed'] + len(open_outputs)}")
+    else:
+        print("capture: faults by macro: detected, untestable as tied value, untestable as enable held in test mode, missed")
+        for macro in sorted(classes):
+            counts = classes[macro]
+            totals.update(counts)
+            print(f"capture:   {macro:<10} {counts['detected']:5} {counts['tied']:5} {counts['held']:5} {counts['missed']:5}")
+        print(f"capture:   {'all':<10} {totals['detected']:5} {totals['tied']:5} {totals['held']:5} {totals['missed']:5}")
 
     if unexplained:
         print(f"capture: {unexplained} differing bits lie outside the cone of every fault of their copy")
