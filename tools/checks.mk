@@ -171,6 +171,23 @@ scan-capture:
 
 .PHONY: scan-capture
 
+# Scan capture of stuck-at faults on the outputs of the cells whose names match CAPTURE_CELLS, with top-up patterns
+# that set the flops of each fault's cone, against the fault-free netlist
+CAPTURE_CELLS ?= (^|\.)status_
+CAPTURE_CELLS_NETLIST ?= $(CAPTURE_NETLIST)
+CAPTURE_CELLS_DIR ?= $(OUT)/checks/scan_capture_cells
+CAPTURE_DECISIONS ?= 20000
+
+scan-capture-cells:
+	@echo "scan-capture-cells: faults on the outputs of cells that match $(CAPTURE_CELLS) in $(CAPTURE_CELLS_NETLIST)"
+	@for file in $(CAPTURE_CELLS_NETLIST) $(CAPTURE_CHAINS); do test -s $$file || { echo "scan-capture-cells: $$file is missing"; exit 1; }; done
+	timeout 7200 python3 tests/scan/capture_faults.py $(CAPTURE_CELLS_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_CELLS_DIR) \
+	  $(foreach file,$(CELL_MODELS) $(SRAM_MODELS),--library $(file)) --liberty $(CAPTURE_LIBERTY) \
+	  --cells '$(CAPTURE_CELLS)' --decisions $(CAPTURE_DECISIONS) --jobs $(CHECK_THREADS) \
+	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
+
+.PHONY: scan-capture-cells
+
 # Placement mixes of the reference model
 # The case accepts the frame that the engine sent and rejects a planted frame that no read in list order gives.
 MODEL_CASES_DIR ?= $(OUT)/model_cases
