@@ -814,6 +814,24 @@ where logic reconverges. On the closing layout (run 013) the smallest ``q``,
 that can be excited ``N`` is 36 patterns. The check prints its derivation with
 every run.
 
+Logic that a functional ECO adds in front of a scan flop rarely passes a
+fault with random loads: an AND of nine flops is 1 in one pattern of 512.
+For such cells, ``make scan-capture-cells CAPTURE_CELLS=REGEX`` lists a
+stuck-at-0 and a stuck-at-1 fault on the output net of every cell whose
+instance name matches, and finds top-up patterns instead of deriving a count.
+For each fault it searches the cone between the scan flops and the observing
+flops, using the Liberty cell functions, for flop values that excite the
+fault and carry it to a flop's D pin whatever the other sources hold. Tests
+that set no flop to different values share a pattern. The capture bench
+loads the chosen values into those flops (``+force``) and the generator's
+bits into all others, so the check still compares whole unloads. A fault
+for which no values of any source of its cone, scan flops, inputs and macro
+outputs alike, give a test is listed as redundant, and the search proves
+this by exhausting the cone. Every other fault must be detected in the
+simulation. A fault that needs a source that capture does not set, or whose
+search gives up after ``CAPTURE_DECISIONS`` decisions, is reported as missed
+with that reason, and the check fails.
+
 MBIST
 ~~~~~
 
