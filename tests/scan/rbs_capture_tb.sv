@@ -6,7 +6,7 @@ module rbs_capture_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_LENGTH = 4096;
-  localparam int MAX_PATTERNS = 64;
+  localparam int MAX_PATTERNS = 256;
   localparam real HALF_PERIOD_NS = 20.0;
 
   logic clk_core = 1'b0;
