@@ -175,7 +175,7 @@ scan-capture:
 # that set the flops of each fault's cone, against the fault-free netlist
 CAPTURE_CELLS ?= (^|\.)status_
 CAPTURE_CELLS_NETLIST ?= $(CAPTURE_NETLIST)
-CAPTURE_CELLS_DIR ?= $(OUT)/checks/scan_capture_cells
+CAPTURE_CELLS_DIR ?= $(CHECKS_DIR)/scan_capture_cells
 CAPTURE_DECISIONS ?= 20000
 
 scan-capture-cells:
