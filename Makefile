@@ -402,7 +402,8 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
-FINAL_CHECKS := xprop scan scan-capture mbist clock-report topmetal2
+# The ECO's layout adds the capture of its own cells
+FINAL_CHECKS := xprop scan scan-capture $(if $(filter 0,$(FROZEN)),scan-capture-cells) mbist clock-report topmetal2
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
 CHECKS_LOG := $(CHECKS_DIR)/own_checks.log
