@@ -31,3 +31,35 @@ rbs_top-150,setup_slack_ns,0.108595
 rbs_top-150,synth_cells,31021
 rbs_top-150,timed_endpoints,70578
 rbs_top-150,wire_length_um,3.17568e+06
+rbs_top-120-status,bench_peak_end_ns,594380
+rbs_top-120-status,bench_peak_start_ns,578381
+rbs_top-120-status,bench_placements_per_kcycle,1000
+rbs_top-120-status,cell_area_um2,819577
+rbs_top-120-status,core_area_um2,3.86948e+06
+rbs_top-120-status,die_area_um2,3.9921e+06
+rbs_top-120-status,excepted_endpoints,2068
+rbs_top-120-status,exceptions,17
+rbs_top-120-status,hold_slack_ns,0.061967
+rbs_top-120-status,max_delays_ns,12
+rbs_top-120-status,period_ns,8.333
+rbs_top-120-status,power_mw,70.6693
+rbs_top-120-status,setup_slack_ns,1.46826
+rbs_top-120-status,synth_cells,31040
+rbs_top-120-status,timed_endpoints,70574
+rbs_top-120-status,wire_length_um,3.21914e+06
+rbs_top-150-status,bench_peak_end_ns,475409
+rbs_top-150-status,bench_peak_start_ns,462610
+rbs_top-150-status,bench_placements_per_kcycle,1000
+rbs_top-150-status,cell_area_um2,824180
+rbs_top-150-status,core_area_um2,3.86948e+06
+rbs_top-150-status,die_area_um2,3.9921e+06
+rbs_top-150-status,excepted_endpoints,2068
+rbs_top-150-status,exceptions,17
+rbs_top-150-status,hold_slack_ns,0.042228
+rbs_top-150-status,max_delays_ns,9.6
+rbs_top-150-status,period_ns,6.666
+rbs_top-150-status,power_mw,89.9038
+rbs_top-150-status,setup_slack_ns,0.108594
+rbs_top-150-status,synth_cells,31020
+rbs_top-150-status,timed_endpoints,70578
+rbs_top-150-status,wire_length_um,3.18331e+06
