@@ -235,23 +235,23 @@ the 150 MHz port skew was reviewed before work on it began.
    * - DR-26
      - The lock check runs in the whole run and in the early run, and the early run counts only its own pending rows. With the testbench and model changed and only whole-run rows listed, ``make ci`` fails and nothing lands.
      - serious
-     - The sign-off command refuses a pending row for the lock under either name ("the lock can't be left open"), so no row can carry changed copies through CI. The testbench and model stay equal to the locked files, and the fixes stand as patches in ``signoff/lock_changes``, which ``make lock-changes`` applies to copies and runs. The 150 MHz grade's bench row and the four rows that depend on it stay listed until the lock holds the patches.
-     - ``make ci`` on a fresh clone beside the lock, runs/018
+     - The sign-off command refuses a pending row for the lock in the whole run and in the early run alike ("the lock can't be left open"), so no row could carry changed copies through CI. The testbench and model stayed equal to the locked files, and the fixes stood as patches until the lock took them. The lock now holds the fixed testbench and model, the patches are gone, and ``signoff/pending`` is empty.
+     - ``make ci`` on a fresh clone beside the lock; the release 1.2 runs of both grades, SIGNOFF PASS under the release bars, runs/019
    * - DR-27
      - STATUS shows ``run``, ``busy``, ``active``, ``mbist`` and the slot, but no pending tick or queued trigger, and ``active`` does not cover the update ingress. A wait on STATUS alone can end while a trigger is still on its way to the event queue (seed 16 at 6.666 ns).
      - serious
      - The random run waits, within 8,000 core cycles, until the STATUS slot equals the model's, ``active`` is 0, every frame that the model expects has been received and none is half received, and only then clears ``run``. Nothing before the end changes.
-     - ``make lock-changes`` at both periods: every bench run and seeds 1 to 40 pass, and the planted faults ``last_tick_not_walked`` and ``egress_last_word_held`` fail at the wait, runs/018
+     - test=random in the sign-off bench of both grades, runs/019; ``make seed-probe`` at both periods (seeds 1 to 40), runs/018; the planted faults ``last_tick_not_walked`` and ``egress_last_word_held`` fail test=random,seed=1 in the sign-off faults check
    * - DR-28
      - Once the random run waits at its end, no run clears ``run`` with triggers queued, so the discard of queued on-change frames is checked nowhere.
      - minor
      - test=streams clears ``run`` with egress held, frame jobs waiting and triggers queued, finds the served frames by their alive counters, and checks that exactly those leave and nothing follows when ``run`` is set again.
-     - ``make lock-changes``, test=streams at both periods; the planted faults ``event_queue_kept_when_stopped``, ``event_queue_served_when_stopped`` and ``event_queue_full_ignored`` fail it, runs/018
+     - test=streams in the sign-off bench of both grades, runs/019; the planted faults ``event_queue_kept_when_stopped``, ``event_queue_served_when_stopped`` and ``event_queue_full_ignored`` fail it in the sign-off faults check
    * - DR-29
      - A model that accepts any mix of old and new placement entries accepts 128 outcomes for seed 34's frame where the packer, reading in list order one a cycle, allows 8, so a stale entry read after its write completed would pass.
      - minor
      - The model accepts a mix only if the entries could have been read in list order, at most one cycle of stall apart, each inside its version's lifetime. The search finds every such mix and fails the frame past its bounds.
-     - ``tests/cases/model_placement_mix.sv`` in ``make lock-changes`` (the frame as sent passes, entry 600 read stale fails); seed 34 at 8.333 ns passes, runs/018
+     - ``make model-cases`` in ``make ci`` (the frame as sent passes, entry 600 read stale fails); the planted fault ``model_any_mix`` fails it in the sign-off faults check; seed 34 at 8.333 ns passes, runs/018
    * - DR-30
      - Chains are stitched at placement and the delay cells go in at the tree stage, so a rule on delayed read gates cannot be applied at stitching, and a read register also meets a port where it starts a chain.
      - minor
@@ -284,4 +284,50 @@ Findings of release 1.1
      - Interface of rbs_top said that ``active`` shows a walk or frames in flight, and that the frames in flight leave when ``run`` is cleared. The design's ``active`` covers the walk and the frame jobs that the packer has not taken, and every frame that the scheduler has served leaves, including jobs that wait in the packer beyond the 4-entry job queue. It also left free the mix of old and new placements in a frame read while they are rewritten.
      - minor
      - The register map and the text on clearing ``run`` now state what the design does, and the placement rewrite row states the list order that the packer's pipeline gives. No RTL changed.
-     - test=streams and the model of ``make lock-changes``, runs/018
+     - test=streams and ``make model-cases``, runs/018 and runs/019
+
+Review of the STATUS ECO plan (release 1.3)
+-------------------------------------------
+
+The plan to add ``STATUS.pending`` and ``STATUS.sending`` as a functional ECO
+on the frozen layouts of both grades was reviewed before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-31
+     - The plan said that both bits read 0 while MBIST owns the engine. The drain waits only for the engine's idle term, which has no event-queue or tick-count term, so with ``run`` at 1 a queued trigger stays through the March, ticks during it are counted, ``pending`` reads 1 throughout, and the end of MBIST clears ``run`` and discards them, after which the bit falls as if the work were done.
+     - serious
+     - Interface of rbs_top (MBIST) states that ``pending`` can read 1 under MBIST and that the end of MBIST discards what it shows, and that a driver stops the engine first. No RTL beyond the two bits.
+     - test=status, MBIST case: ``pending`` read before, during and after a March started at ``run`` 1 with a queued trigger and a tick during it, runs/020
+   * - DR-32
+     - The word index of the configuration bridge is also the low address of every memory access, and the read data register loads memory data at the end of a memory access. A term gated by the STATUS word select alone sets bit 4 or 5 of every memory read at an address 2 mod 8 while the term is 1.
+     - serious
+     - Both terms enter only where the read data register loads a register read of STATUS in the bridge's check state: state, response, unit, write and word index all take part in the select.
+     - test=status, memory reads at addresses 2 mod 8 with both bits at 1; the planted fault ``status_word_select_memory_load`` fails it; ``status_word_select`` changes nothing at the ports and is a listed miss; sign-off equivalence of the ECO's layout with the changed RTL, runs/020
+   * - DR-33
+     - The plan kept the placement with fill cells as an exception. An exception that matches no change fails the frozen check.
+     - serious
+     - No exception was written in advance, and the frozen check reported nothing on the ECO's layouts, so none was added. The removed fill does not count as a moved cell.
+     - Sign-off frozen check of ``rbs_top-120-status`` and ``rbs_top-150-status``, 6 of 6 items, runs/020
+   * - DR-34
+     - Bit 5 built from the packer, the E2E unit, unread committed words and the offered beat reads 0 for about three cycles after the last words of a frame are read ahead and before they are offered, while two beats are still inside the block, and a core reset on that answer loses the frame.
+     - minor
+     - Bit 5 is the inverse of the egress unit's own idle term, which covers the read-ahead.
+     - test=status, STATUS read in every access around the last frame's commit; the planted fault ``status_sending_read_ahead`` fails it, runs/020
+   * - DR-35
+     - The plan's stop rule waited for bits 2, 4 and 5, so a driver whose egress receiver holds ``m_egr_tready`` low never clears ``run``, although clearing it then loses nothing.
+     - minor
+     - A lossless stop needs ``pending`` at 0 with ticks and updates stopped. Bits 2, 4 and 5 at 0 mean that the engine is quiet, for a core reset, MBIST or rewriting layouts (Interface of rbs_top, Stopping the engine).
+     - test=status, the stop with egress held: every expected frame leaves, runs/020
+   * - DR-36
+     - The frozen start was named as release 1.2's netlists before that release existed.
+     - minor
+     - The run record names the commit of the release 1.2 run and its netlists as the ECO's start.
+     - Sign-off frozen check, and the release layout built again to the release 1.2 netlists, runs/020

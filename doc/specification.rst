@@ -1114,16 +1114,17 @@ count as cells. ``nets_rerouted`` counts the 45 new nets, the 65 source nets
 and the 2 former D nets, 112 in all, with up to 10 more for repair. The
 router also moves some neighbouring wires where it makes room for the new
 ones, and the bound allows one neighbour for every three routed nets: 122 +
-40 = 162.
-``cells_moved`` is 0.
+40 = 162. ``cells_moved`` is 0.
 
 Timing
 ~~~~~~
 
 The new paths run from register to register on ``clk_core`` and get a whole
 cycle, 8.333 ns at 120 MHz and 6.666 ns at 150 MHz. Every source net gains
-one load, or two where a pointer bit serves two comparisons, and the ECO's
-run record shows that no existing path loses its slack.
+one load, or two where a pointer bit serves two comparisons, which slows the
+paths through it. The ECO stage therefore times every mode at both corners
+before and after the change, compares the slack of every endpoint, and stops
+if one fails or a slew, capacitance or fanout limit is broken.
 
 Choosing NUM_SLOTS
 ------------------

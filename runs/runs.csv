@@ -38,3 +38,11 @@ signoff-grade120-018a,61f78ea,sign-off (whole),1.468,0,0.062,0,0,819022,40161,ma
 signoff-grade150-018a,61f78ea,sign-off (whole),0.109,0,0.042,0,1,823625,40282,chain ends kept off the read registers; port skew 0.171 ns; routing failed on one Metal2 notch of net3744; runs/018
 signoff-grade120-018,68f5e9f,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; routed netlist of runs/013; runs/018
 signoff-grade150-018,68f5e9f,sign-off (whole),0.109,0,0.042,0,0,823625,40282,make signoff --record from a fresh clone; SIGNOFF OPEN with 26 passed and the listed bench items open; net3744 routed again by the ECO; every own check passed; runs/018
+record-grade120-019,48bfb47,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff --record on the release layout with the locked testbench and model; SIGNOFF PASS with 30 checks; figures equal the record; every own check passed; runs/019
+record-grade150-019,48bfb47,sign-off (whole),0.109,0,0.042,0,0,823625,40282,make signoff --record on the release layout with the locked testbench and model; SIGNOFF PASS with 30 checks; figures equal the record; every own check passed; runs/019
+release-1.2-grade120,5b5c5df,sign-off (whole),1.468,0,0.062,0,0,819022,40161,make signoff FROZEN=1 --release from a fresh clone; SIGNOFF PASS with 31 checks; every own check passed; routed netlist of runs/013; runs/019
+release-1.2-grade150,5b5c5df,sign-off (whole),0.109,0,0.042,0,0,823625,40282,make signoff FROZEN=1 --release from a fresh clone; SIGNOFF PASS with 31 checks; coverage 99.71% and mutants 28 of 30 and 20 of 20 measured at 150 MHz; every own check passed; runs/019
+release-1.3-grade120,5b5c5df,sign-off (whole; STATUS ECO),1.468,0,0.062,0,0,819577,40206,make signoff --release from a fresh clone; ECO of 45 gates with 0 cells moved and 128 nets routed again; frozen check 6 of 6; SIGNOFF PASS with 32 checks; every own check passed; runs/020
+release-1.3-grade150,5b5c5df,sign-off (whole; STATUS ECO),0.109,0,0.042,0,0,824180,40327,make signoff --release from a fresh clone; ECO of 45 gates with 0 cells moved and 127 nets routed again; frozen check 6 of 6; SIGNOFF PASS with 32 checks; every own check passed; runs/020
+record-status120-020,c98005a,sign-off (whole; STATUS ECO),1.468,0,0.062,0,0,819577,40206,signoff --record of rbs_top-120-status on a development build of the same ECO layout; SIGNOFF PASS with 31 checks; writes the ECO's record; runs/020
+record-status150-020,c98005a,sign-off (whole; STATUS ECO),0.109,0,0.042,0,0,824180,40327,signoff --record of rbs_top-150-status on a development build of the same ECO layout; SIGNOFF PASS with 31 checks; writes the ECO's record; runs/020
