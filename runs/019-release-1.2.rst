@@ -37,6 +37,7 @@ SIGNOFF_FLAGS=--release`` ran the sign-off command with the release bars and
 the own checks side by side, beside the ECO's sign-off of run 020. The
 clones were taken at ``e42f0de`` and moved to ``5b5c5df``, which adds only
 the ECO's sign-off record, before the sign-off.
+
 The first sign-off attempt filled the build machine's disk, and several
 checks stopped with errors such as ``openroad exited with 1: no output``.
 Old build folders were removed, and the sign-off ran again on the same
@@ -93,9 +94,9 @@ passed every own check.
    * - Verdict under the release bars
      - PASS, 31 checks, to PASS, 31 checks
      - FAIL, 27 checks passed, to PASS, 31 checks
-   * - Bench runs
-     - 10 of 10
-     - 9 of 10 to 10 of 10
+   * - Bench check
+     - 15 of 15 items
+     - 14 of 15 items to 15 of 15
    * - Coverage of lines and branches
      - 99.85%, 99.83%
      - not measured to 99.71%, 99.66%

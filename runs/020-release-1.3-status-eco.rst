@@ -14,6 +14,7 @@ then signed off ``rbs_top-120-status`` and ``rbs_top-150-status`` with the
 own checks, beside the release layout's sign-off of run 019. The clones were
 taken at ``e42f0de`` and moved to ``5b5c5df``, which adds only the sign-off
 record, before the sign-off.
+
 The first sign-off attempt filled the build machine's disk, and several
 checks stopped with errors such as ``openroad exited with 1: no output``.
 Old build folders were removed, and the sign-off ran again on the same
