@@ -60,7 +60,8 @@ The picture above is the 120 MHz grade's ECO layout; the 150 MHz grade's is
 
 Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
 has 5% OCV and the uncertainties below, on parasitics extracted from the
-routed layout. The figures are those of the release 1.3 layouts (runs/020).
+routed layout. The figures are those of the release 1.3 layouts, from the
+release runs of commit `5b5c5df` (runs/020).
 The release 1.2 layouts give the same figures within the differences that
 runs/020 lists, except where a row says otherwise.
 
@@ -109,13 +110,15 @@ Open, and listed:
   rest of the select cannot be seen at the ports; only the equivalence
   check covers it (runs/020).
 - Weaknesses of the testbench and model, listed in runs/018 and runs/020:
-  the simulator's own build runs every seed of the random test the same
-  way; the model admits a stale placement read within about one
-  configuration access of its write, allows a stall cycle between any two
-  reads, and does not check when a walk happens; `test=status` samples
-  `STATUS` on `clk_cfg` edges and leaves the ingress paths delayed by a
-  configuration slot or a collision unexercised; the random run's end
-  cannot tell bit 4 from bit 5.
+  - The simulator's own build runs every seed of the random test the same
+    way.
+  - The model admits a stale placement read within about one configuration
+    access of its write, allows a stall cycle between any two reads, and
+    does not check when a walk happens.
+  - `test=status` samples `STATUS` on `clk_cfg` edges, and leaves the
+    ingress paths delayed by a configuration slot or a collision
+    unexercised.
+  - The random run's end cannot tell bit 4 from bit 5.
 
 ## Test command
 
