@@ -16,30 +16,43 @@ DESIGN_JSON := designs/$(TOP)_$(GRADE).json
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 OUT := $(BUILD)/$(TOP)_$(GRADE)
 
-# Layout to finish, check and sign off: the STATUS ECO on the release layout, or with FROZEN=1 the release layout
-# itself. The release layout is built the same way in both cases.
+# Layout to finish, check and sign off: the spare cells on the STATUS ECO's layout (release 1.4), with SPARES=0 the
+# STATUS ECO's layout itself (release 1.3), or with FROZEN=1 the release layout (release 1.2). Each is built from the
+# one before it, and the release layout is built the same way in every case.
 FROZEN ?= 0
+SPARES ?= 1
 ifeq ($(filter $(FROZEN),0 1),)
   $(error FROZEN must be 0 or 1, not $(FROZEN))
 endif
+ifeq ($(filter $(SPARES),0 1),)
+  $(error SPARES must be 0 or 1, not $(SPARES))
+endif
 STATUS_DIR := $(OUT)/status
+SPARES_DIR := $(OUT)/spares
 STATUS_SOURCES := $(BUILD)/status_sources
 ifeq ($(FROZEN),1)
   LAYOUT_DIR := $(OUT)
   SIGNOFF_TOML := signoff/$(TOP).toml
   SIGNOFF_NAME := $(TOP)-$(GRADE)
 else
-  LAYOUT_DIR := $(STATUS_DIR)
-  SIGNOFF_TOML := signoff/$(TOP)_status.toml
-  SIGNOFF_NAME := $(TOP)-$(GRADE)-status
   RTL_DIR := $(STATUS_SOURCES)/rtl
   TB_DIR := $(STATUS_SOURCES)/tb
   MODEL_DIR := $(STATUS_SOURCES)/model
   EXTRA_BENCH_TESTS := status
+  ifeq ($(SPARES),1)
+    LAYOUT_DIR := $(SPARES_DIR)
+    SIGNOFF_TOML := signoff/$(TOP)_spares.toml
+    SIGNOFF_NAME := $(TOP)-$(GRADE)-spares
+  else
+    LAYOUT_DIR := $(STATUS_DIR)
+    SIGNOFF_TOML := signoff/$(TOP)_status.toml
+    SIGNOFF_NAME := $(TOP)-$(GRADE)-status
+  endif
 endif
 FINAL_DIR := $(LAYOUT_DIR)/final
 VIEWS_DIR := $(LAYOUT_DIR)/views
 CHECKS_DIR := $(LAYOUT_DIR)/checks
+SPARE_MAP := $(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt))
 
 include tools/rbs.mk
 include $(wildcard tools/checks.mk)
@@ -221,8 +234,30 @@ $(STATUS_ECO_DIR)/status.odb: $(STATUS_ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(STATUS_ECO_DIR) INPUT_DB=$(FROZEN_DB) MODES="$(MODES)" SDC_DIR=constraints \
 	  $(LAYOUT) -threads $(THREADS) flow/status_eco.tcl 2>&1 | tee $(STATUS_ECO_DIR)/status_eco.log
 
+# Spare cell islands on the STATUS ECO's layout
+# The ECO stage places the islands in fill of the release 1.3 final database. SPARES_LEAVE_OUT names channels whose
+# islands are left out, only to see the stage's distance check fail.
+SPARES_ECO_DIR := $(SPARES_DIR)/eco
+STATUS_FINAL_DB := $(STATUS_DIR)/final/$(TOP).odb
+SPARES_LEAVE_OUT ?=
+
+.PHONY: status-final spares-eco
+
+status-final:
+	$(MAKE) --no-print-directory final FROZEN=0 SPARES=0
+
+spares-eco: $(SPARES_ECO_DIR)/spares.odb
+
+$(SPARES_ECO_DIR)/inputs.sha256: status-final FORCE
+	$(call stamp,$(STATUS_FINAL_DB) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/spares_eco.tcl,$(TOOL_VERSIONS) $(SPARES_LEAVE_OUT))
+
+$(SPARES_ECO_DIR)/spares.odb: $(SPARES_ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(SPARES_ECO_DIR) INPUT_DB=$(STATUS_FINAL_DB) MODES="$(MODES)" SDC_DIR=constraints \
+	  SPARES_LEAVE_OUT="$(SPARES_LEAVE_OUT)" \
+	  $(LAYOUT) -threads $(THREADS) flow/spares_eco.tcl 2>&1 | tee $(SPARES_ECO_DIR)/spares_eco.log
+
 # Final database, DEF, netlist, constraints and parasitics of each corner
-FINAL_INPUT := $(if $(filter 1,$(FROZEN)),$(ECO_DIR)/eco.odb,$(STATUS_ECO_DIR)/status.odb)
+FINAL_INPUT := $(if $(filter 1,$(FROZEN)),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb))
 
 final: $(FINAL_DIR)/rbs_top.def
 
@@ -256,7 +291,8 @@ DELAY_VIEWS := $(foreach mode,scan_shift mbist,$(foreach corner,slow fast,$(VIEW
 
 views: $(VIEWS_DIR)/rbs_top.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rbs_top_$(corner).lib $(VIEWS_DIR)/rbs_top_$(corner).spef) \
   $(VIEWS_DIR)/rbs_top.v $(MODE_VIEWS) $(VIEWS_DIR)/rbs_top_clock_skew.txt $(VIEWS_DIR)/constraints.pass \
-  $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt $(VIEWS_DIR)/mbist_results.txt $(VIEWS_DIR)/scan_results.txt
+  $(VIEWS_DIR)/rbs_top_scan_chains.txt $(VIEWS_DIR)/rbs_top_tap.txt $(VIEWS_DIR)/mbist_results.txt $(VIEWS_DIR)/scan_results.txt \
+  $(SPARE_MAP)
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/rbs_top.def FORCE
 	$(call stamp,$(FINAL_DIR)/rbs_top.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/rbs_top_$(corner).spef) \
@@ -306,6 +342,13 @@ $(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def $(DELAY_VIEWS) tests/mb
 $(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEWS) tests/scan/rbs_scan_tb.sv
 	$(MAKE) --no-print-directory scan-results SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$< SCAN_RESULTS=$@
 
+# Spare cell map of the islands, with the clock, reset, scan enable and chain nets that a fix may take
+# SPARE_MAP_PLANT=gated or full lists a gated or a full clock net for one island, only to see the map's check fail.
+$(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(PLACE_DIR)/scan_chains.rpt scripts/spare_map.tcl
+	STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) CHAINS=$(PLACE_DIR)/scan_chains.rpt SDC_DIR=constraints MODES=func \
+	  MAP=$@ SPARE_MAP_PLANT=$(SPARE_MAP_PLANT) \
+	  $(LAYOUT) -threads $(THREADS) scripts/spare_map.tcl 2>&1 | tee $(VIEWS_DIR)/spare_map.log
+
 # Table of the abstract's pins in the integration notes
 # LAYOUT_COMMIT names the commit whose layout the build holds, which the table cites.
 .PHONY: pin-table
@@ -329,10 +372,18 @@ sram-routes: $(FINAL_DIR)/rbs_top.def scripts/sram_routes.tcl
 # Each grade has its own picture.
 picture: doc/images/rbs_top_$(GRADE).png
 
+# The spare cell islands are ringed and numbered.
+PICTURE_MARK := $(if $(SPARE_MAP),spare_*)
+PICTURE_MARKS := $(FINAL_DIR)/picture_marks.txt
+
 doc/images/rbs_top_$(GRADE).png: $(FINAL_DIR)/rbs_top.def flow/picture.tcl
 	mkdir -p $(@D)
-	INPUT_DEF=$< WIDTH=900 IMAGE=$(FINAL_DIR)/rbs_top.png $(PICTURE) -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
-	convert $(FINAL_DIR)/rbs_top.png -colors 64 -set comment "Generated by make picture GRADE=$(GRADE) (flow/picture.tcl) from the final DEF" PNG8:$@
+	INPUT_DEF=$< WIDTH=900 IMAGE=$(FINAL_DIR)/rbs_top.png MARK='$(PICTURE_MARK)' MARKS=$(PICTURE_MARKS) \
+	  $(PICTURE) -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
+	convert $(FINAL_DIR)/rbs_top.png \
+	  $(if $(PICTURE_MARK),-fill none -stroke cyan -strokewidth 2 -draw "$$(grep ^circle $(PICTURE_MARKS))" \
+	    -font DejaVu-Sans -fill cyan -stroke none -pointsize 11 -draw "$$(grep ^text $(PICTURE_MARKS))") \
+	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE) (flow/picture.tcl) from the final DEF" PNG8:$@
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png
