@@ -331,3 +331,44 @@ on the frozen layouts of both grades was reviewed before work on it began.
      - minor
      - The run record names the commit of the release 1.2 run and its netlists as the ECO's start.
      - Sign-off frozen check, and the release layout built again to the release 1.2 netlists, runs/020
+
+Review of the spare cell plan (release 1.4)
+-------------------------------------------
+
+The plan to place islands of spare cells in fill of both grades' release 1.3
+layouts was reviewed before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-43
+     - The plan kept ``logic`` and ``clock_tree`` in the frozen table with no exception. Both kinds count every added flip-flop as a change, whatever drives its clock, so the frozen check fails on each spare flip-flop in both grades. ``cells_added`` also counts the tie cells.
+     - serious
+     - The frozen table excepts ``spare_*`` with that reason, and every island cell, tie cells included, carries the prefix. A changed start register or tree cell keeps its own name and still fails. ``cells_added`` is bounded at the islands' cells with their tie cells, 574.
+     - Sign-off frozen check and goals of ``rbs_top-120-spares`` and ``rbs_top-150-spares``, runs/021
+   * - DR-44
+     - The rule for a used spare flip-flop, the nearest leaf net of its clock tree, picks a leaf that the tree builder already filled to the fanout limit of 8, or a lane clock behind one of the assembly unit's clock gates, which gives the register an enable that its RTL lacks, or a late SRAM read branch of the 150 MHz grade.
+     - serious
+     - The spare cell map gives, for each island and clock, the nearest leaf that no clock gate separates from the root and that has at most 7 loads, with its arrival at the slow and fast corners, and marks an island with none within 150 um as offering no flip-flop.
+     - The map's own check walks back from every listed net to its root; a planted gated net and a planted full net each make it fail, runs/021
+   * - DR-45
+     - A used spare flip-flop kept its reset tied high and its scan pins tied low, so a fix of a reset register fails equivalence, stays random after reset in simulation from a random start, and leaves the fix's gates undetected in the scan capture check and the flop outside every chain.
+     - serious
+     - The map lists for every island the nearest reset net of each domain, a ``scan_en`` net with a free load and the nearest chain link of each clock tree. Integration notes (Spare cells) give the fix procedure: wire reset and scan enable, splice the flop into the listed link, write the chain definition again and run the capture check of the fix's cells.
+     - The map's contents for every island of both grades, runs/021
+   * - DR-46
+     - With no islands in the macro channels, the collars and read registers lie 2 to 5 times farther from a spare than the distance derived from the grid pitch, and the closed end of the channel between ``u_value0`` and ``u_value1`` lies about 695 um from its mouth.
+     - serious
+     - Islands also stand along each channel that macro pins face, at about 180 um. The ECO stage measures every logic cell's distance to its nearest island on the final layout and stops above 360 um.
+     - The ECO stage's distance check, 335.97 um in both grades; with the islands of that channel left out it fails at 433.38 um on a collar register, runs/021
+   * - DR-47
+     - Names of the form ``spare_ISLAND_KIND`` repeat within an island that holds two inverters or several tie cells, so the second instance cannot be made.
+     - minor
+     - Names are ``spare_ISLAND_KIND_INDEX``.
+     - The ECO stage and the frozen check's exception, runs/021

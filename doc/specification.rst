@@ -1126,6 +1126,199 @@ paths through it. The ECO stage therefore times every mode at both corners
 before and after the change, compares the slack of every endpoint, and stops
 if one fails or a slew, capacitance or fanout limit is broken.
 
+Spare cells (release 1.4)
+-------------------------
+
+Each grade's layout carries islands of spare cells in its base layers, so
+that a small logic fix needs new metal and via masks only. The islands are
+placed as an ECO on the release 1.3 layout, in fill sites only. The function
+does not change, and the netlist of the STATUS ECO's RTL stays the reference
+of the equivalence check.
+
+Island
+~~~~~~
+
+Every island holds the same 14 cells. Every input is tied to a tie cell of
+the same island, and every output is left open, so that an unused spare
+neither switches nor floats and draws only leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - Inputs tied to
+   * - two inverters
+     - ``sg13g2_inv_1``
+     - ``low_0``
+   * - NAND and NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - ``low_0``
+   * - AOI and OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - ``low_1``
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - ``low_2``
+   * - exclusive-or
+     - ``sg13g2_xor2_1``
+     - ``low_0``
+   * - buffer for a long net
+     - ``sg13g2_buf_8``
+     - ``low_1``
+   * - scan flip-flop
+     - ``sg13g2_sdfrbp_1``
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` to ``low_2``, ``RESET_B`` to ``high_0``
+   * - tie cells
+     - three ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - drive ``low_0`` to ``low_2`` and ``high_0``
+
+A tie net has at most 8 loads, the fanout limit of the cells' Liberty:
+``low_0`` takes 8, ``low_1`` 7, ``low_2`` 7 and ``high_0`` one. An island
+covers 197.77 um2, or 52.32 um of row. Each cell is named
+``spare_ISLAND_KIND_INDEX`` (``spare_07_inv_1``, ``spare_07_tielo_2``), and
+each tie net ``spare_ISLAND_low_N`` or ``spare_ISLAND_high_0``. The spare
+flip-flops stay off the scan chains, so the chains, their lengths and the
+lockup latches are those of release 1.3, and the spares' faults are
+untestable by construction.
+
+Placement
+~~~~~~~~~
+
+Islands stand along the macro channels and on a regular grid over the rest of
+the standard-cell area.
+
+A channel is a gap of at most 200 um between two stacked macros that holds
+rows and that the pins of at least one of them face. Gaps of the same height
+that meet across a row-free slot narrower than 40 um form one channel. The
+channels hold the BIST collars and the SRAM read registers. Islands are
+spread evenly along each channel's centre line, about 180 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - x (um)
+     - y (um)
+     - Islands
+     - Spacing (um)
+   * - ``u_layout0``, ``u_layout1`` below ``u_value0``
+     - 28.80 to 714.29
+     - 229.14 to 370.44
+     - 4
+     - 171.37
+   * - ``u_value0`` below ``u_value1``
+     - 28.80 to 714.29
+     - 590.21 to 687.96
+     - 4
+     - 171.37
+   * - ``u_value2`` below ``u_value3``
+     - 28.80 to 714.29
+     - 1,289.51 to 1,387.26
+     - 4
+     - 171.37
+   * - ``u_egress0`` below ``u_egress1``
+     - 1,692.00 to 2,394.83
+     - 726.65 to 854.28
+     - 4
+     - 175.71
+   * - ``u_heads``, ``u_links`` below ``u_desc``
+     - 1,893.60 to 2,396.80
+     - 1,317.78 to 1,413.72
+     - 3
+     - 167.73
+
+The gap between ``u_value1`` and ``u_value2`` and the one above ``u_egress1``
+face no macro pins and are covered by the grid.
+
+The grid is centred on the core. A grid point is dropped if it lies inside a
+macro or within 10 um of one, inside a channel, or more than half a pitch
+from every logic cell, since a spare serves only the logic around it.
+
+Each cell of an island goes into the run of fill sites nearest the island's
+point, the flip-flop first. Only the fill that a spare covers is removed, and
+no other cell moves. The ECO stage (``flow/spares_eco.tcl``) finds the rows,
+macros, pin edges, channels and fill by query, connects the supplies, routes
+the tie nets alone, fills the gaps again and checks antennas and routing
+markers. It stops if a start cell has moved or changed.
+
+Count and size
+~~~~~~~~~~~~~~
+
+The area budget is 0.25% of the core area, 0.0025 x 3,869,480 um2 = 9,674
+um2, which holds at most 48 islands. The channels take 19 of them. The grid
+pitch is the finest multiple of 10 um from 200 um up whose islands, with the
+channels', fit the budget. At 260 um the grid gives 31 islands and 50 in all,
+and at 270 um it gives 22, so the pitch is 270 um with 41 islands, which
+cover 8,109 um2. The floorplan is the same in both grades, and so are the
+count and the islands' points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - ``cells_added``
+     - 574
+     - 41 islands of 14 cells, tie cells included. Fill cells are not counted.
+   * - tie nets
+     - 164
+     - 41 islands of 4 tie nets
+   * - ``nets_rerouted``
+     - at most 328
+     - the 164 tie nets, and one neighbour for each of them. An island takes fill under Metal2 wires that crossed it, and the router moves some of them to reach the new Metal1 pins.
+   * - ``cells_moved``, ``cells_removed``
+     - 0
+     - Removed fill counts as neither.
+   * - utilization
+     - 56.19% to 56.40%
+     - the islands' 8,109 um2 on the core area
+   * - largest distance from a logic cell to its nearest island
+     - at most 360 um
+     - measured on the final layout, below
+
+Distance to a spare
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage measures, for every logic cell, the distance from its centre to
+the centre of the nearest island, and stops if the largest exceeds 360 um.
+Fill, antenna diodes and the spares are not logic cells. The distance is
+Manhattan and passes over the macros, because a fix's wire can cross a macro
+on Metal5. Inside the grid, a cell lies at most one pitch (270 um) from a
+point. Beside the macros, where points are dropped, a cell can lie farther,
+and the bound allows a third of a pitch for that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Logic cells
+     - Largest distance
+     - Where
+   * - 120 MHz
+     - 40,049
+     - 335.97 um
+     - (730.56, 1,619.73) um, the north edge beside ``u_value3``, from island 38
+   * - 150 MHz
+     - 40,170
+     - 335.97 um
+     - the same place, from island 38
+
+With the islands of the channel between ``u_value0`` and ``u_value1`` left out
+(``make spares-eco SPARES_LEAVE_OUT=u_value0/u_value1``), the largest distance
+is 433.38 um, on a collar register in that channel, and the stage stops.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The spares add no timing path, because their inputs are constant and their
+outputs open, and a flip-flop with its clock tied low is idle in every mode.
+Timing changes only where the router moved a neighbouring wire. The ECO stage
+therefore times every mode at both corners before and after the change on its
+own extraction, and compares the slack of every endpoint. The spares add only
+their leakage to the power.
+
 Choosing NUM_SLOTS
 ------------------
 
