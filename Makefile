@@ -241,6 +241,11 @@ SPARES_ECO_DIR := $(SPARES_DIR)/eco
 STATUS_FINAL_DB := $(STATUS_DIR)/final/$(TOP).odb
 SPARES_LEAVE_OUT ?=
 
+# Tie nets that the ECO routes again
+# At 150 MHz the router joins a pin of spare_18_low_2 through a patch that sign-off's extraction does not join, and a
+# new route of that net alone clears it (runs/021).
+SPARES_REROUTE_NETS := $(if $(filter 150,$(GRADE)),spare_18_low_2)
+
 .PHONY: status-final spares-eco
 
 status-final:
@@ -249,11 +254,11 @@ status-final:
 spares-eco: $(SPARES_ECO_DIR)/spares.odb
 
 $(SPARES_ECO_DIR)/inputs.sha256: status-final FORCE
-	$(call stamp,$(STATUS_FINAL_DB) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/spares_eco.tcl,$(TOOL_VERSIONS) $(SPARES_LEAVE_OUT))
+	$(call stamp,$(STATUS_FINAL_DB) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/spares_eco.tcl,$(TOOL_VERSIONS) $(SPARES_LEAVE_OUT) $(SPARES_REROUTE_NETS))
 
 $(SPARES_ECO_DIR)/spares.odb: $(SPARES_ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(SPARES_ECO_DIR) INPUT_DB=$(STATUS_FINAL_DB) MODES="$(MODES)" SDC_DIR=constraints \
-	  SPARES_LEAVE_OUT="$(SPARES_LEAVE_OUT)" \
+	  SPARES_LEAVE_OUT="$(SPARES_LEAVE_OUT)" SPARES_REROUTE_NETS="$(SPARES_REROUTE_NETS)" \
 	  $(LAYOUT) -threads $(THREADS) flow/spares_eco.tcl 2>&1 | tee $(SPARES_ECO_DIR)/spares_eco.log
 
 # Final database, DEF, netlist, constraints and parasitics of each corner

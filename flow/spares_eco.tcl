@@ -500,6 +500,75 @@ if {$worst > $distance_limit} {
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
+# Name the layers by their ids, which the wire encoding gives
+set layer_names [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set layer_names [$layer getId] [$layer getName]
+}
+
+# Return the straight Metal2 runs of a net's wire longer than 5 um, as boxes of the wire's width
+# A path opcode (0x00 under the mask 0x1f) gives the layer, and the x (0x04) and y (0x05) values its points.
+proc long_metal2_runs {net} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set half [expr {[$metal2 getWidth] / 2}]
+  set wire [$net getWire]
+  set runs {}
+  set layer ""
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set code [expr {[$wire getOpcode $index] & 0x1f}]
+    set value [$wire getData $index]
+    if {$code == 0x00} {
+      set layer [dict get $::layer_names $value]
+      set x ""
+      set y ""
+      continue
+    }
+    if {$code != 0x04 && $code != 0x05} {
+      continue
+    }
+    lassign [list $x $y] last_x last_y
+    if {$code == 0x04} {
+      set x $value
+    } else {
+      set y $value
+    }
+    if {$layer eq "Metal2" && $last_x ne "" && $last_y ne "" && abs($x - $last_x) + abs($y - $last_y) > 5 * $::dbu} {
+      lappend runs [list [expr {min($x, $last_x) - $half}] [expr {min($y, $last_y) - $half}] \
+        [expr {max($x, $last_x) + $half}] [expr {max($y, $last_y) + $half}]]
+    }
+  }
+  return $runs
+}
+
+# Route the nets of SPARES_REROUTE_NETS again, off their long Metal2 runs
+# The router can build a junction of Metal2 runs that sign-off's extraction leaves open, although the layout tool's
+# own extraction joins it. A new route of the net alone takes the same path, so its long Metal2 runs are blocked
+# while it is routed again (runs/021).
+set reroute_nets {}
+foreach name [expr {[info exists ::env(SPARES_REROUTE_NETS)] ? $::env(SPARES_REROUTE_NETS) : ""}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "spares_eco: no routed net $name to route again"
+  }
+  lappend reroute_nets $net
+}
+if {[llength $reroute_nets] > 0} {
+  global_route -start_incremental
+  set blocks {}
+  foreach net $reroute_nets {
+    foreach box [long_metal2_runs $net] {
+      lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] {*}$box]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_again.rpt
+  detailed_route -output_drc $stage_dir/route_drc_again.rpt -verbose 1
+  foreach obstruction $blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  note "routed again off [llength $blocks] long Metal2 runs: [lmap net $reroute_nets {$net getName}]"
+}
+
 # Check the antenna rules
 set violations [check_antennas -report_file $stage_dir/antenna.rpt]
 note "$violations nets break the antenna rules after routing"
