@@ -15,22 +15,22 @@ rbs_top-120,setup_slack_ns,1.4683
 rbs_top-120,synth_cells,31113
 rbs_top-120,timed_endpoints,70574
 rbs_top-120,wire_length_um,3.21188e+06
-rbs_top-150,bench_peak_end_ns,475409
-rbs_top-150,bench_peak_start_ns,462610
-rbs_top-150,bench_placements_per_kcycle,1000
-rbs_top-150,cell_area_um2,823625
-rbs_top-150,core_area_um2,3.86948e+06
-rbs_top-150,die_area_um2,3.9921e+06
-rbs_top-150,excepted_endpoints,2068
-rbs_top-150,exceptions,17
-rbs_top-150,hold_slack_ns,0.042053
-rbs_top-150,max_delays_ns,9.6
-rbs_top-150,period_ns,6.666
-rbs_top-150,power_mw,89.8721
-rbs_top-150,setup_slack_ns,0.108595
-rbs_top-150,synth_cells,31021
-rbs_top-150,timed_endpoints,70578
-rbs_top-150,wire_length_um,3.17568e+06
+rbs_top-120-spares,bench_peak_end_ns,594380
+rbs_top-120-spares,bench_peak_start_ns,578381
+rbs_top-120-spares,bench_placements_per_kcycle,1000
+rbs_top-120-spares,cell_area_um2,827686
+rbs_top-120-spares,core_area_um2,3.86948e+06
+rbs_top-120-spares,die_area_um2,3.9921e+06
+rbs_top-120-spares,excepted_endpoints,2068
+rbs_top-120-spares,exceptions,17
+rbs_top-120-spares,hold_slack_ns,0.062198
+rbs_top-120-spares,max_delays_ns,12
+rbs_top-120-spares,period_ns,8.333
+rbs_top-120-spares,power_mw,70.6749
+rbs_top-120-spares,setup_slack_ns,1.46843
+rbs_top-120-spares,synth_cells,31040
+rbs_top-120-spares,timed_endpoints,70574
+rbs_top-120-spares,wire_length_um,3.22465e+06
 rbs_top-120-status,bench_peak_end_ns,594380
 rbs_top-120-status,bench_peak_start_ns,578381
 rbs_top-120-status,bench_placements_per_kcycle,1000
@@ -47,6 +47,38 @@ rbs_top-120-status,setup_slack_ns,1.46826
 rbs_top-120-status,synth_cells,31040
 rbs_top-120-status,timed_endpoints,70574
 rbs_top-120-status,wire_length_um,3.21914e+06
+rbs_top-150,bench_peak_end_ns,475409
+rbs_top-150,bench_peak_start_ns,462610
+rbs_top-150,bench_placements_per_kcycle,1000
+rbs_top-150,cell_area_um2,823625
+rbs_top-150,core_area_um2,3.86948e+06
+rbs_top-150,die_area_um2,3.9921e+06
+rbs_top-150,excepted_endpoints,2068
+rbs_top-150,exceptions,17
+rbs_top-150,hold_slack_ns,0.042053
+rbs_top-150,max_delays_ns,9.6
+rbs_top-150,period_ns,6.666
+rbs_top-150,power_mw,89.8721
+rbs_top-150,setup_slack_ns,0.108595
+rbs_top-150,synth_cells,31021
+rbs_top-150,timed_endpoints,70578
+rbs_top-150,wire_length_um,3.17568e+06
+rbs_top-150-spares,bench_peak_end_ns,475409
+rbs_top-150-spares,bench_peak_start_ns,462610
+rbs_top-150-spares,bench_placements_per_kcycle,1000
+rbs_top-150-spares,cell_area_um2,832289
+rbs_top-150-spares,core_area_um2,3.86948e+06
+rbs_top-150-spares,die_area_um2,3.9921e+06
+rbs_top-150-spares,excepted_endpoints,2068
+rbs_top-150-spares,exceptions,17
+rbs_top-150-spares,hold_slack_ns,0.042483
+rbs_top-150-spares,max_delays_ns,9.6
+rbs_top-150-spares,period_ns,6.666
+rbs_top-150-spares,power_mw,89.9098
+rbs_top-150-spares,setup_slack_ns,0.108594
+rbs_top-150-spares,synth_cells,31020
+rbs_top-150-spares,timed_endpoints,70578
+rbs_top-150-spares,wire_length_um,3.18863e+06
 rbs_top-150-status,bench_peak_end_ns,475409
 rbs_top-150-status,bench_peak_start_ns,462610
 rbs_top-150-status,bench_placements_per_kcycle,1000
