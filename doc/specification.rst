@@ -1240,7 +1240,10 @@ point, the flip-flop first. Only the fill that a spare covers is removed, and
 no other cell moves. The ECO stage (``flow/spares_eco.tcl``) finds the rows,
 macros, pin edges, channels and fill by query, connects the supplies, routes
 the tie nets alone, fills the gaps again and checks antennas and routing
-markers. It stops if a start cell has moved or changed.
+markers. It stops if a start cell has moved or changed. A tie net listed in
+``SPARES_REROUTE_NETS`` is routed again with Metal2 blocked over its long
+Metal2 runs. At 150 MHz that is ``spare_18_low_2``, whose first route
+sign-off's extraction leaves open (runs/021).
 
 Count and size
 ~~~~~~~~~~~~~~
@@ -1267,12 +1270,12 @@ count and the islands' points.
      - 41 islands of 4 tie nets
    * - ``nets_rerouted``
      - at most 328
-     - the 164 tie nets, and one neighbour for each of them. An island takes fill under Metal2 wires that crossed it, and the router moves some of them to reach the new Metal1 pins.
+     - the 164 tie nets, and one neighbour for each of them. An island takes fill under Metal2 wires that crossed it, and the router moves some of them to reach the new Metal1 pins. Measured: 263 at 120 MHz and 254 at 150 MHz.
    * - ``cells_moved``, ``cells_removed``
      - 0
      - Removed fill counts as neither.
    * - utilization
-     - 56.19% to 56.40%
+     - 56.19% to 56.40% at 120 MHz, 56.31% to 56.52% at 150 MHz
      - the islands' 8,109 um2 on the core area
    * - largest distance from a logic cell to its nearest island
      - at most 360 um
