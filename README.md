@@ -11,6 +11,26 @@ built as a 150 MHz grade.
 
 ![Layout of rbs_top](doc/images/rbs_top_120.png)
 
+## Release 1.4
+
+Release 1.4 is commit `RELEASE_COMMIT`. It adds 41 islands of spare cells to
+the base layers of both grades, so that a logic fix found after the base
+layers are made needs new metal and via masks only. Each island holds two
+inverters, a NAND, a NOR, an AOI, an OAI, a multiplexer, an exclusive-or, a
+strong buffer and a scan flip-flop, every input tied inside the island. 19
+islands stand along the five macro channels and 22 on a 270 um grid, in fill
+sites of the release 1.3 layout, as an ECO that moves no cell and changes no
+function (Specification of rbs_top, Spare cells). The hand-off views add a
+spare cell map, and the integration notes give the procedure for a fix in
+metal (Integration of rbs_top, Spare cells).
+
+`make` and `make signoff` build the release layout, the STATUS ECO and the
+spare cells, with their views and map, and sign off the last as
+`rbs_top-120-spares`; `GRADE=150` does the same for the 150 MHz grade.
+`SPARES=0` builds and signs off the release 1.3 layout, and `FROZEN=1` the
+release 1.2 layout. The release runs (runs/021) built each grade from a
+fresh clone with an empty `build/` and gave RELEASE_RESULT.
+
 ## Release 1.3
 
 Release 1.3 is commit `5b5c5df`; the commits after it add documents and
@@ -22,10 +42,10 @@ the release 1.2 layout of each grade: 45 gates in fill sites, no start cell
 moved, only the new, changed and source nets routed again, and the RTL,
 testbench and model changes kept as patches in `eco/status`.
 
-`make` and `make signoff` build the release layout, then the ECO, its views
-and the changed RTL's reference netlist, and sign off the ECO's layout as
-`rbs_top-120-status`; `GRADE=150` does the same for the 150 MHz grade, and
-`FROZEN=1` builds and signs off the release layout itself. The release runs
+`make SPARES=0` and `make signoff SPARES=0` build the release layout, then
+the ECO, its views and the changed RTL's reference netlist, and sign off the
+ECO's layout as `rbs_top-120-status`; `GRADE=150` does the same for the
+150 MHz grade. The release runs
 (runs/020) built each grade from a fresh clone with an empty `build/` and
 gave SIGNOFF PASS with 32 checks under the release bars for both ECO
 configurations, with every own check passing.
@@ -53,17 +73,18 @@ Commit `68f5e9f` (runs/018) then kept the SRAM read registers off the scan
 chain ends at 150 MHz (port skew 0.494 ns to 0.171 ns) and prepared the
 testbench and model fixes that the lock took for release 1.2.
 
-The picture above is the 120 MHz grade's ECO layout; the 150 MHz grade's is
+The picture above is the 120 MHz grade's release 1.4 layout, with the
+spare cell islands ringed and numbered; the 150 MHz grade's is
 `doc/images/rbs_top_150.png`.
 
 ## Targets and results
 
 Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
 has 5% OCV and the uncertainties below, on parasitics extracted from the
-routed layout. The figures are those of the release 1.3 layouts, from the
-release runs of commit `5b5c5df` (runs/020).
-The release 1.2 layouts give the same figures within the differences that
-runs/020 lists, except where a row says otherwise.
+routed layout. The figures are those of the release 1.4 layouts, from the
+release runs of commit `070f154` (runs/021). The release 1.3 and 1.2 layouts
+give the same figures within the differences that runs/021 and runs/020
+list, except where a row says otherwise.
 
 | Target | Specification | 120 MHz grade | 150 MHz grade |
 |---|---|---|---|
@@ -73,8 +94,8 @@ runs/020 lists, except where a row says otherwise.
 | Modes | functional, scan shift and capture at 25 MHz on both functional clocks, MBIST at the `clk_core` rate under TAP control | all four met at slow, typical and fast; scan +1.730 ns setup, +0.093 ns hold | all four met; scan +0.466 ns setup, +0.042 ns hold |
 | Input and output delay | update stream 3.75 ns, egress 4.2 ns, AXI4-Lite 6.7 ns, TAP 20 ns | met; port skew 0.240 ns | met; port skew 0.171 ns |
 | Sustained rate | one placement per cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) | 1,000 placements per 1,000 cycles |
-| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,040 cells synthesized from the changed RTL (28,721 logic cells), 40,206 placed | 5 slots; 31,020 synthesized (28,761 logic cells), 40,327 placed |
-| Outline | rectangle near 3:2, at 56% utilization | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), 56.2% | the same die, 56.3% |
+| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,040 cells synthesized from the changed RTL (28,721 logic cells), 40,780 placed with the spares | 5 slots; 31,020 synthesized (28,761 logic cells), 40,901 placed |
+| Outline | rectangle near 3:2, at 56% utilization | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), 56.4% | the same die, 56.5% |
 | Edges | updates west, egress east, AXI4-Lite and TAP north | as specified, checked in CI | as specified |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 |
 | IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.7 mW | 0.247% (2.97 mV) at 89.9 mW |
@@ -84,7 +105,9 @@ runs/020 lists, except where a row says otherwise.
 | ECO gates in scan | (the ECO's own gates) | 90 of 90 output faults detected, 26 top-up patterns | 90 of 90, 26 patterns |
 | MBIST | March C- on every macro through the TAP, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles, also with delays at slow and fast | all 13 pass in 5,638 cycles at 150 MHz, also with delays at slow and fast |
 | Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same |
-| ECO | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 | 0, 45, 127; frozen check 6 of 6 |
+| STATUS ECO (release 1.3) | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 (runs/020) | 0, 45, 127; frozen check 6 of 6 (runs/020) |
+| Spare cells (release 1.4) | islands of tied spares in fill within 0.25% of the core area, along the macro channels and on a grid; no logic cell over 360 um from an island (specification, Spare cells) | 41 islands, 574 cells, 8,109 um2; largest distance 335.97 um; 33 islands offer a flip-flop | the same islands; 335.97 um; 16 islands offer a flip-flop |
+| Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 0.3 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.3 ps, power +0.007% |
 | Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | 99.85%, 99.83% (release 1.2: 99.71%, 99.66%) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
@@ -97,9 +120,9 @@ outputs.
 ## Status
 
 Closed: both grades are signed off, the release layouts in release 1.2
-(runs/019) and the ECO's layouts in release 1.3 (runs/020), each from a
-fresh clone under the release bars, with every own check passing and
-`signoff/pending` empty.
+(runs/019), the STATUS ECO's layouts in release 1.3 (runs/020) and the spare
+cell layouts in release 1.4 (runs/021), each from a fresh clone under the
+release bars, with every own check passing and `signoff/pending` empty.
 
 Open, and listed:
 
@@ -119,6 +142,13 @@ Open, and listed:
     ingress paths delayed by a configuration slot or a collision
     unexercised.
   - The random run's end cannot tell bit 4 from bit 5.
+- No fix with a spare cell has been made, so the procedure in the
+  integration notes has not been tried on the layout (runs/021).
+- Weaknesses of the spare cell map, listed in runs/021: chain links with a
+  hold buffer between their flops are not offered, loads are counted with
+  antenna diodes, and distances are Manhattan, not routed lengths. At
+  150 MHz only 16 of the 41 islands offer a flip-flop, because most
+  ungated clock leaves there already carry 8 loads.
 
 ## Test command
 
@@ -136,12 +166,14 @@ with the RTL, and the sign-off command's early run on the placed layout.
 
 `make` rebuilds every result from the committed files. `make signoff` runs
 the whole sign-off and the project's own checks side by side, and
-`make views` writes the hand-off views of the ECO's layout into
-`build/rbs_top_120/status/views`, or `build/rbs_top_150/status/views` with
+`make views` writes the hand-off views of the spare cell layout into
+`build/rbs_top_120/spares/views`, or `build/rbs_top_150/spares/views` with
 `GRADE=150`: GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
-each mode, SDF, the scan chain definition, the TAP instruction map and the
-MBIST and scan results of the routed netlist. With `FROZEN=1` the same
-targets work on the release layout in `build/rbs_top_GRADE`.
+each mode, SDF, the scan chain definition, the TAP instruction map, the
+spare cell map and the MBIST and scan results of the routed netlist. With
+`SPARES=0` the same targets work on the STATUS ECO's layout in
+`build/rbs_top_GRADE/status`, and with `FROZEN=1` on the release layout in
+`build/rbs_top_GRADE`.
 `make seed-probe` runs every bench test and seeds 1 to 40 of the random
 test at the grade's period.
 
@@ -149,7 +181,8 @@ test at the grade's period.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and KLayout for pictures and the GDS
-merge, GNU patch for the ECO's changed copies, Verilator for
+merge, ImageMagick with the DejaVu fonts for the marked pictures, GNU patch
+for the ECO's changed copies, Verilator for
 `make seed-probe`, and the four tools that `tools/README.rst` lists with
 their versions and the steps each one runs.
 
@@ -157,7 +190,7 @@ their versions and the steps each one runs.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | The design: units, pipeline, rates, memories, clocks, resets, modes, test, floorplan, power, the STATUS ECO |
+| `doc/specification.rst` | The design: units, pipeline, rates, memories, clocks, resets, modes, test, floorplan, power, the STATUS ECO, the spare cells |
 | `doc/interface.rst` | Everything seen at the ports and registers |
 | `doc/integration.rst` | Notes for the chip's integration |
 | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
