@@ -107,7 +107,7 @@ list, except where a row says otherwise.
 | Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same |
 | STATUS ECO (release 1.3) | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 (runs/020) | 0, 45, 127; frozen check 6 of 6 (runs/020) |
 | Spare cells (release 1.4) | islands of tied spares in fill within 0.25% of the core area, along the macro channels and on a grid; no logic cell over 360 um from an island (specification, Spare cells) | 41 islands, 574 cells, 8,109 um2; largest distance 335.97 um; 33 islands offer a flip-flop | the same islands; 335.97 um; 16 islands offer a flip-flop |
-| Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 0.3 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.3 ps, power +0.007% |
+| Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 1.1 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.5 ps, power +0.007% |
 | Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | 99.85%, 99.83% (release 1.2: 99.71%, 99.66%) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
