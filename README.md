@@ -148,7 +148,8 @@ Open, and listed:
   hold buffer between their flops are not offered, loads are counted with
   antenna diodes, and distances are Manhattan, not routed lengths. At
   150 MHz only 16 of the 41 islands offer a flip-flop, because most
-  ungated clock leaves there already carry 8 loads.
+  ungated clock leaves there already carry 8 loads, and at 120 MHz no island
+  offers one on `clk_cfg`.
 
 ## Test command
 
