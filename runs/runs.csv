@@ -46,3 +46,11 @@ release-1.3-grade120,5b5c5df,sign-off (whole; STATUS ECO),1.468,0,0.062,0,0,8195
 release-1.3-grade150,5b5c5df,sign-off (whole; STATUS ECO),0.109,0,0.042,0,0,824180,40327,make signoff --release from a fresh clone; ECO of 45 gates with 0 cells moved and 127 nets routed again; frozen check 6 of 6; SIGNOFF PASS with 32 checks; every own check passed; runs/020
 record-status120-020,c98005a,sign-off (whole; STATUS ECO),1.468,0,0.062,0,0,819577,40206,signoff --record of rbs_top-120-status on a development build of the same ECO layout; SIGNOFF PASS with 31 checks; writes the ECO's record; runs/020
 record-status150-020,c98005a,sign-off (whole; STATUS ECO),0.109,0,0.042,0,0,824180,40327,signoff --record of rbs_top-150-status on a development build of the same ECO layout; SIGNOFF PASS with 31 checks; writes the ECO's record; runs/020
+spares-leave-out-grade120,163510e,ECO stage (spare cells),,,,,,,,flow/spares_eco.tcl with SPARES_LEAVE_OUT=u_value0/u_value1 on the release 1.3 layout; stopped as it must: 433.38 um from a collar register to its nearest island against the bound of 360 um; runs/021
+record-spares150-021a,fc4dd87,sign-off (whole; spare cells),,,,,,832289,40901,signoff --record of rbs_top-150-spares on a development build; parasitics failed on spare_18_low_2 (open in sign-off's extraction) and the run was stopped; runs/021
+record-spares120-021,5db8b57,sign-off (whole; spare cells),1.468,0,0.062,0,0,827686,40780,signoff --record of rbs_top-120-spares on a development build equal to the release clone's layout; SIGNOFF PASS with 31 checks; writes the record; runs/021
+record-spares150-021,5db8b57,sign-off (whole; spare cells),0.109,0,0.042,0,0,832289,40901,signoff --record of rbs_top-150-spares after spare_18_low_2 was routed again off its long Metal2 runs; SIGNOFF PASS with 31 checks; writes the record; runs/021
+release-1.4-grade120,070f154,sign-off (whole; spare cells),1.468,0,0.062,0,0,827686,40780,make signoff --release from a fresh clone; 41 islands and 574 cells with 0 cells moved or removed and 263 nets routed again; frozen check 8 of 8; SIGNOFF PASS with 31 checks and lock not applicable; every own check passed; runs/021
+release-1.4-grade150,070f154,sign-off (whole; spare cells),0.109,0,0.042,0,0,832289,40901,make signoff --release from a fresh clone; 41 islands and 574 cells with 0 cells moved or removed and 254 nets routed again; frozen check 8 of 8; SIGNOFF PASS with 31 checks and lock not applicable; every own check passed; runs/021
+release-1.4-grade120-lock,070f154,sign-off (whole; spare cells),1.468,0,0.062,0,0,827686,40780,sign-off command again with --release on the same build with the locked files beside the clone; SIGNOFF PASS with 32 checks including lock; figures equal; runs/021
+release-1.4-grade150-lock,070f154,sign-off (whole; spare cells),0.109,0,0.042,0,0,832289,40901,sign-off command again with --release on the same build with the locked files beside the clone; SIGNOFF PASS with 32 checks including lock; figures equal; runs/021

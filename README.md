@@ -13,7 +13,8 @@ built as a 150 MHz grade.
 
 ## Release 1.4
 
-Release 1.4 is commit `RELEASE_COMMIT`. It adds 41 islands of spare cells to
+Release 1.4 is commit `070f154`; the commits after it add documents and
+records. It adds 41 islands of spare cells to
 the base layers of both grades, so that a logic fix found after the base
 layers are made needs new metal and via masks only. Each island holds two
 inverters, a NAND, a NOR, an AOI, an OAI, a multiplexer, an exclusive-or, a
@@ -29,7 +30,10 @@ spare cells, with their views and map, and sign off the last as
 `rbs_top-120-spares`; `GRADE=150` does the same for the 150 MHz grade.
 `SPARES=0` builds and signs off the release 1.3 layout, and `FROZEN=1` the
 release 1.2 layout. The release runs (runs/021) built each grade from a
-fresh clone with an empty `build/` and gave RELEASE_RESULT.
+fresh clone with an empty `build/` and gave SIGNOFF PASS with 32 checks
+under the release bars for `rbs_top-120-spares` and `rbs_top-150-spares`,
+with every own check passing. The release 1.2 and 1.3 layouts built again
+to the netlists of runs 019 and 020.
 
 ## Release 1.3
 
