@@ -16,24 +16,42 @@ DESIGN_JSON := designs/$(TOP)_$(GRADE).json
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 OUT := $(BUILD)/$(TOP)_$(GRADE)
 
-# Layout to finish, check and sign off: the spare cells on the STATUS ECO's layout (release 1.4), with SPARES=0 the
-# STATUS ECO's layout itself (release 1.3), or with FROZEN=1 the release layout (release 1.2). Each is built from the
-# one before it, and the release layout is built the same way in every case.
+# Layout to finish, check and sign off: the access error fix on the spare cells (release 1.5), with ACCESS_ERROR=0
+# the spare cells on the STATUS ECO's layout (release 1.4), with SPARES=0 the STATUS ECO's layout itself (release
+# 1.3), or with FROZEN=1 the release layout (release 1.2). Each is built from the one before it, and the release
+# layout is built the same way in every case.
 FROZEN ?= 0
 SPARES ?= 1
+ACCESS_ERROR ?= 1
 ifeq ($(filter $(FROZEN),0 1),)
   $(error FROZEN must be 0 or 1, not $(FROZEN))
 endif
 ifeq ($(filter $(SPARES),0 1),)
   $(error SPARES must be 0 or 1, not $(SPARES))
 endif
+ifeq ($(filter $(ACCESS_ERROR),0 1),)
+  $(error ACCESS_ERROR must be 0 or 1, not $(ACCESS_ERROR))
+endif
+ifneq ($(FROZEN)$(SPARES),01)
+  override ACCESS_ERROR := 0
+endif
 STATUS_DIR := $(OUT)/status
 SPARES_DIR := $(OUT)/spares
+ACCESS_ERROR_DIR := $(OUT)/access_error
 STATUS_SOURCES := $(BUILD)/status_sources
+ACCESS_ERROR_SOURCES := $(BUILD)/access_error_sources
 ifeq ($(FROZEN),1)
   LAYOUT_DIR := $(OUT)
   SIGNOFF_TOML := signoff/$(TOP).toml
   SIGNOFF_NAME := $(TOP)-$(GRADE)
+else ifeq ($(ACCESS_ERROR),1)
+  RTL_DIR := $(ACCESS_ERROR_SOURCES)/rtl
+  TB_DIR := $(ACCESS_ERROR_SOURCES)/tb
+  MODEL_DIR := $(ACCESS_ERROR_SOURCES)/model
+  EXTRA_BENCH_TESTS := status access_error
+  LAYOUT_DIR := $(ACCESS_ERROR_DIR)
+  SIGNOFF_TOML := signoff/$(TOP)_access_error.toml
+  SIGNOFF_NAME := $(TOP)-$(GRADE)-access-error
 else
   RTL_DIR := $(STATUS_SOURCES)/rtl
   TB_DIR := $(STATUS_SOURCES)/tb
@@ -218,7 +236,7 @@ $(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
 
 # The simulations of the ECO read the changed copies
 ifeq ($(FROZEN),0)
-xprop model-cases seed-probe: $(STATUS_SOURCES)/applied
+xprop model-cases seed-probe: $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES))/applied
 endif
 
 # The release layout's final stage, built as with FROZEN=1
@@ -261,8 +279,59 @@ $(SPARES_ECO_DIR)/spares.odb: $(SPARES_ECO_DIR)/inputs.sha256
 	  SPARES_LEAVE_OUT="$(SPARES_LEAVE_OUT)" SPARES_REROUTE_NETS="$(SPARES_REROUTE_NETS)" \
 	  $(LAYOUT) -threads $(THREADS) flow/spares_eco.tcl 2>&1 | tee $(SPARES_ECO_DIR)/spares_eco.log
 
+# Access error fix on the spare cells of release 1.4
+# The changes of eco/access_error are applied after those of eco/status. The changed RTL is synthesized as the
+# reference of the fix and is not laid out. The fix stage wires spare cells of the release 1.4 final database in metal.
+ACCESS_ERROR_PATCHES := $(STATUS_PATCHES) eco/access_error/rtl.patch eco/access_error/testbench.patch eco/access_error/model.patch
+ACCESS_ERROR_DESIGN_JSON := designs/$(TOP)_access_error_$(GRADE).json
+ACCESS_ERROR_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ACCESS_ERROR_DESIGN_JSON)"))["files"]))')
+ACCESS_ERROR_SYNTH_DIR := $(ACCESS_ERROR_DIR)/synth
+ACCESS_ERROR_ECO_DIR := $(ACCESS_ERROR_DIR)/eco
+SPARES_FINAL_DB := $(SPARES_DIR)/final/$(TOP).odb
+ACCESS_ERROR_WIRING := eco/access_error/wiring_$(GRADE).tcl
+
+.PHONY: access-error-sources access-error-synth spares-final access-error-eco
+
+access-error-sources: $(ACCESS_ERROR_SOURCES)/applied
+
+$(ACCESS_ERROR_SOURCES)/inputs.sha256: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(ACCESS_ERROR_PATCHES),)
+
+$(ACCESS_ERROR_SOURCES)/applied: $(ACCESS_ERROR_SOURCES)/inputs.sha256
+	rm -rf $(ACCESS_ERROR_SOURCES)/rtl $(ACCESS_ERROR_SOURCES)/tb $(ACCESS_ERROR_SOURCES)/model $@
+	cp -r rtl tb model $(ACCESS_ERROR_SOURCES)/
+	for change in $(ACCESS_ERROR_PATCHES); do \
+	  echo "access-error-sources: applying $$change"; \
+	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(ACCESS_ERROR_SOURCES) < $$change || { echo "access-error-sources: $$change does not apply"; exit 1; }; \
+	done
+	touch $@
+
+access-error-synth: $(ACCESS_ERROR_SYNTH_DIR)/$(TOP).v
+
+$(ACCESS_ERROR_SYNTH_DIR)/inputs.sha256: $(ACCESS_ERROR_SOURCES)/applied FORCE
+	$(call stamp,$(ACCESS_ERROR_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS))
+
+$(ACCESS_ERROR_SYNTH_DIR)/$(TOP).v: $(ACCESS_ERROR_SYNTH_DIR)/inputs.sha256
+	SYNTH_DIR=$(ACCESS_ERROR_SYNTH_DIR) RTL_FILES="$(ACCESS_ERROR_FILES)" RTL_INCLUDES="" SDC=$(SDC_FUNC) \
+	  $(SYNTHESIS) 2>&1 | tee $(ACCESS_ERROR_SYNTH_DIR)/synth.log
+
+# The release 1.4 final stage and spare cell map, built as with ACCESS_ERROR=0
+spares-final:
+	$(MAKE) --no-print-directory final $(SPARES_DIR)/views/rbs_top_spare_map.txt ACCESS_ERROR=0
+
+access-error-eco: $(ACCESS_ERROR_ECO_DIR)/access_error.odb
+
+$(ACCESS_ERROR_ECO_DIR)/inputs.sha256: spares-final FORCE
+	$(call stamp,$(SPARES_FINAL_DB) $(SPARES_DIR)/views/rbs_top_spare_map.txt $(PLACE_DIR)/scan_chains.rpt $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/access_error_eco.tcl $(ACCESS_ERROR_WIRING),$(TOOL_VERSIONS) $(ACCESS_ERROR_PLANT))
+
+$(ACCESS_ERROR_ECO_DIR)/access_error.odb: $(ACCESS_ERROR_ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(ACCESS_ERROR_ECO_DIR) INPUT_DB=$(SPARES_FINAL_DB) MODES="$(MODES)" SDC_DIR=constraints \
+	  WIRING=$(ACCESS_ERROR_WIRING) SPARE_MAP=$(SPARES_DIR)/views/rbs_top_spare_map.txt CHAINS=$(PLACE_DIR)/scan_chains.rpt \
+	  ACCESS_ERROR_PLANT="$(ACCESS_ERROR_PLANT)" \
+	  $(LAYOUT) -threads $(THREADS) flow/access_error_eco.tcl 2>&1 | tee $(ACCESS_ERROR_ECO_DIR)/access_error_eco.log
+
 # Final database, DEF, netlist, constraints and parasitics of each corner
-FINAL_INPUT := $(if $(filter 1,$(FROZEN)),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb))
+FINAL_INPUT := $(if $(filter 1,$(FROZEN)),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
 
 final: $(FINAL_DIR)/rbs_top.def
 
