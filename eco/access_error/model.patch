@@ -1,0 +1,72 @@
+Keep EVENTS bit 2 and IRQ_ENABLE in the reference model and check EVENTS bit 2 and irq against them
+
+--- a/model/rbs_model.sv
++++ b/model/rbs_model.sv
+@@ -205,6 +205,12 @@
+     // Last tick or trigger taken while running, which STATUS may not show yet
+     real last_work_ns;
+ 
++    // EVENTS bit 2 and IRQ_ENABLE
++    // An answer that a reset may have cut leaves bit 2 open until software clears it or the core is reset.
++    bit access_error;
++    bit access_error_open;
++    logic [2:0] irq_enable;
++
+     function new(real period);
+       period_ns = period;
+       errors = 0;
+@@ -223,6 +229,7 @@
+       walk_limit = 0;
+       sent = 0;
+       last_work_ns = 0.0;
++      clear_registers();
+     endfunction
+ 
+     function void fail(string message);
+@@ -255,6 +262,46 @@
+       drop_expected();
+     endfunction
+ 
++    // Clear EVENTS bit 2 and IRQ_ENABLE as a core reset does
++    function void clear_registers();
++      access_error = 0;
++      access_error_open = 0;
++      irq_enable = '0;
++    endfunction
++
++    // Take the answer of an access, as a response code (0 OKAY, 2 SLVERR, 3 DECERR) or below 0 for none
++    // An answer that met a core reset sets nothing, since the reset clears whatever the bridge set.
++    function void answer(int response, bit core_reset_met, bit cut);
++      if (response == 0 || core_reset_met) return;
++      if (cut || response < 0) access_error_open = 1;
++      else access_error = 1;
++    endfunction
++
++    function void write_events(logic [31:0] data);
++      if (!data[2]) return;
++      access_error = 0;
++      access_error_open = 0;
++    endfunction
++
++    function void write_irq_enable(logic [31:0] data);
++      irq_enable = data[2:0];
++    endfunction
++
++    // Compare EVENTS bit 2 and irq, given the engine's events in bits 1:0
++    function void check_access_error(logic [31:0] events, string where);
++      if (!access_error_open && events[2] !== access_error)
++        fail($sformatf("%s: EVENTS access_error %b, expected %b", where, events[2], access_error));
++    endfunction
++
++    function void check_irq(logic irq, logic [1:0] engine_events, string where);
++      logic expected;
++      if (access_error_open) return;
++      expected = |({access_error, engine_events} & irq_enable);
++      if (irq !== expected)
++        fail($sformatf("%s: irq %b, expected %b from EVENTS %b and IRQ_ENABLE %b", where, irq, expected,
++                       {access_error, engine_events}, irq_enable));
++    endfunction
++
+     // Set every memory to 0, as MBIST leaves it
+     function void clear_memories(real now);
+       version_t zero;
