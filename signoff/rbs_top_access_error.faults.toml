@@ -1,0 +1,122 @@
+# Planted faults of the release 1.5 RTL
+
+# Own checks and the bench, each planted with a fault that it must catch
+# A fault of the release RTL reaches the release 1.5 copies when they are made again from it.
+[[fault]]
+name = "ingress_ready_no_reset"
+patch = "tests/faults/ingress_ready_no_reset.patch"
+build = "make access-error-sources"
+command = "make xprop"
+says = "control outputs unknown after reset"
+
+[[fault]]
+name = "e2e_queue_pointer"
+patch = "tests/faults/e2e_queue_pointer.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "packer_alloc_slot"
+patch = "tests/faults/packer_alloc_slot.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "assembly_read_slot"
+patch = "tests/faults/assembly_read_slot.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "last_tick_not_walked"
+patch = "tests/faults/last_tick_not_walked.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "egress_last_word_held"
+patch = "tests/faults/egress_last_word_held.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "event_queue_kept_when_stopped"
+patch = "tests/faults/event_queue_kept_when_stopped.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_served_when_stopped"
+patch = "tests/faults/event_queue_served_when_stopped.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_full_ignored"
+patch = "tests/faults/event_queue_full_ignored.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "model_any_mix"
+patch = "tests/faults/model_any_mix.patch"
+build = "make access-error-sources"
+command = "make model-cases"
+says = "model_placement_mix: FAIL"
+
+# Faults of the STATUS ECO's terms and select, planted in the release 1.5 copies
+[[fault]]
+name = "access_error_status_ticks_dropped"
+patch = "tests/faults/access_error_status_ticks_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_queue_dropped"
+patch = "tests/faults/access_error_status_queue_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_ingress_pin_dropped"
+patch = "tests/faults/access_error_status_ingress_pin_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_ingress_port_dropped"
+patch = "tests/faults/access_error_status_ingress_port_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_sending_read_ahead"
+patch = "tests/faults/access_error_status_sending_read_ahead.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_word_select_memory_load"
+patch = "tests/faults/access_error_status_word_select_memory_load.patch"
+fails = "bench:run/test=status"
+
+# Faults of the access error event, its interrupt enable and the IDCODE, planted in the release 1.5 copies
+[[fault]]
+name = "access_error_decerr_ignored"
+patch = "tests/faults/access_error_decerr_ignored.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "access_error_insert_ignored"
+patch = "tests/faults/access_error_insert_ignored.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "access_error_okay_sets"
+patch = "tests/faults/access_error_okay_sets.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "access_error_irq_dropped"
+patch = "tests/faults/access_error_irq_dropped.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "access_error_old_idcode"
+patch = "tests/faults/access_error_old_idcode.patch"
+fails = "bench:run/test=access_error"
