@@ -71,6 +71,8 @@ FINAL_DIR := $(LAYOUT_DIR)/final
 VIEWS_DIR := $(LAYOUT_DIR)/views
 CHECKS_DIR := $(LAYOUT_DIR)/checks
 SPARE_MAP := $(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt))
+# The fix splices two spare flip-flops into the chains and writes their definition again
+CHAIN_REPORT = $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/scan_chains.rpt,$(PLACE_DIR)/scan_chains.rpt)
 
 include tools/rbs.mk
 include $(wildcard tools/checks.mk)
@@ -399,16 +401,17 @@ $(VIEWS_DIR)/constraints.pass: $(MODE_VIEWS) scripts/check_mode_sdc.tcl
 	touch $@
 
 # Test views: scan chain definition, TAP instruction map, and the MBIST and scan shift results of the routed netlist
-$(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(PLACE_DIR)/scan_chains.rpt $(MODE_VIEWS) scripts/scan_chains.py \
+$(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(CHAIN_REPORT) $(MODE_VIEWS) scripts/scan_chains.py \
   tests/scan/rbs_scan_tb.sv tests/scan/rbs_capture_tb.sv
-	python3 scripts/scan_chains.py $(FINAL_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.rpt $@ \
+	python3 scripts/scan_chains.py $(FINAL_DIR)/$(TOP).v $(CHAIN_REPORT) $@ \
 	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --shift-constraints $(VIEWS_DIR)/rbs_top_scan_shift.sdc --capture-constraints $(VIEWS_DIR)/rbs_top_scan_capture.sdc \
 	  --shift-bench tests/scan/rbs_scan_tb.sv --capture-bench tests/scan/rbs_capture_tb.sv
 
-$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv
+# The fix's copies give the new IDCODE.
+$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv)
 	mkdir -p $(@D)
-	python3 scripts/tap_map.py rtl/rbs_tap.sv rtl/rbs_pkg.sv $@
+	python3 scripts/tap_map.py $(RTL_DIR)/rbs_tap.sv $(RTL_DIR)/rbs_pkg.sv $@
 
 $(VIEWS_DIR)/mbist_results.txt: $(FINAL_DIR)/rbs_top.def $(DELAY_VIEWS) tests/mbist/rbs_mbist_tb.sv
 	$(MAKE) --no-print-directory mbist MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_RESULTS=$@
@@ -418,8 +421,8 @@ $(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEW
 
 # Spare cell map of the islands, with the clock, reset, scan enable and chain nets that a fix may take
 # SPARE_MAP_PLANT=gated or full lists a gated or a full clock net for one island, only to see the map's check fail.
-$(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(PLACE_DIR)/scan_chains.rpt scripts/spare_map.tcl
-	STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) CHAINS=$(PLACE_DIR)/scan_chains.rpt SDC_DIR=constraints MODES=func \
+$(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(CHAIN_REPORT) scripts/spare_map.tcl
+	STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) CHAINS=$(CHAIN_REPORT) SDC_DIR=constraints MODES=func \
 	  MAP=$@ SPARE_MAP_PLANT=$(SPARE_MAP_PLANT) \
 	  $(LAYOUT) -threads $(THREADS) scripts/spare_map.tcl 2>&1 | tee $(VIEWS_DIR)/spare_map.log
 
@@ -529,11 +532,15 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # The ECO's layout adds the capture of its own cells
 FINAL_CHECKS := xprop scan scan-capture $(if $(filter 0,$(FROZEN)),scan-capture-cells) mbist clock-report topmetal2
+# The fix's capture check takes its used spares, the IDCODE gate among them
+ifeq ($(ACCESS_ERROR),1)
+  CAPTURE_CELLS := ^($(shell grep -oE '^(connect|splice) spare_[0-9]+_[a-z0-9]+_[0-9]+' $(ACCESS_ERROR_WIRING) | cut -d ' ' -f 2 | sort -u | paste -sd '|'))$$
+endif
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
 CHECKS_LOG := $(CHECKS_DIR)/own_checks.log
 
-signoff: gds views $(if $(filter 0,$(FROZEN)),status-synth)
+signoff: gds views $(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(ACCESS_ERROR)),access-error-synth,status-synth))
 	mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(CHECKS_LOG))
 	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks
 
@@ -550,7 +557,8 @@ own-checks:
 	for check in $(FINAL_CHECKS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v MBIST_NETLIST=$(FINAL_DIR)/$(TOP).v \
-	    CAPTURE_NETLIST=$(FINAL_DIR)/$(TOP).v; then result=passed; else result=FAILED; status=1; fi; \
+	    CAPTURE_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(CHAIN_REPORT) CAPTURE_CHAINS=$(CHAIN_REPORT); \
+	  then result=passed; else result=FAILED; status=1; fi; \
 	  echo "own-checks: $$check $$result in $$(( $$(date +%s) - start )) s"; \
 	done > $(CHECKS_LOG) 2>&1; \
 	grep "^own-checks:\|^capture: .*detected\|^capture:   " $(CHECKS_LOG) || true; \
