@@ -291,6 +291,9 @@ ACCESS_ERROR_SYNTH_DIR := $(ACCESS_ERROR_DIR)/synth
 ACCESS_ERROR_ECO_DIR := $(ACCESS_ERROR_DIR)/eco
 SPARES_FINAL_DB := $(SPARES_DIR)/final/$(TOP).odb
 ACCESS_ERROR_WIRING := eco/access_error/wiring_$(GRADE).tcl
+ifeq ($(ACCESS_ERROR),1)
+  MBIST_IDCODE := 1B510001
+endif
 
 .PHONY: access-error-sources access-error-synth spares-final access-error-eco
 

@@ -9,7 +9,7 @@ module rbs_mbist_tb;
   localparam int POLL_LIMIT = 60;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0010;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
-  localparam logic [31:0] IDCODE = 32'h0B51_0001;
+  logic [31:0] idcode;
   localparam string MACRO_NAMES[MACROS] = '{
     "u_value0", "u_value1", "u_value2", "u_value3",
     "u_layout0", "u_layout1", "u_layout2", "u_layout3",
@@ -202,6 +202,7 @@ module rbs_mbist_tb;
 
     if (!$value$plusargs("results=%s", results_path)) $fatal(1, "mbist: give the results file as +results=FILE");
     if (!$value$plusargs("netlist=%s", netlist)) netlist = "unnamed";
+    if (!$value$plusargs("idcode=%h", idcode)) $fatal(1, "mbist: give the release's IDCODE as +idcode=HEX");
     if (!$value$plusargs("delays=%s", delays)) delays = "zero delay";
 
     // Take the planted fault and the failure that it must give
@@ -240,7 +241,7 @@ module rbs_mbist_tb;
 
     // Check the TAP with IDCODE, which reset selects
     tap_data(32, '0, status);
-    if (status[31:0] !== IDCODE) $fatal(1, "mbist: IDCODE reads %h, expected %h", status[31:0], IDCODE);
+    if (status[31:0] !== idcode) $fatal(1, "mbist: IDCODE reads %h, expected %h", status[31:0], idcode);
     $display("mbist: IDCODE %h", status[31:0]);
 
     // Let the wheel clear after the core reset finish
