@@ -43,8 +43,10 @@ MBIST_RESULTS ?= $(VIEWS_DIR)/mbist_results.txt
 MBIST_PLANT ?= +plant_macro=9 +plant_address=300 +plant_bit=5
 MBIST_EXPECT ?=
 MBIST_SDF ?= $(if $(filter $(FINAL_DIR)/$(TOP).v,$(MBIST_NETLIST)),max:$(VIEWS_DIR)/rbs_top_mbist_slow.sdf min:$(VIEWS_DIR)/rbs_top_mbist_fast.sdf)
+# The IDCODE that the netlist must give, by release: version 1 from release 1.5 on
+MBIST_IDCODE ?= 0B510001
 MBIST_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
-  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST) +period_ns=$(CORE_PERIOD)
+  tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST) +period_ns=$(CORE_PERIOD) +idcode=$(MBIST_IDCODE)
 
 mbist:
 	@echo "mbist: March C- on every macro of $(MBIST_NETLIST)"
