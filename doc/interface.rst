@@ -263,11 +263,11 @@ nothing, and a refused read returns 0.
    * - ``0x000C``
      - ``EVENTS``
      - RW1C
-     - Bit 0 tick overrun, bit 1 walk limit
+     - Bit 0 tick overrun, bit 1 walk limit, bit 2 access error (from release 1.5)
    * - ``0x0010``
      - ``IRQ_ENABLE``
      - RW
-     - Bits 1:0, one for each event
+     - Bits 2:0, one for each event (bits 1:0 before release 1.5)
    * - ``0x0014``
      - ``INSERT``
      - WO
@@ -298,6 +298,24 @@ nothing, and a refused read returns 0.
      - Frame ``f`` at ``0x6800 + 4f``: bit 15 valid (a next frame follows), bits 8:0 next frame
 
 ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not 0.
+
+The access error event (``EVENTS`` bit 2) is set in the cycle in which the
+engine answers an access with ``SLVERR`` or ``DECERR``. That covers every
+refusal listed below, an unmapped address and an ``INSERT`` that the
+scheduler refuses when it is done. It lets a driver that posts its writes,
+for example through a host bridge that does not return each response, find
+out that an access was refused. The engine takes one access at a time, so an
+error and a write that clears ``EVENTS`` never meet in one cycle. A core reset
+clears the bit. An access that the AXI4-Lite slave answers by itself while
+the core is in reset does not set it. An access that the engine has already
+taken when ``rst_cfg_n`` is asserted still sets it, although its answer is
+discarded.
+
+Before release 1.5, ``EVENTS`` bit 2 and ``IRQ_ENABLE`` bit 2 read 0 and a
+write to ``IRQ_ENABLE`` bit 2 was ignored. Software that writes all ones to
+``IRQ_ENABLE`` therefore enables the new interrupt from release 1.5 on. To
+tell the revisions apart, write 1 to ``IRQ_ENABLE`` bit 2 and read it back:
+it reads 1 from release 1.5 on. ``ID`` is the same in both.
 
 Only signal values take a partial write strobe. A write elsewhere with
 ``s_cfg_wstrb`` other than ``4'b1111`` is refused with ``SLVERR``. A write
@@ -540,7 +558,7 @@ registers shift least significant bit first.
      - Register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``0x0B510001``; selected after reset
+     - 32 bits, ``0x1B510001`` from release 1.5 on (``0x0B510001`` before); selected after reset
    * - ``MBIST_CTRL``
      - ``0010``
      - 14 bits: bit 0 ``start``, bits 13:1 macro mask (1 tests that macro)
@@ -550,6 +568,11 @@ registers shift least significant bit first.
    * - ``BYPASS``
      - ``1111`` and every other code
      - 1 bit
+
+The ``IDCODE`` version field (bits 31:28) is 1 from release 1.5 on. The access
+error fix adds two flip-flops to scan chain 3, so a pattern set of one
+revision fails a die of the other, and a tester that reaches the block only
+through the TAP and the scan pins tells them apart by ``IDCODE``.
 
 ``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
 flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address
