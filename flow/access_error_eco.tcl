@@ -218,8 +218,9 @@ global_route -start_incremental
 
 # Apply the planted fault, if any
 # same_link splices the second flip-flop into the first one's link, fanout hangs the first spare flip-flop's clock on
-# a leaf that is full already, moved shifts a used spare by one site and chain leaves the splices out of the
-# written definition.
+# a leaf that is full already, moved shifts a used spare by one site, short puts an obstruction on a used spare's
+# output pin after routing, chain leaves the splices out of the written definition, and load hangs island 00's
+# buffer on the net that ends the worst setup path at the slow corner.
 if {$plant eq "same_link"} {
   set splices [lsearch -all -inline -index 0 $wiring splice]
   set first_splice [lindex $splices 0]
@@ -236,6 +237,15 @@ if {$plant eq "same_link"} {
   }
   set first_flop [lindex [lsearch -all -inline -index 0 $wiring splice] 0 1]
   lappend wiring [list connect $first_flop CLK $full_leaf]
+} elseif {$plant eq "load"} {
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes [lindex [scene_names] 0] -format end -group_path_count 1
+  }
+  if {![regexp -line {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(} $text -> endpoint]} {
+    stop "no worst setup endpoint to load"
+  }
+  set loaded_net [[$block findITerm $endpoint] getNet]
+  lappend wiring [list connect spare_00_buf_0 A [$loaded_net getName]]
 }
 
 set spliced [dict create]
@@ -302,6 +312,16 @@ if {$cell_changes > 0} {
   stop "$cell_changes cells were added, removed, moved or resized"
 }
 note "every one of [dict size $start_cells] cells keeps its master, place and orientation, and none was added"
+
+if {$plant eq "short"} {
+  foreach iterm [[instance [lindex $used_spares 0]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_box [$iterm getBBox]
+    }
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal1] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] \
+    [$pin_box yMax]
+}
 
 # Check the antenna rules and the routes on the whole die
 set violations [check_antennas -report_file $stage_dir/antenna.rpt]
@@ -448,12 +468,23 @@ foreach name $rerouted {
   }
 }
 
-# List the used spares for the map and the picture
+# List the used spares and the connections made, for the picture
 set used_file [open $stage_dir/used_spares.txt w]
 foreach name $used_spares {
   puts $used_file $name
 }
 close $used_file
+set connection_file [open $stage_dir/connections.txt w]
+foreach step $wiring {
+  lassign $step kind name pin_or_first net_or_second
+  if {$kind eq "connect"} {
+    puts $connection_file [list $name $net_or_second]
+  } else {
+    puts $connection_file [list $name [[[[instance $pin_or_first] findITerm Q] getNet] getName]]
+    puts $connection_file [list $net_or_second [[[[instance $name] findITerm Q] getNet] getName]]
+  }
+}
+close $connection_file
 
 # Write the database ahead of extraction, which drops the router's patches
 write_db $stage_dir/access_error.odb
