@@ -372,3 +372,45 @@ layouts was reviewed before work on it began.
      - minor
      - Names are ``spare_ISLAND_KIND_INDEX``.
      - The ECO stage and the frozen check's exception, runs/021
+
+Review of the metal-only fix plan (release 1.5)
+-----------------------------------------------
+
+The plan to add the access error event and ``IDCODE`` version 1 as a metal-only
+fix on the spare cells of both grades' release 1.4 layouts was reviewed before
+work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-48
+     - Synthesis kept no names for the bridge's combinational terms, so a fix rebuilt from registers needs about 20 to 30 two-input gates and two flip-flops, spread over four or five islands with long nets that take each island's one ``buf_8``, while at 150 MHz only 16 of 41 islands offer a flip-flop.
+     - serious
+     - The specification derives the gates by tracing the existing enables, error term and read terms back from the D pins of bits 1:0 in each grade's netlist and reuses them, maps every gate to a named spare of each grade before the stage was written, counts long nets and loads, and times the longest new path. The fix takes 14 gates and two flip-flops from two islands, and one multiplexer by the TAP.
+     - Specification (Access error fix), the fix stage's report of each grade, runs/022
+   * - DR-49
+     - A spliced spare flip-flop on an ungated leaf that drives the scan input of a register clocked later (behind a clock gate or a delay cell) fails hold in scan shift at the fast corner by more than spare inverters can make up.
+     - serious
+     - A link is taken only if the second flop shares the spare's leaf or is clocked no later than the spare in scan_shift at the fast corner, and the fix stage stops otherwise. At 150 MHz, where the spares hang on leaves of their own, the second stage on island 39 and the choice of link on island 28 meet the rule.
+     - The fix stage's clock check of each link, scan shift hold at fast in the sign-off of ``rbs_top-150-access-error``, and the scan shift runs with delays, runs/022
+   * - DR-50
+     - A test of a clear in the cycle of a new error cannot be driven, because the bridge takes one access at a time, and a planted fault in which the clear wins would survive.
+     - minor
+     - The interface says that the two never meet, no such test is written, and the planted faults are ones that a port shows: ``DECERR`` or a refused ``INSERT`` that sets nothing, an ``OKAY`` answer that sets the bit, and bit 2 left out of ``irq``.
+     - Faults check of both configurations, runs/022
+   * - DR-51
+     - The fix adds flip-flops to the chains while ``IDCODE`` stays ``0x0B510001``, so a tester that reaches the block only through the TAP and the scan pins cannot tell the revisions apart, and a pattern set of one fails a good die of the other.
+     - serious
+     - The ``IDCODE`` version field goes to 1 (``0x1B510001``) in the same fix, and the TAP map gives the new value.
+     - test=access_error reads the new ``IDCODE`` against the bench's own value; the planted fault ``access_error_old_idcode`` fails it; the MBIST run of the routed netlist checks it, runs/022
+   * - DR-52
+     - Two spare flip-flops from neighbouring islands can take the same clock leaf, reset or ``scan_en`` net, each listed with 7 loads, which then reaches 9, or the same chain link, whose second splice finds the scan input already moved.
+     - serious
+     - The second flip-flop's nets and link are taken after the first is wired. The fix stage checks every changed net against the fanout limit after each flip-flop, refuses a splice whose scan input has moved, and traces every chain against the written definition.
+     - The fix stage's report, with a second flop planted into the first one's link failing it; the scan shift runs and the sign-off's fanout check, runs/022

@@ -1322,6 +1322,217 @@ therefore times every mode at both corners before and after the change on its
 own extraction, and compares the slack of every endpoint. The spares add only
 their leakage to the power.
 
+Access error fix (release 1.5)
+------------------------------
+
+Release 1.5 adds the access error event (``EVENTS`` bit 2), its interrupt
+enable (``IRQ_ENABLE`` bit 2) and ``IDCODE`` version 1, as the interface
+describes them, and makes the change in metal and via masks only. The fix
+wires spare cells of release 1.4 in each grade. No cell is added, removed,
+moved or resized, and the base layers stay those of release 1.4. The RTL
+change is ``eco/access_error/rtl.patch``, applied after the STATUS ECO's
+patches, and the netlist of the changed RTL, synthesized by the released
+synthesis script, is the reference of the equivalence check.
+
+Logic
+~~~~~
+
+The event is set in the cycle in which the bridge loads an error response
+into its answer. The answer's response register takes ``decode_resp`` in the
+check state, and the insert error when a unit access is done. Both error
+codes have bit 1 set, so the set term is the next value of the response's
+bit 1 where the response is loaded:
+
+.. code-block:: none
+
+   access_error   = check ? decode_resp[1] : (unit_done & cfg_insert_req & cfg_insert_err)
+   events[2]     <= access_error | (events[2] & ~(events_write & wdata_q[2]))
+   irq_enable[2] <= irq_enable_write ? wdata_q[2] : irq_enable[2]
+   irq_pending   <= |(events & irq_enable)
+   read bit 2    |= check & ((word == 3) & events[2] | (word == 4) & irq_enable[2])
+   IDCODE bit 28 <= 1 when IDCODE is captured
+
+Synthesis kept no names for the bridge's combinational terms, so each term
+was found by tracing back from the D pins of ``events[1]``,
+``irq_enable[1]``, ``irq_pending``, ``ans_resp[1]``, ``ans_rdata[2]`` and
+the TAP's ``dr_shift[28]`` in each grade's release 1.4 netlist. Every term
+below exists in the netlist and is reused, so the fix adds only the terms of
+bit 2. The two grades were synthesized at different periods and differ in
+structure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 120 MHz net
+     - 150 MHz net
+     - Traced from
+   * - write enable of ``EVENTS``
+     - ``_20079_``
+     - ``_20004_``
+     - the NAND with ``wdata_q[1]`` ahead of ``events[1]``
+   * - write enable of ``IRQ_ENABLE``
+     - ``_20084_``
+     - ``_20009_``
+     - the select of ``irq_enable[1]``
+   * - error term
+     - ``_19320_`` and ``_19316_`` both low
+     - ``_19290_`` and ``_19277_`` both high
+     - ``ans_resp[1]``: at 120 MHz the new value (inverted) and the inverted load enable, at 150 MHz the D pin and the load enable
+   * - old interrupt term, inverted
+     - ``_24423_``
+     - ``_24334_``
+     - the AOI of bits 1:0 ahead of ``irq_pending``
+   * - old read bit 2, inverted
+     - ``_19763_``
+     - ``_19702_``
+     - the AOI ahead of ``ans_rdata[2]``
+   * - check state
+     - ``_01588_`` (high)
+     - ``_17569_`` (low)
+     - the state decode of ``ans_resp``
+   * - address bits 2:0 of the word
+     - ``net2824``, ``net2825``, ``net2826``, ``net2827``, ``u_bridge.addr_q[2]``
+     - ``net2737``, ``_01159_``, ``net2741``, ``net2746``, ``u_bridge.addr_q[1]``
+     - buffered and inverted copies of ``addr_q``
+   * - capture of ``IDCODE``
+     - ``_21750_``
+     - ``_21706_``
+     - the term that sets bit 27 of ``dr_shift`` in Capture-DR
+
+The read term uses the fact that words 3 (``EVENTS``) and 4
+(``IRQ_ENABLE``) are the only words whose address bits 0 and 1 are equal and
+differ from bit 2, with address bit 1 selecting the register. The new
+``D`` of ``irq_pending``, ``ans_rdata[2]`` and ``dr_shift[28]`` comes from a
+spare. The old inverters ahead of ``irq_pending`` and ``ans_rdata[2]`` keep
+their inputs and lose their loads, and the old ``dr_shift[28]`` term becomes
+the multiplexer's input.
+
+Spare cells of the fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+Islands 28 (1,211, 1,228 um) and 39 (1,216, 1,495 um) lie below and above
+the bridge's registers, and island 13 (635, 639 um) beside the TAP's data
+register. The gates fit the two bridge islands in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - 120 MHz
+     - 150 MHz
+   * - ``events[2]``
+     - ``spare_28_sdfrbp_0``; ``spare_28_a21oi_0`` keeps the bit unless cleared, ``spare_28_inv_0`` inverts it, ``spare_28_o21ai_0`` adds the error term
+     - ``spare_28_sdfrbp_0``; ``spare_28_a21oi_0`` and ``spare_28_inv_0`` as at 120 MHz, ``spare_28_nand2_0`` forms the error term, ``spare_28_o21ai_0`` (one input on its tie) joins them
+   * - ``irq_enable[2]``
+     - ``spare_39_sdfrbp_0``, with ``spare_39_mux2_0`` ahead
+     - the same
+   * - ``irq_pending``
+     - ``spare_39_nor2_0`` on both bit 2 flip-flops' ``Q_N``, ``spare_39_inv_0``, ``spare_39_a21oi_0`` (``B1`` on its tie) with the old term
+     - the same
+   * - read bit 2
+     - ``spare_28_mux2_0`` selects the bit, ``spare_28_xor2_0`` and ``spare_39_xor2_0`` decode the words, ``spare_28_nand2_0`` and ``spare_39_nand2_0`` join them with the check state, ``spare_39_o21ai_0`` adds the term to the old bit
+     - ``spare_28_mux2_0``, ``spare_28_xor2_0``, ``spare_39_xor2_0``, ``spare_28_nor2_0`` joins the word decodes, ``spare_39_nand2_0`` adds the bit, ``spare_39_o21ai_0`` adds the check state and the old bit
+   * - ``IDCODE`` bit 28
+     - ``spare_13_mux2_0``, ``A1`` on ``spare_13_high_0``
+     - the same
+   * - clock of the flip-flops
+     - the leaves in the map
+     - ``spare_28_buf_0`` and ``spare_39_buf_0``, below
+   * - spares used
+     - 16 of 41 islands' 574
+     - 19
+
+No net of the fix is longer than 400 um, and the longest run between the two
+bridge islands is about 270 um. The ``buf_8`` cells were not needed for data
+nets in either grade, and at 150 MHz they serve as clock buffers. Every net
+that the fix changes has at most 8 loads. The most loaded are ``_19316_`` at
+120 MHz (7 loads before, 8 after) and the clock leaves, which go from 7 to 8.
+
+Flip-flops and scan
+~~~~~~~~~~~~~~~~~~~
+
+Each spare flip-flop takes the core reset net and the ``scan_en`` net that
+the map lists for its island, and its ``Q`` net is named after the register
+(``u_bridge.events[2]``, ``u_bridge.irq_enable[2]``). A spare is spliced
+into a chain link of ``clk_core``: the first flop's ``Q`` drives the spare's
+``SCD`` and the spare's ``Q`` drives the second flop's ``SCD``. The second
+flip-flop must share the spare's leaf or be clocked no later than the spare
+in scan_shift at the fast corner. The second spare's nets and link are taken
+after the first is wired, so the two never share a link or push a net past 8
+loads.
+
+At 120 MHz both islands offer a flip-flop on an ungated leaf with 7 loads,
+and the links are those of the map, with the second flop on the spare's own
+leaf.
+
+At 150 MHz no island within 500 um of the bridge has an ungated ``clk_core``
+leaf with a free load. Island 28's ``buf_8`` therefore starts a leaf of its
+own from ``clknet_7_31__f_clk_core``, a level 7 net of the tree with 6 loads,
+and island 39's ``buf_8`` is a second stage from it. A spare on a single
+``buf_8`` is clocked about 10 to 30 ps ahead of the flops on the neighbouring
+leaves (buffers with 8 loads), which would break the rule above. The second
+stage puts ``spare_39_sdfrbp_0`` after ``irq_pending``, and for
+``spare_28_sdfrbp_0`` the link was chosen whose second flop is clocked
+earliest near the island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Spare
+     - Link
+     - Clocks in scan_shift, fast corner
+   * - 120 MHz
+     - ``spare_28_sdfrbp_0``
+     - ``u_scheduler.job_entries[23]`` to ``u_packer.next_job[41]``, chain 3
+     - same leaf ``clknet_leaf_129_clk_core``
+   * - 120 MHz
+     - ``spare_39_sdfrbp_0``
+     - ``u_bridge.addr_q[3]`` to ``u_bridge.irq_pending``, chain 3
+     - same leaf ``clknet_leaf_376_clk_core``
+   * - 150 MHz
+     - ``spare_28_sdfrbp_0``
+     - ``u_scheduler.job_entries[111]`` to ``u_scheduler.job_entries[112]``, chain 3
+     - spare 0.7259 ns, second flop 0.7142 ns
+   * - 150 MHz
+     - ``spare_39_sdfrbp_0``
+     - ``u_scheduler.u_tick_sync.q`` to ``u_bridge.irq_pending``, chain 3
+     - spare 0.7807 ns, second flop 0.7122 ns
+
+Chain 3 grows from 889 to 891 elements in both grades, lockup latches
+included, and the chains stay within 888 to 891. The fix stage writes the
+chain definition again, and the views' chain file, the scan shift runs and
+the capture check read it.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - the fix uses only spares in place
+   * - ``nets_rerouted``
+     - at most 110
+     - the nets that the fix changes, 53 at 120 MHz (18 of them new) and 55 at 150 MHz (21 new), and one neighbour for each of them, since the router may move a wire to reach a new pin
+
+Timing
+~~~~~~
+
+The fix stage times every mode at both corners before and after the change
+on its own extraction. The worst slack of the unchanged endpoints must stay
+within 5 ps of release 1.4 in each mode, corner and check. Single endpoints
+can lose more where a source net of the fix now runs to an island, for
+example ``irq_enable[1:0]`` behind their write enable. The longest new path
+ends at ``ans_rdata[2]``, from the address and state registers through the
+read term. At 150 MHz and the slow corner it has 0.79 ns of slack on the
+stage's extraction, and at 120 MHz 1.69 ns.
+
 Choosing NUM_SLOTS
 ------------------
 
