@@ -238,13 +238,17 @@ if {$plant eq "same_link"} {
   set first_flop [lindex [lsearch -all -inline -index 0 $wiring splice] 0 1]
   lappend wiring [list connect $first_flop CLK $full_leaf]
 } elseif {$plant eq "load"} {
-  with_output_to_variable text {
-    report_checks -path_delay max -scenes [lindex [scene_names] 0] -format end -group_path_count 1
+  set worst_end [lindex [find_timing_paths -path_delay max -scenes [lindex [scene_names] 0] -group_path_count 1 -sort_by_slack] 0]
+  set loaded_net ""
+  foreach path_pin [[$worst_end path] pins] {
+    set iterm [$block findITerm [get_full_name $path_pin]]
+    if {$loaded_net eq "" && $iterm ne "NULL" && [$iterm isOutputSignal] && [load_count [$iterm getNet]] < $fanout_limit} {
+      set loaded_net [$iterm getNet]
+    }
   }
-  if {![regexp -line {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(} $text -> endpoint]} {
-    stop "no worst setup endpoint to load"
+  if {$loaded_net eq ""} {
+    stop "no net with a free load on the worst setup path to plant"
   }
-  set loaded_net [[$block findITerm $endpoint] getNet]
   lappend wiring [list connect spare_00_buf_0 A [$loaded_net getName]]
 }
 
@@ -319,7 +323,7 @@ if {$plant eq "short"} {
       set pin_box [$iterm getBBox]
     }
   }
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal1] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] \
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] \
     [$pin_box yMax]
 }
 

@@ -13,9 +13,11 @@ synth = "build/rbs_top_$grade/access_error/synth/rbs_top.v"
 def = "build/rbs_top_$grade/access_error/final/rbs_top.def"
 gds = "build/rbs_top_$grade/access_error/final/rbs_top.gds"
 
+# A metal-only fix: every cell stays in place, and so do the power grid's own layers above Metal5
 [frozen]
 start = "build/rbs_top_$grade/spares/final/rbs_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Size of the fix, as the specification derives it (Access error fix, Size)
 [[goal]]
@@ -36,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 999
+max = 110
