@@ -110,7 +110,7 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early ci-status equivalence signoff signoff-command own-checks clean FORCE
+.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early ci-status ci-access-error equivalence signoff signoff-command own-checks clean FORCE
 
 all: gds views report ci-place ci-targets equivalence
 
@@ -533,7 +533,10 @@ ci-early: $(PLACE_DIR)/place.odb
 ci-status: $(STATUS_SOURCES)/applied
 	$(SIGNOFF) run signoff/$(TOP)_status.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-status.ci
 
-ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status
+ci-access-error: $(ACCESS_ERROR_SOURCES)/applied
+	$(SIGNOFF) run signoff/$(TOP)_access_error.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-access-error.ci
+
+ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
 	$(MAKE) --no-print-directory model-cases FROZEN=1
 	$(MAKE) --no-print-directory model-cases FROZEN=0
 
