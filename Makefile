@@ -547,6 +547,7 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 FINAL_CHECKS := xprop scan scan-capture $(if $(filter 0,$(FROZEN)),scan-capture-cells) mbist clock-report topmetal2
 # The fix's capture check takes its used spares, the IDCODE gate among them
 ifeq ($(ACCESS_ERROR),1)
+  CAPTURE_ELSEWHERE := tests/cases/access_error_elsewhere_$(GRADE).txt
   CAPTURE_CELLS := ^($(shell grep -oE '^(connect|splice) spare_[0-9]+_[a-z0-9]+_[0-9]+' $(ACCESS_ERROR_WIRING) | cut -d ' ' -f 2 | sort -u | paste -sd '|'))$$
 endif
 SIGNOFF_FLAGS ?=

@@ -919,6 +919,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cells", default="", help="faults on the outputs of the cells whose names match, with top-up patterns")
     parser.add_argument("--decisions", type=int, default=20000, help="decisions of the top-up search for one fault")
+    parser.add_argument("--elsewhere", default="", help="file of faults that another test detects, each as NAME: REASON")
     if "--" not in sys.argv:
         sys.exit("capture: give the simulator command after --")
     split = sys.argv.index("--")
@@ -926,6 +927,20 @@ def main():
     command = sys.argv[split + 1:]
     started = time.time()
     os.makedirs(options.work, exist_ok=True)
+
+    # Read the faults that another test detects
+    elsewhere = {}
+    if options.elsewhere:
+        with open(options.elsewhere) as handle:
+            for line in handle:
+                line = line.strip()
+                if not line or line.startswith("#"):
+                    continue
+                if ": " not in line:
+                    sys.exit(f"capture: unparsed line in {options.elsewhere}: {line}")
+                name, reason = line.split(": ", 1)
+                elsewhere[name] = f"detected by another test: {reason}"
+        print(f"capture: {len(elsewhere)} faults of {options.elsewhere} are detected by another test")
 
     # Read the netlist and count what observes the functional inputs
     netlist = Netlist(options.netlist, options.library)
@@ -1055,7 +1070,10 @@ def main():
             classes[macro]["detected"] += 1
             continue
         listed = None
-        if fault.tie == fault.value:
+        if fault.name() in elsewhere:
+            listed = "elsewhere"
+            reason = elsewhere.pop(fault.name())
+        elif fault.tie == fault.value:
             listed = "tied"
             reason = f"the pin is tied to {fault.value}, so this is the fault-free netlist"
         elif fault.pins[0].endswith("_MEN") and fault.value == 0 and fault.excitation == 0.0:
@@ -1099,7 +1117,8 @@ def main():
         for counts in classes.values():
             totals.update(counts)
         print(f"capture: faults on cells that match {options.cells}: {len(faults)}, detected {totals['detected']}, "
-              f"redundant {totals['redundant']}, missed {totals['missed'] + len(open_outputs)}")
+              f"redundant {totals['redundant']}, detected by another test {totals['elsewhere']}, "
+              f"missed {totals['missed'] + len(open_outputs)}")
     else:
         print("capture: faults by macro: detected, untestable as tied value, untestable as enable held in test mode, missed")
         for macro in sorted(classes):
@@ -1110,6 +1129,9 @@ def main():
 
     if unexplained:
         print(f"capture: {unexplained} differing bits lie outside the cone of every fault of their copy")
+        failed += 1
+    for name in elsewhere:
+        print(f"capture: {name} of {options.elsewhere} matches no fault of this run")
         failed += 1
     minutes = (time.time() - started) / 60
     print(f"capture: {detected} of {len(faults)} faults detected, {options.patterns} patterns, {minutes:.1f} minutes")
