@@ -179,6 +179,8 @@ CAPTURE_CELLS ?= (^|\.)status_
 CAPTURE_CELLS_NETLIST ?= $(CAPTURE_NETLIST)
 CAPTURE_CELLS_DIR ?= $(CHECKS_DIR)/scan_capture_cells
 CAPTURE_DECISIONS ?= 20000
+# Faults that another test detects, each with its reason
+CAPTURE_ELSEWHERE ?=
 
 scan-capture-cells:
 	@echo "scan-capture-cells: faults on the outputs of cells that match $(CAPTURE_CELLS) in $(CAPTURE_CELLS_NETLIST)"
@@ -186,6 +188,7 @@ scan-capture-cells:
 	timeout 7200 python3 tests/scan/capture_faults.py $(CAPTURE_CELLS_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_CELLS_DIR) \
 	  $(foreach file,$(CELL_MODELS) $(SRAM_MODELS),--library $(file)) --liberty $(CAPTURE_LIBERTY) \
 	  --cells '$(CAPTURE_CELLS)' --decisions $(CAPTURE_DECISIONS) --jobs $(CHECK_THREADS) \
+	  $(if $(CAPTURE_ELSEWHERE),--elsewhere $(CAPTURE_ELSEWHERE)) \
 	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
 
 .PHONY: scan-capture-cells
