@@ -115,7 +115,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -2912,6 +2947,375 @@
+@@ -2912,6 +2947,397 @@
      sent_known = 0;
    endtask
  
@@ -165,6 +165,55 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +                     status[1], status[2], expected[0], expected[1], expected[2]));
 +  endtask
 +
++  // Answers of refused accesses cut by a configuration reset, by kind (DECERR, INSERT) and outcome (answered,
++  // dropped after the take, dropped before it)
++  int cut_counts[2][3];
++
++  // Start a write on a clk_cfg edge and pulse the configuration reset the given clk_core cycles later
++  task automatic cut_by_cfg_reset(input logic [15:0] address, input logic [31:0] data, input int offset,
++                                  output int response);
++    @(posedge clk_cfg);
++    fork
++      begin
++        core_cycles(6);
++        cfg_write(address, data, 4'hF, response);
++      end
++      begin
++        core_cycles(offset);
++        pulse_cfg_reset(4);
++      end
++    join
++    core_cycles(16);
++  endtask
++
++  // Check a refused write cut like a write that the bridge did or did not take, and clear access_error
++  task automatic check_cut_refusal(input int kind, input int expected, input int response, input bit taken, input int offset);
++    logic [31:0] events;
++    string what;
++    string write_outcome;
++    what = "DECERR write";
++    if (kind) what = "refused INSERT";
++    what = $sformatf("%s cut by a configuration reset %0d cycles in", what, offset);
++    write_outcome = "not done";
++    if (taken) write_outcome = "done";
++    read_word(ADDR_EVENTS, events);
++    if (events[2] !== taken)
++      fail($sformatf("access_error: %s: access_error %b, but a write of IRQ_ENABLE at the same point was %s", what,
++                     events[2], write_outcome));
++    if (response == expected) begin
++      cut_counts[kind][0]++;
++      if (!taken) fail($sformatf("access_error: %s: answered, but a write at the same point was not done", what));
++    end
++    else if (response == ABANDONED) begin
++      cut_counts[kind][taken ? 1 : 2]++;
++    end
++    else begin
++      fail($sformatf("access_error: %s: response %0d", what, response));
++    end
++    write_word(ADDR_EVENTS, 32'h4, OKAY);
++    expect_events(3'b000, {what, ", cleared"});
++  endtask
++
 +  // Frames of the access error test besides the fill frames of the status test
 +  localparam int CYCLE_FIRST = 60;
 +  localparam int INSERT_FRAME = 210;
@@ -180,10 +229,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    int slot;
 +    int polls;
 +    int list[$];
-+    int dropped_set;
-+    int dropped_clear;
-+    int answered;
-+    bit seen_set;
++    bit taken;
 +    int core_answers[2];
 +
 +    engine_events = 2'b00;
@@ -361,57 +407,33 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    write_word(ADDR_EVENTS, 32'h4, OKAY);
 +    expect_events(3'b000, "the clear with bit 2 disabled");
 +
-+    // Sweep a configuration reset over a refused access and an OKAY one
++    // Sweep a configuration reset over three accesses started at the same point: a write of IRQ_ENABLE, whose
++    // value shows whether the bridge took the access before the reset reached it, then a DECERR write and a refused
++    // INSERT, each of which must set access_error exactly when the write was taken.
 +    note("access_error: configuration reset over an access");
-+    dropped_set = 0;
-+    dropped_clear = 0;
-+    answered = 0;
-+    seen_set = 0;
-+    for (int offset = 0; offset < 20; offset++) begin
-+      fork
-+        begin
-+          core_cycles(6);
-+          cfg_write(16'h7000, 32'h0, 4'hF, response);
-+        end
-+        begin
-+          core_cycles(offset);
-+          pulse_cfg_reset(4);
-+        end
-+      join
-+      core_cycles(16);
-+      read_word(ADDR_EVENTS, data);
-+      if (response == DECERR) begin
-+        answered++;
-+        if (!data[2]) fail($sformatf("access_error: DECERR answered before a configuration reset %0d cycles in set nothing", offset));
-+      end
-+      else if (response == ABANDONED) begin
-+        if (data[2]) dropped_set++;
-+        else dropped_clear++;
-+      end
-+      else begin
-+        fail($sformatf("access_error: write of 7000 cut by a configuration reset %0d cycles in: response %0d", offset, response));
-+      end
-+      if (seen_set && !data[2]) fail($sformatf("access_error: configuration reset %0d cycles in left access_error clear, after one earlier set it", offset));
-+      seen_set |= data[2];
-+      write_word(ADDR_EVENTS, 32'h4, OKAY);
-+      expect_events(3'b000, "the clear after a configuration reset");
-+      fork
-+        begin
-+          core_cycles(6);
-+          cfg_read(ADDR_ID, data, response);
-+        end
-+        begin
-+          core_cycles(offset);
-+          pulse_cfg_reset(4);
-+        end
-+      join
-+      core_cycles(16);
-+      expect_events(3'b000, $sformatf("a read of ID cut by a configuration reset %0d cycles in", offset));
++    cut_counts = '{'{0, 0, 0}, '{0, 0, 0}};
++    write_word(ADDR_IRQ_ENABLE, 32'h0, OKAY);
++    for (int offset = 0; offset < 28; offset++) begin
++      cut_by_cfg_reset(ADDR_IRQ_ENABLE, 32'h5, offset, response);
++      read_word(ADDR_IRQ_ENABLE, data);
++      taken = data[2:0] == 3'b101;
++      if (!taken && data[2:0] != 3'b000)
++        fail($sformatf("access_error: IRQ_ENABLE reads %h after a write of 5 cut %0d cycles in", data, offset));
++      if (response == OKAY && !taken) fail($sformatf("access_error: write of IRQ_ENABLE answered OKAY %0d cycles in, but not done", offset));
++      write_word(ADDR_IRQ_ENABLE, 32'h0, OKAY);
++      expect_events(3'b000, $sformatf("a write of IRQ_ENABLE cut by a configuration reset %0d cycles in", offset));
++      cut_by_cfg_reset(16'h7000, 32'h0, offset, response);
++      check_cut_refusal(0, DECERR, response, taken, offset);
++      cut_by_cfg_reset(ADDR_INSERT, 32'(INSERT_FRAME), offset, response);
++      check_cut_refusal(1, SLVERR, response, taken, offset);
 +    end
-+    note($sformatf("access_error: DECERR writes under configuration resets: %0d answered, %0d dropped after the take, %0d dropped before it",
-+                   answered, dropped_set, dropped_clear));
-+    if (dropped_set == 0) fail("access_error: no refused access whose answer a configuration reset dropped set access_error");
-+    if (answered == 0) fail("access_error: no refused access was answered in the configuration reset sweep");
++    note($sformatf("access_error: DECERR writes cut by a configuration reset: %0d answered, %0d dropped after the take, %0d dropped before it",
++                   cut_counts[0][0], cut_counts[0][1], cut_counts[0][2]));
++    note($sformatf("access_error: refused INSERTs cut by a configuration reset: %0d answered, %0d dropped after the take, %0d dropped before it",
++                   cut_counts[1][0], cut_counts[1][1], cut_counts[1][2]));
++    for (int kind = 0; kind < 2; kind++)
++      if (cut_counts[kind][1] == 0 || cut_counts[kind][2] == 0)
++        fail($sformatf("access_error: the configuration reset sweep of kind %0d (DECERR, INSERT) missed a case", kind));
 +
 +    // Sweep a core reset over a read of ID, which the slave answers by itself while the core is in reset
 +    note("access_error: core reset over an access");
@@ -491,7 +513,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -2996,6 +3400,14 @@
+@@ -2996,6 +3422,14 @@
      end
    end
  
@@ -506,7 +528,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    // Run selection and the verdict
  
    initial begin
-@@ -3031,13 +3443,15 @@
+@@ -3031,13 +3465,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
