@@ -15,6 +15,22 @@ rbs_top-120,setup_slack_ns,1.4683
 rbs_top-120,synth_cells,31113
 rbs_top-120,timed_endpoints,70574
 rbs_top-120,wire_length_um,3.21188e+06
+rbs_top-120-access-error,bench_peak_end_ns,594380
+rbs_top-120-access-error,bench_peak_start_ns,578381
+rbs_top-120-access-error,bench_placements_per_kcycle,1000
+rbs_top-120-access-error,cell_area_um2,827686
+rbs_top-120-access-error,core_area_um2,3.86948e+06
+rbs_top-120-access-error,die_area_um2,3.9921e+06
+rbs_top-120-access-error,excepted_endpoints,2068
+rbs_top-120-access-error,exceptions,17
+rbs_top-120-access-error,hold_slack_ns,0.062198
+rbs_top-120-access-error,max_delays_ns,12
+rbs_top-120-access-error,period_ns,8.333
+rbs_top-120-access-error,power_mw,70.6894
+rbs_top-120-access-error,setup_slack_ns,1.46843
+rbs_top-120-access-error,synth_cells,31205
+rbs_top-120-access-error,timed_endpoints,70598
+rbs_top-120-access-error,wire_length_um,3.2285e+06
 rbs_top-120-spares,bench_peak_end_ns,594380
 rbs_top-120-spares,bench_peak_start_ns,578381
 rbs_top-120-spares,bench_placements_per_kcycle,1000
@@ -63,6 +79,22 @@ rbs_top-150,setup_slack_ns,0.108595
 rbs_top-150,synth_cells,31021
 rbs_top-150,timed_endpoints,70578
 rbs_top-150,wire_length_um,3.17568e+06
+rbs_top-150-access-error,bench_peak_end_ns,475409
+rbs_top-150-access-error,bench_peak_start_ns,462610
+rbs_top-150-access-error,bench_placements_per_kcycle,1000
+rbs_top-150-access-error,cell_area_um2,832289
+rbs_top-150-access-error,core_area_um2,3.86948e+06
+rbs_top-150-access-error,die_area_um2,3.9921e+06
+rbs_top-150-access-error,excepted_endpoints,2068
+rbs_top-150-access-error,exceptions,17
+rbs_top-150-access-error,hold_slack_ns,0.042476
+rbs_top-150-access-error,max_delays_ns,9.6
+rbs_top-150-access-error,period_ns,6.666
+rbs_top-150-access-error,power_mw,89.9611
+rbs_top-150-access-error,setup_slack_ns,0.108598
+rbs_top-150-access-error,synth_cells,31098
+rbs_top-150-access-error,timed_endpoints,70602
+rbs_top-150-access-error,wire_length_um,3.19329e+06
 rbs_top-150-spares,bench_peak_end_ns,475409
 rbs_top-150-spares,bench_peak_start_ns,462610
 rbs_top-150-spares,bench_placements_per_kcycle,1000
