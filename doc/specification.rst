@@ -1443,11 +1443,20 @@ register. The gates fit the two bridge islands in both grades.
      - 16 of 41 islands' 574
      - 19
 
-No net of the fix is longer than 400 um, and the longest run between the two
-bridge islands is about 270 um. The ``buf_8`` cells were not needed for data
-nets in either grade, and at 150 MHz they serve as clock buffers. Every net
-that the fix changes has at most 8 loads. The most loaded are ``_19316_`` at
-120 MHz (7 loads before, 8 after) and the clock leaves, which go from 7 to 8.
+The two bridge islands lie about 270 um apart, and each is 100 to 260 um
+from the registers that it serves. After routing, 14 of the changed nets at
+120 MHz and 20 at 150 MHz are longer than 200 um, counting every branch. The
+new nets are at most 309 um long (``u_bridge.irq_enable[2]`` at 150 MHz).
+The longest changed nets are existing ones that gained a branch to an island,
+``net2827`` at 120 MHz (1,277 um in all) and ``_17569_`` at 150 MHz (958 um).
+The three islands hold three ``buf_8`` cells, far fewer than the long nets,
+so none is buffered. Instead the fix stage checks every slew, capacitance and
+fanout limit after routing (no violation in either grade) and times every new
+path. At 150 MHz two of the ``buf_8`` cells serve as clock buffers.
+
+Every net that the fix changes has at most 8 loads. The most loaded are
+``_19316_`` at 120 MHz (7 loads before, 8 after), ``net12199`` (``scan_en``)
+at 150 MHz and the clock leaves at 120 MHz, which go from 7 to 8.
 
 Flip-flops and scan
 ~~~~~~~~~~~~~~~~~~~
