@@ -392,7 +392,7 @@ work on it began.
    * - DR-48
      - Synthesis kept no names for the bridge's combinational terms, so a fix rebuilt from registers needs about 20 to 30 two-input gates and two flip-flops, spread over four or five islands with long nets that take each island's one ``buf_8``, while at 150 MHz only 16 of 41 islands offer a flip-flop.
      - serious
-     - The specification derives the gates by tracing the existing enables, error term and read terms back from the D pins of bits 1:0 in each grade's netlist and reuses them, maps every gate to a named spare of each grade before the stage was written, counts long nets and loads, and times the longest new path. The fix takes 14 gates and two flip-flops from two islands, and one multiplexer by the TAP.
+     - The specification derives the gates by tracing the existing enables, error term and read terms back from the D pins of bits 1:0 in each grade's netlist and reuses them, maps every gate to a named spare of each grade before the stage was written, counts long nets and loads, and times the longest new path. The fix takes 13 gates (14 at 150 MHz) and two flip-flops from two islands, and one multiplexer by the TAP.
      - Specification (Access error fix), the fix stage's report of each grade, runs/022
    * - DR-49
      - A spliced spare flip-flop on an ungated leaf that drives the scan input of a register clocked later (behind a clock gate or a delay cell) fails hold in scan shift at the fast corner by more than spare inverters can make up.

@@ -1343,7 +1343,7 @@ check state, and the insert error when a unit access is done. Both error
 codes have bit 1 set, so the set term is the next value of the response's
 bit 1 where the response is loaded:
 
-.. code-block:: none
+::
 
    access_error   = check ? decode_resp[1] : (unit_done & cfg_insert_req & cfg_insert_err)
    events[2]     <= access_error | (events[2] & ~(events_write & wdata_q[2]))
@@ -1539,7 +1539,7 @@ within 5 ps of release 1.4 in each mode, corner and check. Single endpoints
 can lose more where a source net of the fix now runs to an island, for
 example ``irq_enable[1:0]`` behind their write enable. The longest new path
 ends at ``ans_rdata[2]``, from the address and state registers through the
-read term. At 150 MHz and the slow corner it has 0.79 ns of slack on the
+read term. At 150 MHz and the slow corner it has 0.80 ns of slack on the
 stage's extraction, and at 120 MHz 1.69 ns.
 
 Choosing NUM_SLOTS
