@@ -54,3 +54,7 @@ release-1.4-grade120,070f154,sign-off (whole; spare cells),1.468,0,0.062,0,0,827
 release-1.4-grade150,070f154,sign-off (whole; spare cells),0.109,0,0.042,0,0,832289,40901,make signoff --release from a fresh clone; 41 islands and 574 cells with 0 cells moved or removed and 254 nets routed again; frozen check 8 of 8; SIGNOFF PASS with 31 checks and lock not applicable; every own check passed; runs/021
 release-1.4-grade120-lock,070f154,sign-off (whole; spare cells),1.468,0,0.062,0,0,827686,40780,sign-off command again with --release on the same build with the locked files beside the clone; SIGNOFF PASS with 32 checks including lock; figures equal; runs/021
 release-1.4-grade150-lock,070f154,sign-off (whole; spare cells),0.109,0,0.042,0,0,832289,40901,sign-off command again with --release on the same build with the locked files beside the clone; SIGNOFF PASS with 32 checks including lock; figures equal; runs/021
+record-access-error120-022,2cc3198,sign-off (whole; access error fix),1.468,0,0.062,0,0,827686,40780,signoff --record of rbs_top-120-access-error on a development build whose final DEF equals the release clone's; SIGNOFF PASS with 31 checks; writes the record; runs/022
+record-access-error150-022,2cc3198,sign-off (whole; access error fix),0.109,0,0.042,0,0,832289,40901,signoff --record of rbs_top-150-access-error on a development build whose final DEF equals the release clone's; SIGNOFF PASS with 31 checks; writes the record; runs/022
+release-1.5-grade120,1cebfd1,sign-off (whole; access error fix),1.468,0,0.062,0,0,827686,40780,make signoff --release from a fresh clone with the locked files beside it; 16 spares wired and 0 cells added removed moved or resized; 56 nets routed again; frozen check 9 of 9; SIGNOFF PASS with 32 checks; runs/022
+release-1.5-grade150,1cebfd1,sign-off (whole; access error fix),0.109,0,0.042,0,0,832289,40901,make signoff --release from a fresh clone with the locked files beside it; 19 spares wired and 0 cells added removed moved or resized; 56 nets routed again; frozen check 9 of 9; SIGNOFF PASS with 32 checks; runs/022
