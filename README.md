@@ -11,6 +11,32 @@ built as a 150 MHz grade.
 
 ![Layout of rbs_top](doc/images/rbs_top_120.png)
 
+## Release 1.5
+
+Release 1.5 is commit `1cebfd1`; the commits after it add documents
+and records. It adds the access error event, `EVENTS` bit 2, which every
+access answered with `SLVERR` or `DECERR` sets, its interrupt enable in
+`IRQ_ENABLE` bit 2, and `IDCODE` version 1 (`0x1B510001`), so that a tester
+tells the revisions apart (Interface of rbs_top, Configuration map and Test
+access port). The change is made in metal and via masks only, on the spare
+cells of release 1.4 in both grades: every cell and the power grid stay in
+place, 14 or 15 spare gates and two spare flip-flops are wired, and the
+flip-flops join scan chain 3 (Specification of rbs_top, Access error fix).
+At 150 MHz, where no island near the bridge offers a flip-flop, two spare
+`buf_8` cells form their clock leaves. The integration notes give the fix
+as made and the corrections to the fix procedure that the layout required
+(Integration of rbs_top, Release 1.5).
+
+`make` and `make signoff` build the release layout, the STATUS ECO, the
+spare cells and the fix, with views and map, and sign off the last as
+`rbs_top-120-access-error`; `GRADE=150` does the same for the 150 MHz
+grade. `ACCESS_ERROR=0` builds and signs off the release 1.4 layout,
+`SPARES=0` release 1.3 and `FROZEN=1` release 1.2. The release runs
+(runs/022) built each grade from a fresh clone with an empty `build/` and
+gave SIGNOFF PASS under the release bars for both configurations, with every
+own check passing. The release 1.2, 1.3 and 1.4 layouts built again to the
+netlists and DEFs of runs 019, 020 and 021.
+
 ## Release 1.4
 
 Release 1.4 is commit `070f154`; the commits after it add documents and
@@ -77,7 +103,7 @@ Commit `68f5e9f` (runs/018) then kept the SRAM read registers off the scan
 chain ends at 150 MHz (port skew 0.494 ns to 0.171 ns) and prepared the
 testbench and model fixes that the lock took for release 1.2.
 
-The picture above is the 120 MHz grade's release 1.4 layout, with the
+The picture above is the 120 MHz grade's release 1.5 layout, with the
 spare cell islands ringed and numbered; the 150 MHz grade's is
 `doc/images/rbs_top_150.png`.
 
@@ -85,10 +111,10 @@ spare cell islands ringed and numbered; the 150 MHz grade's is
 
 Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
 has 5% OCV and the uncertainties below, on parasitics extracted from the
-routed layout. The figures are those of the release 1.4 layouts, from the
-release runs of commit `070f154` (runs/021). The release 1.3 and 1.2 layouts
-give the same figures within the differences that runs/021 and runs/020
-list, except where a row says otherwise.
+routed layout. The figures are those of the release 1.5 layouts, from the
+release runs of commit `1cebfd1` (runs/022). The release 1.4, 1.3 and 1.2
+layouts give the same figures within the differences that runs/022, runs/021
+and runs/020 list, except where a row says otherwise.
 
 | Target | Specification | 120 MHz grade | 150 MHz grade |
 |---|---|---|---|
@@ -104,13 +130,15 @@ list, except where a row says otherwise.
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 |
 | IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.7 mW | 0.247% (2.97 mV) at 89.9 mW |
 | Supply | six taps per rail from TopMetal2 straps on the north and south edges | six taps per rail on each edge; no TopMetal2 in the block | the same |
-| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 and 888 flops, 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast | the same |
+| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 to 890 flops (chain 3 takes the fix's two), 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast | the same |
 | SRAM inputs in scan | every stuck-at fault of the nets that drive the SRAM inputs detected or untestable by construction | 1,251 of 1,364 detected, 113 untestable by construction, 0 missed | 1,228 of 1,342 detected, 114 untestable by construction, 0 missed |
-| ECO gates in scan | (the ECO's own gates) | 90 of 90 output faults detected, 26 top-up patterns | 90 of 90, 26 patterns |
+| ECO gates in scan | (the ECO's own gates) | 90 of 90 output faults detected, 26 top-up patterns (release 1.4) | 90 of 90, 26 patterns (release 1.4) |
+| Fix cells in scan | every output fault of the fix's spares detected or listed with its reason | 36 faults on the 16 used spares: 34 detected by 7 top-up patterns, 2 (the `IDCODE` multiplexer) detected by the TAP read of the MBIST run | 42 faults on 19 spares: 36 detected by 6 patterns, 6 (the multiplexer and the two clock buffers) by the TAP read and the chain 3 shift |
 | MBIST | March C- on every macro through the TAP, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles, also with delays at slow and fast | all 13 pass in 5,638 cycles at 150 MHz, also with delays at slow and fast |
 | Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same |
 | STATUS ECO (release 1.3) | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 (runs/020) | 0, 45, 127; frozen check 6 of 6 (runs/020) |
 | Spare cells (release 1.4) | islands of tied spares in fill within 0.25% of the core area, along the macro channels and on a grid; no logic cell over 360 um from an island (specification, Spare cells) | 41 islands, 574 cells, 8,109 um2; largest distance 335.97 um; 33 islands offer a flip-flop | the same islands; 335.97 um; 16 islands offer a flip-flop |
+| Access error fix (release 1.5) | metal and vias only: `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` 0, `nets_rerouted` at most 110; every mode's worst slack within 5 ps, power within 0.5% and IR drop unchanged from release 1.4; chains within 8 flops (specification, Access error fix) | 0, 0, 0, 0, 56; frozen check 9 of 9 with base layers and the grid's top layers; slack within 0.4 ps, power +0.02%, IR drop 2.75 mV as before; 16 spares | 0, 0, 0, 0, 56; frozen check 9 of 9; slack within 0.4 ps, power +0.06%, IR drop 2.97 mV as before; 19 spares, two of them clock buffers |
 | Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 1.1 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.5 ps, power +0.007% |
 | Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | 99.85%, 99.83% (release 1.2: 99.71%, 99.66%) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
@@ -124,14 +152,16 @@ outputs.
 ## Status
 
 Closed: both grades are signed off, the release layouts in release 1.2
-(runs/019), the STATUS ECO's layouts in release 1.3 (runs/020) and the spare
-cell layouts in release 1.4 (runs/021), each from a fresh clone under the
-release bars, with every own check passing and `signoff/pending` empty.
+(runs/019), the STATUS ECO's layouts in release 1.3 (runs/020), the spare
+cell layouts in release 1.4 (runs/021) and the access error fix in release
+1.5 (runs/022), each from a fresh clone under the release bars, with every
+own check passing and `signoff/pending` empty. The fix procedure of the
+integration notes has now been used on both grades' layouts.
 
 Open, and listed:
 
-- Mutants 5 and 18 survive (19 in the ECO's configuration, whose draw
-  counts the changed RTL). Neither changes anything that a port or an MBIST
+- Mutants 5 and 18 survive (19 in the ECO's configurations, whose draws
+  count the changed RTL). Neither changes anything that a port or an MBIST
   result shows (runs/013, runs/019).
 - The planted fault `status_word_select` fails no bench run, because the
   rest of the select cannot be seen at the ports; only the equivalence
@@ -146,8 +176,16 @@ Open, and listed:
     ingress paths delayed by a configuration slot or a collision
     unexercised.
   - The random run's end cannot tell bit 4 from bit 5.
-- No fix with a spare cell has been made, so the procedure in the
-  integration notes has not been tried on the layout (runs/021).
+- Weaknesses of the access error test and model, listed in runs/022: no
+  test can drive an error and a clear of `EVENTS` in one cycle, so a mutant
+  that drops bit 2 from the clear survives; the core reset sweep cannot
+  fail; the model leaves bit 2 unknown around resets; an `INSERT` refused
+  while its frame is walked is not driven; and the latency of `irq` is not
+  bounded. No mutant of the sign-off's draws lies in the fix's logic.
+- The fix's long nets are not buffered: 14 (120 MHz) and 20 (150 MHz)
+  changed nets are longer than 200 um against three `buf_8` cells; no limit
+  is broken and every new path meets timing (specification, Access error
+  fix).
 - Weaknesses of the spare cell map, listed in runs/021: chain links with a
   hold buffer between their flops are not offered, loads are counted with
   antenna diodes, and distances are Manhattan, not routed lengths. At
@@ -163,20 +201,23 @@ make ci
 
 `.ci/run` calls it on every landing. It runs the sign-off command's lock,
 design, bench, coverage and mutant checks of the release configuration, the
-bench of the ECO's configuration on the changed copies (which fails if a
-patch of `eco/status` does not apply), the model's placement-mix case on
+benches of the STATUS ECO's and the access error fix's configurations on
+their changed copies (which fail if a patch of `eco/status` or
+`eco/access_error` does not apply), the model's placement-mix case on
 both models, the flow through global placement with its placed-design check
 and its floorplan and scan targets, the equivalence of the placed netlist
 with the RTL, and the sign-off command's early run on the placed layout.
 
 `make` rebuilds every result from the committed files. `make signoff` runs
 the whole sign-off and the project's own checks side by side, and
-`make views` writes the hand-off views of the spare cell layout into
-`build/rbs_top_120/spares/views`, or `build/rbs_top_150/spares/views` with
-`GRADE=150`: GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
-each mode, SDF, the scan chain definition, the TAP instruction map, the
-spare cell map and the MBIST and scan results of the routed netlist. With
-`SPARES=0` the same targets work on the STATUS ECO's layout in
+`make views` writes the hand-off views of the access error fix's layout into
+`build/rbs_top_120/access_error/views`, or
+`build/rbs_top_150/access_error/views` with `GRADE=150`: GDS, LEF, Liberty
+at three corners, netlist, SPEF, an SDC for each mode, SDF, the scan chain
+definition, the TAP instruction map, the spare cell map with the used spares
+marked and the MBIST and scan results of the routed netlist. With
+`ACCESS_ERROR=0` the same targets work on the spare cell layout in
+`build/rbs_top_GRADE/spares`, with `SPARES=0` on the STATUS ECO's layout in
 `build/rbs_top_GRADE/status`, and with `FROZEN=1` on the release layout in
 `build/rbs_top_GRADE`.
 `make seed-probe` runs every bench test and seeds 1 to 40 of the random
@@ -195,9 +236,10 @@ their versions and the steps each one runs.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | The design: units, pipeline, rates, memories, clocks, resets, modes, test, floorplan, power, the STATUS ECO, the spare cells |
+| `doc/specification.rst` | The design: units, pipeline, rates, memories, clocks, resets, modes, test, floorplan, power, the STATUS ECO, the spare cells, the access error fix |
 | `doc/interface.rst` | Everything seen at the ports and registers |
 | `doc/integration.rst` | Notes for the chip's integration |
 | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
 | `eco/status/` | The STATUS ECO's changes of the RTL, testbench and model, as patches |
+| `eco/access_error/` | The access error fix's changes of the RTL, testbench and model, as patches, and each grade's wiring of the spares |
 | `runs/` | The run table and a record of each deciding run |
