@@ -12,9 +12,24 @@ ifeq ($(filter $(GRADE),120 150),)
   $(error GRADE must be 120 or 150, not $(GRADE))
 endif
 export GRADE
-DESIGN_JSON := designs/$(TOP)_$(GRADE).json
+
+# Square derivative (release 2.0): SQUARE=1 lays out the function of release 1.5 from synthesis on the square
+# outline, with the spare cells in its base layers. It is built at 120 MHz alone, into a folder of its own.
+SQUARE ?= 0
+ifeq ($(filter $(SQUARE),0 1),)
+  $(error SQUARE must be 0 or 1, not $(SQUARE))
+endif
+ifeq ($(SQUARE)$(GRADE),1150)
+  $(error the square derivative is built at 120 MHz only; the 150 MHz grade keeps the 3:2 outline)
+endif
+ifeq ($(SQUARE),1)
+  DESIGN_JSON := designs/$(TOP)_square_$(GRADE).json
+  OUT := $(BUILD)/$(TOP)_$(GRADE)_square
+else
+  DESIGN_JSON := designs/$(TOP)_$(GRADE).json
+  OUT := $(BUILD)/$(TOP)_$(GRADE)
+endif
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-OUT := $(BUILD)/$(TOP)_$(GRADE)
 
 # Layout to finish, check and sign off: the access error fix on the spare cells (release 1.5), with ACCESS_ERROR=0
 # the spare cells on the STATUS ECO's layout (release 1.4), with SPARES=0 the STATUS ECO's layout itself (release
@@ -35,12 +50,26 @@ endif
 ifneq ($(FROZEN)$(SPARES),01)
   override ACCESS_ERROR := 0
 endif
+ifeq ($(SQUARE),1)
+  override FROZEN := 0
+  override SPARES := 0
+  override ACCESS_ERROR := 0
+endif
 STATUS_DIR := $(OUT)/status
 SPARES_DIR := $(OUT)/spares
 ACCESS_ERROR_DIR := $(OUT)/access_error
 STATUS_SOURCES := $(BUILD)/status_sources
 ACCESS_ERROR_SOURCES := $(BUILD)/access_error_sources
-ifeq ($(FROZEN),1)
+SQUARE_SOURCES := $(BUILD)/square_sources
+ifeq ($(SQUARE),1)
+  RTL_DIR := $(SQUARE_SOURCES)/rtl
+  TB_DIR := $(SQUARE_SOURCES)/tb
+  MODEL_DIR := $(SQUARE_SOURCES)/model
+  EXTRA_BENCH_TESTS := status access_error
+  LAYOUT_DIR := $(OUT)
+  SIGNOFF_TOML := signoff/$(TOP)_square.toml
+  SIGNOFF_NAME := $(TOP)-$(GRADE)-square
+else ifeq ($(FROZEN),1)
   LAYOUT_DIR := $(OUT)
   SIGNOFF_TOML := signoff/$(TOP).toml
   SIGNOFF_NAME := $(TOP)-$(GRADE)
@@ -70,7 +99,7 @@ endif
 FINAL_DIR := $(LAYOUT_DIR)/final
 VIEWS_DIR := $(LAYOUT_DIR)/views
 CHECKS_DIR := $(LAYOUT_DIR)/checks
-SPARE_MAP := $(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt))
+SPARE_MAP := $(if $(filter 1,$(SQUARE))$(filter 01,$(FROZEN)$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt)
 # The fix splices two spare flip-flops into the chains and writes their definition again
 CHAIN_REPORT = $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/scan_chains.rpt,$(PLACE_DIR)/scan_chains.rpt)
 
@@ -117,7 +146,7 @@ all: gds views report ci-place ci-targets equivalence
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(if $(filter 1,$(SQUARE)),$(SQUARE_SOURCES)/applied) FORCE
 	$(call stamp,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS) $(DESIGN_INCLUDES))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
@@ -125,37 +154,49 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	  $(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan, scan flops and power grid
+# The square derivative has a floorplan script of its own.
+FLOORPLAN_SCRIPT := flow/floorplan$(if $(filter 1,$(SQUARE)),_square).tcl
+
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl,$(TOOL_VERSIONS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) \
-	  $(LAYOUT) -threads $(THREADS) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+	  $(LAYOUT) -threads $(THREADS) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 
 # Global placement with the scan chains stitched
 # At 150 MHz the tree stage clocks the SRAM read registers late, so they are kept off the chain ends, where a
 # scan port would see the delay as skew. The 120 MHz chains stay as signed off.
 SCAN_READ_FREE_ENDS := $(if $(filter 150,$(GRADE)),1,0)
 
+# The square derivative places its spare cell islands after the scan chains are stitched, and gives them clock
+# leaves once the trees are built.
+SPARE_ISLANDS := $(SQUARE)
+ISLAND_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/islands.tcl)
+ISLAND_STAGE_WORDS := $(if $(filter 1,$(SPARE_ISLANDS)),SPARE_ISLANDS=1)
+LEAF_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/island_leaves.tcl)
+
 place: $(PLACE_DIR)/place.odb
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl,$(TOOL_VERSIONS) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl $(ISLAND_STAGE_FILES),$(TOOL_VERSIONS) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS) $(ISLAND_STAGE_WORDS))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(SDC_FUNC) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS) \
+	  SPARE_ISLANDS=$(SPARE_ISLANDS) \
 	  $(LAYOUT) -threads $(THREADS) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
 # Clock trees, with timing repaired at both corners
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl $(LEAF_STAGE_FILES),$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
+	  SPARE_ISLANDS=$(SPARE_ISLANDS) \
 	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Global and detailed routing, antenna repair and fill
@@ -238,7 +279,7 @@ $(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
 
 # The simulations of the ECO read the changed copies
 ifeq ($(FROZEN),0)
-xprop model-cases seed-probe: $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES))/applied
+xprop model-cases seed-probe: $(if $(filter 1,$(SQUARE)),$(SQUARE_SOURCES),$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES)))/applied
 endif
 
 # The release layout's final stage, built as with FROZEN=1
@@ -335,8 +376,32 @@ $(ACCESS_ERROR_ECO_DIR)/access_error.odb: $(ACCESS_ERROR_ECO_DIR)/inputs.sha256
 	  ACCESS_ERROR_PLANT="$(ACCESS_ERROR_PLANT)" \
 	  $(LAYOUT) -threads $(THREADS) flow/access_error_eco.tcl 2>&1 | tee $(ACCESS_ERROR_ECO_DIR)/access_error_eco.log
 
+# Sources of the square derivative
+# The changes of eco/square follow those of eco/status and eco/access_error in a copy of their own. The derivative is
+# laid out from the synthesis of this copy.
+SQUARE_PATCHES := $(ACCESS_ERROR_PATCHES) eco/square/rtl.patch eco/square/testbench.patch
+ifeq ($(SQUARE),1)
+  MBIST_IDCODE := 0B511001
+endif
+
+.PHONY: square-sources
+
+square-sources: $(SQUARE_SOURCES)/applied
+
+$(SQUARE_SOURCES)/inputs.sha256: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(SQUARE_PATCHES),)
+
+$(SQUARE_SOURCES)/applied: $(SQUARE_SOURCES)/inputs.sha256
+	rm -rf $(SQUARE_SOURCES)/rtl $(SQUARE_SOURCES)/tb $(SQUARE_SOURCES)/model $@
+	cp -r rtl tb model $(SQUARE_SOURCES)/
+	for change in $(SQUARE_PATCHES); do \
+	  echo "square-sources: applying $$change"; \
+	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(SQUARE_SOURCES) < $$change || { echo "square-sources: $$change does not apply"; exit 1; }; \
+	done
+	touch $@
+
 # Final database, DEF, netlist, constraints and parasitics of each corner
-FINAL_INPUT := $(if $(filter 1,$(FROZEN)),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
+FINAL_INPUT := $(if $(filter 1,$(FROZEN) $(SQUARE)),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
 
 final: $(FINAL_DIR)/rbs_top.def
 
@@ -411,8 +476,8 @@ $(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(CHAIN_REPORT) $
 	  --shift-constraints $(VIEWS_DIR)/rbs_top_scan_shift.sdc --capture-constraints $(VIEWS_DIR)/rbs_top_scan_capture.sdc \
 	  --shift-bench tests/scan/rbs_scan_tb.sv --capture-bench tests/scan/rbs_capture_tb.sv
 
-# The fix's copies give the new IDCODE.
-$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv)
+# The fix's and the derivative's copies give their own IDCODE.
+$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(filter 1,$(SQUARE)),$(SQUARE_SOURCES)/applied,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv))
 	mkdir -p $(@D)
 	python3 scripts/tap_map.py $(RTL_DIR)/rbs_tap.sv $(RTL_DIR)/rbs_pkg.sv $@
 
@@ -536,6 +601,9 @@ ci-status: $(STATUS_SOURCES)/applied
 ci-access-error: $(ACCESS_ERROR_SOURCES)/applied
 	$(SIGNOFF) run signoff/$(TOP)_access_error.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-access-error.ci
 
+ci-square: $(SQUARE_SOURCES)/applied
+	$(SIGNOFF) run signoff/$(TOP)_square.toml -D grade=120 --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-120-square.ci
+
 ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
 	$(MAKE) --no-print-directory model-cases FROZEN=1
 	$(MAKE) --no-print-directory model-cases FROZEN=0
@@ -544,7 +612,7 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # The ECO's layout adds the capture of its own cells
-FINAL_CHECKS := xprop scan scan-capture $(if $(filter 0,$(FROZEN)),scan-capture-cells) mbist clock-report topmetal2
+FINAL_CHECKS := xprop scan scan-capture $(if $(filter 00,$(FROZEN)$(SQUARE)),scan-capture-cells) mbist clock-report topmetal2
 # The fix's capture check takes its used spares, the IDCODE gate among them
 ifeq ($(ACCESS_ERROR),1)
   CAPTURE_ELSEWHERE := tests/cases/access_error_elsewhere_$(GRADE).txt
@@ -554,7 +622,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
 CHECKS_LOG := $(CHECKS_DIR)/own_checks.log
 
-signoff: gds views $(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(ACCESS_ERROR)),access-error-synth,status-synth))
+signoff: gds views $(if $(filter 00,$(FROZEN)$(SQUARE)),$(if $(filter 1,$(ACCESS_ERROR)),access-error-synth,status-synth))
 	mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(CHECKS_LOG))
 	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks
 
