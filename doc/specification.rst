@@ -1534,10 +1534,12 @@ Timing
 ~~~~~~
 
 The fix stage times every mode at both corners before and after the change
-on its own extraction. The worst slack of the unchanged endpoints must stay
-within 5 ps of release 1.4 in each mode, corner and check. Single endpoints
-can lose more where a source net of the fix now runs to an island, for
-example ``irq_enable[1:0]`` behind their write enable. The longest new path
+on its own extraction. The target is the slack of every unchanged endpoint
+within 5 ps of release 1.4. The stage checks each mode's, corner's and
+check's worst slack of the unchanged endpoints against it, and that holds,
+but single endpoints lose more where a source net of the fix now runs
+unbuffered to an island, for example ``irq_enable[1:0]`` behind their write
+enable (about 750 ps at 120 MHz), so the target is not met for them. The longest new path
 ends at ``ans_rdata[2]``, from the address and state registers through the
 read term. At 150 MHz and the slow corner it has 0.80 ns of slack on the
 stage's extraction, and at 120 MHz 1.69 ns.

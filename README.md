@@ -138,7 +138,7 @@ and runs/020 list, except where a row says otherwise.
 | Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same |
 | STATUS ECO (release 1.3) | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 (runs/020) | 0, 45, 127; frozen check 6 of 6 (runs/020) |
 | Spare cells (release 1.4) | islands of tied spares in fill within 0.25% of the core area, along the macro channels and on a grid; no logic cell over 360 um from an island (specification, Spare cells) | 41 islands, 574 cells, 8,109 um2; largest distance 335.97 um; 33 islands offer a flip-flop | the same islands; 335.97 um; 16 islands offer a flip-flop |
-| Access error fix (release 1.5) | metal and vias only: `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` 0, `nets_rerouted` at most 110; every mode's worst slack within 5 ps, power within 0.5% and IR drop unchanged from release 1.4; chains within 8 flops (specification, Access error fix) | 0, 0, 0, 0, 56; frozen check 9 of 9 with base layers and the grid's top layers; slack within 0.4 ps, power +0.02%, IR drop 2.75 mV as before; 16 spares | 0, 0, 0, 0, 56; frozen check 9 of 9; slack within 0.4 ps, power +0.06%, IR drop 2.97 mV as before; 19 spares, two of them clock buffers |
+| Access error fix (release 1.5) | metal and vias only: `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` 0, `nets_rerouted` at most 110; the slack of every unchanged endpoint within 5 ps, power within 0.5% and IR drop unchanged from release 1.4; chains within 8 flops (specification, Access error fix) | 0, 0, 0, 0, 56; frozen check 9 of 9 with base layers and the grid's top layers; power +0.02%, IR drop 2.75 mV as before; 16 spares. Slack not met for single endpoints: each mode's worst slack moved by at most 0.4 ps, but 1,174 endpoint checks lose more than 5 ps, up to about 750 ps at `irq_enable[1:0]/D`, behind the unbuffered branches that the fix added to its source nets (runs/022) | 0, 0, 0, 0, 56; frozen check 9 of 9; power +0.06%, IR drop 2.97 mV as before; 19 spares, two of them clock buffers. Slack not met for single endpoints: worst slack within 0.4 ps, but 2,206 endpoint checks lose more than 5 ps, up to 739 ps at `irq_enable[1:0]/D`, for the same cause |
 | Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 1.1 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.5 ps, power +0.007% |
 | Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | 99.85%, 99.83% (release 1.2: 99.71%, 99.66%) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
@@ -182,10 +182,15 @@ Open, and listed:
   fail; the model leaves bit 2 unknown around resets; an `INSERT` refused
   while its frame is walked is not driven; and the latency of `irq` is not
   bounded. No mutant of the sign-off's draws lies in the fix's logic.
-- The fix's long nets are not buffered: 14 (120 MHz) and 20 (150 MHz)
-  changed nets are longer than 200 um against three `buf_8` cells; no limit
-  is broken and every new path meets timing (specification, Access error
-  fix).
+- The access error fix misses its slack target for single endpoints. The
+  target is the slack of every unchanged endpoint within 5 ps of release
+  1.4; each mode's worst slack holds within 0.4 ps, but 1,174 endpoint
+  checks at 120 MHz and 2,206 at 150 MHz lose more, up to about 750 ps at
+  `irq_enable[1:0]/D`. The cause is the fix's long nets, which are not
+  buffered: each source net of the fix gained a branch to an island, and 14
+  (120 MHz) and 20 (150 MHz) changed nets are longer than 200 um against
+  three `buf_8` cells. No limit is broken and every path still meets timing
+  (runs/022; specification, Access error fix).
 - Weaknesses of the spare cell map, listed in runs/021: chain links with a
   hold buffer between their flops are not offered, loads are counted with
   antenna diodes, and distances are Manhattan, not routed lengths. At
