@@ -558,7 +558,7 @@ registers shift least significant bit first.
      - Register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``0x1B510001`` from release 1.5 on (``0x0B510001`` before); selected after reset
+     - 32 bits, ``0x1B510001`` from release 1.5 on (``0x0B510001`` before), ``0x0B511001`` in the square derivative (release 2.0); selected after reset
    * - ``MBIST_CTRL``
      - ``0010``
      - 14 bits: bit 0 ``start``, bits 13:1 macro mask (1 tests that macro)
@@ -573,6 +573,35 @@ The ``IDCODE`` version field (bits 31:28) is 1 from release 1.5 on. The access
 error fix adds two flip-flops to scan chain 3, so a pattern set of one
 revision fails a die of the other, and a tester that reaches the block only
 through the TAP and the scan pins tells them apart by ``IDCODE``.
+
+The square derivative (release 2.0) has the function of release 1.5 on a
+new die. Its scan chains follow its own placement, so its pattern set
+differs from that of release 1.5, and its ``IDCODE`` carries part number
+``0xB511`` (bits 27:12) at version 0.
+
+.. list-table:: ``IDCODE`` of each die
+   :header-rows: 1
+
+   * - Die
+     - ``IDCODE``
+     - Part number
+     - Version
+   * - 3:2, releases 1.0 to 1.4
+     - ``0x0B510001``
+     - ``0xB510``
+     - 0
+   * - 3:2, release 1.5
+     - ``0x1B510001``
+     - ``0xB510``
+     - 1
+   * - Square derivative, release 2.0
+     - ``0x0B511001``
+     - ``0xB511``
+     - 0
+
+A tester reads ``IDCODE`` first and loads the pattern set of that die.
+Software sees the same function on the derivative as on release 1.5, with
+the same ``ID``, so it cannot tell the two dies apart and has no need to.
 
 ``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
 flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address
