@@ -1,0 +1,131 @@
+# Planted faults of the square derivative's sources
+
+# Own checks and the bench, each planted with a fault that it must catch
+# A fault of the release RTL or model reaches the derivative's copies when they are made again from it.
+[[fault]]
+name = "ingress_ready_no_reset"
+patch = "tests/faults/ingress_ready_no_reset.patch"
+build = "make square-sources SQUARE=1"
+command = "make xprop SQUARE=1"
+says = "control outputs unknown after reset"
+
+[[fault]]
+name = "e2e_queue_pointer"
+patch = "tests/faults/e2e_queue_pointer.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "packer_alloc_slot"
+patch = "tests/faults/packer_alloc_slot.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "assembly_read_slot"
+patch = "tests/faults/assembly_read_slot.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "last_tick_not_walked"
+patch = "tests/faults/last_tick_not_walked.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "egress_last_word_held"
+patch = "tests/faults/egress_last_word_held.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "event_queue_kept_when_stopped"
+patch = "tests/faults/event_queue_kept_when_stopped.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_served_when_stopped"
+patch = "tests/faults/event_queue_served_when_stopped.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_full_ignored"
+patch = "tests/faults/event_queue_full_ignored.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "model_any_mix"
+patch = "tests/faults/model_any_mix.patch"
+build = "make square-sources SQUARE=1"
+command = "make model-cases SQUARE=1"
+says = "model_placement_mix: FAIL"
+
+# Faults of the STATUS ECO's terms and select, planted in the derivative's copies
+# These and the faults below patch build/square_sources itself, so make square-sources SQUARE=1 must have run first.
+[[fault]]
+name = "square_status_ticks_dropped"
+patch = "tests/faults/square_status_ticks_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_queue_dropped"
+patch = "tests/faults/square_status_queue_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_ingress_pin_dropped"
+patch = "tests/faults/square_status_ingress_pin_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_ingress_port_dropped"
+patch = "tests/faults/square_status_ingress_port_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_sending_read_ahead"
+patch = "tests/faults/square_status_sending_read_ahead.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_word_select_memory_load"
+patch = "tests/faults/square_status_word_select_memory_load.patch"
+fails = "bench:run/test=status"
+
+# Faults of the access error event and its interrupt enable, planted in the derivative's copies
+[[fault]]
+name = "square_access_error_decerr_ignored"
+patch = "tests/faults/square_access_error_decerr_ignored.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_access_error_insert_ignored"
+patch = "tests/faults/square_access_error_insert_ignored.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_access_error_okay_sets"
+patch = "tests/faults/square_access_error_okay_sets.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_access_error_irq_dropped"
+patch = "tests/faults/square_access_error_irq_dropped.patch"
+fails = "bench:run/test=access_error"
+
+# IDCODE
+# Release 1.5's code differs from the derivative's in the version and the part number, and that of releases 1.0 to 1.4
+# in the part number alone.
+[[fault]]
+name = "square_old_idcode"
+patch = "tests/faults/square_old_idcode.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_old_part_number"
+patch = "tests/faults/square_old_part_number.patch"
+fails = "bench:run/test=access_error"
