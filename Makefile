@@ -574,14 +574,22 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 	touch $@
 
 # Floorplan and scan targets of the placed layout
+# Each floorplan has its own outline, aspect and macro orientations in flow/targets_FLOORPLAN.tcl. TARGETS_FLOORPLAN
+# holds a layout to the other floorplan's targets, only to see them fail.
+TARGETS_FLOORPLAN ?= $(if $(filter 1,$(SQUARE)),square,wide)
+ifeq ($(filter $(TARGETS_FLOORPLAN),wide square),)
+  $(error TARGETS_FLOORPLAN must be wide or square, not $(TARGETS_FLOORPLAN))
+endif
+
 ci-targets: $(PLACE_DIR)/targets/pass
 
 $(PLACE_DIR)/targets/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.rpt $(sort $(wildcard flow/*.tcl)),$(TOOL_VERSIONS))
+	$(call stamp,$(PLACE_DIR)/place.odb $(PLACE_DIR)/scan_chains.rpt $(sort $(wildcard flow/*.tcl)),$(TOOL_VERSIONS) TARGETS_FLOORPLAN=$(TARGETS_FLOORPLAN))
 
 $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 	rm -f $@
 	STAGE_DIR=$(PLACE_DIR)/targets INPUT_DB=$(PLACE_DIR)/place.odb CHAINS=$(PLACE_DIR)/scan_chains.rpt \
+	  FLOORPLAN_TARGETS=flow/targets_$(TARGETS_FLOORPLAN).tcl \
 	  $(LAYOUT) -threads $(THREADS) flow/targets.tcl 2>&1 | tee $(PLACE_DIR)/targets/targets.log
 	touch $@
 

@@ -23,11 +23,36 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "targets: read $::env(INPUT_DB)"
 
-# Check the outline, a rectangle near 3:2
+# Read the targets of the floorplan that was built
+# The outline, its aspect and the macro orientations differ between floorplans. A floorplan without a slot has
+# no slot target.
+set slot {}
+source $::env(FLOORPLAN_TARGETS)
+puts "targets: floorplan targets from $::env(FLOORPLAN_TARGETS)"
+
+# Check the outline's aspect
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
-set aspect [expr {$core_width / $core_height}]
-target outline [expr {abs($aspect - 1.5) <= 0.05}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+set core_aspect [expr {$core_width / $core_height}]
+target outline [expr {abs($core_aspect - $aspect) <= $aspect_tolerance}] \
+  [format "core %.2f x %.2f um, %.3f:1, %.2f within %.2f" $core_width $core_height $core_aspect $aspect $aspect_tolerance]
+
+# Check the die against the slot, and both die and core against their planned sizes
+if {[llength $slot] > 0} {
+  set die_width [expr {[$die dx] / $dbu}]
+  set die_height [expr {[$die dy] / $dbu}]
+  set sizes [list $die_width $die_height $core_width $core_height]
+  set in_slot [expr {$die_width <= [lindex $slot 0] && $die_height <= [lindex $slot 1]}]
+  set as_planned 1
+  foreach size $sizes planned [concat $die_size $core_size] {
+    if {abs($size - $planned) >= 0.005} {
+      set as_planned 0
+    }
+  }
+  target slot [expr {$in_slot && $as_planned}] \
+    [format "die %.2f x %.2f um, core %.2f x %.2f um, slot %.0f x %.0f um, planned die %.2f x %.2f um, core %.2f x %.2f um" \
+      {*}$sizes {*}$slot {*}$die_size {*}$core_size]
+}
 
 # Sum the cell and macro areas
 # Fill, decap and tap cells do not count towards utilization.
@@ -52,11 +77,6 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 target utilization [expr {$utilization >= 52.0 && $utilization <= 58.0}] [format "%.1f%%, 52 to 58 at placement" $utilization]
 
 # Check each macro's orientation against the floorplan
-set orientations {
-  u_value0 MX u_value1 R0 u_value2 MX u_value3 R0
-  u_layout0 MX u_layout1 MX u_layout2 MX u_layout3 MX
-  u_desc R0 u_heads MX u_links MX u_egress0 MX u_egress1 R0
-}
 set wrong {}
 foreach {wrapper orient} $orientations {
   set inst [$block findInst $wrapper.u_macro]
@@ -227,10 +247,12 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 # Check the chain count and balance
-# Lockup latches sit on the chains but are not scan flops, so they do not count towards a length.
+# Lockup latches sit on the chains but are not scan flops, so they do not count towards a length, and neither do
+# spare flip-flops, which stay off the chains until a fix splices them in.
 set lengths {}
 dict for {chain members} $chains {
-  lappend lengths [llength [lsearch -all -inline -not -glob $members scan_lockup_*]]
+  set flops [lsearch -all -inline -not -glob $members scan_lockup_*]
+  lappend lengths [llength [lsearch -all -inline -not -glob $flops spare_*]]
 }
 set lengths [lsort -integer $lengths]
 set spread [expr {[llength $lengths] ? [lindex $lengths end] - [lindex $lengths 0] : -1}]
@@ -239,7 +261,7 @@ target chain_ports [expr {[llength $crossed] == 0 && [dict size $chains] > 0}] \
   "[expr {[llength $crossed] ? "chains off their own ports: [join $crossed {, }]" : "chain i runs from scan_in\[i\] to scan_out\[i\]"}]"
 target chain_balance [expr {$spread >= 0 && $spread <= 8}] "lengths [lindex $lengths 0] to [lindex $lengths end]"
 
-# Check that every scan flop outside the TAP is on exactly one chain
+# Check that every scan flop outside the TAP and the spare cells is on exactly one chain
 set on_chain [dict create]
 dict for {chain members} $chains {
   foreach name $members {
@@ -254,7 +276,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match u_tap.* $name]} {
+  if {[string match u_tap.* $name] || [string match spare_* $name]} {
     continue
   }
   incr flops
