@@ -219,7 +219,8 @@ global_route -start_incremental
 # Apply the planted fault, if any
 # same_link splices the second flip-flop into the first one's link, fanout hangs the first spare flip-flop's clock on
 # a leaf that is full already, moved shifts a used spare by one site, short puts an obstruction on a used spare's
-# output pin after routing, chain leaves the splices out of the written definition, and load hangs island 00's
+# output pin after routing, antenna adds 600 um of Metal2 without a diode to the first input pin that the wiring
+# connects after routing, chain leaves the splices out of the written definition, and load hangs island 00's
 # buffer on the net that ends the worst setup path at the slow corner.
 if {$plant eq "same_link"} {
   set splices [lsearch -all -inline -index 0 $wiring splice]
@@ -325,6 +326,35 @@ if {$plant eq "short"} {
   }
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] \
     [$pin_box yMax]
+} elseif {$plant eq "antenna"} {
+  set gate ""
+  foreach step [lsearch -all -inline -index 0 $wiring connect] {
+    set iterm [pin [lindex $step 1] [lindex $step 2]]
+    if {$gate eq "" && [$iterm isInputSignal]} {
+      set gate $iterm
+    }
+  }
+
+  # Take the centre of the gate pin's largest Metal1 shape, and run the stub towards the middle of the die
+  set pin_area 0
+  foreach {layer rect} [join [$gate getGeometries]] {
+    if {[$layer getName] eq "Metal1" && [$rect area] > $pin_area} {
+      set pin_area [$rect area]
+      set x [$rect xCenter]
+      set y [$rect yCenter]
+    }
+  }
+  set die_box [$block getDieArea]
+  set stub [expr {($y < [$die_box yCenter] ? 600 : -600) * $dbu}]
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [[$gate getNet] getWire]
+  $encoder newPath [$tech findLayer Metal1] ROUTED
+  $encoder addPoint $x $y
+  $encoder addTechVia [$tech findVia Via1_XX]
+  $encoder addPoint $x [expr {$y + $stub}]
+  $encoder end
+  note "added 600 um of Metal2 to [[$gate getInst] getName]/[[$gate getMTerm] getName] on [[$gate getNet] getName]"
 }
 
 # Check the antenna rules and the routes on the whole die

@@ -101,9 +101,24 @@ Planted faults of the stage, each a run on the 120 MHz grade with
    short      FAILED: 5 routing rule markers
    chain      FAILED: 1 chains differ from the written definition
    load       func_slow/max worst slack 1.4339 -> 0.9406 ns; 2 worst slacks lose more than 5.0 ps
+   antenna    FAILED: 1 nets break the antenna rules, see build/rbs_top_120/access_error/eco/antenna.rpt
 
-The antenna check was not planted. The link clock check failed on the first
-150 MHz wiring, above.
+The link clock check failed on the first 150 MHz wiring, above.
+
+The antenna plant was added to the stage after the release. After routing it
+adds 600 um of Metal2, with no diode, to the first input pin that the wiring
+connects (``spare_28_a21oi_0/A1`` on ``_20079_``), through a via on the
+pin's Metal1 shape. The stage's own antenna report gives::
+
+   Pin:   spare_28_a21oi_0/A1 (sg13g2_a21oi_1)
+     Layer: Metal2
+       Cumulative area ratio:  498.31
+       Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Without a plant, the stage with the antenna plant in it wrote the same
+``access_error.odb``, chain definition, used spares, connections, antenna
+and routing reports byte for byte as the stage before it, on the same
+release 1.4 database.
 
 Faults that the capture check cannot see
 ----------------------------------------
