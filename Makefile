@@ -177,6 +177,9 @@ SPARE_ISLANDS := $(SQUARE)
 ISLAND_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/islands.tcl)
 ISLAND_STAGE_WORDS := $(if $(filter 1,$(SPARE_ISLANDS)),SPARE_ISLANDS=1)
 LEAF_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/island_leaves.tcl)
+# ISLAND_LEAVES_SKIP names islands left without a clock leaf, only to see the spare cell map's check fail.
+ISLAND_LEAVES_SKIP ?=
+LEAF_STAGE_WORDS := $(if $(ISLAND_LEAVES_SKIP),ISLAND_LEAVES_SKIP=$(ISLAND_LEAVES_SKIP))
 
 place: $(PLACE_DIR)/place.odb
 
@@ -192,11 +195,11 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl $(LEAF_STAGE_FILES),$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS))
+	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl $(LEAF_STAGE_FILES),$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS) $(LEAF_STAGE_WORDS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
-	  SPARE_ISLANDS=$(SPARE_ISLANDS) \
+	  SPARE_ISLANDS=$(SPARE_ISLANDS) ISLAND_LEAVES_SKIP="$(ISLAND_LEAVES_SKIP)" \
 	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Global and detailed routing, antenna repair and fill
@@ -489,9 +492,15 @@ $(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEW
 
 # Spare cell map of the islands, with the clock, reset, scan enable and chain nets that a fix may take
 # SPARE_MAP_PLANT=gated or full lists a gated or a full clock net for one island, only to see the map's check fail.
-$(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(CHAIN_REPORT) scripts/spare_map.tcl
+# Where the tree stage gave the islands clock leaves, the map also requires a flip-flop on clk_core at every island
+# and on clk_cfg at the islands that the stage's leaf report names.
+LEAF_REPORT := $(if $(filter 1,$(SPARE_ISLANDS)),$(CTS_DIR)/island_leaves.rpt)
+SPARE_MAP_CLOCKS := $(if $(LEAF_REPORT),SPARE_MAP_REQUIRE_CLOCKS=1 \
+  SPARE_MAP_CFG_ISLANDS="$$(sed -n 's/^clk_cfg islands: //p' $(LEAF_REPORT))")
+
+$(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(CHAIN_REPORT) scripts/spare_map.tcl $(LEAF_REPORT)
 	STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) CHAINS=$(CHAIN_REPORT) SDC_DIR=constraints MODES=func \
-	  MAP=$@ SPARE_MAP_PLANT=$(SPARE_MAP_PLANT) \
+	  MAP=$@ SPARE_MAP_PLANT=$(SPARE_MAP_PLANT) $(SPARE_MAP_CLOCKS) \
 	  $(LAYOUT) -threads $(THREADS) scripts/spare_map.tcl 2>&1 | tee $(VIEWS_DIR)/spare_map.log
 
 # Table of the abstract's pins in the integration notes
@@ -597,13 +606,14 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 # The release layout's configuration serves continuous integration, and the ECO's adds its bench on the changed copies.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := $(SIGNOFF_TOML) -D grade=$(GRADE)
-RELEASE_CONFIG := signoff/$(TOP).toml -D grade=$(GRADE)
+RELEASE_CONFIG := signoff/$(TOP)$(if $(filter 1,$(SQUARE)),_square).toml -D grade=$(GRADE)
+EARLY_NAME := $(TOP)-$(GRADE)$(if $(filter 1,$(SQUARE)),-square)
 
 ci-signoff:
 	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).ci
 
 ci-early: $(PLACE_DIR)/place.odb
-	$(SIGNOFF) run $(RELEASE_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).early
+	$(SIGNOFF) run $(RELEASE_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(EARLY_NAME).early
 
 ci-status: $(STATUS_SOURCES)/applied
 	$(SIGNOFF) run signoff/$(TOP)_status.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-status.ci
@@ -614,9 +624,10 @@ ci-access-error: $(ACCESS_ERROR_SOURCES)/applied
 ci-square: $(SQUARE_SOURCES)/applied
 	$(SIGNOFF) run signoff/$(TOP)_square.toml -D grade=120 --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-120-square.ci
 
-ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
+ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error ci-square
 	$(MAKE) --no-print-directory model-cases FROZEN=1
 	$(MAKE) --no-print-directory model-cases FROZEN=0
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early SQUARE=1
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the

@@ -403,9 +403,13 @@ while {1} {
 puts "cts: $delays cells hold clk_cfg back"
 
 # Give a buffer to every clock net that reaches registers straight from a port or a clock gate
-# The tree builder may leave a clock of ten registers or fewer without a tree, which fails sign-off.
+# The tree builder may leave a clock of ten registers or fewer without a tree, which fails sign-off. An unused
+# spare flip-flop (spare_*) has its clock on a tie net of its island, which is left alone.
 set bare_clock_nets [dict create]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} {
     set clock_pin [$inst findITerm GATE_N]
@@ -423,6 +427,11 @@ foreach net_name [dict keys $bare_clock_nets] {
   insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -buffer_name clock_leaf -net_name ${net_name}_leaf
 }
 puts "cts: [dict size $bare_clock_nets] clock nets without a tree given a buffer"
+
+# Give the spare cell islands of the derivative clock leaves
+if {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS)} {
+  source [file dirname [info script]]/island_leaves.tcl
+}
 
 # Time every mode at both corners against the built trees
 read_modes_with_trees $::env(MODES) $::env(SDC_DIR)

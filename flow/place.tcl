@@ -87,6 +87,12 @@ puts "place: first global placement done"
 scan_stitch_chains $stage_dir/scan_chains.rpt $::env(SCAN_READ_FREE_ENDS)
 global_connect
 
+# Place the spare cell islands of the derivative
+set spare_islands [expr {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS)}]
+if {$spare_islands} {
+  source [file dirname [info script]]/islands.tcl
+}
+
 # Buffer long and heavy nets
 # The scan enable port is held at 0 by case analysis in the functional mode, so it is buffered only
 # when ports under case analysis are included.
@@ -98,6 +104,9 @@ global_connect
 detailed_placement
 check_placement
 puts "place: legal"
+if {$spare_islands} {
+  check_island_distance "legalized placement"
+}
 
 # Time the placed design at the slow corner with ideal clocks
 estimate_parasitics -placement

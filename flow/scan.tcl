@@ -394,11 +394,13 @@ proc scan_stitch_chains {report_file read_free_ends} {
   set db [ord::get_db]
 
   # Gather the scan flops and their clocks
+  # Spare flip-flops (spare_*) stay off the chains while unused, so that a spare with its clock and scan enable
+  # tied low never stops a chain from shifting.
   set config_flops [registers_of_clock clk_cfg]
   set domain [dict create]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop_master} {
+    if {[[$inst getMaster] getName] eq $scan_flop_master && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
       if {[dict exists $config_flops $inst]} {
         dict set domain $inst clk_cfg

@@ -23,6 +23,24 @@ if {$plant ni {"" gated full}} {
   error "spare_map: SPARE_MAP_PLANT must be gated or full, not '$plant'"
 }
 
+# Take the islands that must offer flip-flops, for a layout whose clock leaves were made for its islands
+# SPARE_MAP_REQUIRE_CLOCKS=1 requires a flip-flop on clk_core at every island and on clk_cfg at each island of
+# SPARE_MAP_CFG_ISLANDS, and a logic cell no farther than 360 um from its nearest island.
+set require_clocks 0
+if {[info exists ::env(SPARE_MAP_REQUIRE_CLOCKS)] && $::env(SPARE_MAP_REQUIRE_CLOCKS) ne ""} {
+  set require_clocks $::env(SPARE_MAP_REQUIRE_CLOCKS)
+}
+if {$require_clocks ni {0 1}} {
+  error "spare_map: SPARE_MAP_REQUIRE_CLOCKS must be 0 or 1, not '$require_clocks'"
+}
+set config_islands ""
+if {[info exists ::env(SPARE_MAP_CFG_ISLANDS)]} {
+  set config_islands $::env(SPARE_MAP_CFG_ISLANDS)
+}
+if {$require_clocks && [llength $config_islands] == 0} {
+  error "spare_map: SPARE_MAP_REQUIRE_CLOCKS=1 needs the islands named for clk_cfg in SPARE_MAP_CFG_ISLANDS"
+}
+
 # Set the limits of the listed nets
 # A clock branch of 150 um is about 36 fF on Metal4, twice the clock pins of seven flops, so none reaches farther.
 # The kit's fanout limit is 8, and the spare flop adds a load to every net it takes.
@@ -721,6 +739,9 @@ puts $map "within [format %.0f $reach] um. Reset and scan_en nets have at most $
 puts $map "clock edge (late, in ns) at the leaf's flop clock pin nearest the centre. A chain link is a pair of"
 puts $map "consecutive flops of one scan chain on the same clock. Its net runs from the first flop's Q to the"
 puts $map "second flop's SCD, and its distance is measured to the nearer flop."
+if {$require_clocks} {
+  puts $map "Every island offers a flip-flop on clk_core, and islands [join $config_islands {, }] on clk_cfg too."
+}
 puts $map ""
 set header {Island "X (um)" "Y (um)" Item Net Loads Distance "Slow (ns)" "Fast (ns)" Remark}
 foreach line [table_lines $header $island_rows] {
@@ -817,12 +838,58 @@ dict for {island entries} $items {
   }
 }
 puts "spare_map: checked $checked nets, [llength $failures] failures"
+
+# Check the flip-flops that every island must offer, and each logic cell's distance to its nearest island
+# The distance is Manhattan, from the cell's centre to the island's. Fill, antenna diodes and spares are not logic.
+if {$require_clocks} {
+  foreach island $config_islands {
+    if {![dict exists $offers $island]} {
+      lappend failures "island $island of SPARE_MAP_CFG_ISLANDS is not in the design"
+    } elseif {"clk_cfg" ni [dict get $offers $island]} {
+      lappend failures "island $island offers no flip-flop on clk_cfg"
+    }
+  }
+  dict for {island clocks} $offers {
+    if {"clk_core" ni $clocks} {
+      lappend failures "island $island offers no flip-flop on clk_core"
+    }
+  }
+  set worst 0.0
+  set worst_at ""
+  set logic_cells 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] || [string match sg13g2_fill_* $master_name]
+        || [string match sg13g2_decap_* $master_name] || $master_name eq "sg13g2_antennanp"} {
+      continue
+    }
+    incr logic_cells
+    lassign [instance_point $inst] x y
+    set nearest ""
+    dict for {island centre} $centres {
+      lassign $centre island_x island_y
+      set distance [expr {abs($x - $island_x) + abs($y - $island_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $island]
+      }
+    }
+    if {[lindex $nearest 0] > $worst} {
+      set worst [lindex $nearest 0]
+      set worst_at "[$inst getName], island [lindex $nearest 1]"
+    }
+  }
+  puts [format "spare_map: largest distance from a logic cell to its nearest island %.1f um (%s), over %d cells" \
+    $worst $worst_at $logic_cells]
+  if {$logic_cells == 0 || $worst > 360.0} {
+    lappend failures [format "a logic cell lies %.1f um from its nearest island, over 360 um (%s)" $worst $worst_at]
+  }
+}
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "spare_map: FAIL $failure"
   }
   file delete -force $map_path.unchecked
-  error "spare_map: [llength $failures] listed nets failed the check, no map written"
+  error "spare_map: [llength $failures] checks failed, no map written"
 }
 
 # Keep the map and report the summary
