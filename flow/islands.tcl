@@ -217,12 +217,20 @@ set island_points [concat $grid $channel_points]
 # A coarse grid can leave logic beside a macro edge far from every island, where its points fell on the macro or had
 # no logic within half a pitch, as the read registers of the east layouts did at 280 um. Each added point goes to
 # the logic cell farthest from every point, as long as that cell lies over 300 um away, which leaves room below the
-# limit of 360 um for legalization.
+# limit of 360 um for legalization. The pins count as logic, because the tree stage puts a buffer beside each.
 set logic_centres {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend logic_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend logic_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
   }
 }
 set cover_limit [expr {300 * $dbu}]
