@@ -1544,6 +1544,328 @@ ends at ``ans_rdata[2]``, from the address and state registers through the
 read term. At 150 MHz and the slow corner it has 0.80 ns of slack on the
 stage's extraction, and at 120 MHz 1.69 ns.
 
+Square derivative (release 2.0)
+-------------------------------
+
+The square derivative places the engine of release 1.5 on a new die for an
+interface chip that offers it a square slot of 1,998 by 1,998 um, about the
+area of the 3:2 outline. The function is that of release 1.5. Every mask is
+new, so the derivative is laid out from synthesis on a floorplan of its own,
+with the spare cells in its base layers from placement on. It is built at
+120 MHz only. For this die the slot is the outline target in place of the
+rectangle near 3:2; the die area stays under the same limit, and every other
+target is that of the 3:2 die. The 3:2 releases keep their outline and are
+built as released.
+
+Sources
+~~~~~~~
+
+The derivative's RTL, testbench and model are copies of the frozen sources
+with the patches of ``eco/status``, ``eco/access_error`` and ``eco/square``
+applied in turn (``make square-sources SQUARE=1``). ``eco/square`` sets
+``IDCODE`` to ``0x0B511001`` in the RTL and in the testbench's own expected
+value: part number ``0xB511`` at version 0. The part number changes because
+the scan chains follow the new placement, so the derivative's pattern set
+differs from that of release 1.5, and a tester must tell the dies apart by
+``IDCODE`` alone. ``ID`` stays ``0x52425301``, because software sees the same
+function.
+
+The netlist comes from the released synthesis script with the released sizing
+parameter. It has 31,728 cells, against 31,218 for the synthesis of release
+1.5's RTL by the same script, and 29,255 cells without buffers, ties and
+macros (28,887 for release 1.5).
+
+Outline
+~~~~~~~
+
+With the released margins of 9.6 um east and west and 18.9 um north and
+south, the widest core that fits the slot is (1,998 - 19.2) / 0.48 = 4,122.5
+sites and (1,998 - 37.8) / 3.78 = 518.6 rows. Rounding to the nearest site
+and row would pass the slot, so both are rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 4,122 sites by 518 rows, 1,978.56 by 1,958.04 um (3,874,101 um2)
+   * - Die
+     - 1,997.76 by 1,995.84 um (3,987,209 um2), 1.001:1
+   * - Macros
+     - 1,354,734 um2, 35.0% of the core
+   * - Utilization with release 1.5's routed cells
+     - 56.3% (810,821 um2 of cells and the islands)
+
+Against the 3:2 core the square one is 430 um narrower and 352 um taller.
+The released arrangement fits it, but leaves a central logic column of about
+470 um between the signal-value stack and the descriptors, and an unused
+corner of 0.23 mm2 above the signal values. The arrangement below is derived
+again from the data flow instead.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Updates enter on the west edge at the signal values, frames leave on the
+east edge from the egress buffer, and configuration, TAP and scan pins stay on
+the north edge. The layouts stay in the south row beside the packer. The
+square's extra height takes the scheduler's memories: heads, links and
+descriptors stand in one row along the north edge, pins south, above the
+signal values and the centre, where the scheduler and event queue sit below
+them. The east edge then keeps the egress buffer alone, and the centre is one
+region about 524 um wide beside the egress buffer and 1,274 um wide above and
+below it, with the slots in the middle.
+
+.. list-table:: Macro placement (die coordinates of the lower left corner)
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Macros
+     - Place (um)
+     - Orientation
+   * - L0 to L3
+     - y 37.80, x 28.80, 475.20, 921.60, 1,368.00
+     - MX, pins north
+   * - V0, V1
+     - x 28.80, V0 y 370.44, V1 y 706.86
+     - V0 MX, V1 R0, pins facing
+   * - V2, V3
+     - x 28.80, V2 y 1,088.64, V3 y 1,421.28
+     - V2 MX, V3 R0, pins facing
+   * - H, K, D
+     - y 1,765.26, H x 28.80, K x 295.20, D x 561.60
+     - R0, pins south
+   * - E0, E1
+     - x 1,238.40, E0 y 910.98, E1 y 1,175.58
+     - E0 MX, E1 R0, pins facing
+
+.. list-table:: Channels
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Channel
+     - Width (um)
+     - Derivation
+   * - Layouts to V0
+     - 141.3
+     - As built in the 3:2 layout, where it read 12% to 34% Metal3 usage
+   * - V0 to V1, V2 to V3
+     - 116.7, 112.9
+     - Built 97.75 um wide at 3:2, where the lower one read 58.8% Metal3 usage in run 013. 115 um brings the same demand to about 50%
+   * - Update corridor, V1 to V2
+     - 162.0
+     - As built, for the update pins and the ingress logic
+   * - V3 to H, K, D
+     - 123.0
+     - The rest of the west column's height. It holds the read registers of H, K and D and faces only their pins
+   * - E0 to E1
+     - 127.6
+     - As built
+   * - East of E0 and E1
+     - 46.9
+     - The egress channel's wires run down it to the egress pins. At 18 um and 25 um it ended up to two Metal2 tracks over capacity
+
+The west column reaches 20 + 191.34 + 141.3 + 4 x 219.77 + 115 + 162 + 115 +
+123.0 + 191.34 + 20 = 1,958 um, the core's height, so the north row closes
+it. Each macro edge is snapped to the global router's 7.2 um gcells and to
+the rows, which gives the built widths in the table.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Span (um)
+   * - West
+     - Update stream (66 pins)
+     - The corridor, y 936 to 1,078
+   * - East
+     - Egress stream (79 pins)
+     - Below E0, y 39 to 901
+   * - North
+     - AXI4-Lite and ``irq``, TAP, clocks, resets and ``tick`` (127), scan (16 in chain order)
+     - The free edge east of D, x 1,358 to 1,968
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the released scheme: six TopMetal1 pins for each supply on the
+north and south edges, vertical TopMetal1 straps 8 um wide at a 60 um pitch
+for each supply, horizontal Metal5 straps, and Metal1 rails. A strap fed
+from both ends drops in proportion to the current it carries, which grows
+with the pitch and its length, times its resistance, which grows with its
+length, so the drop scales with the pitch times the square of the core's
+height. With the same pitch the taller core gives (1,958.04 / 1,606.50)^2 =
+1.49 times the 3:2 drop, about 0.34% against the limit of 1.6%. A wider
+pitch would save TopMetal1 but take the layer below the kit's least density
+of 25%, so the pitch stays at 60 um. The drop is measured at sign-off.
+
+Spare cells in the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the island of release 1.4 (Spare cells, Island): the
+same 14 cells, ties and names, within the same budget of 0.25% of the core
+and the same bound of 360 um from any logic cell to its nearest island. The
+islands are part of the base layers from placement on instead of an ECO in
+fill. ``flow/islands.tcl`` places them during the placement stage, after the
+first global placement and the stitching of the scan chains and before
+legalization, so that legalization, the clock tree builder and the router
+see them.
+
+- Stitching gathers every ``sg13g2_sdfrbp_1``, so islands placed earlier would
+  put their flip-flops on the chains with clock and scan enable tied low.
+  Stitching and the chain checks also leave out ``spare_*`` by name.
+- The island cells are fixed at their points, on two rows of 26.88 um, clear
+  of macros, halos and the rows that each macro's read registers take at its
+  pin edge. Legalization places the logic around them.
+- The gates, tie cells and tie nets are kept from optimization. The
+  flip-flop is not, because a kept flip-flop stops the clock tree builder.
+  Its clock is a tie net, so the tree builder leaves it alone, and the tree
+  stage's step that buffers bare clock nets skips ``spare_*``.
+
+Points
+^^^^^^
+
+A channel is any gap of at most 200 um between two stacked macros that holds
+rows. Unlike release 1.4, a channel that no macro's pins face takes islands
+too: at a pitch of 250 um the grid missed the update corridor between the
+signal-value pairs, 436 um from the nearest island. Islands are spread along
+each channel's centre line about 180 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - y (um)
+     - Islands
+     - Spacing (um)
+   * - Layouts below ``u_value0``
+     - 229.14 to 370.44
+     - 4
+     - 171.37
+   * - ``u_value0`` below ``u_value1``
+     - 590.21 to 706.86
+     - 4
+     - 171.37
+   * - Update corridor, ``u_value1`` below ``u_value2``
+     - 926.63 to 1,088.64
+     - 4
+     - 171.37
+   * - ``u_value2`` below ``u_value3``
+     - 1,308.41 to 1,421.28
+     - 4
+     - 171.37
+   * - ``u_value3`` below ``u_heads``, ``u_links``, ``u_desc``
+     - 1,641.05 to 1,765.26
+     - 4
+     - 171.37
+   * - ``u_egress0`` below ``u_egress1``
+     - 1,047.95 to 1,175.58
+     - 4
+     - 175.71
+
+The budget is 0.0025 x 3,874,101 um2 = 9,685 um2, or 48 islands of
+197.77 um2. The channels take 24. The grid is centred on the core, its points
+dropped as in release 1.4, and its pitch is the finest multiple of 10 um from
+200 um whose islands fit the budget with the channels': 270 um gives 26 grid
+points, 280 um gives 20. At 280 um the read registers of ``u_layout3`` lie
+554 um from the nearest point, because the grid's points beside the south
+row fall on the layout macros or have no logic within half a pitch. So the
+remaining islands go where they are needed: while the budget allows, a point
+is added at the logic cell or pin farthest from every point, as long as that
+lies over 300 um away. Pins count, because the tree stage puts a buffer
+beside each of them. This gives 4 points: the east end of the south row, the
+north-east corner beside the scan pins, and the pin edges of ``u_layout2``
+and ``u_desc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Islands
+     - 48: 24 in channels, 20 on the 280 um grid, 4 added for cover
+   * - Cells
+     - 672, tie cells included, 624 of them kept from optimization
+   * - Tie nets
+     - 192
+   * - Area
+     - 9,493 um2, 0.245% of the core
+   * - Largest distance from a logic cell to its nearest island
+     - 309.4 um on the final layout, at a read register of ``u_layout2`` (island 08)
+
+Clock leaves for the islands
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare flip-flop that a fix uses needs a free load on an ungated clock leaf
+nearby (Spare cells, Spare cells). The tree builder fills its leaves to 8
+loads, and the channel islands stand among read registers behind the read
+clock gates, so in release 1.4 only 33 of 41 islands offered a flip-flop at
+120 MHz, none on ``clk_cfg``. After the trees are built, and before the
+timing repairs, the tree stage (``flow/island_leaves.tcl``) therefore gives
+each island that lacks one a leaf by the spare cell map's own rule: an
+ungated net of the tree, with an even number of inversions from the root, that
+drives flop clock pins, has at most 7 loads and has a pin within 150 um of
+the island.
+
+For such an island the nearest ungated leaf with at least two flop clock pins
+is split. A clock buffer of the leaf driver's master is placed at the island,
+with its input on the driver's input net beside the driver, so that the
+insertion delay stays matched, or on the leaf itself where the driver's input
+net has no free load. It takes the leaf's sinks nearest the island, at least
+one flop clock pin among them, about half the leaf, so that every net keeps to
+8 loads and the new leaf to 7. The two islands nearest the centroid of the
+``clk_cfg`` registers are named for ``clk_cfg`` and get the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``clk_core`` leaves split
+     - 12, at islands 01, 02, 06, 08, 15, 16, 17, 21, 32, 45, 46 and 47; two of them (46 and 47) on the leaf, the rest beside the driver
+   * - ``clk_cfg`` leaves split
+     - 2, at the named islands 45 and 39
+   * - Islands that offer a flip-flop
+     - 48 of 48 on ``clk_core``, the named two on ``clk_cfg``
+   * - Farthest leaf split
+     - 455 um from its island (island 01, at the east end of the south row, whose nearby leaves are behind the read clock gates of ``u_layout3``)
+
+The sinks that move to a new leaf keep their flops where they are, so a split
+made far from the island leaves a long clock wire from the island to them.
+The timing repairs after the split see it, and every mode still closes.
+
+The spare cell map is made for the derivative as for release 1.4, and its
+check now also fails on an island that offers no flip-flop on ``clk_core``, or
+a named island with none on ``clk_cfg``. With island 02 left without its leaf
+(``ISLAND_LEAVES_SKIP=02``), the map stops with ``spare_map: FAIL island 02
+offers no flip-flop on clk_core``.
+
+Equivalence
+^^^^^^^^^^^
+
+The project's equivalence run (``make equivalence SQUARE=1``) compares the
+placed netlist, islands included, with the RTL and proves it equal with
+``scan_en`` at 0. The islands' outputs are open and their inputs tied, so they
+add no compare point.
+
+Test and sign-off
+~~~~~~~~~~~~~~~~~
+
+Every target of the requirements holds for the derivative as for the 3:2
+die, except the outline, which is the slot's. The scan chains are stitched by
+placement as before, 8 chains within 8 flops with lockup latches where a
+chain crosses between the trees, and the spare flip-flops stay off them. The
+MBIST check of the routed netlist expects ``0x0B511001``. The sign-off
+configuration ``rbs_top-120-square`` (``signoff/rbs_top_square.toml``)
+includes the locked limits and the shared settings, takes the derivative's
+netlist and layout, bounds ``die_width_um`` and ``die_height_um`` at 1,998 um
+and has a faults file of its own, aimed at the derivative's sources: the
+faults of releases 1.3 and 1.5, and two ``IDCODE`` faults that plant release
+1.5's code (``0x1B510001``) and the part number of releases 1.0 to 1.4
+(``0x0B510001``).
+
 Choosing NUM_SLOTS
 ------------------
 
