@@ -414,3 +414,51 @@ work on it began.
      - serious
      - The second flip-flop's nets and link are taken after the first is wired. The fix stage checks every changed net against the fanout limit after each flip-flop, refuses a splice whose scan input has moved, and traces every chain against the written definition.
      - The fix stage's report, with a second flop planted into the first one's link failing it; the scan shift runs and the sign-off's fanout check, runs/022
+
+Square derivative (release 2.0)
+-------------------------------
+
+The plan to lay out the function of release 1.5 from synthesis on a square
+outline of 1,998 by 1,998 um at 120 MHz, with the spare cells in its base
+layers, was reviewed before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-53
+     - Islands fixed before global placement put 41 spare ``sdfrbp_1`` cells in front of scan stitching, which gathers every instance of that cell. The spares join the chains with clock and scan enable tied low, and every chain stops shifting at a spare. If the stitcher skipped them, the chain membership check would fail on 41 flops off the chains.
+     - serious
+     - The islands go in after the first global placement and the stitching, before legalization. The gates and tie nets are kept from optimization but not the flip-flop, which would stop the tree builder. Stitching and the chain checks leave out ``spare_*`` by name.
+     - Scan shift through all 8 chains with delays at slow and fast, and the chain checks of the derivative (``make ci-targets SQUARE=1``), runs/023
+   * - DR-54
+     - The plan changed ``IDCODE`` in the RTL only, but the release 1.5 testbench compares its own expected value, the MBIST check of the routed netlist expects ``0x1B510001``, and the release 1.5 faults patch the release 1.5 copies, which the derivative never reads. The bench, gate simulation, coverage, mutants and MBIST would fail, and no fault would be caught.
+     - serious
+     - ``eco/square`` patches the RTL and the testbench's expected value into the derivative's own sources folder. Its MBIST check expects ``0x0B511001``, and its own faults file aims at its folder, with ``IDCODE`` faults that plant ``0x1B510001`` and ``0x0B510001``.
+     - The faults check of ``rbs_top-120-square`` (22 of 22 caught) and MBIST on its routed netlist, runs/023
+   * - DR-55
+     - A square outline fails the CI floorplan script's aspect check (1.5 within 0.05) and its fixed table of macro orientations once a group moves, and the plan claimed every target of the requirements, although the requirements ask for a rectangle near 3:2.
+     - serious
+     - The slot is the derivative's own outline target in place of 3:2 for this die only, as the specification and the README's targets table state. The CI script takes the outline, aspect and orientations of the floorplan that make builds from a settings file of each floorplan, with the 3:2 values unchanged.
+     - ``make ci`` on both floorplans, and each floorplan's values failing on the other floorplan, runs/023
+   * - DR-56
+     - A core of about 1,979 by 1,960 um with the released margins gives a die 1,998.2 um wide, and the released rounding to the nearest site and row gives 1,998.24 by 1,999.62 um, over both slot goals.
+     - serious
+     - The core is rounded down, to 4,122 sites by 518 rows (1,978.56 by 1,958.04 um), and the die is 1,997.76 by 1,995.84 um (3,987,209 um2).
+     - The goals on ``die_width_um`` and ``die_height_um`` of ``rbs_top-120-square``, runs/023
+   * - DR-57
+     - The plan promised a free load on an ungated ``clk_core`` leaf near every island, but the tree builder fills leaves to 8 and channel islands sit among read registers behind read clock gates (island 00's nearest leaf in release 1.4 was behind ``u_layout0.u_read_gate``), and nothing would catch a miss, since the map failed only on a wrongly listed net.
+     - serious
+     - After the trees are built, each island without such a leaf within the map's reach gets the nearest ungated leaf split by a clock buffer at the island, and the two islands nearest the ``clk_cfg`` registers get the same for ``clk_cfg``. The map's check fails on any island left without.
+     - The spare cell map of the derivative (48 of 48 islands offer a ``clk_core`` flip-flop), and the map failing with island 02 left without its leaf, runs/023
+
+Lesser notes were taken into the plan: the channel floor is the built width of
+the released channels (about 97 um), not the planning value of 90 um; the
+islands stay clear of the rows that the read registers take at each macro pin
+edge; and the project's own equivalence run was tried on a placed netlist with
+islands first, where it proved the netlist equal to the RTL.
