@@ -47,6 +47,22 @@ rbs_top-120-spares,setup_slack_ns,1.46843
 rbs_top-120-spares,synth_cells,31040
 rbs_top-120-spares,timed_endpoints,70574
 rbs_top-120-spares,wire_length_um,3.22465e+06
+rbs_top-120-square,bench_peak_end_ns,594380
+rbs_top-120-square,bench_peak_start_ns,578381
+rbs_top-120-square,bench_placements_per_kcycle,1000
+rbs_top-120-square,cell_area_um2,830480
+rbs_top-120-square,core_area_um2,3.8741e+06
+rbs_top-120-square,die_area_um2,3.98721e+06
+rbs_top-120-square,excepted_endpoints,2068
+rbs_top-120-square,exceptions,17
+rbs_top-120-square,hold_slack_ns,0.059143
+rbs_top-120-square,max_delays_ns,12
+rbs_top-120-square,period_ns,8.333
+rbs_top-120-square,power_mw,71.0305
+rbs_top-120-square,setup_slack_ns,0.901196
+rbs_top-120-square,synth_cells,31715
+rbs_top-120-square,timed_endpoints,70624
+rbs_top-120-square,wire_length_um,3.18651e+06
 rbs_top-120-status,bench_peak_end_ns,594380
 rbs_top-120-status,bench_peak_start_ns,578381
 rbs_top-120-status,bench_placements_per_kcycle,1000
