@@ -1699,7 +1699,9 @@ length, so the drop scales with the pitch times the square of the core's
 height. With the same pitch the taller core gives (1,958.04 / 1,606.50)^2 =
 1.49 times the 3:2 drop, about 0.34% against the limit of 1.6%. A wider
 pitch would save TopMetal1 but take the layer below the kit's least density
-of 25%, so the pitch stays at 60 um. The drop is measured at sign-off.
+of 25%, so the pitch stays at 60 um. Sign-off measured 0.253% (3.03 mV) at
+71.0 mW (runs/023), below the estimate, because the workload's current is
+not spread evenly and the Metal5 mesh shares it between straps.
 
 Spare cells in the base
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,3 +58,12 @@ record-access-error120-022,2cc3198,sign-off (whole; access error fix),1.468,0,0.
 record-access-error150-022,2cc3198,sign-off (whole; access error fix),0.109,0,0.042,0,0,832289,40901,signoff --record of rbs_top-150-access-error on a development build whose final DEF equals the release clone's; SIGNOFF PASS with 31 checks; writes the record; runs/022
 release-1.5-grade120,1cebfd1,sign-off (whole; access error fix),1.468,0,0.062,0,0,827686,40780,make signoff --release from a fresh clone with the locked files beside it; 16 spares wired and 0 cells added removed moved or resized; 56 nets routed again; frozen check 9 of 9; SIGNOFF PASS with 32 checks; runs/022
 release-1.5-grade150,1cebfd1,sign-off (whole; access error fix),0.109,0,0.042,0,0,832289,40901,make signoff --release from a fresh clone with the locked files beside it; 19 spares wired and 0 cells added removed moved or resized; 56 nets routed again; frozen check 9 of 9; SIGNOFF PASS with 32 checks; runs/022
+square-east-023,782babc,global route,1.050,0,,2,,,,square derivative with the released arrangement (descriptors north-east; heads and links below; egress east) and no islands; 4 threads; wire length 4151274 um; 2 tracks over on Metal2 at the west edge beside u_value2; dropped; runs/023
+square-north18-023,782babc,global route,0.880,0,,2,,,,square derivative with heads links and descriptors along the north edge and the egress 18 um from the east core edge; no islands; wire length 4116793 um; 2 tracks over beside u_egress0; runs/023
+square-north25-023,782babc,global route,0.583,0,,18,,,,the same with the egress 25 um from the east core edge; 18 tracks over along the east side of u_egress0; runs/023
+square-north45-023,a63ff2f,final,1.418,0,0.051,0,,820503,40569,the same with a 45 um east strip and no islands; kept; routed with no overflow; runs/023
+square-islands-grid-023,73e4567,placement,,,,,,,,first islands on this floorplan with the scripts of 73e4567 before the cover points: grid pitch 280 um and 44 islands; stopped at 554.29 um from a read register of u_layout3 to its nearest island; points added for cover; runs/023
+square-leaves-023,73e4567,clock tree,,,,,,,,with the scripts of 73e4567 before the two-flop rule: leaf splits took the only flop of leaves made for islands 02 and 17; stopped; a leaf is now split only with two flop clock pins; runs/023
+square-map-distance-023,73e4567,views,1.384,0,0.052,0,,,,spare map stopped at 371.2 um from the scan_out[7] port buffer to island 47; pins now count for the cover points; runs/023
+square-leaf-skip-023,1fedb40,views,,,,,,,,ISLAND_LEAVES_SKIP=02 planted; the whole flow ran and the spare map stopped with island 02 offering no flip-flop on clk_core as it must; runs/023
+record-square-023,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,signoff --record of rbs_top-120-square on the development build whose final DEF equals the release clone's; SIGNOFF PASS with 30 checks; writes the record; runs/023
