@@ -67,3 +67,4 @@ square-leaves-023,73e4567,clock tree,,,,,,,,with the scripts of 73e4567 before t
 square-map-distance-023,73e4567,views,1.384,0,0.052,0,,,,spare map stopped at 371.2 um from the scan_out[7] port buffer to island 47; pins now count for the cover points; runs/023
 square-leaf-skip-023,1fedb40,views,,,,,,,,ISLAND_LEAVES_SKIP=02 planted; the whole flow ran and the spare map stopped with island 02 offering no flip-flop on clk_core as it must; runs/023
 record-square-023,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,signoff --record of rbs_top-120-square on the development build whose final DEF equals the release clone's; SIGNOFF PASS with 30 checks; writes the record; runs/023
+release-2.0-square,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,make signoff SQUARE=1 --release from a fresh clone with the locked files beside it; 48 islands designed in; SIGNOFF PASS with 31 checks; every own check passed; runs/023
