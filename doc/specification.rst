@@ -1850,7 +1850,7 @@ Equivalence
 The project's equivalence run (``make equivalence SQUARE=1``) compares the
 placed netlist, islands included, with the RTL and proves it equal with
 ``scan_en`` at 0. The islands' outputs are open and their inputs tied, so they
-add no compare point.
+change no output of the block.
 
 Test and sign-off
 ~~~~~~~~~~~~~~~~~

@@ -290,8 +290,9 @@ Not run, and open
 
 - The 150 MHz grade is not built on the square outline, as planned, and
   ``make SQUARE=1 GRADE=150`` stops with a message.
-- ``make seed-probe SQUARE=1`` was not run. The sign-off bench ran every test
-  and two random seeds on the derivative's copies.
+- ``make seed-probe SQUARE=1`` on commit ``853954f`` passed all 50 runs on the
+  derivative's copies: the ten bench tests and seeds 1 to 40 of the random
+  test at 8.333 ns.
 - The effect of the leaf splits on skew was not measured apart from that of
   the taller core. Twelve ``clk_core`` leaves were split at islands whose
   nearest ungated leaf lay 97 to 455 um away, so their moved sinks hang on

@@ -68,3 +68,4 @@ square-map-distance-023,73e4567,views,1.384,0,0.052,0,,,,spare map stopped at 37
 square-leaf-skip-023,1fedb40,views,,,,,,,,ISLAND_LEAVES_SKIP=02 planted; the whole flow ran and the spare map stopped with island 02 offering no flip-flop on clk_core as it must; runs/023
 record-square-023,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,signoff --record of rbs_top-120-square on the development build whose final DEF equals the release clone's; SIGNOFF PASS with 30 checks; writes the record; runs/023
 release-2.0-square,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,make signoff SQUARE=1 --release from a fresh clone with the locked files beside it; 48 islands designed in; SIGNOFF PASS with 31 checks; every own check passed; runs/023
+seed-probe-square-023,853954f,simulation,,,,,,,,make seed-probe SQUARE=1: the ten bench tests and seeds 1 to 40 of the random test on the derivative's copies at 8.333 ns; 50 of 50 passed; runs/023
