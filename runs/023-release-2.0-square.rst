@@ -293,10 +293,18 @@ Not run, and open
 - ``make seed-probe SQUARE=1`` on commit ``853954f`` passed all 50 runs on the
   derivative's copies: the ten bench tests and seeds 1 to 40 of the random
   test at 8.333 ns.
-- The effect of the leaf splits on skew was not measured apart from that of
-  the taller core. Twelve ``clk_core`` leaves were split at islands whose
-  nearest ungated leaf lay 97 to 455 um away, so their moved sinks hang on
-  long clock wires.
+- Twelve ``clk_core`` leaves were split at islands whose nearest ungated
+  leaf lay 97 to 455 um away, so their moved sinks hang on long clock wires,
+  and they account for most of the spread's growth. A build with those
+  islands and island 39 left without leaves (``BUILD=build/plant2
+  ISLAND_LEAVES_SKIP="01 02 06 08 15 16 17 21 32 39 45 46 47"``) stopped at
+  the route stage's gate, one track over capacity, so it was compared on the
+  tree stage's layout, before routing (``make clock-report`` on
+  ``cts/cts.def``): the ``clk_core`` spread at slow is 1.093 ns with the
+  splits and 0.628 ns without, the latest sink 3.153 against 2.662 ns, and
+  the mean the same (2.297 and 2.294 ns). On the final layout the spread is
+  0.515 ns and every mode closes, but a fix that needs a spare flip-flop on
+  such a leaf must check its arrival, as the integration notes say.
 - The island budget is spent at 48 islands, and the largest distance, 309.4
   um, leaves 51 um to the bound.
 - The check inside ``flow/island_leaves.tcl`` that every island has a leaf

@@ -69,3 +69,4 @@ square-leaf-skip-023,1fedb40,views,,,,,,,,ISLAND_LEAVES_SKIP=02 planted; the who
 record-square-023,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,signoff --record of rbs_top-120-square on the development build whose final DEF equals the release clone's; SIGNOFF PASS with 30 checks; writes the record; runs/023
 release-2.0-square,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,make signoff SQUARE=1 --release from a fresh clone with the locked files beside it; 48 islands designed in; SIGNOFF PASS with 31 checks; every own check passed; runs/023
 seed-probe-square-023,853954f,simulation,,,,,,,,make seed-probe SQUARE=1: the ten bench tests and seeds 1 to 40 of the random test on the derivative's copies at 8.333 ns; 50 of 50 passed; runs/023
+square-no-leaves-023,469ef8c,global route,1.142,0,,1,,,,ISLAND_LEAVES_SKIP for the 13 islands that got leaves; stopped at the route gate 1 track over; clock report on the tree stage's DEF: clk_core spread at slow 0.628 ns against 1.093 ns with the splits; runs/023

@@ -242,8 +242,9 @@ Open, and listed:
   whose nearest ungated leaf lay 97 to 455 um away, so the sinks that moved
   to the new leaves hang on long clock wires from the islands. Every mode
   closes, but the spread of `clk_core` insertion delay at slow grew from
-  0.365 ns (release 1.5) to 0.515 ns, and the splits' share of that was not
-  measured on its own (runs/023).
+  0.365 ns (release 1.5) to 0.515 ns, and on the tree stage's layout the
+  splits account for most of it (1.093 ns with them against 0.628 ns
+  without, before routing; runs/023).
 - The derivative's island points are found by a grid and four points added
   where logic lay over 300 um from every point; the budget of 48 islands is
   spent, and the largest distance, 309.4 um, leaves 51 um to the bound of
