@@ -13,18 +13,31 @@ ifeq ($(filter $(GRADE),120 150),)
 endif
 export GRADE
 
-# Square derivative (release 2.0): SQUARE=1 lays out the function of release 1.5 from synthesis on the square
-# outline, with the spare cells in its base layers. It is built at 120 MHz alone, into a folder of its own.
+# Square derivative: SQUARE=1 builds release 2.0, the function of release 1.5 laid out from synthesis on the square
+# outline at 120 MHz, with the spare cells in its base layers and their clock leaves split after the tree. SQUARE=2
+# builds release 2.1 in either grade, with every spare flip-flop a sink of the tree: rbs_top-120-square-v1 at
+# 120 MHz and rbs_top-150-square at 150 MHz. Each release and grade has its own sources, design description, build
+# folder and sign-off configuration.
 SQUARE ?= 0
-ifeq ($(filter $(SQUARE),0 1),)
-  $(error SQUARE must be 0 or 1, not $(SQUARE))
+ifeq ($(filter $(SQUARE),0 1 2),)
+  $(error SQUARE must be 0, 1 or 2, not $(SQUARE))
 endif
 ifeq ($(SQUARE)$(GRADE),1150)
-  $(error the square derivative is built at 120 MHz only; the 150 MHz grade keeps the 3:2 outline)
+  $(error release 2.0 of the square derivative is built at 120 MHz only; SQUARE=2 GRADE=150 builds the 150 MHz grade)
 endif
+SQUARE_DIE := $(filter 1 2,$(SQUARE))
 ifeq ($(SQUARE),1)
+  SQUARE_TAG := square
   DESIGN_JSON := designs/$(TOP)_square_$(GRADE).json
   OUT := $(BUILD)/$(TOP)_$(GRADE)_square
+else ifeq ($(SQUARE)$(GRADE),2120)
+  SQUARE_TAG := square_v1
+  DESIGN_JSON := designs/$(TOP)_square_v1_120.json
+  OUT := $(BUILD)/$(TOP)_120_square_v1
+else ifeq ($(SQUARE)$(GRADE),2150)
+  SQUARE_TAG := square_150
+  DESIGN_JSON := designs/$(TOP)_square_150.json
+  OUT := $(BUILD)/$(TOP)_150_square
 else
   DESIGN_JSON := designs/$(TOP)_$(GRADE).json
   OUT := $(BUILD)/$(TOP)_$(GRADE)
@@ -50,7 +63,7 @@ endif
 ifneq ($(FROZEN)$(SPARES),01)
   override ACCESS_ERROR := 0
 endif
-ifeq ($(SQUARE),1)
+ifneq ($(SQUARE_DIE),)
   override FROZEN := 0
   override SPARES := 0
   override ACCESS_ERROR := 0
@@ -60,15 +73,15 @@ SPARES_DIR := $(OUT)/spares
 ACCESS_ERROR_DIR := $(OUT)/access_error
 STATUS_SOURCES := $(BUILD)/status_sources
 ACCESS_ERROR_SOURCES := $(BUILD)/access_error_sources
-SQUARE_SOURCES := $(BUILD)/square_sources
-ifeq ($(SQUARE),1)
+SQUARE_SOURCES := $(BUILD)/$(SQUARE_TAG)_sources
+ifneq ($(SQUARE_DIE),)
   RTL_DIR := $(SQUARE_SOURCES)/rtl
   TB_DIR := $(SQUARE_SOURCES)/tb
   MODEL_DIR := $(SQUARE_SOURCES)/model
   EXTRA_BENCH_TESTS := status access_error
   LAYOUT_DIR := $(OUT)
-  SIGNOFF_TOML := signoff/$(TOP)_square.toml
-  SIGNOFF_NAME := $(TOP)-$(GRADE)-square
+  SIGNOFF_TOML := signoff/$(TOP)_$(SQUARE_TAG).toml
+  SIGNOFF_NAME := $(TOP)-$(GRADE)-$(subst _,-,$(subst _150,,$(SQUARE_TAG)))
 else ifeq ($(FROZEN),1)
   LAYOUT_DIR := $(OUT)
   SIGNOFF_TOML := signoff/$(TOP).toml
@@ -99,7 +112,7 @@ endif
 FINAL_DIR := $(LAYOUT_DIR)/final
 VIEWS_DIR := $(LAYOUT_DIR)/views
 CHECKS_DIR := $(LAYOUT_DIR)/checks
-SPARE_MAP := $(if $(filter 1,$(SQUARE))$(filter 01,$(FROZEN)$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt)
+SPARE_MAP := $(if $(SQUARE_DIE)$(filter 01,$(FROZEN)$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt)
 # The fix splices two spare flip-flops into the chains and writes their definition again
 CHAIN_REPORT = $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/scan_chains.rpt,$(PLACE_DIR)/scan_chains.rpt)
 
@@ -146,7 +159,7 @@ all: gds views report ci-place ci-targets equivalence
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha256: $(if $(filter 1,$(SQUARE)),$(SQUARE_SOURCES)/applied) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied) FORCE
 	$(call stamp,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS) $(DESIGN_INCLUDES))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
@@ -155,7 +168,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 
 # Floorplan, scan flops and power grid
 # The square derivative has a floorplan script of its own.
-FLOORPLAN_SCRIPT := flow/floorplan$(if $(filter 1,$(SQUARE)),_square).tcl
+FLOORPLAN_SCRIPT := flow/floorplan$(if $(SQUARE_DIE),_square).tcl
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
@@ -171,12 +184,18 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 # scan port would see the delay as skew. The 120 MHz chains stay as signed off.
 SCAN_READ_FREE_ENDS := $(if $(filter 150,$(GRADE)),1,0)
 
-# The square derivative places its spare cell islands after the scan chains are stitched, and gives them clock
-# leaves once the trees are built.
-SPARE_ISLANDS := $(SQUARE)
-ISLAND_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/islands.tcl)
-ISLAND_STAGE_WORDS := $(if $(filter 1,$(SPARE_ISLANDS)),SPARE_ISLANDS=1)
-LEAF_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/island_leaves.tcl)
+# The square derivative places its spare cell islands after the scan chains are stitched. Release 2.0 gives them
+# clock leaves once the trees are built. Release 2.1 puts every spare flip-flop on its clock at placement, so that
+# the tree builder balances it, and plans the TAP's test-mode reset as a buffered trunk.
+SPARE_ISLANDS := $(if $(SQUARE_DIE),1,0)
+ISLAND_LEAVES := $(if $(filter 1,$(SQUARE)),1,0)
+SPARE_FLOP_CLOCKS := $(if $(filter 2,$(SQUARE)),1,0)
+TAP_RESET_TRUNK := $(if $(filter 2,$(SQUARE)),1,0)
+# SPARE_CLOCK_PLANT=tied or cfg_core leaves a spare flip-flop off its clock, only to see the spare cell map's check fail.
+SPARE_CLOCK_PLANT ?=
+ISLAND_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/islands.tcl) $(if $(filter 1,$(TAP_RESET_TRUNK)),flow/tap_reset.tcl)
+ISLAND_STAGE_WORDS := $(if $(filter 1,$(SPARE_ISLANDS)),SPARE_ISLANDS=1) $(if $(filter 1,$(SPARE_FLOP_CLOCKS)),SPARE_FLOP_CLOCKS=1 TAP_RESET_TRUNK=1 $(SPARE_CLOCK_PLANT))
+LEAF_STAGE_FILES := $(if $(filter 1,$(ISLAND_LEAVES)),flow/island_leaves.tcl)
 # ISLAND_LEAVES_SKIP names islands left without a clock leaf, only to see the spare cell map's check fail.
 ISLAND_LEAVES_SKIP ?=
 LEAF_STAGE_WORDS := $(if $(ISLAND_LEAVES_SKIP),ISLAND_LEAVES_SKIP=$(ISLAND_LEAVES_SKIP))
@@ -188,7 +207,8 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(SDC_FUNC) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS) \
-	  SPARE_ISLANDS=$(SPARE_ISLANDS) \
+	  SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_FLOP_CLOCKS=$(SPARE_FLOP_CLOCKS) SPARE_CLOCK_PLANT=$(SPARE_CLOCK_PLANT) \
+	  TAP_RESET_TRUNK=$(TAP_RESET_TRUNK) \
 	  $(LAYOUT) -threads $(THREADS) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
 # Clock trees, with timing repaired at both corners
@@ -199,7 +219,7 @@ $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
-	  SPARE_ISLANDS=$(SPARE_ISLANDS) ISLAND_LEAVES_SKIP="$(ISLAND_LEAVES_SKIP)" \
+	  ISLAND_LEAVES=$(ISLAND_LEAVES) ISLAND_LEAVES_SKIP="$(ISLAND_LEAVES_SKIP)" \
 	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Global and detailed routing, antenna repair and fill
@@ -282,7 +302,7 @@ $(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
 
 # The simulations of the ECO read the changed copies
 ifeq ($(FROZEN),0)
-xprop model-cases seed-probe: $(if $(filter 1,$(SQUARE)),$(SQUARE_SOURCES),$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES)))/applied
+xprop model-cases seed-probe: $(if $(SQUARE_DIE),$(SQUARE_SOURCES),$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES)))/applied
 endif
 
 # The release layout's final stage, built as with FROZEN=1
@@ -380,11 +400,12 @@ $(ACCESS_ERROR_ECO_DIR)/access_error.odb: $(ACCESS_ERROR_ECO_DIR)/inputs.sha256
 	  $(LAYOUT) -threads $(THREADS) flow/access_error_eco.tcl 2>&1 | tee $(ACCESS_ERROR_ECO_DIR)/access_error_eco.log
 
 # Sources of the square derivative
-# The changes of eco/square follow those of eco/status and eco/access_error in a copy of their own. The derivative is
-# laid out from the synthesis of this copy.
-SQUARE_PATCHES := $(ACCESS_ERROR_PATCHES) eco/square/rtl.patch eco/square/testbench.patch
-ifeq ($(SQUARE),1)
-  MBIST_IDCODE := 0B511001
+# The changes of the release and grade (eco/square for release 2.0, eco/square_v1 and eco/square_150 for release 2.1)
+# follow those of eco/status and eco/access_error in a copy of their own. Each is laid out from the synthesis of its
+# copy, and gives its own IDCODE.
+SQUARE_PATCHES := $(ACCESS_ERROR_PATCHES) eco/$(SQUARE_TAG)/rtl.patch eco/$(SQUARE_TAG)/testbench.patch
+ifneq ($(SQUARE_DIE),)
+  MBIST_IDCODE := $(if $(filter square,$(SQUARE_TAG)),0B511001,$(if $(filter square_v1,$(SQUARE_TAG)),1B511001,0B512001))
 endif
 
 .PHONY: square-sources
@@ -404,7 +425,7 @@ $(SQUARE_SOURCES)/applied: $(SQUARE_SOURCES)/inputs.sha256
 	touch $@
 
 # Final database, DEF, netlist, constraints and parasitics of each corner
-FINAL_INPUT := $(if $(filter 1,$(FROZEN) $(SQUARE)),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
+FINAL_INPUT := $(if $(filter 1,$(FROZEN))$(SQUARE_DIE),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
 
 final: $(FINAL_DIR)/rbs_top.def
 
@@ -480,7 +501,7 @@ $(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(CHAIN_REPORT) $
 	  --shift-bench tests/scan/rbs_scan_tb.sv --capture-bench tests/scan/rbs_capture_tb.sv
 
 # The fix's and the derivative's copies give their own IDCODE.
-$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(filter 1,$(SQUARE)),$(SQUARE_SOURCES)/applied,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv))
+$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv))
 	mkdir -p $(@D)
 	python3 scripts/tap_map.py $(RTL_DIR)/rbs_tap.sv $(RTL_DIR)/rbs_pkg.sv $@
 
@@ -494,8 +515,10 @@ $(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEW
 # SPARE_MAP_PLANT=gated or full lists a gated or a full clock net for one island, only to see the map's check fail.
 # Where the tree stage gave the islands clock leaves, the map also requires a flip-flop on clk_core at every island
 # and on clk_cfg at the islands that the stage's leaf report names.
-LEAF_REPORT := $(if $(filter 1,$(SPARE_ISLANDS)),$(CTS_DIR)/island_leaves.rpt)
-SPARE_MAP_CLOCKS := $(if $(LEAF_REPORT),SPARE_MAP_REQUIRE_CLOCKS=1 \
+# Where the spare flip-flops are sinks of the trees, the island stage names the clk_cfg islands, and the map gives
+# each island's own leaf.
+LEAF_REPORT := $(if $(filter 1,$(ISLAND_LEAVES)),$(CTS_DIR)/island_leaves.rpt,$(if $(filter 1,$(SPARE_FLOP_CLOCKS)),$(PLACE_DIR)/islands.rpt))
+SPARE_MAP_CLOCKS := $(if $(LEAF_REPORT),SPARE_MAP_REQUIRE_CLOCKS=1 SPARE_MAP_OWN_CLOCKS=$(SPARE_FLOP_CLOCKS) \
   SPARE_MAP_CFG_ISLANDS="$$(sed -n 's/^clk_cfg islands: //p' $(LEAF_REPORT))")
 
 $(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(CHAIN_REPORT) scripts/spare_map.tcl $(LEAF_REPORT)
@@ -522,9 +545,21 @@ sram-routes: $(FINAL_DIR)/rbs_top.def scripts/sram_routes.tcl
 	FINAL_DIR=$(FINAL_DIR) REPORT=$(CHECKS_DIR)/sram_routes.txt PATHS=$(SRAM_PATHS) \
 	  $(LAYOUT) -threads $(THREADS) scripts/sram_routes.tcl 2>&1 | tee $(CHECKS_DIR)/sram_routes.log
 
+# TAP reset and collar paths of a stage's database, with the scan shift and MBIST constraints
+# TAP_STAGE names the stage: place, cts, route or final.
+.PHONY: tap-paths
+
+TAP_STAGE ?= place
+TAP_STAGE_DB := $(if $(filter final,$(TAP_STAGE)),$(FINAL_DIR)/rbs_top.odb,$(OUT)/$(TAP_STAGE)/$(TAP_STAGE).odb)
+
+tap-paths: $(TAP_STAGE_DB) scripts/tap_paths.tcl
+	mkdir -p $(CHECKS_DIR)
+	INPUT_DB=$(TAP_STAGE_DB) SDC_DIR=constraints REPORT=$(CHECKS_DIR)/tap_paths_$(TAP_STAGE).txt \
+	  $(LAYOUT) -threads $(THREADS) scripts/tap_paths.tcl 2>&1 | tee $(CHECKS_DIR)/tap_paths_$(TAP_STAGE).log
+
 # Picture of the routed design for the documents, in 64 colours to keep it small
 # Each grade, and the square derivative, has its own picture.
-PICTURE_FILE := doc/images/rbs_top_$(if $(filter 1,$(SQUARE)),square_)$(GRADE).png
+PICTURE_FILE := doc/images/rbs_top_$(if $(SQUARE_DIE),square_)$(GRADE)$(if $(filter square_v1,$(SQUARE_TAG)),_v1).png
 
 picture: $(PICTURE_FILE)
 
@@ -546,7 +581,7 @@ $(PICTURE_FILE): $(FINAL_DIR)/rbs_top.def flow/picture.tcl
 	    -font DejaVu-Sans -fill cyan -stroke none -pointsize 11 -draw "$$(grep ^text $(PICTURE_MARKS))") \
 	  $(if $(PICTURE_USED),-fill none -stroke yellow -strokewidth 2 \
 	    -draw "$$(sed -n 's/^used //p' $(PICTURE_MARKS))") \
-	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE)$(if $(filter 1,$(SQUARE)), SQUARE=1) (flow/picture.tcl) from the final DEF" PNG8:$@
+	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE)$(if $(SQUARE_DIE), SQUARE=$(SQUARE)) (flow/picture.tcl) from the final DEF" PNG8:$@
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png
@@ -585,7 +620,7 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha256
 # Floorplan and scan targets of the placed layout
 # Each floorplan has its own outline, aspect and macro orientations in flow/targets_FLOORPLAN.tcl. TARGETS_FLOORPLAN
 # holds a layout to the other floorplan's targets, only to see them fail.
-TARGETS_FLOORPLAN ?= $(if $(filter 1,$(SQUARE)),square,wide)
+TARGETS_FLOORPLAN ?= $(if $(SQUARE_DIE),square,wide)
 ifeq ($(filter $(TARGETS_FLOORPLAN),wide square),)
   $(error TARGETS_FLOORPLAN must be wide or square, not $(TARGETS_FLOORPLAN))
 endif
@@ -606,8 +641,8 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 # The release layout's configuration serves continuous integration, and the ECO's adds its bench on the changed copies.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := $(SIGNOFF_TOML) -D grade=$(GRADE)
-RELEASE_CONFIG := signoff/$(TOP)$(if $(filter 1,$(SQUARE)),_square).toml -D grade=$(GRADE)
-EARLY_NAME := $(TOP)-$(GRADE)$(if $(filter 1,$(SQUARE)),-square)
+RELEASE_CONFIG := signoff/$(TOP)$(if $(SQUARE_DIE),_$(SQUARE_TAG)).toml -D grade=$(GRADE)
+EARLY_NAME := $(if $(SQUARE_DIE),$(SIGNOFF_NAME),$(TOP)-$(GRADE))
 
 ci-signoff:
 	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).ci

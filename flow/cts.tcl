@@ -109,6 +109,13 @@ foreach net $drivers {
   if {$sinks < 100 || [dict get $tree depth] <= 2 * $levels + 2} {
     continue
   }
+
+  # Leave a tree alone that holds a planned stage, such as the TAP's reset trunk
+  if {[llength [lsearch -all -inline -not [lmap inst [dict get $tree repeaters] {$inst isDoNotTouch}] 0]] > 0} {
+    puts [format "cts: keep %s, %d sinks behind %d repeaters %d deep with kept stages" [$net getName] $sinks \
+      [llength [dict get $tree repeaters]] [dict get $tree depth]]
+    continue
+  }
   puts [format "cts: rebuild %s, %d sinks behind %d repeaters %d deep" [$net getName] $sinks \
     [llength [dict get $tree repeaters]] [dict get $tree depth]]
   flatten_repeater_tree $net $tree
@@ -428,8 +435,8 @@ foreach net_name [dict keys $bare_clock_nets] {
 }
 puts "cts: [dict size $bare_clock_nets] clock nets without a tree given a buffer"
 
-# Give the spare cell islands of the derivative clock leaves
-if {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS)} {
+# Give the spare cell islands of release 2.0 clock leaves
+if {[info exists ::env(ISLAND_LEAVES)] && $::env(ISLAND_LEAVES)} {
   source [file dirname [info script]]/island_leaves.tcl
 }
 
@@ -456,6 +463,7 @@ report_clock_skew > $stage_dir/skew.rpt
 report_design_area
 
 # Write the design with its trees
+check_spare_flops "the clock trees"
 write_db $stage_dir/cts.odb
 write_def $stage_dir/cts.def
 puts "cts: written to $stage_dir"

@@ -170,6 +170,7 @@ global_connect
 check_placement
 
 # Write the repaired design and time it
+check_spare_flops "the timing ECO"
 write_db $stage_dir/eco.odb
 write_corner_spefs $stage_dir eco_after
 read_scene_spefs $stage_dir eco_after

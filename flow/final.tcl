@@ -23,6 +23,7 @@ if {$markers > 0 || $antennas > 0} {
 
 # Write the database, the DEF and the netlist
 # They are written ahead of extraction, which drops the router's patches from the database.
+check_spare_flops "the final stage"
 write_db $stage_dir/rbs_top.odb
 write_def $stage_dir/rbs_top.def
 write_verilog $stage_dir/rbs_top.v

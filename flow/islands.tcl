@@ -426,6 +426,109 @@ foreach point $island_points {
   dict set island_kept $island $kept_cells
 }
 
+# Clock the spare flip-flops by the trees to come
+# With SPARE_FLOP_CLOCKS set, each island's flip-flop takes its clock pin off the tie net and onto clk_core, so that
+# the tree builder puts it in a leaf and balances it with the design's registers. The two islands nearest the
+# configuration bridge's clk_cfg registers take a second flip-flop on clk_cfg, with D and scan input on low_2 and
+# scan enable on low_1, which leaves eight loads on each. SPARE_CLOCK_PLANT=tied leaves island 00's flip-flop on
+# its tie net, and SPARE_CLOCK_PLANT=cfg_core puts the first named island's second flip-flop on clk_core, only to
+# see the spare cell map's check fail.
+set config_islands {}
+set clocked_flops 0
+set flop_area 0
+if {[info exists ::env(SPARE_FLOP_CLOCKS)] && $::env(SPARE_FLOP_CLOCKS)} {
+  set clock_plant [expr {[info exists ::env(SPARE_CLOCK_PLANT)] ? $::env(SPARE_CLOCK_PLANT) : ""}]
+  if {$clock_plant ni {"" tied cfg_core}} {
+    error "islands: SPARE_CLOCK_PLANT must be tied or cfg_core, not $clock_plant"
+  }
+  set core_clock [[$block findBTerm clk_core] getNet]
+  set config_clock [[$block findBTerm clk_cfg] getNet]
+
+  # Move each island's flip-flop onto clk_core
+  foreach island $islands {
+    set island_name [lindex $island 0]
+    set flop [$block findInst spare_${island_name}_sdfrbp_0]
+    if {$clock_plant eq "tied" && $island_name eq "00"} {
+      island_note "island 00: flip-flop left on its tie net (planted)"
+      continue
+    }
+    [$flop findITerm CLK] connect $core_clock
+    incr clocked_flops
+  }
+
+  # Find the centroid of the clk_cfg registers
+  set x_sum 0.0
+  set y_sum 0.0
+  set config_registers 0
+  foreach iterm [$config_clock getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2}]
+    incr config_registers
+  }
+  if {$config_registers == 0} {
+    error "islands: no register on clk_cfg"
+  }
+  set config_x [expr {$x_sum / $config_registers}]
+  set config_y [expr {$y_sum / $config_registers}]
+  set config_islands [lrange [lmap entry [lsort -real -index 0 [lmap island $islands {
+    lassign $island island_name x y
+    list [expr {abs($x - $config_x) + abs($y - $config_y)}] $island_name
+  }]] {lindex $entry 1}] 0 1]
+  island_note [format "clk_cfg registers: %d, centroid (%s, %s) um" $config_registers [island_um $config_x] \
+    [island_um $config_y]]
+  island_note "clk_cfg islands: $config_islands"
+
+  # Add the second flip-flop beside each named island
+  set flop_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+  set island_width_kept $island_width
+  set island_width [$flop_master getWidth]
+  foreach island_name $config_islands {
+    set centre [lsearch -inline -index 0 $islands $island_name]
+    lassign $centre island_name x y
+    set slot [island_slot $x $y]
+    if {$slot eq ""} {
+      error "islands: no free slot for the clk_cfg flip-flop of island $island_name"
+    }
+    lassign $slot left bottom
+    set flop [odb::dbInst_create $block $flop_master spare_${island_name}_sdfrbp_1]
+    foreach {pin tie} {D low_2 SCD low_2 SCE low_1 RESET_B high_0} {
+      [$flop findITerm $pin] connect [$block findNet spare_${island_name}_$tie]
+    }
+    set clock [expr {$clock_plant eq "cfg_core" && $island_name eq [lindex $config_islands 0] ? $core_clock : $config_clock}]
+    [$flop findITerm CLK] connect $clock
+    $flop setOrient [island_segment_orient $bottom $left [expr {$left + $island_width}]]
+    $flop setLocation $left $bottom
+    $flop setPlacementStatus FIRM
+    lappend spare_insts $flop
+    lappend island_obstacles [list $left $bottom [expr {$left + $island_width}] [expr {$bottom + $row_height}]]
+    incr clocked_flops
+    island_note [format "island %s: flip-flop on %s at (%s, %s) um" $island_name [$clock getName] [island_um $left] \
+      [island_um $bottom]]
+  }
+  set island_width $island_width_kept
+
+  # Check the tie nets' loads and the area budget
+  foreach net $tie_nets {
+    if {[llength [$net getITerms]] - 1 > 8} {
+      error "islands: tie net [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, over 8"
+    }
+  }
+  set flop_area [expr {[llength $config_islands] * [$flop_master getWidth] * [$flop_master getHeight]}]
+  if {[llength $islands] * $island_area + $flop_area > $budget_share * $core_area} {
+    error "islands: the islands and the clk_cfg flip-flops exceed the area budget"
+  }
+  island_note [format "%d spare flip-flops on clock nets, %.0f um2 of clk_cfg flip-flops" $clocked_flops \
+    [expr {$flop_area / double($dbu * $dbu)}]]
+
+  # Record the count, which every later stage checks
+  odb::dbIntProperty_create $block spare_flops $clocked_flops
+}
+
 # Connect the supplies, then keep the gates, ties and tie nets
 # A kept net takes no new connection, so it is kept only once it is complete.
 global_connect
@@ -439,7 +542,7 @@ dict for {island cells} $island_kept {
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
-set spare_area [expr {[llength $islands] * $island_area / double($dbu * $dbu)}]
+set spare_area [expr {([llength $islands] * $island_area + $flop_area) / double($dbu * $dbu)}]
 island_note [format "%d islands (%d channel, %d grid, %d cover) at grid pitch %s um: %d cells, %d kept from\
   optimization with %d tie nets, %.0f um2, %.3f%% of the core" [llength $islands] [llength $channel_points] \
   [llength $grid] [expr {[llength $islands] - [llength $channel_points] - [llength $grid]}] \

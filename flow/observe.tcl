@@ -1048,6 +1048,7 @@ for {set round 1} {$round <= 3} {incr round} {
 filler_placement $fill_cells
 global_connect
 check_placement
+check_spare_flops "the observation stage"
 write_db $stage_dir/observe.odb
 
 # Report the pin nets that no collar reads

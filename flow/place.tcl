@@ -93,6 +93,11 @@ if {$spare_islands} {
   source [file dirname [info script]]/islands.tcl
 }
 
+# Plan the TAP's test-mode reset as a buffered trunk
+if {[info exists ::env(TAP_RESET_TRUNK)] && $::env(TAP_RESET_TRUNK)} {
+  source [file dirname [info script]]/tap_reset.tcl
+}
+
 # Buffer long and heavy nets
 # The scan enable port is held at 0 by case analysis in the functional mode, so it is buffered only
 # when ports under case analysis are included.
@@ -117,6 +122,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_di
 report_design_area
 
 # Write the placed design
+check_spare_flops placement
 write_db $stage_dir/place.odb
 write_def $stage_dir/place.def
 write_verilog $stage_dir/place.v

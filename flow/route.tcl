@@ -159,6 +159,7 @@ if {$excess_tracks > 0} {
 
 # Stop ahead of detailed routing on any overflow or missed timing
 # A detailed route of a congested or failing design costs most of the run and settles nothing.
+check_spare_flops "global routing"
 write_db $stage_dir/groute.odb
 set worst [worst_setup_slack]
 lassign [route_overflow] excess_tracks excess_edge
@@ -192,6 +193,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Write the routed design ahead of extraction
+check_spare_flops "detailed routing"
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def
 

@@ -69,3 +69,31 @@ proc set_wire_values {} {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
   }
 }
+
+# Count the spare flip-flops on clock nets against the count that the island stage recorded
+# A spare flip-flop with its output open is not kept from optimization, so each stage checks that none was lost.
+# A design without the record has no clocked spares, and nothing is counted.
+proc check_spare_flops {stage} {
+  set block [ord::get_db_block]
+  set record [odb::dbIntProperty_find $block spare_flops]
+  if {$record eq "NULL" || $record eq ""} {
+    return
+  }
+  set expected [$record getValue]
+  set clocked 0
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_sdfrbp_\d+$} [$inst getName]]} {
+      continue
+    }
+    incr flops
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && ![string match spare_* [$net getName]]} {
+      incr clocked
+    }
+  }
+  puts "spares: $clocked of $flops spare flip-flops on clock nets after $stage, $expected recorded"
+  if {$clocked != $expected} {
+    error "spares: $clocked spare flip-flops on clock nets after $stage, not $expected"
+  }
+}

@@ -41,6 +41,20 @@ if {$require_clocks && [llength $config_islands] == 0} {
   error "spare_map: SPARE_MAP_REQUIRE_CLOCKS=1 needs the islands named for clk_cfg in SPARE_MAP_CFG_ISLANDS"
 }
 
+# Take the islands' own clocks, for a layout whose spare flip-flops are sinks of the trees
+# With SPARE_MAP_OWN_CLOCKS=1 each island's clock entry is the leaf that its own flip-flop sits on, with the arrival
+# at that flip-flop's clock pin, and a flip-flop's clock pin does not count as taken into use.
+set own_clocks 0
+if {[info exists ::env(SPARE_MAP_OWN_CLOCKS)] && $::env(SPARE_MAP_OWN_CLOCKS) ne ""} {
+  set own_clocks $::env(SPARE_MAP_OWN_CLOCKS)
+}
+if {$own_clocks ni {0 1}} {
+  error "spare_map: SPARE_MAP_OWN_CLOCKS must be 0 or 1, not '$own_clocks'"
+}
+if {$own_clocks && !$require_clocks} {
+  error "spare_map: SPARE_MAP_OWN_CLOCKS=1 needs SPARE_MAP_REQUIRE_CLOCKS=1"
+}
+
 # Set the limits of the listed nets
 # A clock branch of 150 um is about 36 fF on Metal4, twice the clock pins of seven flops, so none reaches farther.
 # The kit's fanout limit is 8, and the spare flop adds a load to every net it takes.
@@ -367,6 +381,7 @@ puts "spare_map: [dict size $centres] islands from $island_source, [llength $spa
 # A spare input on a net that no tie cell drives has been taken into use, so its island's flop is not offered.
 set cell_rows {}
 set free_flops [dict create]
+set island_flops [dict create]
 foreach entry $spare_cells {
   lassign $entry island kind index inst
   set master [$inst getMaster]
@@ -383,7 +398,7 @@ foreach entry $spare_cells {
     if {$io eq "INPUT" || ($kind in {tielo tiehi} && $io eq "OUTPUT")} {
       set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
       lappend pins "[$mterm getName]=$net_name"
-      if {$io eq "INPUT"} {
+      if {$io eq "INPUT" && !($own_clocks && [cell_class $master] eq "flop" && [$mterm getName] eq "CLK")} {
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
           set in_use 1
@@ -397,6 +412,7 @@ foreach entry $spare_cells {
   }
   if {[cell_class $master] eq "flop" && !$in_use} {
     dict set free_flops $island [$inst getName]
+    dict lappend island_flops $island $inst
   }
   lappend cell_rows [list [$inst getName] [$master getName] [format %.3f [expr {double($x) / $dbu}]] \
     [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] [expr {$in_use ? "in use" : "spare"}] [join $pins " "]]
@@ -596,11 +612,45 @@ proc leaf_arrivals {net x y} {
   return [list $name [clock_arrival $name func_slow] [clock_arrival $name func_fast]]
 }
 
+# Return an island's own flip-flop on a clock root, as {net distance pin slow fast}, or nothing
+# The flip-flop's clock net must lead back to the root's port through buffers alone.
+proc own_clock {island root x y} {
+  if {![dict exists $::island_flops $island]} {
+    return ""
+  }
+  foreach flop [dict get $::island_flops $island] {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set back [walk_back $net]
+    if {[dict get $back end] ne "port" || [dict get $back name] ne $root || [dict get $back parity] != 0
+        || [llength [dict get $back gates]] > 0} {
+      continue
+    }
+    set pin "[$flop getName]/CLK"
+    return [list $net [nearest_point [pin_points $net] $x $y] $pin [clock_arrival $pin func_slow] \
+      [clock_arrival $pin func_fast]]
+  }
+  return ""
+}
+
 # Pick the nets of each island
 set items [dict create]
 dict for {island centre} $centres {
   lassign $centre x y
   foreach root $clock_roots {
+    if {$own_clocks} {
+      set own [own_clock $island $root $x $y]
+      if {$own eq ""} {
+        dict set items $island $root [dict create kind none root $root distance 0.0]
+      } else {
+        lassign $own net distance pin slow fast
+        dict set items $island $root [dict create kind clock root $root net $net distance $distance \
+          loads [load_count $net] slow $slow fast $fast pin $pin own 1]
+      }
+      continue
+    }
     lassign [nearest_net $leaves($root,allowed) $x $y] net distance
     if {$net ne "" && $distance <= $reach} {
       lassign [leaf_arrivals $net $x $y] pin slow fast
@@ -703,8 +753,12 @@ dict for {island centre} $centres {
     set distance [format %.1f [dict get $item distance]]
     switch [dict get $item kind] {
       none {
-        lappend island_rows [list $island "" "" $label "none within [format %.0f $reach] um" - $distance - - \
-          "nearest allowed leaf lies farther"]
+        if {$own_clocks} {
+          lappend island_rows [list $island "" "" $label "none" - - - - "no spare flip-flop on this clock"]
+        } else {
+          lappend island_rows [list $island "" "" $label "none within [format %.0f $reach] um" - $distance - - \
+            "nearest allowed leaf lies farther"]
+        }
       }
       clock {
         lappend island_rows [list $island "" "" $label [[dict get $item net] getName] [dict get $item loads] $distance \
@@ -739,6 +793,12 @@ puts $map "within [format %.0f $reach] um. Reset and scan_en nets have at most $
 puts $map "clock edge (late, in ns) at the leaf's flop clock pin nearest the centre. A chain link is a pair of"
 puts $map "consecutive flops of one scan chain on the same clock. Its net runs from the first flop's Q to the"
 puts $map "second flop's SCD, and its distance is measured to the nearer flop."
+if {$own_clocks} {
+  puts $map "Each spare flip-flop is a sink of its clock tree. An island's clock net is the leaf that its own"
+  puts $map "flip-flop sits on, with at most [expr {$load_limit + 1}] loads counting the flip-flop, and the arrival is\
+    that of the flip-flop's"
+  puts $map "clock pin. A fix wires D, reset, scan input and scan enable, and leaves the clock as it is."
+}
 if {$require_clocks} {
   puts $map "Every island offers a flip-flop on clk_core, and islands [join $config_islands {, }] on clk_cfg too."
 }
@@ -774,8 +834,9 @@ dict for {island entries} $items {
     set net [dict get $item net]
     set where "island $island $label net [$net getName]"
     set loads [load_count $net]
-    if {$loads > $load_limit} {
-      lappend failures "$where has $loads loads, more than $load_limit"
+    set limit [expr {[dict exists $item own] ? $load_limit + 1 : $load_limit}]
+    if {$loads > $limit} {
+      lappend failures "$where has $loads loads, more than $limit"
     }
     if {$kind eq "link"} {
       set first [dict get $item first]
@@ -852,6 +913,18 @@ if {$require_clocks} {
   dict for {island clocks} $offers {
     if {"clk_core" ni $clocks} {
       lappend failures "island $island offers no flip-flop on clk_core"
+    }
+  }
+  if {$own_clocks} {
+    foreach {island flops} $island_flops {
+      foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
+        set back [expr {$net eq "NULL" ? [dict create end none name open gates {} parity 0] : [walk_back $net]}]
+        if {[dict get $back end] ne "port" || [dict get $back name] ni $clock_roots || [llength [dict get $back gates]] > 0} {
+          lappend failures "[$flop getName] is clocked from [dict get $back end] [dict get $back name], not by an\
+            ungated leaf of a clock port"
+        }
+      }
     }
   }
   set worst 0.0
