@@ -253,7 +253,8 @@ SIGNOFF_SPEFS := $(wildcard $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR)/parasitics/*.spef
 # Nets that the ECO routes again
 # In the 150 MHz grade the router's pin patch on net3744 leaves a Metal2 notch that sign-off's routing check flags
 # and the router's own check passes (runs/018). A new route of that net alone clears it.
-ECO_REROUTE_NETS := $(if $(filter 150,$(GRADE)),net3744)
+# The square derivative is laid out anew and has no such net.
+ECO_REROUTE_NETS := $(if $(SQUARE_DIE),,$(if $(filter 150,$(GRADE)),net3744))
 
 eco: $(ECO_DIR)/eco.odb
 

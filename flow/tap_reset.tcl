@@ -70,9 +70,10 @@ proc trunk_flatten {net top} {
 }
 trunk_note "[trunk_flatten $reset_net $reset_net] buffers of placement taken off [$reset_net getName]"
 
-# Build a tree over the loads by halving them along the longer side until eight or fewer remain
-# Each group of eight or fewer gets a buf_4 at the centre of its loads, and each larger group a buf_8 at the centre of
-# its two halves' buffers, so that no stage drives more than eight pins or about 1.5 mm of wire.
+# Build a tree over the loads by quartering them until eight or fewer remain in a group
+# A group is halved along its longer side, and each half again. Each group of eight or fewer gets a buf_8 at the
+# centre of its loads, and each larger group a buf_16 at the centre of its quarters' buffers, so that the tree is
+# three or four stages deep over the TAP's 180 loads.
 set loads {}
 foreach iterm [$reset_net getITerms] {
   if {![$iterm isOutputSignal]} {
@@ -83,40 +84,50 @@ foreach iterm [$reset_net getITerms] {
 set tree_buffers 0
 set tree_depth 0
 set planned_nets {}
+set planned_cells {}
+
+# Halve a list of loads along the longer side of their box
+proc trunk_halves {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Build the tree below a group of loads, and return its buffer's input pin and place
 proc trunk_tree {loads depth} {
   global block
   set count [llength $loads]
-  set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double($count))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double($count))}]
-  set master [[ord::get_db] findMaster [expr {$count <= 8 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  set master [[ord::get_db] findMaster [expr {$count <= 8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
   set buffer [odb::dbInst_create $block $master tap_reset_tree_$::tree_buffers]
   set net [odb::dbNet_create $block tap_reset_tree_$::tree_buffers]
   incr ::tree_buffers
   set ::tree_depth [expr {max($::tree_depth, $depth)}]
   [$buffer findITerm X] connect $net
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  lappend ::planned_cells $buffer
   lappend ::planned_nets $net
   if {$count <= 8} {
-    foreach load $loads {
-      [lindex $load 0] connect $net
+    set sinks [lmap load $loads {list [lindex $load 0] [lindex $load 1] [lindex $load 2]}]
+  } else {
+    set groups {}
+    foreach half [trunk_halves $loads] {
+      if {[llength $half] <= 8} {
+        lappend groups $half
+      } else {
+        lappend groups {*}[trunk_halves $half]
+      }
     }
-    return [list [$buffer findITerm A] $x $y]
+    set sinks [lmap group $groups {trunk_tree $group [expr {$depth + 1}]}]
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr {$count / 2}]
-  set children [list [trunk_tree [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth + 1}]] \
-    [trunk_tree [lrange $sorted $half end] [expr {$depth + 1}]]]
-  set x [expr {([lindex $children 0 1] + [lindex $children 1 1]) / 2}]
-  set y [expr {([lindex $children 0 2] + [lindex $children 1 2]) / 2}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
+  }
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  foreach child $children {
-    [lindex $child 0] connect $net
-  }
+  $buffer setPlacementStatus PLACED
   return [list [$buffer findITerm A] $x $y]
 }
 lassign [trunk_tree $loads 1] root_input end_x end_y
@@ -141,14 +152,17 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  lappend planned_cells $buffer
   lappend planned_nets $net
   trunk_note [format "trunk stage %d at (%.1f, %.1f) um" $stage [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set previous $net
 }
 $root_input connect $previous
 
-# Keep the nets once every connection is made, since a kept net takes no new one
+# Keep the cells and nets once every connection is made, since a kept one takes no new connection
+foreach inst $planned_cells {
+  $inst setDoNotTouch 1
+}
 foreach net $planned_nets {
   $net setDoNotTouch 1
 }
