@@ -558,7 +558,7 @@ registers shift least significant bit first.
      - Register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``0x1B510001`` from release 1.5 on (``0x0B510001`` before), ``0x0B511001`` in the square derivative (release 2.0); selected after reset
+     - 32 bits, the code of the die and grade in the table below, selected after reset
    * - ``MBIST_CTRL``
      - ``0010``
      - 14 bits: bit 0 ``start``, bits 13:1 macro mask (1 tests that macro)
@@ -571,37 +571,69 @@ registers shift least significant bit first.
 
 The ``IDCODE`` version field (bits 31:28) is 1 from release 1.5 on. The access
 error fix adds two flip-flops to scan chain 3, so a pattern set of one
-revision fails a die of the other, and a tester that reaches the block only
-through the TAP and the scan pins tells them apart by ``IDCODE``.
+revision fails a die of the other, and a tester tells the revisions of a
+grade apart by ``IDCODE``.
 
-The square derivative (release 2.0) has the function of release 1.5 on a
-new die. Its scan chains follow its own placement, so its pattern set
-differs from that of release 1.5, and its ``IDCODE`` carries part number
-``0xB511`` (bits 27:12) at version 0.
+The square derivative has the function of release 1.5 on a new die. Its
+scan chains follow its own placement, so its pattern set differs from that
+of release 1.5, and its ``IDCODE`` carries a part number of its own (bits
+27:12). Release 2.0 is the 120 MHz die, and release 2.1 lays it out again
+in both grades, with changed chains.
 
-.. list-table:: ``IDCODE`` of each die
+.. list-table:: ``IDCODE`` of each die and grade
    :header-rows: 1
 
    * - Die
+     - Grade
      - ``IDCODE``
      - Part number
      - Version
    * - 3:2, releases 1.0 to 1.4
+     - 120 MHz
+     - ``0x0B510001``
+     - ``0xB510``
+     - 0
+   * - 3:2, releases 1.0 to 1.4
+     - 150 MHz
      - ``0x0B510001``
      - ``0xB510``
      - 0
    * - 3:2, release 1.5
+     - 120 MHz
      - ``0x1B510001``
      - ``0xB510``
      - 1
-   * - Square derivative, release 2.0
+   * - 3:2, release 1.5
+     - 150 MHz
+     - ``0x1B510001``
+     - ``0xB510``
+     - 1
+   * - Square, release 2.0
+     - 120 MHz
      - ``0x0B511001``
      - ``0xB511``
      - 0
+   * - Square, release 2.1
+     - 120 MHz
+     - ``0x1B511001``
+     - ``0xB511``
+     - 1
+   * - Square, release 2.1
+     - 150 MHz
+     - ``0x0B512001``
+     - ``0xB512``
+     - 0
 
-A tester reads ``IDCODE`` first and loads the pattern set of that die.
-Software sees the same function on the derivative as on release 1.5, with
-the same ``ID``, so it cannot tell the two dies apart and has no need to.
+The two grades of the 3:2 die are layouts of their own, and their chains
+differ, but they share their code. ``IDCODE`` alone therefore does not
+select a pattern set there. The tester's program is chosen for the grade,
+and ``IDCODE`` then tells the revision. Every square die and grade has a
+code of its own, so for the square dies the tester loads the pattern set
+that ``IDCODE`` names. Release 2.1 at 120 MHz differs from release 2.0 in
+the version alone, because it is the same part with changed chains.
+
+Software sees the same function on every die from release 1.5 on, with the
+same ``ID``, so it cannot tell the dies apart and has no need to.
 
 ``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
 flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address

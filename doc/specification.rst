@@ -1571,9 +1571,11 @@ differs from that of release 1.5, and a tester must tell the dies apart by
 function.
 
 The netlist comes from the released synthesis script with the released sizing
-parameter. It has 31,728 cells, against 31,218 for the synthesis of release
-1.5's RTL by the same script, and 29,255 cells without buffers, ties and
-macros (28,887 for release 1.5).
+parameter. Synthesis counts 31,728 cells with the 13 macros, against 31,218
+for release 1.5's RTL by the same script, and 29,255 cells without buffers,
+ties and macros (28,887 for release 1.5). The sign-off's ``synth_cells``
+counts standard cells without the macros and gives 31,715 for the same
+netlist, which is the figure of the README's results table.
 
 Outline
 ~~~~~~~
@@ -1867,6 +1869,293 @@ and has a faults file of its own, aimed at the derivative's sources: the
 faults of releases 1.3 and 1.5, and two ``IDCODE`` faults that plant release
 1.5's code (``0x1B510001``) and the part number of releases 1.0 to 1.4
 (``0x0B510001``).
+
+Square derivative in two grades (release 2.1)
+---------------------------------------------
+
+Release 2.1 builds the square derivative in both grades, at 120 MHz and at
+150 MHz. The function is that of release 1.5, and the outline, macro
+arrangement, pin edges and power grid are those of release 2.0. Two things
+change in the layout. Every spare flip-flop is a sink of a clock tree from
+placement on, in place of the leaves that release 2.0 split for the islands
+after the trees were built, and the TAP's reset in the scan modes is planned
+at placement as a buffered trunk and tree. Each grade is a layout of its
+own, with its own scan chains and ``IDCODE``. Release 2.0 stays buildable as
+released.
+
+Why the leaves change
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the tree stage split 12 ``clk_core`` leaves after the trees
+were built, at islands whose nearest ungated leaf lay 97 to 455 um away
+(Square derivative (release 2.0), Clock leaves for the islands). The buffer
+at the island took about half of each leaf's sinks. Those sinks stayed where
+they were and hung on a wire out to the island and back. The ``clk_core``
+insertion spread at the slow corner grew from 0.365 ns in release 1.5 to
+0.515 ns on the final layout of release 2.0, and on the tree stage's layout
+it was 1.093 ns with the splits against 0.628 ns without (runs/023). A spare
+flip-flop connected to such a leaf would also see an arrival that no figure
+of the map gives, because the map gives the arrival at the leaf's flop clock
+pin nearest the island.
+
+Release 2.1 splits no leaf after the trees. Each island's flip-flop is on its
+clock from placement on, so the tree builder puts it in a leaf and balances
+it with the design's registers, and no design sink moves onto a leaf made
+for an island. On the final layouts the ``clk_core`` spread at the slow
+corner is FIGURE? ns at 120 MHz and FIGURE? ns at 150 MHz.
+
+Spare flip-flops as clock sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands are those of release 2.0, with the same rule for their points,
+the same 14 cells and names, and the same place in the flow, after the
+first global placement and the stitching of the scan chains (Square
+derivative (release 2.0), Spare cells in the base). Before legalization the
+island stage moves the clock pin of each island's flip-flop
+(``spare_NN_sdfrbp_0``) from its tie net onto ``clk_core``. ``D``, ``SCD``
+and ``SCE`` stay on ``low_2``, ``RESET_B`` on ``high_0`` and ``Q`` open, so
+the flip-flop takes 0 at every edge and drives nothing.
+
+The two islands nearest the centroid of the ``clk_cfg`` registers, which are
+those of the configuration bridge, carry a second flip-flop
+(``spare_NN_sdfrbp_1``) on ``clk_cfg``. The stage places it on free sites
+beside the island, with ``D`` and ``SCD`` on ``low_2``, ``SCE`` on ``low_1``
+and ``RESET_B`` on ``high_0``. These are islands 45 and 39 in both grades,
+the two that had ``clk_cfg`` leaves in release 2.0. The stage's report names
+them, and the spare cell map takes the names from it. With the first
+flip-flop's clock pin moved, ``low_2`` has 6 loads, so the second flip-flop's
+``D`` and ``SCD`` bring it to 8 and its ``SCE`` brings ``low_1`` from 7 to 8.
+Every tie net keeps to the fanout limit of 8.
+
+.. list-table:: Loads of the tie nets
+   :header-rows: 1
+
+   * - Tie net
+     - Release 2.0
+     - Release 2.1
+     - Release 2.1, islands 45 and 39
+   * - ``low_0``
+     - 8
+     - 8
+     - 8
+   * - ``low_1``
+     - 7
+     - 7
+     - 8
+   * - ``low_2``
+     - 7
+     - 6
+     - 8
+   * - ``high_0``
+     - 1
+     - 1
+     - 2
+
+The islands cover 48 x 197.77 = 9,493 um2 and the two flip-flops
+2 x 68.95 = 138 um2, 9,631 um2 in all (0.249% of the core), within the
+budget of 9,685 um2. The island stage stops if the budget or the 8 loads of
+a tie net is exceeded.
+
+As in release 2.0 the gates, tie cells and tie nets are kept from
+optimization and the flip-flops are not, because a kept flip-flop stops the
+tree builder. A flip-flop with its output open could then be removed by a
+repair without notice. The island stage therefore records in the database
+the number of spare flip-flops that it put on clock nets, 50 (48 on
+``clk_core`` and 2 on ``clk_cfg``). Placement, the tree stage, global and
+detailed routing, the observation stage, the timing ECO and the final stage
+each count the spare flip-flops whose clock pin is on a clock net before they
+write their database, and stop on a difference. The tree stage's step that
+split leaves for the islands (``flow/island_leaves.tcl``) does not run. The
+spare flip-flops stay off the scan chains as in release 2.0, and they add
+50 clock pins and no data path.
+
+The spare cell map gives, for each island and clock, the leaf that the
+island's own flip-flop sits on, with its load count, at most 8 with the
+flip-flop, and the arrival at that flip-flop's clock pin at the slow and the
+fast corner in mode func. The clock pin of a spare flip-flop does not count
+as taken into use. The map's check fails on a spare flip-flop that is not
+clocked by an ungated leaf of a clock port, on an island that offers no
+flip-flop on ``clk_core``, and on a named island without one on ``clk_cfg``.
+``SPARE_CLOCK_PLANT=tied`` leaves island 00's flip-flop on its tie net, and
+``SPARE_CLOCK_PLANT=cfg_core`` puts island 45's second flip-flop on
+``clk_core``, each to see the check fail.
+
+A fix in metal that uses a spare flip-flop wires its ``D``, ``RESET_B``,
+``SCD`` and ``SCE`` and leaves the clock as it is, because the flip-flop is
+already balanced on its leaf.
+
+The 150 MHz grade on the square
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 150 MHz grade takes the settings with which the 3:2 die's 150 MHz grade
+was released:
+
+- ``clk_core`` at 6.666 ns and ``clk_cfg`` at 13.332 ns, with bounds of
+  6.4 ns and 3.2 ns (Clocks, Speed grades)
+- delay cells ahead of an SRAM read clock gate where the tree gives its read
+  registers too little lead (Clocks, SRAM clocks at 150 MHz)
+- no scan chain that starts or ends on a flop behind an SRAM read clock gate
+  (Production test, Scan)
+- synthesis at 6.666 ns with ``NUM_SLOTS`` at 5
+
+The floorplan of release 2.0 was derived at 120 MHz and is kept. It is
+changed for the 150 MHz grade only where that grade's global placement or
+global route shows a cause, judged as the arrangements of release 2.0 were
+(runs/023). The islands follow the same rule and budget in both grades.
+
+The grid of release 2.0 dropped 0.253% at 71.0 mW (runs/023), and the 3:2
+die's 150 MHz grade draws 89.9 mW over the peak workload (runs/022). Static
+drop scales with current, so the 150 MHz grade on the square is expected near
+0.253% x 89.9 / 71.0 = 0.32%, against the limit of 1.6%.
+
+The TAP's reset in the scan modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the scan modes the TAP's reset synchronizer passes ``trst_n`` straight
+through, selected by ``test_mode``, and that net clears every TAP flop. It
+has 180 reset loads, the 148 bits of ``dr_shift`` among them, and its
+recovery check has the bound of half a core period, 4.0 ns at 120 MHz and
+3.2 ns at 150 MHz (Clocks, Speed grades). The 146 result bits that
+``MBIST_STATUS`` captures come mostly from the collars, which spread from
+about x 315 to 1,475 um and y 287 to 1,973 um, and they pull ``dr_shift``
+towards them, about 2.2 mm from the TAP pins on the north edge. In release
+2.0 the repair buffered the net as a chain 16 buffers deep, and the recovery
+check of ``u_tap.dr_shift[16]`` used 3.1 ns of its 4.0 ns bound (+0.901 ns,
+runs/023). That would leave 0.1 ns against the 3.2 ns of the 150 MHz grade.
+Drawing ``dr_shift`` to the pins would stretch the paths from the collars to
+3 to 3.5 mm instead.
+
+Release 2.1 plans the net at placement, after the islands and before long
+nets are buffered (``flow/tap_reset.tcl``):
+
+1. The buffers that timing-driven placement put on the net are taken out,
+   so that every load hangs on the output of the test-mode selection.
+2. A tree is built over the loads by halving them along the longer side of
+   their spread until eight or fewer remain. Each group of eight or fewer
+   gets a ``buf_4`` at the centre of its loads, and each larger group a
+   ``buf_8`` at the centre of its two halves' buffers.
+3. A trunk of ``buf_8`` runs from the selection to the tree's root, with one
+   buffer at the selection and at least one every 400 um, a length that a
+   ``buf_8`` drives well within the slew limit at the slow corner.
+
+The 180 loads halve to 90, 45, 22 and 23, 11 and 12, and then to 32 groups
+of five or six. The tree thus holds 32 ``buf_4`` under 31 ``buf_8``, six
+levels deep, and no stage drives more than eight pins. The trunk, the tree
+and their nets are kept from optimization, so that no repair takes them apart
+or turns them into a chain again, and the tree stage's rebuild of deep
+repeater trees leaves a tree with kept stages alone.
+
+``make tap-paths TAP_STAGE=place SQUARE=2 GRADE=120`` (or ``GRADE=150``)
+reports, on a stage's database at the slow corner, the worst recovery path
+from ``trst_n`` to the TAP's flops in scan_shift and the worst path from the
+collars into the TAP in mbist. Before the trees the clocks are ideal and
+wires are estimated from placement. The collar paths have the bound of one
+core period, 8.0 ns at 120 MHz and 6.4 ns at 150 MHz. In both grades the
+plan is judged at placement against the bounds of the 150 MHz grade, 3.2 ns
+for ``trst_n`` and 6.4 ns for the collar paths. At placement the ``trst_n``
+path uses FIGURE? ns of its bound at 120 MHz and FIGURE? ns at 150 MHz.
+
+IDCODE of each die
+~~~~~~~~~~~~~~~~~~
+
+Every layout has scan chains of its own, stitched by its own placement, and
+with them a pattern set of its own. A tester that reaches the block only
+through the TAP and the scan pins chooses the pattern set by ``IDCODE``, so
+each square layout has its own code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - ``IDCODE``
+     - Part number
+     - Version
+   * - Square, release 2.0, 120 MHz
+     - ``0x0B511001``
+     - ``0xB511``
+     - 0
+   * - Square, release 2.1, 120 MHz
+     - ``0x1B511001``
+     - ``0xB511``
+     - 1
+   * - Square, release 2.1, 150 MHz
+     - ``0x0B512001``
+     - ``0xB512``
+     - 0
+
+The 120 MHz die of release 2.1 is the part of release 2.0 with changed
+chains, so it keeps part number ``0xB511`` and takes version 1, as release
+1.5 did on the 3:2 die. Its code differs from release 2.0's in the version
+alone. The 150 MHz grade is a part of its own, with part number ``0xB512``.
+The grades of the 3:2 die share their code although their chains differ
+(Interface of rbs_top, Test access port), which the square dies avoid. The
+code is part of the RTL, so it is fixed before synthesis. ``ID`` stays
+``0x52425301`` on every die.
+
+Sources, names and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make square-sources SQUARE=2 GRADE=120`` applies the patches of
+``eco/status``, ``eco/access_error`` and ``eco/square_v1`` in turn to copies
+of the frozen sources, and ``GRADE=150`` applies ``eco/square_150`` in place
+of ``eco/square_v1``. Each last patch sets ``IDCODE`` in the RTL and in the
+testbench's own expected value. Every release and grade has its own make
+selection, sources, design file, build folder, sign-off configuration and
+records, so that a build of one never overwrites another's netlist or meets
+another's recorded figures, and two grades can be built side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Item
+     - Release 2.0
+     - Release 2.1, 120 MHz
+     - Release 2.1, 150 MHz
+   * - Make selection
+     - ``SQUARE=1``
+     - ``SQUARE=2 GRADE=120``
+     - ``SQUARE=2 GRADE=150``
+   * - Sources
+     - ``build/square_sources``
+     - ``build/square_v1_sources``
+     - ``build/square_150_sources``
+   * - Design file
+     - ``designs/rbs_top_square_120.json``
+     - ``designs/rbs_top_square_v1_120.json``
+     - ``designs/rbs_top_square_150.json``
+   * - Build folder
+     - ``build/rbs_top_120_square``
+     - ``build/rbs_top_120_square_v1``
+     - ``build/rbs_top_150_square``
+   * - Sign-off configuration
+     - ``rbs_top-120-square``
+     - ``rbs_top-120-square-v1``
+     - ``rbs_top-150-square``
+   * - Configuration file
+     - ``signoff/rbs_top_square.toml``
+     - ``signoff/rbs_top_square_v1.toml``
+     - ``signoff/rbs_top_square_150.toml``
+   * - ``IDCODE``
+     - ``0x0B511001``
+     - ``0x1B511001``
+     - ``0x0B512001``
+
+Each netlist comes from the released synthesis script at its grade's period
+with ``NUM_SLOTS`` at 5. At commit ``fff3313`` synthesis counts 31,117 cells
+at 120 MHz (28,770 without buffers, ties and macros) and 31,071 at 150 MHz
+(28,936), against 31,728 (29,255) for release 2.0 and 31,034 (28,816) for the
+3:2 die's 150 MHz release netlist (runs/016). These counts include the 13
+macros, and the sign-off's ``synth_cells`` is 13 lower for each.
+
+Every target of the requirements applies to both grades as to release 2.0,
+with the slot as the outline target. The MBIST check of each routed netlist
+expects the grade's code. Each configuration has a faults file of its own,
+aimed at its own sources: the faults of releases 1.3 and 1.5, and
+``IDCODE`` faults that plant release 2.0's code (``0x0B511001``), release
+1.5's (``0x1B510001``) and the other grade's. A fault that plants only the
+other grade's code would differ in the part number and miss a die that
+answers with release 2.0's code, which differs in the version alone.
 
 Choosing NUM_SLOTS
 ------------------
