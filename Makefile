@@ -170,13 +170,16 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 # The square derivative has a floorplan script of its own.
 FLOORPLAN_SCRIPT := flow/floorplan$(if $(SQUARE_DIE),_square).tcl
 
+# Release 2.1 at 120 MHz holds the east mouths of the signal-value channels to 40% density (runs/024).
+MOUTH_DENSITY := $(if $(filter square_v1,$(SQUARE_TAG)),40)
+
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl,$(TOOL_VERSIONS) $(if $(MOUTH_DENSITY),MOUTH_DENSITY=$(MOUTH_DENSITY)))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
-	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) \
+	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) MOUTH_DENSITY=$(MOUTH_DENSITY) \
 	  $(LAYOUT) -threads $(THREADS) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 
 # Global placement with the scan chains stitched
@@ -657,13 +660,18 @@ ci-status: $(STATUS_SOURCES)/applied
 ci-access-error: $(ACCESS_ERROR_SOURCES)/applied
 	$(SIGNOFF) run signoff/$(TOP)_access_error.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-access-error.ci
 
-ci-square: $(SQUARE_SOURCES)/applied
-	$(SIGNOFF) run signoff/$(TOP)_square.toml -D grade=120 --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-120-square.ci
+# The bench of a square release and grade, on its own copies
+ci-square: $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied,FORCE)
+	$(if $(SQUARE_DIE),,$(error ci-square needs SQUARE=1 or SQUARE=2))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
-ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error ci-square
+ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
 	$(MAKE) --no-print-directory model-cases FROZEN=1
 	$(MAKE) --no-print-directory model-cases FROZEN=0
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early SQUARE=1
+	$(MAKE) --no-print-directory ci-square SQUARE=1
+	$(MAKE) --no-print-directory ci-square SQUARE=2 GRADE=120
+	$(MAKE) --no-print-directory ci-square SQUARE=2 GRADE=150
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the

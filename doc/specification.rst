@@ -2030,17 +2030,20 @@ nets are buffered (``flow/tap_reset.tcl``):
 
 1. The buffers that timing-driven placement put on the net are taken out,
    so that every load hangs on the output of the test-mode selection.
-2. A tree is built over the loads by halving them along the longer side of
-   their spread until eight or fewer remain. Each group of eight or fewer
-   gets a ``buf_4`` at the centre of its loads, and each larger group a
-   ``buf_8`` at the centre of its two halves' buffers.
+2. A tree is built over the loads by quartering them until eight or fewer
+   remain. A group is halved along the longer side of its spread, and each
+   half again. Each group of eight or fewer gets a ``buf_8`` at the centre
+   of its loads, and each larger group a ``buf_16`` at the centre of its
+   quarters' buffers.
 3. A trunk of ``buf_8`` runs from the selection to the tree's root, with one
    buffer at the selection and at least one every 400 um, a length that a
    ``buf_8`` drives well within the slew limit at the slow corner.
 
-The 180 loads halve to 90, 45, 22 and 23, 11 and 12, and then to 32 groups
-of five or six. The tree thus holds 32 ``buf_4`` under 31 ``buf_8``, six
-levels deep, and no stage drives more than eight pins. The trunk, the tree
+The 180 loads quarter to groups of 45, then of 11 or 12, then of five or
+six, so the tree holds 53 buffers four stages deep, and no stage drives more
+than eight pins. A first tree that halved the loads, with ``buf_4`` and
+``buf_8`` stages, was six stages deep, and its path at placement arrived at
+2.88 ns against a required 2.95 ns at 150 MHz. The trunk, the tree
 and their nets are kept from optimization, so that no repair takes them apart
 or turns them into a chain again, and the tree stage's rebuild of deep
 repeater trees leaves a tree with kept stages alone.
@@ -2053,7 +2056,9 @@ wires are estimated from placement. The collar paths have the bound of one
 core period, 8.0 ns at 120 MHz and 6.4 ns at 150 MHz. In both grades the
 plan is judged at placement against the bounds of the 150 MHz grade, 3.2 ns
 for ``trst_n`` and 6.4 ns for the collar paths. At placement the ``trst_n``
-path uses FIGURE? ns of its bound at 120 MHz and FIGURE? ns at 150 MHz.
+path arrives at 2.24 ns at 120 MHz and 2.19 ns at 150 MHz, against a
+required 2.95 ns under the 150 MHz bound, where the repair's chain arrived at
+4.31 ns. The collar paths arrive at 2.10 ns and 2.31 ns (runs/024).
 
 IDCODE of each die
 ~~~~~~~~~~~~~~~~~~

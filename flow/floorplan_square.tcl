@@ -180,6 +180,24 @@ place_sram [lindex $egress 1] $egress_x [expr {$egress_y + $egress_height + $egr
 # the layout macros or beside the core edge, where it could reach no strap.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo
 
+# Screen the east mouths of the signal-value channels
+# With MOUTH_DENSITY set (a percentage), the logic within 80 um east of each channel between stacked signal-value
+# macros, and 40 um above and below it, is held to that density. At 120 MHz in release 2.1 the router left the
+# vertical gcell edges beside u_value1's corner two tracks over capacity, where repairs had filled the mouth.
+if {[info exists ::env(MOUTH_DENSITY)] && $::env(MOUTH_DENSITY) ne ""} {
+  set screens 0
+  foreach lower {u_value0 u_value1 u_value2} upper {u_value1 u_value2 u_value3} {
+    set lower_box [[$block findInst $lower.u_macro] getBBox]
+    set upper_box [[$block findInst $upper.u_macro] getBBox]
+    set x0 [expr {double([$lower_box xMax]) / $dbu}]
+    set y0 [expr {double([$lower_box yMax]) / $dbu - 40}]
+    set y1 [expr {double([$upper_box yMin]) / $dbu + 40}]
+    create_blockage -region [list $x0 $y0 [expr {$x0 + 80}] $y1] -max_density $::env(MOUTH_DENSITY)
+    incr screens
+  }
+  puts "floorplan: $screens channel mouths held to $::env(MOUTH_DENSITY)% density"
+}
+
 # Place the pins by edge
 # Updates enter at the west corridor between the signal pairs, egress leaves east below the egress
 # buffer, and all other ports use the free part of the north edge.
