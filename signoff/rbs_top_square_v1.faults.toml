@@ -1,0 +1,135 @@
+# Planted faults of the square derivative's release 2.1 at 120 MHz
+
+# Own checks and the bench
+# A fault of the release RTL or model reaches these copies when they are made again from it.
+[[fault]]
+name = "ingress_ready_no_reset"
+patch = "tests/faults/ingress_ready_no_reset.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+command = "make xprop SQUARE=2 GRADE=120"
+says = "control outputs unknown after reset"
+
+[[fault]]
+name = "e2e_queue_pointer"
+patch = "tests/faults/e2e_queue_pointer.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "packer_alloc_slot"
+patch = "tests/faults/packer_alloc_slot.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "assembly_read_slot"
+patch = "tests/faults/assembly_read_slot.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=e2e"
+
+[[fault]]
+name = "last_tick_not_walked"
+patch = "tests/faults/last_tick_not_walked.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "egress_last_word_held"
+patch = "tests/faults/egress_last_word_held.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "event_queue_kept_when_stopped"
+patch = "tests/faults/event_queue_kept_when_stopped.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_served_when_stopped"
+patch = "tests/faults/event_queue_served_when_stopped.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "event_queue_full_ignored"
+patch = "tests/faults/event_queue_full_ignored.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+fails = "bench:run/test=streams"
+
+[[fault]]
+name = "model_any_mix"
+patch = "tests/faults/model_any_mix.patch"
+build = "make square-sources SQUARE=2 GRADE=120"
+command = "make model-cases SQUARE=2 GRADE=120"
+says = "model_placement_mix: FAIL"
+
+# STATUS terms and select
+# These and the faults below patch build/square_v1_sources itself, so make square-sources SQUARE=2 GRADE=120
+# must have run first.
+[[fault]]
+name = "square_v1_status_ticks_dropped"
+patch = "tests/faults/square_v1_status_ticks_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_v1_status_queue_dropped"
+patch = "tests/faults/square_v1_status_queue_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_v1_status_ingress_pin_dropped"
+patch = "tests/faults/square_v1_status_ingress_pin_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_v1_status_ingress_port_dropped"
+patch = "tests/faults/square_v1_status_ingress_port_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_v1_status_sending_read_ahead"
+patch = "tests/faults/square_v1_status_sending_read_ahead.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_v1_status_word_select_memory_load"
+patch = "tests/faults/square_v1_status_word_select_memory_load.patch"
+fails = "bench:run/test=status"
+
+# Access error event and interrupt
+[[fault]]
+name = "square_v1_access_error_decerr_ignored"
+patch = "tests/faults/square_v1_access_error_decerr_ignored.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_v1_access_error_insert_ignored"
+patch = "tests/faults/square_v1_access_error_insert_ignored.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_v1_access_error_okay_sets"
+patch = "tests/faults/square_v1_access_error_okay_sets.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_v1_access_error_irq_dropped"
+patch = "tests/faults/square_v1_access_error_irq_dropped.patch"
+fails = "bench:run/test=access_error"
+
+# IDCODE of other dies
+[[fault]]
+name = "square_v1_release20_idcode"
+patch = "tests/faults/square_v1_release20_idcode.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_v1_release15_idcode"
+patch = "tests/faults/square_v1_release15_idcode.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_v1_other_grade_idcode"
+patch = "tests/faults/square_v1_other_grade_idcode.patch"
+fails = "bench:run/test=access_error"
