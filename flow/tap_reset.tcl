@@ -102,7 +102,7 @@ proc trunk_tree {loads depth} {
   set count [llength $loads]
   set master [[ord::get_db] findMaster [expr {$count <= 8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]]
   set buffer [odb::dbInst_create $block $master tap_reset_tree_$::tree_buffers]
-  set net [odb::dbNet_create $block tap_reset_tree_$::tree_buffers]
+  set net [odb::dbNet_create $block tap_reset_tree_${::tree_buffers}_output]
   incr ::tree_buffers
   set ::tree_depth [expr {max($::tree_depth, $depth)}]
   [$buffer findITerm X] connect $net
@@ -147,7 +147,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$source_x + ($end_x - $source_x) * $stage / $stages}]
   set y [expr {$source_y + ($end_y - $source_y) * $stage / $stages}]
   set buffer [odb::dbInst_create $block $master tap_reset_trunk_$stage]
-  set net [odb::dbNet_create $block tap_reset_trunk_$stage]
+  set net [odb::dbNet_create $block tap_reset_trunk_${stage}_output]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
