@@ -63,6 +63,22 @@ rbs_top-120-square,setup_slack_ns,0.901196
 rbs_top-120-square,synth_cells,31715
 rbs_top-120-square,timed_endpoints,70624
 rbs_top-120-square,wire_length_um,3.18651e+06
+rbs_top-120-square-v1,bench_peak_end_ns,594380
+rbs_top-120-square-v1,bench_peak_start_ns,578381
+rbs_top-120-square-v1,bench_placements_per_kcycle,1000
+rbs_top-120-square-v1,cell_area_um2,826220
+rbs_top-120-square-v1,core_area_um2,3.8741e+06
+rbs_top-120-square-v1,die_area_um2,3.98721e+06
+rbs_top-120-square-v1,excepted_endpoints,2068
+rbs_top-120-square-v1,exceptions,17
+rbs_top-120-square-v1,hold_slack_ns,0.059266
+rbs_top-120-square-v1,max_delays_ns,12
+rbs_top-120-square-v1,period_ns,8.333
+rbs_top-120-square-v1,power_mw,70.9502
+rbs_top-120-square-v1,setup_slack_ns,1.48167
+rbs_top-120-square-v1,synth_cells,31104
+rbs_top-120-square-v1,timed_endpoints,70636
+rbs_top-120-square-v1,wire_length_um,3.26155e+06
 rbs_top-120-status,bench_peak_end_ns,594380
 rbs_top-120-status,bench_peak_start_ns,578381
 rbs_top-120-status,bench_placements_per_kcycle,1000
