@@ -143,6 +143,22 @@ rbs_top-150-spares,setup_slack_ns,0.108594
 rbs_top-150-spares,synth_cells,31020
 rbs_top-150-spares,timed_endpoints,70578
 rbs_top-150-spares,wire_length_um,3.18863e+06
+rbs_top-150-square,bench_peak_end_ns,475409
+rbs_top-150-square,bench_peak_start_ns,462610
+rbs_top-150-square,bench_placements_per_kcycle,1000
+rbs_top-150-square,cell_area_um2,834822
+rbs_top-150-square,core_area_um2,3.8741e+06
+rbs_top-150-square,die_area_um2,3.98721e+06
+rbs_top-150-square,excepted_endpoints,2068
+rbs_top-150-square,exceptions,17
+rbs_top-150-square,hold_slack_ns,0.037914
+rbs_top-150-square,max_delays_ns,9.6
+rbs_top-150-square,period_ns,6.666
+rbs_top-150-square,power_mw,88.8725
+rbs_top-150-square,setup_slack_ns,0.102772
+rbs_top-150-square,synth_cells,31058
+rbs_top-150-square,timed_endpoints,70614
+rbs_top-150-square,wire_length_um,3.19896e+06
 rbs_top-150-status,bench_peak_end_ns,475409
 rbs_top-150-status,bench_peak_start_ns,462610
 rbs_top-150-status,bench_placements_per_kcycle,1000
