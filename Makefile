@@ -670,8 +670,8 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 	$(MAKE) --no-print-directory model-cases FROZEN=0
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early SQUARE=1
 	$(MAKE) --no-print-directory ci-square SQUARE=1
-	$(MAKE) --no-print-directory ci-square SQUARE=2 GRADE=120
-	$(MAKE) --no-print-directory ci-square SQUARE=2 GRADE=150
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=120
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=150
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the

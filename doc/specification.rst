@@ -1902,7 +1902,10 @@ Release 2.1 splits no leaf after the trees. Each island's flip-flop is on its
 clock from placement on, so the tree builder puts it in a leaf and balances
 it with the design's registers, and no design sink moves onto a leaf made
 for an island. On the final layouts the ``clk_core`` spread at the slow
-corner is FIGURE? ns at 120 MHz and FIGURE? ns at 150 MHz.
+corner is 0.262 ns at 120 MHz, against 0.365 ns for release 1.5, and
+0.639 ns at 150 MHz, against 0.641 ns for the 3:2 die's 150 MHz grade, whose
+delay cells ahead of the read clock gates set most of it (clock report,
+runs/024).
 
 Spare flip-flops as clock sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,50 @@ built as a 150 MHz grade and as a square derivative for a second die.
 
 ![Layout of rbs_top](doc/images/rbs_top_120.png)
 
+## Release 2.1
+
+Release 2.1 builds the square derivative in both grades from synthesis on
+release 2.0's die: `rbs_top-120-square-v1` at 120 MHz and
+`rbs_top-150-square` at 150 MHz. Every island's spare flip-flop is a sink
+of its clock tree from placement on, so the tree builder balances it and no
+leaf is split after the tree, and the two islands nearest the configuration
+bridge carry a second spare flip-flop on `clk_cfg`. The TAP's test-mode
+reset is planned at placement as a kept trunk and tree, since `trst_n`
+clears the TAP's data register about 2 mm from its pin. Each die has its
+own `IDCODE`, fixed before synthesis: `0x1B511001` at 120 MHz (version 1 of
+part `0xB511`, because the chains change) and `0x0B512001` at 150 MHz (part
+`0xB512`). At 120 MHz the east mouths of the signal-value channels are held
+to 40% density, which cleared the route stage's gate of two tracks over
+capacity (runs/024). The specification gives the design (Specification of
+rbs_top, Square derivative in two grades), the integration notes what
+changes for the chip, and the pictures are
+`doc/images/rbs_top_square_120_v1.png` and `doc/images/rbs_top_square_150.png`.
+
+`make SQUARE=2 GRADE=120` or `GRADE=150` builds a grade with its views into
+`build/rbs_top_120_square_v1` or `build/rbs_top_150_square`, and
+`make signoff SQUARE=2 GRADE=...` signs it off. `make SQUARE=1` still builds
+release 2.0, and `make` without `SQUARE` release 1.5. RELEASE_RUN_LINE
+
+Against release 2.0 at 120 MHz and release 1.5's 150 MHz grade (runs/022,
+runs/023, runs/024). Setup and hold per mode are the final stage's, on its
+own extraction at the slow and fast corners; the sign-off row gives the
+sign-off command's worst figures.
+
+| Figure | Release 2.0, 120 MHz | Release 2.1, 120 MHz | Release 1.5, 150 MHz (3:2) | Release 2.1, 150 MHz |
+|---|---|---|---|---|
+| Setup at slow: func and mbist; scan shift and capture | +1.359 ns; +0.856 ns | +1.461 ns; +1.733 ns | +0.062 ns; +0.411 ns | +0.083 ns; +0.808 ns |
+| Hold at fast: func and mbist; scan | +0.050 ns; +0.050 ns | +0.049 ns; +0.049 ns | +0.029 ns; +0.029 ns | +0.019 ns; +0.019 ns |
+| Sign-off, worst setup and hold | +0.901 ns, +0.059 ns | +1.482 ns, +0.059 ns | +0.109 ns, +0.042 ns | +0.103 ns, +0.038 ns |
+| `trst_n` recovery at the TAP (scan modes, slow) | +0.856 ns of a 4.0 ns bound | +1.733 ns of 4.0 ns | +0.411 ns of 3.2 ns | +0.808 ns of 3.2 ns |
+| `clk_core` insertion at slow: mean, latest, spread | 1.705, 2.072, 0.515 ns | 2.246, 2.364, 0.262 ns | 1.560, 2.066, 0.641 ns | 1.775, 2.276, 0.639 ns |
+| Port skew | 0.195 ns | PORT_V1 | 0.171 ns | 0.151 ns |
+| Routed wire length | 3,186,513 um | 3,261,550 um | 3,193,290 um | 3,198,962 um |
+| Global-route Metal3 usage, all channels; `u_value0` to `u_value1` | 36.2%; 46.8% | 36.4%; 48.5% | 32.5%; 50.9% | 36.6%; 47.1% |
+| Power at the workload | 71.03 mW | 70.95 mW | 89.96 mW | 88.87 mW |
+| IR drop | 0.253% (3.03 mV) | DROP_V1 | 0.247% (2.97 mV) | 0.302% (3.62 mV) |
+| Placed cells, utilization | 41,232, 56.4% | 40,650, 56.3% | 40,901, 56.5% | 41,513, 56.5% |
+| Flow at 8 threads, synthesis to final database | 339 s | 374 s | 683 s (release layout 383 s, three ECOs 300 s) | 451 s |
+
 ## Release 2.0
 
 Release 2.0 is commit `87f1e6b`; the commits after it add documents and
