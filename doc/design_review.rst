@@ -483,14 +483,14 @@ placement. Its faults follow.
      - The plan rebuilt the 120 MHz square die under release 2.0's selection, sign-off name, build folder and sources. The new build overwrites the netlist and DEF of run 023, so release 2.0 can no longer be rebuilt to them, and the record check holds the new layout to release 2.0's recorded figures. The two grades would also apply their patches to one sources folder, and a build of both at once races on it.
      - serious
      - Each release and grade has its own make selection, sources folder, design file, build folder, sign-off configuration and record rows. ``SQUARE=1`` builds release 2.0 as released, ``SQUARE=2 GRADE=120`` builds ``rbs_top-120-square-v1`` and ``SQUARE=2 GRADE=150`` builds ``rbs_top-150-square``.
-     - Release 2.0 rebuilt from a fresh clone to the netlist and DEF of run 023, and the record check of each configuration
+     - Release 2.0 rebuilt from a fresh clone to the netlist and DEF of run 023, and the record check of each configuration (runs/024)
    * - DR-59
      - The plan kept the TAP registers that ``trst_n`` reaches first beside the pins. In the scan modes ``trst_n`` clears every TAP flop, ``dr_shift`` among them, which the collars pull about 2.2 mm away, so the failing endpoint is not near the pins. The worst, ``u_tap.dr_shift[16]``, used 3.1 ns of its 4.0 ns bound in release 2.0, and the 150 MHz grade's bound is 3.2 ns. Drawing ``dr_shift`` to the pins instead would stretch the paths from the collars to 3 to 3.5 mm.
      - serious
      - The net is planned at placement as a kept trunk of ``buf_8`` from the test-mode selection to a kept tree over the TAP's flops, and judged at placement against 3.2 ns, with the paths from the collars into the TAP against 6.4 ns.
-     - Setup of the scan modes at slow in the sign-off of both square grades, the paths from the collars to the ``tck`` flops in mbist, and ``make tap-paths`` at placement
+     - Setup of the scan modes at slow in the sign-off of both square grades, the paths from the collars to the ``tck`` flops in mbist, and ``make tap-paths`` at placement (runs/024)
    * - DR-60
      - The plan chose the 120 MHz square die's ``IDCODE`` once the layout showed whether its chains changed, but the code is in the RTL that the layout is built from. Its faults would plant only the other grade's code, which differs in the part number, and would not catch a die that answers with release 2.0's code, which differs in the version alone.
      - serious
      - ``0x1B511001`` is fixed before synthesis, because the spare flip-flops and the TAP's reset trunk change the placement and with it the chains. Each grade's faults plant ``0x0B511001``, ``0x1B510001`` and the other grade's code.
-     - The faults check of ``rbs_top-120-square-v1`` and ``rbs_top-150-square``, and MBIST on each routed netlist
+     - The faults check of ``rbs_top-120-square-v1`` and ``rbs_top-150-square``, and MBIST on each routed netlist (runs/024)

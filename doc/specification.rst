@@ -2005,11 +2005,22 @@ The floorplan of release 2.0 was derived at 120 MHz and is kept. It is
 changed for the 150 MHz grade only where that grade's global placement or
 global route shows a cause, judged as the arrangements of release 2.0 were
 (runs/023). The islands follow the same rule and budget in both grades.
+At 150 MHz the global route showed no such cause, and the floorplan is
+release 2.0's unchanged (runs/024).
 
-The grid of release 2.0 dropped 0.253% at 71.0 mW (runs/023), and the 3:2
-die's 150 MHz grade draws 89.9 mW over the peak workload (runs/022). Static
-drop scales with current, so the 150 MHz grade on the square is expected near
-0.253% x 89.9 / 71.0 = 0.32%, against the limit of 1.6%.
+At 120 MHz the route stage's gate stopped on release 2.0's floorplan with
+two vertical gcell edges a track over capacity beside the south-east corner
+of ``u_value1``, at the east mouth of the channel between ``u_value0`` and
+``u_value1``, where the repairs had filled the mouth with logic. The
+floorplan of that grade therefore holds the logic within 80 um east of each
+channel between stacked signal-value macros, and 40 um above and below it,
+to 40% density with partial placement blockages (``MOUTH_DENSITY``). The
+macros, channels and pins are unchanged, and the gate then passed with no
+overflow.
+
+The grid of release 2.0 dropped 0.253% at 71.0 mW (runs/023). The 150 MHz
+grade draws 88.9 mW over the peak workload through the same grid, and its
+static drop is 0.302% (3.62 mV), against the limit of 1.6% (runs/024).
 
 The TAP's reset in the scan modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,3 +70,17 @@ record-square-023,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,
 release-2.0-square,87f1e6b,sign-off (whole; square derivative),0.901,0,0.059,0,0,830480,41232,make signoff SQUARE=1 --release from a fresh clone with the locked files beside it; 48 islands designed in; SIGNOFF PASS with 31 checks; every own check passed; runs/023
 seed-probe-square-023,853954f,simulation,,,,,,,,make seed-probe SQUARE=1: the ten bench tests and seeds 1 to 40 of the random test on the derivative's copies at 8.333 ns; 50 of 50 passed; runs/023
 square-no-leaves-023,469ef8c,global route,1.142,0,,1,,,,ISLAND_LEAVES_SKIP for the 13 islands that got leaves; stopped at the route gate 1 track over; clock report on the tree stage's DEF: clk_core spread at slow 0.628 ns against 1.093 ns with the splits; runs/023
+tap-reset-chain-024,82fc09d,placement,-1.472,,,,,,,make tap-paths on the 150 MHz square's placement with a trunk of 6 buf_8 and the repair's chain below it: trst_n recovery arrives at 4.314 ns against 2.842 ns required; dropped; runs/024
+tap-reset-halved-024,82fc09d,placement,0.074,,,,,,,the same with a kept tree halving the loads (buf_4 and buf_8 6 deep): 2.881 ns against 2.955 ns; dropped; runs/024
+tap-reset-quartered-024,82fc09d,placement,0.751,,,,,,,the same with a kept tree quartering the loads (buf_16 and buf_8 4 deep): 2.194 ns against 2.945 ns at 150 MHz and 2.243 ns at 120 MHz; kept; runs/024
+square-v1-route-gate-024,82fc09d,global route,1.013,0,,2,,,,release 2.1 at 120 MHz on release 2.0's floorplan: stopped at the route gate with 2 vertical gcell edges a track over beside u_value1's south-east corner; runs/024
+square-v1-mouths-024,44968ad,global route,1.185,0,,0,,,,the same with the east mouths of the signal-value channels held to 40% density: no overflow; kept; runs/024
+square-150-route-024,82fc09d,global route,-0.051,0,,0,,,,release 2.1 at 150 MHz on release 2.0's floorplan: no overflow; Metal3 36.6% in all channels; kept; runs/024
+square-v1-plant-tied-024,5c7003c,views,,,,,,,,SPARE_CLOCK_PLANT=tied: island 00's flip-flop left on its tie net; the stage counts followed 49 and the spare map stopped with island 00 offering no flip-flop on clk_core; runs/024
+square-v1-plant-cfg-024,5c7003c,views,,,,,,,,SPARE_CLOCK_PLANT=cfg_core: island 45's second flip-flop on clk_core; the spare map stopped with island 45 offering no flip-flop on clk_cfg; runs/024
+record-square-v1-024,5c7003c,sign-off (whole; square 2.1 at 120 MHz),1.482,0,0.059,0,0,826220,40650,signoff --record of rbs_top-120-square-v1 on a fresh clone's build; SIGNOFF PASS with 30 checks; writes the record; runs/024
+record-square-150-024,5c7003c,sign-off (whole; square 2.1 at 150 MHz),0.103,0,0.038,0,0,834822,41513,signoff --record of rbs_top-150-square on a fresh clone's build; SIGNOFF PASS with 30 checks; writes the record; runs/024
+release-2.1-square-v1,d40e1cd,sign-off (whole; square 2.1 at 120 MHz),1.482,0,0.059,0,0,826220,40650,make signoff SQUARE=2 GRADE=120 --release in the record run's clone after the record commit; SIGNOFF PASS with 31 checks; every own check passed; runs/024
+seed-probe-square-v1-024,44968ad,simulation,,,,,,,,make seed-probe SQUARE=2 GRADE=120: the ten bench tests and seeds 1 to 40 at 8.333 ns; 50 of 50 passed; runs/024
+seed-probe-square-150-024,44968ad,simulation,,,,,,,,make seed-probe SQUARE=2 GRADE=150: the ten bench tests and seeds 1 to 40 at 6.666 ns; 50 of 50 passed; runs/024
+rebuild-releases-024,5c7003c,final,,,,,,,,releases 1.2 to 1.5 of both grades and release 2.0 built again from fresh clones of 5c7003c and 7efdb6d: every netlist and DEF equal to those of runs 019 to 023; runs/024

@@ -7,7 +7,8 @@ frames, a packer merges one signal placement a cycle into 512-bit assembly
 slots, and an E2E unit adds the alive counter and CRC before the frame leaves
 on a 64-bit AXI4-Stream. It is hardened flat in IHP SG13G2 at 120 MHz with
 13 SRAM macros, full scan and MBIST through an IEEE 1149.1 TAP, and also
-built as a 150 MHz grade and as a square derivative for a second die.
+built as a 150 MHz grade and as a square derivative for a second die, now in
+both grades.
 
 ![Layout of rbs_top](doc/images/rbs_top_120.png)
 
@@ -47,11 +48,11 @@ sign-off command's worst figures.
 | Sign-off, worst setup and hold | +0.901 ns, +0.059 ns | +1.482 ns, +0.059 ns | +0.109 ns, +0.042 ns | +0.103 ns, +0.038 ns |
 | `trst_n` recovery at the TAP (scan modes, slow) | +0.856 ns of a 4.0 ns bound | +1.733 ns of 4.0 ns | +0.411 ns of 3.2 ns | +0.808 ns of 3.2 ns |
 | `clk_core` insertion at slow: mean, latest, spread | 1.705, 2.072, 0.515 ns | 2.246, 2.364, 0.262 ns | 1.560, 2.066, 0.641 ns | 1.775, 2.276, 0.639 ns |
-| Port skew | 0.195 ns | PORT_V1 | 0.171 ns | 0.151 ns |
+| Port skew | 0.195 ns | 0.131 ns | 0.171 ns | 0.151 ns |
 | Routed wire length | 3,186,513 um | 3,261,550 um | 3,193,290 um | 3,198,962 um |
 | Global-route Metal3 usage, all channels; `u_value0` to `u_value1` | 36.2%; 46.8% | 36.4%; 48.5% | 32.5%; 50.9% | 36.6%; 47.1% |
 | Power at the workload | 71.03 mW | 70.95 mW | 89.96 mW | 88.87 mW |
-| IR drop | 0.253% (3.03 mV) | DROP_V1 | 0.247% (2.97 mV) | 0.302% (3.62 mV) |
+| IR drop | 0.253% (3.03 mV) | 0.248% (2.98 mV) | 0.247% (2.97 mV) | 0.302% (3.62 mV) |
 | Placed cells, utilization | 41,232, 56.4% | 40,650, 56.3% | 40,901, 56.5% | 41,513, 56.5% |
 | Flow at 8 threads, synthesis to final database | 339 s | 374 s | 683 s (release layout 383 s, three ECOs 300 s) | 451 s |
 
@@ -201,37 +202,38 @@ spare cell islands ringed and numbered; the 150 MHz grade's is
 Slow is 1.08 V and 125 C and fast is 1.32 V and -40 C. Every timing figure
 has 5% OCV and the uncertainties below, on parasitics extracted from the
 routed layout. The figures are those of the release 1.5 layouts, from the
-release runs of commit `1cebfd1` (runs/022), and in the last column those of
-the square derivative, from the release run of commit `87f1e6b` (runs/023). The release 1.4, 1.3 and 1.2
+release runs of commit `1cebfd1` (runs/022), then those of the square
+derivative, from the release run of commit `87f1e6b` (runs/023), and in the
+last two columns those of its two grades in release 2.1 (runs/024). The release 1.4, 1.3 and 1.2
 layouts give the same figures within the differences that runs/022, runs/021
 and runs/020 list, except where a row says otherwise.
 
-| Target | Specification | 120 MHz grade | 150 MHz grade | Square derivative (release 2.0) |
-|---|---|---|---|---|
-| `clk_core` | 120 MHz, or 150 MHz in the second grade, at the slow corner with OCV, hold at fast too | setup +1.468 ns in func and mbist at slow, hold +0.062 ns at fast | setup +0.109 ns at slow, hold +0.042 ns at fast | setup +1.378 ns in func and mbist at slow, hold +0.059 ns at fast |
-| `clk_cfg`, `tck` | twice the `clk_core` period, edge-aligned from the same source; 25 MHz asynchronous | 16.666 ns and 40 ns, met in every mode and corner | 13.332 ns and 40 ns, met in every mode and corner | 16.666 ns and 40 ns, met in every mode and corner |
-| Uncertainty | setup 250 ps, hold 50 ps | applied in every mode | applied in every mode | applied in every mode |
-| Modes | functional, scan shift and capture at 25 MHz on both functional clocks, MBIST at the `clk_core` rate under TAP control | all four met at slow, typical and fast; scan +1.730 ns setup, +0.093 ns hold | all four met; scan +0.466 ns setup, +0.042 ns hold | all four met at slow, typical and fast; scan +0.901 ns setup, +0.059 ns hold |
-| Input and output delay | update stream 3.75 ns, egress 4.2 ns, AXI4-Lite 6.7 ns, TAP 20 ns | met; port skew 0.240 ns | met; port skew 0.171 ns | met; port skew 0.195 ns |
-| Sustained rate | one placement per cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) | 1,000 placements per 1,000 cycles | 1,000 placements per 1,000 cycles |
-| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,040 cells synthesized from the changed RTL (28,721 logic cells), 40,780 placed with the spares | 5 slots; 31,020 synthesized (28,761 logic cells), 40,901 placed | 5 slots; 31,715 cells synthesized from the derivative's RTL (29,255 logic cells), 41,232 placed with the spares |
-| Outline | rectangle near 3:2, at 56% utilization; for the square derivative's die, its slot of 1,998 x 1,998 um in place of 3:2 | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), 56.4% | the same die, 56.5% | the slot of 1,998 x 1,998 um in place of 3:2, for this die only: die 1,997.76 x 1,995.84 um (3,987,209 um2, goal 3,992,100), 56.4% |
-| Edges | updates west, egress east, AXI4-Lite and TAP north | as specified, checked in CI | as specified | as specified, checked in CI; the free north edge lies east of the descriptors |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 |
-| IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.7 mW | 0.247% (2.97 mV) at 89.9 mW | 0.253% (3.03 mV) at 71.0 mW |
-| Supply | six taps per rail from TopMetal2 straps on the north and south edges | six taps per rail on each edge; no TopMetal2 in the block | the same | six taps per rail on each edge; no TopMetal2 in the block |
-| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 to 890 flops (chain 3 takes the fix's two), 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast | the same | 8 chains of 887 to 889 flops, 10 lockup latches; shift passes on the routed netlist, also with delays at slow and fast; the spare flip-flops stay off the chains |
-| SRAM inputs in scan | every stuck-at fault of the nets that drive the SRAM inputs detected or untestable by construction | 1,251 of 1,364 detected, 113 untestable by construction, 0 missed | 1,228 of 1,342 detected, 114 untestable by construction, 0 missed | 1,221 of 1,334 detected, 113 untestable by construction, 0 missed |
-| ECO gates in scan | (the ECO's own gates) | 90 of 90 output faults detected, 26 top-up patterns (release 1.4) | 90 of 90, 26 patterns (release 1.4) | no ECO; the function is in the netlist |
-| Fix cells in scan | every output fault of the fix's spares detected or listed with its reason | 36 faults on the 16 used spares: 34 detected by 7 top-up patterns, 2 (the `IDCODE` multiplexer) detected by the TAP read of the MBIST run | 42 faults on 19 spares: 36 detected by 6 patterns, 6 (the multiplexer and the two clock buffers) by the TAP read and the chain 3 shift | no fix; the function is in the netlist |
-| MBIST | March C- on every macro through the TAP, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles, also with delays at slow and fast | all 13 pass in 5,638 cycles at 150 MHz, also with delays at slow and fast | all 13 pass in 5,638 cycles, also with delays at slow and fast; `IDCODE` `0x0B511001` |
-| Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same | 0 overflow, 0 router and DRC markers, LVS clean |
-| STATUS ECO (release 1.3) | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 (runs/020) | 0, 45, 127; frozen check 6 of 6 (runs/020) | in the RTL |
-| Spare cells (release 1.4) | islands of tied spares in fill within 0.25% of the core area, along the macro channels and on a grid; no logic cell over 360 um from an island (specification, Spare cells) | 41 islands, 574 cells, 8,109 um2; largest distance 335.97 um; 33 islands offer a flip-flop | the same islands; 335.97 um; 16 islands offer a flip-flop | in the base layers: 48 islands (24 in channels, 20 on a 280 um grid, 4 for cover), 672 cells, 9,493 um2 (0.245%); largest distance 309.4 um; 48 islands offer a `clk_core` flip-flop, islands 45 and 39 a `clk_cfg` one, after 12 and 2 leaves were split at islands |
-| Access error fix (release 1.5) | metal and vias only: `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` 0, `nets_rerouted` at most 110; the slack of every unchanged endpoint within 5 ps, power within 0.5% and IR drop unchanged from release 1.4; chains within 8 flops (specification, Access error fix) | 0, 0, 0, 0, 56; frozen check 9 of 9 with base layers and the grid's top layers; power +0.02%, IR drop 2.75 mV as before; 16 spares. Slack not met for single endpoints: each mode's worst slack moved by at most 0.4 ps, but 1,174 endpoint checks lose more than 5 ps, up to about 750 ps at `irq_enable[1:0]/D`, behind the unbuffered branches that the fix added to its source nets (runs/022) | 0, 0, 0, 0, 56; frozen check 9 of 9; power +0.06%, IR drop 2.97 mV as before; 19 spares, two of them clock buffers. Slack not met for single endpoints: worst slack within 0.4 ps, but 2,206 endpoint checks lose more than 5 ps, up to 739 ps at `irq_enable[1:0]/D`, for the same cause | in the RTL |
-| Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 1.1 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.5 ps, power +0.007% | no ECO |
-| Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | 99.85%, 99.83% (release 1.2: 99.71%, 99.66%) | 99.85% of lines, 99.83% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Target | Specification | 120 MHz grade | 150 MHz grade | Square derivative (release 2.0) | Square, release 2.1, 120 MHz | Square, release 2.1, 150 MHz |
+|---|---|---|---|---| --- | --- |
+| `clk_core` | 120 MHz, or 150 MHz in the second grade, at the slow corner with OCV, hold at fast too | setup +1.468 ns in func and mbist at slow, hold +0.062 ns at fast | setup +0.109 ns at slow, hold +0.042 ns at fast | setup +1.378 ns in func and mbist at slow, hold +0.059 ns at fast | setup +1.482 ns in func and mbist at slow, hold +0.059 ns at fast | setup +0.103 ns in func and mbist at slow, hold +0.038 ns at fast |
+| `clk_cfg`, `tck` | twice the `clk_core` period, edge-aligned from the same source; 25 MHz asynchronous | 16.666 ns and 40 ns, met in every mode and corner | 13.332 ns and 40 ns, met in every mode and corner | 16.666 ns and 40 ns, met in every mode and corner | 16.666 ns and 40 ns, met in every mode and corner | 13.332 ns and 40 ns, met in every mode and corner |
+| Uncertainty | setup 250 ps, hold 50 ps | applied in every mode | applied in every mode | applied in every mode | applied in every mode | applied in every mode |
+| Modes | functional, scan shift and capture at 25 MHz on both functional clocks, MBIST at the `clk_core` rate under TAP control | all four met at slow, typical and fast; scan +1.730 ns setup, +0.093 ns hold | all four met; scan +0.466 ns setup, +0.042 ns hold | all four met at slow, typical and fast; scan +0.901 ns setup, +0.059 ns hold | all four met at slow, typical and fast; scan +1.760 ns setup, +0.092 ns hold | all four met at slow, typical and fast; scan +0.827 ns setup, +0.055 ns hold |
+| Input and output delay | update stream 3.75 ns, egress 4.2 ns, AXI4-Lite 6.7 ns, TAP 20 ns | met; port skew 0.240 ns | met; port skew 0.171 ns | met; port skew 0.195 ns | met; port skew 0.131 ns | met; port skew 0.151 ns |
+| Sustained rate | one placement per cycle | 1,000 placements per 1,000 cycles (bench run `test=workload`) | 1,000 placements per 1,000 cycles | 1,000 placements per 1,000 cycles | 1,000 placements per 1,000 cycles | 1,000 placements per 1,000 cycles |
+| Size | 32,000 cells; assembly slots planned 4, accepted 3 to 6 | 5 slots; 31,040 cells synthesized from the changed RTL (28,721 logic cells), 40,780 placed with the spares | 5 slots; 31,020 synthesized (28,761 logic cells), 40,901 placed | 5 slots; 31,715 cells synthesized from the derivative's RTL, sign-off's count without the 13 macros (31,728 in the synthesis log; 29,255 logic cells), 41,232 placed with the spares | 5 slots; 31,104 cells synthesized from the grade's RTL, counted as for release 2.0 (28,770 logic cells), 40,650 placed with the spares | 5 slots; 31,058 synthesized (28,936 logic cells), 41,513 placed with the spares |
+| Outline | rectangle near 3:2, at 56% utilization; for the square derivative's die, its slot of 1,998 x 1,998 um in place of 3:2 | die 2,427.84 x 1,644.30 um (3,992,097 um2, goal 3,992,100), 56.4% | the same die, 56.5% | the slot of 1,998 x 1,998 um in place of 3:2, for this die only: die 1,997.76 x 1,995.84 um (3,987,209 um2, goal 3,992,100), 56.4% | the slot: die 1,997.76 x 1,995.84 um (3,987,209 um2, goal 3,992,100), 56.3% | the same die, 56.5% |
+| Edges | updates west, egress east, AXI4-Lite and TAP north | as specified, checked in CI | as specified | as specified, checked in CI; the free north edge lies east of the descriptors | as release 2.0, checked in CI | as release 2.0, checked in CI |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 | signals on Metal2 to Metal5 |
+| IR drop | under 2% per rail at 1.25 times the peak workload's power, which the sign-off limit states as 1.6% at the workload's own power | 0.229% (2.75 mV) at 70.7 mW | 0.247% (2.97 mV) at 89.9 mW | 0.253% (3.03 mV) at 71.0 mW | 0.248% (2.98 mV) at 71.0 mW | 0.302% (3.62 mV) at 88.9 mW |
+| Supply | six taps per rail from TopMetal2 straps on the north and south edges | six taps per rail on each edge; no TopMetal2 in the block | the same | six taps per rail on each edge; no TopMetal2 in the block | six taps per rail on each edge; no TopMetal2 in the block | the same |
+| Scan | 8 chains ordered by placement, within 8 flops, a lockup latch wherever a chain crosses between clock trees | 8 chains of 887 to 890 flops (chain 3 takes the fix's two), 4 lockup latches; shift passes on the routed netlist, also with delays at slow and fast | the same | 8 chains of 887 to 889 flops, 10 lockup latches; shift passes on the routed netlist, also with delays at slow and fast; the spare flip-flops stay off the chains | 8 chains of 888 to 889 flops, 10 lockup latches; shift passes on the routed netlist, also with delays at slow and fast; the spare flip-flops stay off the chains | 8 chains of 888 to 889 flops, 7 lockup latches; the same checks |
+| SRAM inputs in scan | every stuck-at fault of the nets that drive the SRAM inputs detected or untestable by construction | 1,251 of 1,364 detected, 113 untestable by construction, 0 missed | 1,228 of 1,342 detected, 114 untestable by construction, 0 missed | 1,221 of 1,334 detected, 113 untestable by construction, 0 missed | 1,263 of 1,376 detected, 113 untestable by construction, 0 missed | 1,259 of 1,372 detected, 113 untestable by construction, 0 missed |
+| ECO gates in scan | (the ECO's own gates) | 90 of 90 output faults detected, 26 top-up patterns (release 1.4) | 90 of 90, 26 patterns (release 1.4) | no ECO; the function is in the netlist | no ECO | no ECO |
+| Fix cells in scan | every output fault of the fix's spares detected or listed with its reason | 36 faults on the 16 used spares: 34 detected by 7 top-up patterns, 2 (the `IDCODE` multiplexer) detected by the TAP read of the MBIST run | 42 faults on 19 spares: 36 detected by 6 patterns, 6 (the multiplexer and the two clock buffers) by the TAP read and the chain 3 shift | no fix; the function is in the netlist | no fix; the function is in the netlist | no fix |
+| MBIST | March C- on every macro through the TAP, within 8,000 core cycles, passing on the routed netlist | all 13 pass in 5,638 cycles, also with delays at slow and fast | all 13 pass in 5,638 cycles at 150 MHz, also with delays at slow and fast | all 13 pass in 5,638 cycles, also with delays at slow and fast; `IDCODE` `0x0B511001` | all 13 pass in 5,638 cycles, also with delays at slow and fast; `IDCODE` `0x1B511001` | all 13 pass in 5,638 cycles at 150 MHz, also with delays; `IDCODE` `0x0B512001` |
+| Routing | no overflow, no violation, DRC and LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same | 0 overflow, 0 router and DRC markers, LVS clean | 0 overflow, 0 router and DRC markers, LVS clean | the same |
+| STATUS ECO (release 1.3) | `cells_moved` 0, `cells_added` at most 55, `nets_rerouted` at most 162 (specification, STATUS work bits) | 0, 45, 128; frozen check 6 of 6 (runs/020) | 0, 45, 127; frozen check 6 of 6 (runs/020) | in the RTL | in the RTL | in the RTL |
+| Spare cells (release 1.4) | islands of tied spares in fill within 0.25% of the core area, along the macro channels and on a grid; no logic cell over 360 um from an island (specification, Spare cells) | 41 islands, 574 cells, 8,109 um2; largest distance 335.97 um; 33 islands offer a flip-flop | the same islands; 335.97 um; 16 islands offer a flip-flop | in the base layers: 48 islands (24 in channels, 20 on a 280 um grid, 4 for cover), 672 cells, 9,493 um2 (0.245%); largest distance 309.4 um; 48 islands offer a `clk_core` flip-flop, islands 45 and 39 a `clk_cfg` one, after 12 and 2 leaves were split at islands | in the base layers: 48 islands (24 in channels, 20 on the grid, 4 for cover) and two `clk_cfg` flip-flops, 674 cells, 9,631 um2 (0.249%); largest distance 314.0 um; every island's flip-flop a sink of an ungated `clk_core` leaf, islands 45 and 39 a second on `clk_cfg`, no leaf split | 48 islands (24, 19 and 5) and two `clk_cfg` flip-flops, 674 cells, 9,631 um2; largest distance 308.7 um; the same clocking |
+| Access error fix (release 1.5) | metal and vias only: `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` 0, `nets_rerouted` at most 110; the slack of every unchanged endpoint within 5 ps, power within 0.5% and IR drop unchanged from release 1.4; chains within 8 flops (specification, Access error fix) | 0, 0, 0, 0, 56; frozen check 9 of 9 with base layers and the grid's top layers; power +0.02%, IR drop 2.75 mV as before; 16 spares. Slack not met for single endpoints: each mode's worst slack moved by at most 0.4 ps, but 1,174 endpoint checks lose more than 5 ps, up to about 750 ps at `irq_enable[1:0]/D`, behind the unbuffered branches that the fix added to its source nets (runs/022) | 0, 0, 0, 0, 56; frozen check 9 of 9; power +0.06%, IR drop 2.97 mV as before; 19 spares, two of them clock buffers. Slack not met for single endpoints: worst slack within 0.4 ps, but 2,206 endpoint checks lose more than 5 ps, up to 739 ps at `irq_enable[1:0]/D`, for the same cause | in the RTL | in the RTL | in the RTL |
+| Spare cell ECO | `cells_moved` 0, `cells_removed` 0, `cells_added` at most 574, `nets_rerouted` at most 328; worst slack of every mode and corner within 5 ps and power within 0.5% of release 1.3 | 0, 0, 574, 263; frozen check 8 of 8; slack within 1.1 ps, power +0.008% | 0, 0, 574, 254; frozen check 8 of 8; slack within 0.5 ps, power +0.007% | no ECO | no ECO | no ECO |
+| Coverage | 90% of lines and of branches | 99.85% of lines, 99.83% of branches | 99.85%, 99.83% (release 1.2: 99.71%, 99.66%) | 99.85% of lines, 99.83% of branches | 99.85% of lines, 99.83% of branches | 99.85% of lines, 99.83% of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
 The sign-off command's equivalence and RTL checks are the project's proof
 that the routed netlist equals the synthesized netlist and the RTL, in the
@@ -247,7 +249,10 @@ cell layouts in release 1.4 (runs/021) and the access error fix in release
 1.5 (runs/022), each from a fresh clone under the release bars, with every
 own check passing and `signoff/pending` empty. The fix procedure of the
 integration notes has now been used on both grades' layouts. The square
-derivative is signed off in release 2.0 (runs/023), with the same checks.
+derivative is signed off in release 2.0 (runs/023), and in both grades in
+release 2.1 (runs/024), with the same checks. Releases 1.2 to 2.0 build
+again to their released netlists and DEFs from commit `5c7003c`, which holds
+every script change of release 2.1 (runs/024).
 
 Open, and listed:
 
@@ -282,7 +287,19 @@ Open, and listed:
   (120 MHz) and 20 (150 MHz) changed nets are longer than 200 um against
   three `buf_8` cells. No limit is broken and every path still meets timing
   (runs/022; specification, Access error fix).
-- In the square derivative, 12 `clk_core` leaves were split at islands
+- In release 2.1 at 120 MHz the tree stage hung the clock buffer of
+  `u_layout0` on the port net `clk_core` itself, whose arrival came nearest
+  the SRAM's lead of 0.8 ns. The port net then runs to the south-west corner
+  with 0.42 pF, and every `clk_core` insertion delay rises by about 0.2 ns:
+  the mean at slow is 2.246 ns against 1.705 ns in release 2.0, and
+  `clk_cfg` needs 34 delay cells at its root to follow. The spread, 0.262 ns,
+  and every target are met (runs/024).
+- The channel mouth screens are used at 120 MHz only, where the route
+  stage's gate stopped without them; the 150 MHz grade's route showed no
+  cause (runs/024).
+- The island budget of release 2.1 is spent: 48 islands and two `clk_cfg`
+  flip-flops take 9,631 of 9,685 um2.
+- In release 2.0 (not 2.1), 12 `clk_core` leaves were split at islands
   whose nearest ungated leaf lay 97 to 455 um away, so the sinks that moved
   to the new leaves hang on long clock wires from the islands. Every mode
   closes, but the spread of `clk_core` insertion delay at slow grew from
@@ -310,9 +327,11 @@ make ci
 design, bench, coverage and mutant checks of the release configuration, the
 benches of the STATUS ECO's and the access error fix's configurations on
 their changed copies (which fail if a patch of `eco/status` or
-`eco/access_error` does not apply), the square derivative's bench on its own
-copies, the model's placement-mix case on both models, and for both the 3:2
-floorplan and the square derivative's the flow through global placement with
+`eco/access_error` does not apply), the benches of the square derivative's
+release 2.0 and of both release 2.1 grades on their own copies, the model's
+placement-mix case on both models, and for the 3:2 floorplan, the square
+derivative of release 2.0 and both grades of release 2.1 the flow through
+global placement with
 its placed-design check and its floorplan and scan targets, the equivalence
 of the placed netlist (with the spare cell islands in the derivative) with
 the RTL, and the sign-off command's early run on the placed layout.
@@ -329,8 +348,10 @@ marked and the MBIST and scan results of the routed netlist. With
 `build/rbs_top_GRADE/spares`, with `SPARES=0` on the STATUS ECO's layout in
 `build/rbs_top_GRADE/status`, and with `FROZEN=1` on the release layout in
 `build/rbs_top_GRADE`.
-With `SQUARE=1` they work on the square derivative in
-`build/rbs_top_120_square`. `make seed-probe` runs every bench test and seeds
+With `SQUARE=1` they work on the square derivative of release 2.0 in
+`build/rbs_top_120_square`, and with `SQUARE=2` on release 2.1 in
+`build/rbs_top_120_square_v1` or, with `GRADE=150`, `build/rbs_top_150_square`.
+A full `make ci` took 22 minutes on commit `7efdb6d` beside two sign-off runs. `make seed-probe` runs every bench test and seeds
 1 to 40 of the random test at the grade's period.
 
 ## Tools
