@@ -212,8 +212,9 @@ the locked files and built stage by stage with 8 threads, both grades side
 by side. The record was then written in a run of its own on each clone's
 build (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS with 30 checks,
 record not compared), and committed. Each clone then took the record commit
-(``git pull``, which changes ``runs/signoff.csv`` alone, so no stage ran
-again) and ran ``make signoff SIGNOFF_FLAGS=--release``.
+(``git pull``; the commits after ``5c7003c`` change records, documents and
+the ``ci`` target, so no stage ran again) and ran ``make signoff
+SIGNOFF_FLAGS=--release``.
 
 .. list-table:: Wall time of each step, in seconds, beside the other grade's run
    :header-rows: 1
@@ -234,8 +235,8 @@ again) and ran ``make signoff SIGNOFF_FLAGS=--release``.
      - 4,510
      - 4,822
    * - release run
-     - REL_TIME_V1
-     - REL_TIME_150
+     - 3,863 (at ``d40e1cd``)
+     - 3,866 (at ``7efdb6d``)
 
 Sign-off of the 120 MHz grade::
 
@@ -255,7 +256,19 @@ Sign-off of the 120 MHz grade::
 
 Sign-off of the 150 MHz grade::
 
-   SIGNOFF_150_LINES
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  bench        17 of 17 items passed, 622 s
+   PASS  coverage     3 of 3 items passed, 646 s
+   PASS  slack        84 of 84 items passed, 784 s
+   PASS  ir           2 of 2 items passed, 1452 s
+   PASS  lvs          14 of 14 items passed, 1562 s
+   PASS  mutants      2 of 2 items passed, 1648 s
+   PASS  drc          3 of 3 items passed, 1674 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       23 of 23 items passed, 776 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rbs_top-150-square: 31 passed; not applicable: frozen, rebuilt, levels
 
 Both configurations passed every check under the release bars, their
 faults (23 of 23 each, the three ``IDCODE`` faults among them) and their
@@ -353,12 +366,38 @@ plan the 150 MHz grade would have kept about 0.1 ns.
 
 Own checks of the release runs (``own_checks.log``)::
 
-   OWN_CHECKS_LINES
+   120 MHz
+   own-checks: xprop passed in 1 s
+   own-checks: scan passed in 3 s
+   capture:   all         1263    96    17     0
+   capture: 1263 of 1376 faults detected, 36 patterns, 63.2 minutes
+   own-checks: scan-capture passed in 3791 s
+   mbist: IDCODE 1b511001
+   own-checks: mbist passed in 53 s
+   clock: utilization 56.3% against 56% +- 3 points: pass
+   own-checks: clock-report passed in 6 s
+   own-checks: topmetal2 passed in 4 s
+
+   150 MHz
+   own-checks: xprop passed in 1 s
+   own-checks: scan passed in 4 s
+   capture:   all         1259    96    17     0
+   capture: 1259 of 1372 faults detected, 36 patterns, 63.3 minutes
+   own-checks: scan-capture passed in 3797 s
+   mbist: IDCODE 0b512001
+   own-checks: mbist passed in 51 s
+   clock: utilization 56.5% against 56% +- 3 points: pass
+   own-checks: clock-report passed in 5 s
+   own-checks: topmetal2 passed in 3 s
 
 Every check passed in both grades: the scan shift through 8 chains without
 delays and with those of both corners, with 0 timing check violations; the
 SRAM-input capture with 0 missed; MBIST of 13 macros in 5,638 cycles, also
-with delays, reading ``IDCODE`` ``0b511001`` at 120 MHz... IDCODE_LINE
+with delays, reading ``IDCODE`` ``1b511001`` at 120 MHz and ``0b512001`` at
+150 MHz before the March in all four runs of each grade; the x-propagation
+check; the clock report with utilization; and TopMetal2 spacing. The capture
+columns are detected, untestable as a tied value, untestable as an enable
+held in test mode, and missed.
 
 Rebuilds of the earlier releases
 --------------------------------

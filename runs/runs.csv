@@ -84,3 +84,4 @@ release-2.1-square-v1,d40e1cd,sign-off (whole; square 2.1 at 120 MHz),1.482,0,0.
 seed-probe-square-v1-024,44968ad,simulation,,,,,,,,make seed-probe SQUARE=2 GRADE=120: the ten bench tests and seeds 1 to 40 at 8.333 ns; 50 of 50 passed; runs/024
 seed-probe-square-150-024,44968ad,simulation,,,,,,,,make seed-probe SQUARE=2 GRADE=150: the ten bench tests and seeds 1 to 40 at 6.666 ns; 50 of 50 passed; runs/024
 rebuild-releases-024,5c7003c,final,,,,,,,,releases 1.2 to 1.5 of both grades and release 2.0 built again from fresh clones of 5c7003c and 7efdb6d: every netlist and DEF equal to those of runs 019 to 023; runs/024
+release-2.1-square-150,7efdb6d,sign-off (whole; square 2.1 at 150 MHz),0.103,0,0.038,0,0,834822,41513,make signoff SQUARE=2 GRADE=150 --release in the record run's clone after the record commit; SIGNOFF PASS with 31 checks; every own check passed; runs/024

@@ -34,7 +34,10 @@ changes for the chip, and the pictures are
 `make SQUARE=2 GRADE=120` or `GRADE=150` builds a grade with its views into
 `build/rbs_top_120_square_v1` or `build/rbs_top_150_square`, and
 `make signoff SQUARE=2 GRADE=...` signs it off. `make SQUARE=1` still builds
-release 2.0, and `make` without `SQUARE` release 1.5. RELEASE_RUN_LINE
+release 2.0, and `make` without `SQUARE` release 1.5. The release runs (runs/024) built each grade from a fresh clone of `5c7003c`
+with an empty `build/` beside the locked files and gave SIGNOFF PASS under the
+release bars, with every own check passing, and releases 1.2 to 2.0 built
+again to their released netlists and DEFs.
 
 Against release 2.0 at 120 MHz and release 1.5's 150 MHz grade (runs/022,
 runs/023, runs/024). Setup and hold per mode are the final stage's, on its
