@@ -14,7 +14,9 @@ both grades.
 
 ## Release 2.1
 
-Release 2.1 builds the square derivative in both grades from synthesis on
+Release 2.1 is commit `5c7003c` for both layouts; the commits after it add
+the sign-off records, documents and the CI steps. It builds the square
+derivative in both grades from synthesis on
 release 2.0's die: `rbs_top-120-square-v1` at 120 MHz and
 `rbs_top-150-square` at 150 MHz. Every island's spare flip-flop is a sink
 of its clock tree from placement on, so the tree builder balances it and no
@@ -39,10 +41,10 @@ with an empty `build/` beside the locked files and gave SIGNOFF PASS under the
 release bars, with every own check passing, and releases 1.2 to 2.0 built
 again to their released netlists and DEFs.
 
-Against release 2.0 at 120 MHz and release 1.5's 150 MHz grade (runs/022,
-runs/023, runs/024). Setup and hold per mode are the final stage's, on its
-own extraction at the slow and fast corners; the sign-off row gives the
-sign-off command's worst figures.
+Setup and hold per mode in the table below are the final stage's, on its
+own extraction at the slow and fast corners, and the sign-off row gives the
+sign-off command's worst figures. Against release 2.0 at 120 MHz and release
+1.5's 150 MHz grade (runs/022, runs/023, runs/024):
 
 | Figure | Release 2.0, 120 MHz | Release 2.1, 120 MHz | Release 1.5, 150 MHz (3:2) | Release 2.1, 150 MHz |
 |---|---|---|---|---|
