@@ -416,6 +416,11 @@ Not run, and open
   the final databases it read less slack than the final stage's extraction
   (0.386 against 0.808 ns at 150 MHz), so only its placement figures are
   used, to compare plans.
+- The planted map failures ran on the 120 MHz grade alone; the 150 MHz
+  grade uses the same island stage and map.
+- At most two sign-offs ran side by side. The folders of earlier plants and
+  rebuilds were removed while the record runs ended, which left 59 GB free
+  for the release runs.
 - The 120 MHz grade's SRAM clock buffer on the port net, above.
 - The island budget is spent: 9,631 of 9,685 um2.
 - The channel mouth screens are used at 120 MHz alone.
