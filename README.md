@@ -356,7 +356,7 @@ marked and the MBIST and scan results of the routed netlist. With
 With `SQUARE=1` they work on the square derivative of release 2.0 in
 `build/rbs_top_120_square`, and with `SQUARE=2` on release 2.1 in
 `build/rbs_top_120_square_v1` or, with `GRADE=150`, `build/rbs_top_150_square`.
-A full `make ci` took 22 minutes on commit `7efdb6d` beside two sign-off runs. `make seed-probe` runs every bench test and seeds
+A full `make ci` took 11 minutes on commit `be368ed`. `make seed-probe` runs every bench test and seeds
 1 to 40 of the random test at the grade's period.
 
 ## Tools
