@@ -131,9 +131,8 @@ The islands cost little timing. Before them the same floorplan closed at
 +1.359 ns and +0.050 ns (func, slow and fast).
 
 The project's equivalence script proved a placed netlist with islands equal
-to the derivative's RTL with ``scan_en`` at 0 on its first try (``eqcheck:
-netlist equals the RTL with scan_en at 0``), so ``make equivalence SQUARE=1``
-compares the placed netlist as it is.
+to the derivative's RTL with ``scan_en`` at 0 on its first try, so
+``make equivalence SQUARE=1`` compares the placed netlist as it is.
 
 Floorplan targets
 -----------------
