@@ -1575,7 +1575,8 @@ parameter. Synthesis counts 31,728 cells with the 13 macros, against 31,218
 for release 1.5's RTL by the same script, and 29,255 cells without buffers,
 ties and macros (28,887 for release 1.5). The sign-off's ``synth_cells``
 counts standard cells without the macros and gives 31,715 for the same
-netlist, which is the figure of the README's results table.
+netlist, which is the figure of the results table in Release notes of
+rbs_top (Targets and results).
 
 Outline
 ~~~~~~~
