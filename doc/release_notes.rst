@@ -288,7 +288,7 @@ sign-off command's worst figures.
      - 0.151 ns
    * - Routed wire length
      - 3,186,513 um
-     - 3,261,550 um
+     - 3,261,555 um
      - 3,193,290 um
      - 3,198,962 um
    * - Global-route Metal3 usage, all channels; ``u_value0`` to ``u_value1``
