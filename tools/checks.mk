@@ -19,6 +19,16 @@ xprop:
 
 .PHONY: xprop
 
+# Directed probe of the stated timing figures; FROZEN=1 runs it on the released RTL
+figures:
+	@echo "figures: timing figures of $(RTL_DIR), clk_core $(CORE_PERIOD) ns"
+	@mkdir -p $(BUILD)
+	timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) -DFUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) \
+	  tests/figures/rbs_figures_tb.sv --top rbs_figures_tb +period_ns=$(CORE_PERIOD) 2>&1 | tee $(BUILD)/figures.log
+	@grep -q '^figures: PASS$$' $(BUILD)/figures.log || { echo "figures: FAIL"; exit 1; }
+
+.PHONY: figures
+
 # Scan shift through every chain of the stitched netlist
 SCAN_NETLIST ?= $(OUT)/place/place.v
 SCAN_CHAINS ?= $(OUT)/place/scan_chains.rpt
