@@ -508,6 +508,103 @@ Where two requests meet on one address or resource, the outcome is:
 
 AXI4-Lite transactions are done one at a time.
 
+Timing seen at the ports
+------------------------
+
+The figures below count ``clk_core`` rising edges from a reference edge
+that you can see at the ports. They are the same in both grades.
+
+* H is the ``clk_cfg`` edge at which the later of ``AW`` and ``W`` is taken,
+  or ``AR`` for a read, while no other access is in progress or waiting.
+* S is the first ``clk_core`` edge at which ``rst_core_n`` is sampled high
+  after a core reset. The scheduler is in phase A when S is also a
+  ``clk_cfg`` edge, and in phase B otherwise. MBIST does not change it.
+* t is the first ``clk_core`` edge at which ``tick`` is sampled high.
+* The packer reads placement ``k`` of a frame at edge R\ :sub:`k` and that
+  placement's signal at R\ :sub:`k` + 3. A frame with a count of 0 reads no
+  entry, and its payload is cleared as if its first entry were read at
+  R\ :sub:`0`.
+* A memory write at edge n is taken by the memory at that edge. An output
+  that rises at edge n is loaded at n, so you see it high at the next edge
+  of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Reference
+     - Value
+   * - Placement write
+     - H
+     - Written at H + 7. Placement reads up to H + 6 return the old entry, and from H + 8 on the new one.
+   * - Configuration access to a placement, read or write
+     - H
+     - The packer reads no placement at H + 7
+   * - Signal value write, strobe ``1111``
+     - H
+     - Written at H + 8. Signal reads up to H + 7 return the old value, and from H + 8 on the new one.
+   * - Signal value write, partial strobe
+     - H
+     - Written at the first edge from H + 8 on at which the packer does not read that signal, so at H + 9 after one colliding read. Reads before the write return the old value, and reads after it the new one.
+   * - ``s_upd_tready`` during a signal value access
+     - H
+     - Low at H + 7 for a read or a whole-word write, and for a partial write also at H + 8 and at each edge that it waits
+   * - Update taken at edge A
+     - A
+     - Written at A + 2, or A + 3 when a configuration access holds the signal memory at A + 2. Signal reads from the write on return it.
+   * - Descriptor commit (high word)
+     - H, S
+     - Written at W = H + 7 in phase A and H + 8 in phase B. Descriptor reads up to W − 2 return the old descriptor, and from W + 2 on the new one.
+   * - Descriptor commit while the scheduler serves the frame (its descriptor read at W − 2)
+     - H, S
+     - Written one edge after the scheduler writes the frame back, at W + 2, and two edges later for each further service of the frame in a row
+   * - Wheel head or link write
+     - H, S
+     - Written at H + 7 in phase A and H + 8 in phase B
+   * - Response of a register access
+     - H
+     - ``BVALID`` or ``RVALID`` rises at H + 8
+   * - ``irq`` after a write of ``IRQ_ENABLE`` or ``EVENTS``
+     - H
+     - Rises or falls at H + 8, with ``BVALID``
+   * - ``irq`` for a tick overrun
+     - t of the tick that overflows
+     - Rises at the first ``clk_cfg`` edge from t + 5 on
+   * - ``irq`` for the walk limit, on a walk of frames that are not sent
+     - R\ :sub:`0` of the walk's slot
+     - Rises at the first ``clk_cfg`` edge from R\ :sub:`0` + 1,020 on
+   * - ``irq`` for an access error refused by the check or answered with ``DECERR`` (from release 1.5)
+     - H
+     - Rises at H + 8, with ``BVALID`` or ``RVALID``
+   * - ``irq`` for an ``INSERT`` refused by the scheduler (from release 1.5)
+     - H, S
+     - Rises at H + 12 in phase A and H + 14 in phase B, while ``BVALID`` rises at H + 14
+   * - First placement read of the first frame of a walked slot, quiet engine
+     - t, S
+     - R\ :sub:`0` = t + 17 when t − S is odd, and t + 18 when it is even
+   * - Descriptor read of that frame, quiet engine
+     - R\ :sub:`0`
+     - R\ :sub:`0` − 7
+   * - Header beat of that frame, quiet engine, ``m_egr_tready`` high
+     - R\ :sub:`0`
+     - ``m_egr_tvalid`` rises at R\ :sub:`0` + max(P, 1) + L + 15, with P the frame's count and L its payload beats
+
+The packer reads the placements of a frame at consecutive edges. It stops
+between two of them only for a configuration access to the layout memory,
+at the one edge in the table. An update, a colliding signal write, egress
+back-pressure or the next frame never holds it within a frame. The first
+read of a frame waits for the frame job, an assembly slot, room in the
+egress buffer and the E2E unit.
+
+The engine is quiet when the scheduler holds no pending tick, walk or frame
+job, no trigger is queued, no frame is in the packer, the E2E unit or the
+egress path, and no configuration access is in progress. Under load, the
+latency from a tick to the first placement read has no upper bound, because
+the walks ahead and back-pressure on the egress stream hold the packer. A
+random run recorded in runs/018 cleared ``run`` 57 cycles after a tick that a
+walk slowed by egress back-pressure had not yet taken, against 17 or 18
+cycles on a quiet engine.
+
 Resets
 ------
 

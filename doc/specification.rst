@@ -320,6 +320,99 @@ While the flag is set, both ends of every toggle are held at 0, the ready
 outputs are low, and an accepted access ends with ``SLVERR``. The bridge
 finishes a request that it has already taken and never answers it.
 
+Write, interrupt and walk timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clocks are edge-aligned and the slave takes one access at a time, so
+every step of a configuration access falls on a fixed clk_core edge. Count
+the edges from the clk_cfg edge at which the slave takes the later of ``AW``
+and ``W`` (or ``AR``), edge 0. The slave starts the access and toggles the
+request at the next clk_cfg edge, edge 2. The bridge registers the toggle at
+edge 3, takes the request at edge 4, checks it in the next cycle and raises
+the request of the memory's owner at edge 5. Each owner then serves it as
+follows.
+
+* The packer gives the layout port to the access in the cycle after edge 5
+  instead of issuing a placement, so the macro takes the access at edge 7 and
+  the packer reads no placement at that edge. A read at edge 6 or earlier
+  returns the old entry, and a read at edge 8 or later the new one. A read
+  of a layout word stalls the packer in the same way.
+* The update ingress plans its port slot in the cycle after edge 5 and loads
+  the port stage at edge 7, so port A writes the signal at edge 8. A packer
+  read of that word at edge 8 takes the written word by forwarding, and
+  ``s_upd_tready`` is low at edge 7. A partial write is not forwarded. When
+  the packer reads its word at the edge of the write, the port stage keeps
+  the write for the next edge, so each consecutive read of that word delays
+  it by one edge and takes the old value. ``s_upd_tready`` is then also low
+  at edge 8 and at each edge that the write waits.
+* The scheduler takes a request only in its choice cycles, which are every
+  other cycle, and uses the memory at the end of the next cycle. Its phase is
+  set when the core reset is released. The choice cycles begin three edges
+  after the first edge that samples ``rst_core_n`` high, and every second
+  edge after that. If that edge is a clk_cfg edge, the cycle after edge 5 is
+  a choice cycle and the descriptor, head or link is written at edge 7,
+  otherwise at edge 8. A commit is not chosen while the scheduler holds a
+  read of the same descriptor that it has not yet written back. The frame's
+  write-back comes three edges after its read, and the commit follows the
+  write-back by one edge. The scheduler reads descriptors only at edges of
+  the commit's parity, so a read two edges before the commit returns the old
+  descriptor and a read two edges after it the new one.
+
+An update taken at the pin at edge A is written and forwarded at edge A + 2,
+or one edge later when a configuration access holds the port at that edge.
+
+``EVENTS`` is kept in the bridge. When an event sets its bit at edge E, the
+bridge's interrupt flag follows at E + 1, and the slave registers ``irq`` at
+the first clk_cfg edge from E + 2 on.
+
+* A tick is taken through two flops and an edge detector. When a tick whose
+  first sampling edge is t overflows the pending count, the scheduler flags
+  it at t + 2, bit 0 is set at t + 3 and ``irq`` rises at the first clk_cfg
+  edge from t + 5 on.
+* The bridge sets bit 2 of an access error at the end of the check cycle,
+  edge 5, and answers at the same edge, so ``irq`` rises at edge 8 together
+  with ``BVALID`` or ``RVALID``. An
+  ``INSERT`` that the scheduler refuses is answered later. The scheduler
+  takes it in its first choice cycle and answers three edges after reading
+  the descriptor, so the bridge sets bit 2 at edge 10 (choice cycle after
+  edge 5) or 11. ``irq`` rises at edge 12 or 14, and ``BVALID`` at edge 14 in
+  both cases.
+* A write of ``IRQ_ENABLE`` or ``EVENTS`` takes effect in the check cycle,
+  so ``irq`` follows it at edge 8.
+
+A tick first sampled at edge t counts as pending at edge t + 2. On a quiet
+engine the scheduler picks the walk in its first choice cycle C from t + 2
+on, so C is t + 2 or t + 3, and reads the slot's head at C + 5. It picks
+the first frame as soon as the head read data is at hand, reads its
+descriptor and link at C + 8, and hands the frame job to the packer at
+C + 11. The packer moves the job into its buffer and then into its current
+frame at the next two edges and issues the first placement, which the layout
+memory reads at C + 15, that is t + 17 or t + 18. A walk whose frames are not
+sent visits a frame every two cycles, so the scheduler flags the walk limit
+of a 512-frame walk at C + 1032, bit 1 is set at C + 1033 and ``irq`` rises at
+the first clk_cfg edge from C + 1035 on.
+
+The last placement of a frame, read at edge R, merges at R + 7, and the E2E
+unit starts the frame in the next cycle. It reads the L payload beats and
+then the header, one a cycle, and writes each to the egress buffer four
+cycles after its read, so the header's write commits the frame at R + L + 11.
+The egress unit reads the header back and presents it five cycles later, at
+R + L + 16, when the stream is idle and ``m_egr_tready`` is high. From the
+tick this is t + 17 or t + 18, plus ``max(P, 1) - 1`` for the frame's other
+placements, plus L + 16.
+
+Nothing but a configuration access to the layout memory stops a frame once
+its first placement has issued, because every check is made at admission
+and nothing after the issue stage waits. A collision on the signal memory
+delays the configuration write, not the packer. The first placement of a
+frame waits for the job, the assembly slot, room in the egress buffer and
+in the E2E unit's frame queue. Under load these hold it for as long as the
+walks ahead of it and the egress stream take, with no upper bound.
+
+The directed probe ``make figures`` confirmed every figure of this section
+on the release RTL, and the access error figures on the release 1.5 copies,
+at the periods of both grades.
+
 Memories
 --------
 
