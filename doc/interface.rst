@@ -551,7 +551,7 @@ that you can see at the ports. They are the same in both grades.
      - Low at H + 7 for a read or a whole-word write, and for a partial write also at H + 8 and at each edge that it waits
    * - Update taken at edge A
      - A
-     - Written at A + 2, or A + 3 when a configuration access holds the signal memory at A + 2. Signal reads from the write on return it.
+     - Written at A + 2, or A + 3 when a configuration access takes the signal memory at A + 2, and later while a partial write waits there. Signal reads from the write on return it.
    * - Descriptor commit (high word)
      - H, S
      - Written at W = H + 7 in phase A and H + 8 in phase B. Descriptor reads up to W − 2 return the old descriptor, and from W + 2 on the new one.

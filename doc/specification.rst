@@ -359,7 +359,8 @@ follows.
   descriptor and a read two edges after it the new one.
 
 An update taken at the pin at edge A is written and forwarded at edge A + 2,
-or one edge later when a configuration access holds the port at that edge.
+or one edge later when a configuration access takes the port at that edge,
+and later still while a partial write waits there.
 
 ``EVENTS`` is kept in the bridge. When an event sets its bit at edge E, the
 bridge's interrupt flag follows at E + 1, and the slave registers ``irq`` at
@@ -371,11 +372,10 @@ the first clk_cfg edge from E + 2 on.
   edge from t + 5 on.
 * The bridge sets bit 2 of an access error at the end of the check cycle,
   edge 5, and answers at the same edge, so ``irq`` rises at edge 8 together
-  with ``BVALID`` or ``RVALID``. An
-  ``INSERT`` that the scheduler refuses is answered later. The scheduler
-  takes it in its first choice cycle and answers three edges after reading
-  the descriptor, so the bridge sets bit 2 at edge 10 (choice cycle after
-  edge 5) or 11. ``irq`` rises at edge 12 or 14, and ``BVALID`` at edge 14 in
+  with ``BVALID`` or ``RVALID``. An ``INSERT`` that the scheduler refuses is
+  answered later. The scheduler takes it in its first choice cycle and
+  answers three edges after reading the descriptor, so the bridge sets bit 2
+  at edge 10 (choice cycle after edge 5) or 11. ``irq`` rises at edge 12 or 14, and ``BVALID`` at edge 14 in
   both cases.
 * A write of ``IRQ_ENABLE`` or ``EVENTS`` takes effect in the check cycle,
   so ``irq`` follows it at edge 8.
@@ -392,8 +392,8 @@ sent visits a frame every two cycles, so the scheduler flags the walk limit
 of a 512-frame walk at C + 1032, bit 1 is set at C + 1033 and ``irq`` rises at
 the first clk_cfg edge from C + 1035 on.
 
-The last placement of a frame, read at edge R, merges at R + 7, and the E2E
-unit starts the frame in the next cycle. It reads the L payload beats and
+On a quiet engine, the last placement of a frame, read at edge R, merges at
+R + 7, and the E2E unit starts the frame in the next cycle. It reads the L payload beats and
 then the header, one a cycle, and writes each to the egress buffer four
 cycles after its read, so the header's write commits the frame at R + L + 11.
 The egress unit reads the header back and presents it five cycles later, at
