@@ -129,8 +129,10 @@ An accepted update is never dropped. It reaches the event queue at most six
 ``clk_core`` cycles after the cycle in which it was accepted, when nothing
 else competes. ``s_upd_tready`` is low while the engine is in reset or under
 MBIST, while the event queue could not take the triggers already in the
-ingress pipeline, and for one cycle when a configuration access takes the
-signal memory's write port. A trigger that arrives while the run bit is 0 is
+ingress pipeline, and while a configuration access holds the signal
+memory's write port: one cycle for a read or a whole-word write, and for a
+partial write one more cycle, and another for each cycle that it waits (see
+`Timing seen at the ports`_). A trigger that arrives while the run bit is 0 is
 discarded, and its value is still written.
 
 Egress stream
@@ -490,7 +492,7 @@ Where two requests meet on one address or resource, the outcome is:
    * - Configuration write of a whole signal word (strobe ``1111``) while the packer reads that word
      - The packer takes the new value
    * - Configuration write with a partial strobe while the packer reads that word
-     - The write waits one cycle, and the packer takes the old value
+     - The write waits one cycle for each consecutive cycle in which the packer reads that word, and each of those reads takes the old value
    * - Configuration access to a signal value while updates arrive every cycle
      - The configuration access takes the write port for one cycle, and the update is held, so an update to the same signal is written after the configuration write
    * - Configuration write to a placement of a frame being packed

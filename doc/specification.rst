@@ -479,10 +479,10 @@ meet are resolved as follows:
      - The packer takes the written word from the ingress, in cycle 6 of its pipeline
    * - V0 to V3
      - A configuration write with a partial strobe meets a port B read of its word
-     - The write waits one cycle, since the bytes that it leaves unwritten are not at hand
+     - The write waits one cycle, and again in each further cycle in which port B reads its word, since the bytes that it leaves unwritten are not at hand
    * - V0 to V3
      - A configuration access waits while updates arrive every cycle
-     - The access takes port A for one cycle and the update is held
+     - The access takes port A for one cycle, or for a partial write one more and one for each cycle that it waits, and the update is held
    * - L0 to L3
      - A configuration access meets the packer
      - The access takes one cycle, in which the packer issues nothing
