@@ -462,6 +462,12 @@ period; this is the list order.
 It is accepted whatever the run bit, and the frame is first sent when the
 wheel reaches that slot.
 
+A frame in a list that you wrote through heads and links is not listed
+until a walk visits it, and the walk sets ``listed`` for the frames that it
+keeps. Until then ``INSERT`` takes the frame with ``OKAY``, also while the
+walk is visiting it, and moves it out of your list, so the rest of that list
+is lost. Do not insert a frame that is in a list you wrote.
+
 A walk visits at most 512 frames. If the list goes on past the 512th frame,
 the walk stops there, sets the walk limit event, and leaves the rest of the
 list unvisited. Ticks that arrive during a walk are counted,
@@ -501,8 +507,10 @@ Where two requests meet on one address or resource, the outcome is:
      - The commit waits until the scheduler has written the frame back; the transmission in progress uses the fields it read
    * - Two transmissions of one frame in a row
      - The second carries the counter of the first plus one
-   * - ``INSERT`` of a frame that is listed or being walked
+   * - ``INSERT`` of a frame that is listed, or that a walk is visiting after ``INSERT`` listed it
      - ``SLVERR``
+   * - ``INSERT`` of a frame of a list written through heads and links, before a walk has visited it
+     - ``OKAY``, also while the walk visits it, and the frame leaves that list (see `Timing wheel`_)
    * - A write and a read are presented in the same ``clk_cfg`` cycle
      - The write is done first
    * - ``AW`` and ``W`` arrive in different cycles
