@@ -19,6 +19,7 @@ module rbs_figures_tb;
   localparam int REPEAT = 2;
   localparam int TIMED = 3;
   localparam int LOOP = 5;
+  localparam int ONCHANGE = 8;
   localparam int WIDE_BASE = 100;
   localparam int REPEAT_BASE = 120;
   localparam int TIMED_BASE = 200;
@@ -253,6 +254,115 @@ module rbs_figures_tb;
     if ((m_egr_tvalid && m_egr_tready) || !m_egr_tvalid) beat_presented <= cycle;
   end
 
+  // Sample STATUS as a read at this edge would, with bits 4 and 5 formed as in the STATUS copies
+  function automatic logic [31:0] status_now();
+    logic work;
+    work = (dut.u_scheduler.pending != 3'd0) | dut.evq_valid | (dut.u_ingress.update_valid & dut.u_ingress.update_trigger)
+         | (dut.u_ingress.port_valid & dut.u_ingress.port_push);
+    return {7'd0, dut.u_bridge.current_slot, 10'd0, ~dut.datapath_idle, work, dut.u_bridge.mbist_hold, dut.u_bridge.active,
+            dut.u_bridge.busy, dut.u_bridge.run};
+  endfunction
+
+  logic [31:0] status_history[longint];
+  longint      clear_end = -1;
+  logic        busy_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    status_history[cycle] = status_now();
+    if (busy_seen && !dut.u_bridge.busy) clear_end = cycle - 1;
+    busy_seen = dut.u_bridge.busy;
+  end
+
+  // Record each walk with its slot change, its tick and its descriptor reads
+  typedef struct {
+    longint tick;
+    longint change;
+    longint first_read;
+    longint last_read;
+    int     frames;
+  } walk_t;
+
+  walk_t      walks[$];
+  longint     counted_ticks[$];
+  bit         scheduler_config_pick[longint];
+  logic [8:0] slot_seen = '0;
+
+  always @(posedge clk_core) begin
+    if (!dut.core_rst_n) begin
+      counted_ticks = {};
+      slot_seen = dut.u_bridge.current_slot;
+    end else begin
+      if (dut.u_scheduler.tick_accept) counted_ticks.push_back(cycle - 2);
+      if (!dut.u_scheduler.run) counted_ticks = {};
+      if (dut.u_scheduler.pick_cfg_desc || dut.u_scheduler.pick_cfg_wheel || dut.u_scheduler.pick_insert)
+        scheduler_config_pick[cycle - 1] = 1;
+      if (dut.u_scheduler.issue_wheel && walks.size() > 0) begin
+        if (walks[$].frames == 0) walks[$].first_read = cycle;
+        walks[$].last_read = cycle;
+        walks[$].frames++;
+      end
+      if (dut.u_bridge.current_slot != slot_seen) begin
+        walks.push_back('{tick: counted_ticks.size() ? counted_ticks.pop_front() : -1, change: cycle - 1,
+                          first_read: -1, last_read: -1, frames: 0});
+        slot_seen = dut.u_bridge.current_slot;
+      end
+    end
+  end
+
+  // Follow each trigger from its accept edge to the descriptor read, in queue order
+  longint open_triggers[$];
+
+  always @(posedge clk_core) begin
+    if (!dut.core_rst_n || !dut.u_bridge.run) begin
+      open_triggers = {};
+    end else begin
+      if (dut.u_scheduler.pick_event) begin
+        if (open_triggers.size() == 0) begin
+          fault("scheduler took a trigger that no beat carried");
+        end else begin
+          longint accepted;
+          accepted = open_triggers.pop_front();
+          tally("trigger_to_descriptor_read_every_frame", int'(cycle - accepted), cycle >= first_choice_edge(accepted + 4),
+                $sformatf("accepted %0d, descriptor read %0d, origin %0d", accepted, cycle, scheduler_origin));
+        end
+      end
+      if (s_upd_tvalid && s_upd_tready && s_upd_tdata[63]) open_triggers.push_back(cycle);
+    end
+  end
+
+  // Follow each job from the descriptor read to the packer's first read
+  typedef struct {
+    int     frame;
+    longint read;
+  } job_t;
+
+  job_t jobs_in_flight[$];
+  int   scheduler_read_frame[longint];
+
+  always @(posedge clk_core) begin
+    if (!dut.core_rst_n) begin
+      jobs_in_flight = {};
+    end else begin
+      if (dut.u_packer.issue_first) begin
+        if (jobs_in_flight.size() == 0) begin
+          fault("packer took a frame that the scheduler did not queue");
+        end else begin
+          job_t job;
+          job = jobs_in_flight.pop_front();
+          if (job.frame != int'(dut.u_packer.cur_info.frame)) fault($sformatf("packer took frame %0d, queued %0d", dut.u_packer.cur_info.frame, job.frame));
+          tally("descriptor_to_first_read_every_frame", int'(cycle + 1 - job.read), cycle + 1 - job.read >= 7,
+                $sformatf("frame %0d, descriptor read %0d, first read %0d", job.frame, job.read, cycle + 1));
+        end
+      end
+      if (dut.u_scheduler.issue_desc_read) scheduler_read_frame[cycle] = int'(dut.u_scheduler.issue_frame);
+      if (dut.u_scheduler.job_push) begin
+        if (!scheduler_read_frame.exists(cycle - 3) || scheduler_read_frame[cycle - 3] != int'(dut.u_scheduler.b_frame))
+          fault($sformatf("job of frame %0d without a descriptor read at edge %0d", dut.u_scheduler.b_frame, cycle - 3));
+        jobs_in_flight.push_back('{frame: int'(dut.u_scheduler.b_frame), read: cycle - 3});
+      end
+    end
+  end
+
   // Configuration accesses, driven half a clk_core cycle after a clk_cfg edge
   longint aw_edge;
   longint w_edge;
@@ -298,6 +408,13 @@ module rbs_figures_tb;
     @(negedge clk_core);
   endtask
 
+  typedef struct {
+    longint      handshake;
+    logic [31:0] data;
+  } status_read_t;
+
+  status_read_t status_reads[$];
+
   task automatic cfg_read(input logic [15:0] address, output logic [31:0] data, output int response,
                           output longint handshake);
     bit ar_now;
@@ -316,6 +433,7 @@ module rbs_figures_tb;
     do @(posedge clk_cfg); while (!s_cfg_rvalid);
     data = s_cfg_rdata;
     response = int'(s_cfg_rresp);
+    if (address == ADDR_STATUS && response == 0) status_reads.push_back('{handshake: handshake, data: data});
     @(negedge clk_core);
   endtask
 
@@ -390,8 +508,7 @@ module rbs_figures_tb;
   // Core reset released so that its first high edge falls on (or off) a clk_cfg edge
   longint scheduler_origin;
 
-  task automatic core_reset(input bit on_cfg_edge);
-    logic [31:0] status;
+  task automatic release_core_reset(input bit on_cfg_edge);
     @(negedge clk_core);
     rst_core_n = 1'b0;
     core_cycles(6);
@@ -400,6 +517,11 @@ module rbs_figures_tb;
     @(posedge clk_core);
     @(negedge clk_core);
     scheduler_origin = rst_core_first_high;
+  endtask
+
+  task automatic core_reset(input bit on_cfg_edge);
+    logic [31:0] status;
+    release_core_reset(on_cfg_edge);
     core_cycles(620);
     do read_ok(ADDR_STATUS, status); while (status[1]);
   endtask
@@ -434,6 +556,10 @@ module rbs_figures_tb;
   // Parity of an edge against the scheduler: its choice cycles begin at edges origin + 3 + 2k
   function automatic bit choice_edge(longint at);
     return ((at - scheduler_origin - 3) % 2) == 0;
+  endfunction
+
+  function automatic longint first_choice_edge(longint at);
+    return choice_edge(at) ? at : at + 1;
   endfunction
 
   // Stated figures, in clk_core edges
@@ -692,6 +818,8 @@ module rbs_figures_tb;
     int index;
     longint first_read;
     longint stated_read;
+    longint change;
+    longint descriptor_read;
     foreach (counts[c]) begin
       foreach (lengths[l]) begin
         set_descriptor(TIMED, descriptor_word(1, 1, 2, lengths[l], TIMED_BASE, counts[c]));
@@ -705,6 +833,11 @@ module rbs_figures_tb;
           stated_read = stated_first_read(first_edge);
           tally("descriptor_read_before_first_read", int'(first_access(desc_reads, TIMED, first_edge) - stated_read),
                 first_access(desc_reads, TIMED, first_edge) == stated_read - 7);
+          change = first_slot_change(first_edge);
+          descriptor_read = first_access(desc_reads, TIMED, first_edge);
+          tally("tick_to_slot_change", int'(change - first_edge), change == stated_read - 13,
+                $sformatf("tick %0d, slot change %0d, origin %0d", first_edge, change, scheduler_origin));
+          tally("slot_change_to_descriptor_read", int'(descriptor_read - change), descriptor_read == change + 6);
           if (counts[c] > 0) begin
             first_read = first_access(layout_reads, TIMED_BASE, first_edge);
             tally("tick_to_first_read", int'(first_read - first_edge), first_read == stated_read,
@@ -855,18 +988,178 @@ module rbs_figures_tb;
   endtask
 
   // Load: updates every cycle, ticks and configuration accesses of every kind, for the stall check
-  bit updates_on = 0;
-  int update_signal;
+  bit          updates_on = 0;
+  bit          triggers_on = 0;
+  bit          beat_requested = 0;
+  logic [63:0] requested_beat;
+  longint      beat_accepted = -1;
+  int          update_signal;
+  int          trigger_frames[3] = '{WIDE, REPEAT, ONCHANGE};
 
   always @(negedge clk_core) begin
     if (updates_on) begin
       s_upd_tvalid <= 1'b1;
       update_signal = $urandom % 8;
-      s_upd_tdata <= {21'd0, 11'(10 + update_signal), 32'hA0 + update_signal};
+      if (triggers_on && $urandom % 4 == 0)
+        s_upd_tdata <= {1'b1, 6'd0, 9'(trigger_frames[$urandom % 3]), 5'd0, 11'(10 + update_signal), 32'hA0 + update_signal};
+      else
+        s_upd_tdata <= {21'd0, 11'(10 + update_signal), 32'hA0 + update_signal};
+    end else if (beat_requested) begin
+      s_upd_tvalid <= 1'b1;
+      s_upd_tdata <= requested_beat;
     end else begin
       s_upd_tvalid <= 1'b0;
     end
   end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && s_upd_tvalid && s_upd_tready && beat_requested && !updates_on) begin
+      beat_requested = 0;
+      beat_accepted = cycle;
+    end
+  end
+
+  // Send one beat that triggers a frame, and return the edge that accepted it
+  task automatic send_trigger(input int frame, output longint accepted);
+    requested_beat = {1'b1, 6'd0, 9'(frame), 5'd0, 11'd10, 32'hA0};
+    beat_accepted = -1;
+    beat_requested = 1;
+    while (beat_accepted < 0) core_cycles(1);
+    accepted = beat_accepted;
+  endtask
+
+  // Time an on-change frame on a quiet engine from the accept edge of its trigger
+  task automatic onchange_latency();
+    longint accepted;
+    longint descriptor_read;
+    longint first_read;
+    longint stated_read;
+    int counts[4] = '{0, 1, 3, 8};
+    int lengths[2] = '{8, 64};
+    int index;
+    foreach (counts[c]) begin
+      foreach (lengths[l]) begin
+        set_descriptor(ONCHANGE, descriptor_word(0, 1, 6, lengths[l], TIMED_BASE, counts[c]));
+        for (int parity = 0; parity < 4; parity++) begin
+          core_cycles(40);
+          clear_records();
+          align(parity % 2);
+          core_cycles(parity / 2);
+          send_trigger(ONCHANGE, accepted);
+          wait_egress(1);
+          descriptor_read = first_access(desc_reads, ONCHANGE, accepted);
+          stated_read = first_choice_edge(accepted + 4);
+          tally("onchange_descriptor_read", int'(descriptor_read - accepted), descriptor_read == stated_read,
+                $sformatf("accepted %0d, descriptor read %0d, origin %0d", accepted, descriptor_read, scheduler_origin));
+          first_read = first_access(layout_reads, TIMED_BASE, accepted);
+          if (counts[c] > 0)
+            tally("onchange_first_read", int'(first_read - accepted), first_read == stated_read + 7,
+                  $sformatf("accepted %0d, first read %0d, origin %0d", accepted, first_read, scheduler_origin));
+          index = frame_of(ONCHANGE);
+          if (index < 0) begin
+            fault("on-change latency: frame missing");
+          end else begin
+            tally("onchange_header", int'(egress_frames[index].presented - stated_read - 7),
+                  egress_frames[index].presented == stated_read + 7 + (counts[c] > 0 ? counts[c] : 1) + (lengths[l] + 7) / 8 + 15,
+                  $sformatf("accepted %0d, header %0d", accepted, egress_frames[index].presented));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sweep a STATUS read across a tick, or across an on-change trigger, on a quiet engine
+  task automatic status_sweep(input bit by_trigger);
+    longint event_edge;
+    longint handshake;
+    logic [31:0] data;
+    int response;
+    for (int lead = -12; lead < 32; lead++) begin
+      core_cycles(60);
+      clear_records();
+      align(lead % 2 != 0);
+      fork
+        begin
+          core_cycles(lead < 0 ? -lead : 0);
+          if (by_trigger) send_trigger(ONCHANGE, event_edge);
+          else tick_pulse(event_edge);
+        end
+        begin
+          core_cycles(lead > 0 ? lead : 0);
+          cfg_read(ADDR_STATUS, data, response, handshake);
+        end
+      join
+      wait_egress(1);
+    end
+  endtask
+
+  // Sweep STATUS reads across the end of the wheel clear that follows a core reset
+  task automatic busy_sweep(input bit on_cfg_edge);
+    longint clear_length;
+    longint handshake;
+    logic [31:0] data;
+    int response;
+    clear_length = clear_end - scheduler_origin;
+    for (int lead = 0; lead < 10; lead++) begin
+      release_core_reset(on_cfg_edge);
+      while (cycle < scheduler_origin + clear_length - 12 + lead) core_cycles(1);
+      cfg_read(ADDR_STATUS, data, response, handshake);
+      do read_ok(ADDR_STATUS, data); while (data[1]);
+    end
+    walks = {};
+  endtask
+
+  // Find the offsets from H at which every STATUS read matches the bits at that edge
+  task automatic check_status_sample(input string name, input logic [31:0] mask);
+    bit agrees[11];
+    int pinned;
+    string offsets;
+    foreach (agrees[o]) agrees[o] = 1;
+    pinned = 0;
+    foreach (status_reads[r]) begin
+      longint h;
+      h = status_reads[r].handshake;
+      for (int o = 0; o <= 10; o++)
+        if ((status_history[h + o] & mask) != (status_reads[r].data & mask)) agrees[o] = 0;
+      if ((status_history[h + 4] & mask) != (status_history[h + 5] & mask) || (status_history[h + 6] & mask) != (status_history[h + 5] & mask))
+        pinned++;
+    end
+    offsets = "";
+    foreach (agrees[o]) if (agrees[o]) offsets = {offsets, offsets == "" ? "" : " ", $sformatf("H+%0d", o)};
+    if (offsets == "") offsets = "no edge";
+    verdict(name, $sformatf("%s over %0d reads, %0d with a change at H+4 to H+6", offsets, status_reads.size(), pinned), "H+5",
+            offsets == "H+5");
+  endtask
+
+  // Check every slot change against its tick and the walk ahead
+  task automatic check_walks();
+    for (int i = 0; i < walks.size(); i++) begin
+      longint bound;
+      longint ahead;
+      longint base;
+      bit pass;
+      if (walks[i].tick < 0) continue;
+      bound = walks[i].tick + 4;
+      ahead = -1;
+      if (i > 0) ahead = walks[i - 1].frames > 0 ? walks[i - 1].last_read + 4 : walks[i - 1].change + 8;
+      base = first_choice_edge(ahead > bound ? ahead : bound);
+      pass = walks[i].change == base || (walks[i].change == base + 2 && scheduler_config_pick.exists(base - 1));
+      tally("slot_change_from_tick_and_walk_ahead", int'(walks[i].change - base), pass,
+            $sformatf("tick %0d, change %0d, walk ahead ends %0d, origin %0d", walks[i].tick, walks[i].change, ahead, scheduler_origin));
+      if (ahead > bound && walks[i - 1].frames > 0)
+        tally("slot_change_after_last_read_ahead", int'(walks[i].change - walks[i - 1].last_read), pass);
+      if (ahead > bound && walks[i - 1].frames == 0)
+        tally("slot_change_after_empty_walk_ahead", int'(walks[i].change - walks[i - 1].change), pass);
+      if (walks[i].frames > 0)
+        tally("slot_change_to_first_descriptor_read", int'(walks[i].first_read - walks[i].change), walks[i].first_read >= walks[i].change + 6);
+    end
+    walks = {};
+  endtask
+
+  function automatic longint first_slot_change(longint from);
+    foreach (walks[i]) if (walks[i].change >= from) return walks[i].change;
+    return -1;
+  endfunction
 
   task automatic loaded_engine();
     longint first_edge;
@@ -893,6 +1186,33 @@ module rbs_figures_tb;
     end
     updates_on = 0;
     core_cycles(200);
+  endtask
+
+  // Load with on-change triggers, ticks in pairs and scheduler reads, for the gap and slot figures
+  task automatic loaded_triggers();
+    longint first_edge;
+    longint handshake;
+    int response;
+    logic [31:0] data;
+    updates_on = 1;
+    triggers_on = 1;
+    for (int k = 0; k < 30; k++) begin
+      fork
+        begin
+          tick_pulse(first_edge);
+          if (k % 3 == 0) tick_pulse(first_edge);
+        end
+        begin
+          core_cycles(k % 11);
+          if (k % 4 == 3) cfg_read(16'h1000 + 16'(8 * WIDE), data, response, handshake);
+          else cfg_read(ADDR_STATUS, data, response, handshake);
+        end
+      join
+      core_cycles(k % 7);
+    end
+    triggers_on = 0;
+    updates_on = 0;
+    core_cycles(600);
   endtask
 
   // Every gap between two placement reads of one frame must be a configuration access to the layout memory
@@ -977,6 +1297,7 @@ module rbs_figures_tb;
   initial begin
     string stated[string];
     bit access_error;
+    bit work_bits;
     logic [31:0] data;
     int response;
     longint handshake;
@@ -988,6 +1309,8 @@ module rbs_figures_tb;
     trst_n = 1'b1;
     for (int phase = 0; phase < 2; phase++) begin
       core_reset(phase == 0);
+      note("STATUS reads across the end of the wheel clear");
+      busy_sweep(phase == 0);
       note($sformatf("core reset released, first high edge %0d, %s a clk_cfg edge", scheduler_origin,
                      clk_parity(scheduler_origin) ? "on" : "off"));
       if (phase == 0) setup_memories();
@@ -1006,6 +1329,12 @@ module rbs_figures_tb;
       write_ok(ADDR_CTRL, 32'h1);
       note("tick to first read and header");
       quiet_latency();
+      note("STATUS reads across a tick");
+      status_sweep(0);
+      note("on-change frames from the trigger's accept edge");
+      onchange_latency();
+      note("STATUS reads across a trigger");
+      status_sweep(1);
       set_descriptor(TIMED, descriptor_word(1, 0, 2, 8, TIMED_BASE, 1));
       core_cycles(20);
       tick_pulse(handshake);
@@ -1027,12 +1356,15 @@ module rbs_figures_tb;
       ready_edges();
       note("load for the stall check");
       loaded_engine();
+      note("load with on-change triggers");
+      loaded_triggers();
       if (access_error) begin
         note("access error event");
         irq_access_error();
       end
       write_ok(ADDR_CTRL, 32'h0);
       wait_quiet();
+      check_walks();
     end
 
     stated["layout_write_edge_lead0"] = "H+7";
@@ -1058,6 +1390,17 @@ module rbs_figures_tb;
     stated["update_write_edge"] = "A+2";
     stated["descriptor_read_before_first_read"] = "R0-7";
     stated["irq_overrun_from_tick"] = "first clk_cfg edge from t+5";
+    stated["onchange_descriptor_read"] = "A+4 or A+5 by scheduler phase";
+    stated["onchange_first_read"] = "A+11 or A+12 by scheduler phase (D+7)";
+    stated["onchange_header"] = "R0 + max(P,1) + L + 15";
+    stated["descriptor_to_first_read_every_frame"] = "at least 7";
+    stated["trigger_to_descriptor_read_every_frame"] = "at least A+4 or A+5 by scheduler phase";
+    stated["tick_to_slot_change"] = "t+4 or t+5 by scheduler phase (R0-13)";
+    stated["slot_change_to_descriptor_read"] = "6";
+    stated["slot_change_from_tick_and_walk_ahead"] = "first scheduler edge from t+4 and the walk ahead, 2 more behind a configuration pick";
+    stated["slot_change_after_last_read_ahead"] = "last descriptor read ahead + 4, 2 more behind a configuration pick";
+    stated["slot_change_after_empty_walk_ahead"] = "change of the empty slot + 8";
+    stated["slot_change_to_first_descriptor_read"] = "at least 6";
     foreach (tallies[name]) if (name.substr(0, 14) == "tick_to_header_") stated[name] = "R0 + max(P,1) + L + 15";
     if (access_error) begin
       stated["irq_access_error_from_handshake"] = "H+8";
@@ -1072,6 +1415,16 @@ module rbs_figures_tb;
       note($sformatf("a partial write waited %0d to %0d edges behind consecutive reads of its word",
                      tallies["signal_partial_waits_more_than_one"].low, tallies["signal_partial_waits_more_than_one"].high));
     check_stalls();
+    check_status_sample("status_sample_slot_24_16", 32'h01FF_0000);
+    check_status_sample("status_sample_bits_2_0", 32'h0000_0007);
+    work_bits = 0;
+    foreach (status_reads[r]) if (status_reads[r].data[5:4] != 2'b00) work_bits = 1;
+    if (work_bits) begin
+      check_status_sample("status_sample_bit_4", 32'h0000_0010);
+      check_status_sample("status_sample_bit_5", 32'h0000_0020);
+    end else begin
+      note("STATUS bits 4 and 5 read 0 in every read, so this RTL has no work bits and their sample edge was not run");
+    end
     $display("figures: %0d figures checked, %0d failed", checks, failures);
     $display("figures: %s", failures == 0 ? "PASS" : "FAIL");
     $finish;
