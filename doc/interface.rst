@@ -530,6 +530,8 @@ that you can see at the ports. They are the same in both grades.
   after a core reset. The scheduler is in phase A when S is also a
   ``clk_cfg`` edge, and in phase B otherwise. MBIST does not change it.
 * t is the first ``clk_core`` edge at which ``tick`` is sampled high.
+* A is the ``clk_core`` edge at which an update beat is taken
+  (``s_upd_tvalid`` and ``s_upd_tready`` sampled high).
 * The packer reads placement ``k`` of a frame at edge R\ :sub:`k` and that
   placement's signal at R\ :sub:`k` + 3. A frame with a count of 0 reads no
   entry, and its payload is cleared as if its first entry were read at
@@ -598,6 +600,24 @@ that you can see at the ports. They are the same in both grades.
    * - Header beat of that frame, quiet engine, ``m_egr_tready`` high
      - R\ :sub:`0`
      - ``m_egr_tvalid`` rises at R\ :sub:`0` + max(P, 1) + L + 15, with P the frame's count and L its payload beats
+   * - Descriptor read of an enabled on-change frame, quiet engine, trigger taken at A with ``run`` set
+     - A, S
+     - A + 4 when A − S is odd, and A + 5 when it is even
+   * - First placement read of that frame, quiet engine
+     - A, S
+     - R\ :sub:`0` = A + 11 when A − S is odd, and A + 12 when it is even. The header beat follows as for a walked frame.
+   * - Descriptor read of any frame that is sent, also under load
+     - R\ :sub:`0` of the frame
+     - At R\ :sub:`0` − 7 or earlier, and for an on-change frame not before A + 4 (A + 5 when A − S is even)
+   * - ``STATUS`` bits 24:16 (current slot), quiet engine
+     - t, S
+     - Change at t + 4 when t − S is odd, and at t + 5 when it is even, that is R\ :sub:`0` − 13
+   * - ``STATUS`` bits 24:16 with a tick pending behind a walk
+     - Last descriptor read of the walk ahead
+     - Change 4 edges after it, or 8 edges after the previous change when the slot walked ahead was empty. Two edges later when the scheduler takes a descriptor access or an ``INSERT`` first. Load on the packer or the egress stream does not delay the change.
+   * - Sample edge of a ``STATUS`` read, every bit
+     - H
+     - H + 5, so the read returns a change made at H + 4 or earlier. ``RVALID`` rises at H + 8.
 
 The packer reads the placements of a frame at consecutive edges. It stops
 between two of them only for a configuration access to the layout memory,
@@ -613,7 +633,9 @@ latency from a tick to the first placement read has no upper bound, because
 the walks ahead and back-pressure on the egress stream hold the packer. A
 random run recorded in runs/018 cleared ``run`` 57 cycles after a tick that a
 walk slowed by egress back-pressure had not yet taken, against 17 or 18
-cycles on a quiet engine.
+cycles on a quiet engine. The latency from a trigger to its frame's first
+read is unbounded under load in the same way, because triggers take turns
+with the frames of a walk and wait for room in the job queue.
 
 Resets
 ------

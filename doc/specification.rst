@@ -392,6 +392,19 @@ sent visits a frame every two cycles, so the scheduler flags the walk limit
 of a 512-frame walk at C + 1032, bit 1 is set at C + 1033 and ``irq`` rises at
 the first clk_cfg edge from C + 1035 on.
 
+The current slot changes when the walk is picked, at C + 2. A tick that is
+pending behind a walk is picked as soon as the walk has seen the clear link
+of its last frame, in the choice cycle two cycles after that frame's
+descriptor and link read, so the slot then changes four edges after the
+read. A read of ``STATUS`` samples every bit at the end of the bridge's
+check cycle, edge 5, so it shows a change made at edge 4 or earlier. A
+trigger taken at the pin at edge A reaches the event queue at A + 2, and the
+scheduler reads the frame's descriptor at the end of the cycle after its
+next choice cycle, at A + 4 or A + 5. Every frame job enters the job queue
+three edges after its descriptor read and takes four more edges to the
+packer's first read, so no frame's first placement is read sooner than seven
+edges after its descriptor.
+
 On a quiet engine, the last placement of a frame, read at edge R, merges at
 R + 7, and the E2E unit starts the frame in the next cycle. It reads the L payload beats and
 then the header, one a cycle, and writes each to the egress buffer four
@@ -410,8 +423,9 @@ in the E2E unit's frame queue. Under load these hold it for as long as the
 walks ahead of it and the egress stream take, with no upper bound.
 
 The directed probe ``make figures`` confirmed every figure of this section
-on the release RTL, and the access error figures on the release 1.5 copies,
-at the periods of both grades.
+on the release RTL, the access error figures on the release 1.5 copies and
+the sample edge of ``STATUS`` bits 4 and 5 on the release 1.3 and 1.5
+copies, at the periods of both grades.
 
 Memories
 --------
