@@ -348,9 +348,10 @@ Release 1.3 adds two read-only bits to ``STATUS``. Before it they read 0.
      - ``sending``
      - the packer, the E2E unit or the egress unit holds any part of a frame: a frame job or frame being built, words committed to the egress buffer and not yet read, words read ahead and not yet offered, or a beat offered on the egress stream
 
-Both bits read 0 after a core reset. They are sampled in the cycle in which
-the read of ``STATUS`` is answered, like the other bits, and they never
-change the data of a memory read.
+Both bits read 0 after a core reset. The engine samples them with the other
+bits of ``STATUS`` at H + 5, three edges before ``RVALID`` rises (see
+`Timing seen at the ports`_), and they never change the data of a memory
+read.
 
 ``pending`` covers exactly what clearing ``run`` discards. To stop without
 losing work, stop the ticks and the updates, wait until ``pending`` reads 0,
