@@ -1,21 +1,23 @@
-Keep EVENTS bit 2 and IRQ_ENABLE in the reference model and check EVENTS bit 2 and irq against them
+Keep EVENTS bit 2 and IRQ_ENABLE in the reference model, with each answer taken as the engine's or the slave's own, and check EVENTS bit 2 and irq against them
 
 --- a/model/rbs_model.sv
 +++ b/model/rbs_model.sv
-@@ -205,6 +205,12 @@
+@@ -205,6 +205,14 @@
      // Last tick or trigger taken while running, which STATUS may not show yet
      real last_work_ns;
  
 +    // EVENTS bit 2 and IRQ_ENABLE
-+    // An answer that a reset may have cut leaves bit 2 open until software clears it or the core is reset.
++    // An access that a configuration reset cut, and that the engine may have taken, leaves a bit open until software
++    // writes it again or the core is reset.
 +    bit access_error;
 +    bit access_error_open;
 +    logic [2:0] irq_enable;
++    bit irq_enable_open;
 +
      function new(real period);
        period_ns = period;
        errors = 0;
-@@ -223,6 +229,7 @@
+@@ -223,6 +231,7 @@
        walk_limit = 0;
        sent = 0;
        last_work_ns = 0.0;
@@ -23,7 +25,7 @@ Keep EVENTS bit 2 and IRQ_ENABLE in the reference model and check EVENTS bit 2 a
      endfunction
  
      function void fail(string message);
-@@ -255,6 +262,46 @@
+@@ -255,6 +264,54 @@
        drop_expected();
      endfunction
  
@@ -32,24 +34,32 @@ Keep EVENTS bit 2 and IRQ_ENABLE in the reference model and check EVENTS bit 2 a
 +      access_error = 0;
 +      access_error_open = 0;
 +      irq_enable = '0;
++      irq_enable_open = 0;
 +    endfunction
 +
-+    // Take the answer of an access, as a response code (0 OKAY, 2 SLVERR, 3 DECERR) or below 0 for none
-+    // An answer that met a core reset sets nothing, since the reset clears whatever the bridge set.
-+    function void answer(int response, bit core_reset_met, bit cut);
-+      if (response == 0 || core_reset_met) return;
-+      if (cut || response < 0) access_error_open = 1;
-+      else access_error = 1;
++    // Take the answer of an access: its response code (0 OKAY, 2 SLVERR, 3 DECERR, below 0 for none), whether an
++    // error from the engine still stands (neither answered by the slave itself nor cleared by a later core reset),
++    // and whether the engine could refuse the access at all
++    function void answer(int response, bit kept, bit may_refuse);
++      if (response == 0 || !kept) return;
++      if (response > 0) access_error = 1;
++      else if (may_refuse) access_error_open = 1;
 +    endfunction
 +
-+    function void write_events(logic [31:0] data);
++    // Take a write of EVENTS or IRQ_ENABLE, which a configuration reset may have cut after the engine took it
++    function void write_events(logic [31:0] data, bit cut = 0);
 +      if (!data[2]) return;
++      if (cut) begin
++        access_error_open = 1;
++        return;
++      end
 +      access_error = 0;
 +      access_error_open = 0;
 +    endfunction
 +
-+    function void write_irq_enable(logic [31:0] data);
-+      irq_enable = data[2:0];
++    function void write_irq_enable(logic [31:0] data, bit cut = 0);
++      irq_enable_open = cut;
++      if (!cut) irq_enable = data[2:0];
 +    endfunction
 +
 +    // Compare EVENTS bit 2 and irq, given the engine's events in bits 1:0
@@ -60,7 +70,7 @@ Keep EVENTS bit 2 and IRQ_ENABLE in the reference model and check EVENTS bit 2 a
 +
 +    function void check_irq(logic irq, logic [1:0] engine_events, string where);
 +      logic expected;
-+      if (access_error_open) return;
++      if (access_error_open || irq_enable_open) return;
 +      expected = |({access_error, engine_events} & irq_enable);
 +      if (irq !== expected)
 +        fail($sformatf("%s: irq %b, expected %b from EVENTS %b and IRQ_ENABLE %b", where, irq, expected,

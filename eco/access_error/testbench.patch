@@ -1,4 +1,4 @@
-Add the access error test, check EVENTS bit 2 and irq against the model, and compare IDCODE with the bench's own value
+Add the access error test (refusals of every kind with irq at its stated latency, INSERT swept over the walk of its frame, configuration and core resets swept over refused accesses), keep EVENTS bit 2 known to the model around every reset, check irq against it, and compare IDCODE with the bench's own value
 
 --- a/tb/rbs_tb.sv
 +++ b/tb/rbs_tb.sv
@@ -13,54 +13,85 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    // Ports
    logic clk_core = 1'b0;
    logic clk_cfg = 1'b0;
-@@ -281,6 +285,13 @@
+@@ -281,6 +285,36 @@
    int cfg_read_response;
    logic [31:0] cfg_read_data;
  
-+  // Edges of rst_core_n, to find the answers that a core reset met or just preceded
-+  int core_reset_falls;
-+  longint core_reset_rise_cycle;
++  // Edges that first sample rst_core_n low and high again, and the take of the last access, numbered as cycle numbers
++  // them
++  longint core_fall_cycle;
++  longint core_rise_cycle;
++  longint cfg_taken_cycle;
++  bit core_low_before;
 +
-+  always @(negedge rst_core_n) core_reset_falls++;
-+  always @(posedge rst_core_n) core_reset_rise_cycle = cycle;
++  always @(posedge clk_core) begin
++    if (!rst_core_n && !core_low_before) core_fall_cycle = cycle;
++    if (rst_core_n && core_low_before) core_rise_cycle = cycle;
++    core_low_before = !rst_core_n;
++  end
++
++  // An error answer stands unless the slave gave it by itself or a core reset cleared it. The slave answers by itself
++  // when it took the access at or after the fall of rst_core_n and before the engine's reset flag cleared, which is
++  // at least two edges after the rise (the slave takes no access between four edges after the fall and five after the
++  // rise in the shortest reset), and a reset that falls after the take clears what the engine set.
++  function automatic bit answer_kept(longint taken);
++    if (taken < 0 || core_fall_cycle > taken) return 0;
++    return core_rise_cycle > core_fall_cycle && taken > core_rise_cycle + 2;
++  endfunction
++
++  // Whether the engine could refuse an access at all. It answers OKAY, outside MBIST, to every access of a signal
++  // value, to reads of the registers and to whole writes of CTRL, EVENTS and IRQ_ENABLE.
++  function automatic bit may_refuse(bit write, logic [15:0] address, logic [3:0] strobe);
++    if (address >= 16'h2000 && address < 16'h4000) return 0;
++    if (!write) return address[15:2] > ADDR_SENT[15:2];
++    return strobe != 4'hF || !(address[15:2] inside {ADDR_CTRL[15:2], ADDR_EVENTS[15:2], ADDR_IRQ_ENABLE[15:2]});
++  endfunction
 +
    task automatic cfg_transfer(input cfg_request_t request);
      bit aw_done;
      bit w_done;
-@@ -297,6 +308,11 @@
+@@ -297,6 +331,11 @@
      int r_waited;
      logic [1:0] b_held;
      logic [33:0] r_held;
-+    int falls;
-+    bit core_reset_met;
-+    bit cut;
-+    falls = core_reset_falls;
-+    core_reset_met = !rst_core_n;
++    longint write_taken;
++    longint read_taken;
++    bit kept;
++    write_taken = -1;
++    read_taken = -1;
      cfg_write_response = TIMED_OUT;
      cfg_read_response = TIMED_OUT;
      cfg_read_data = '0;
-@@ -416,6 +432,20 @@
+@@ -389,6 +428,8 @@
+         if (!request.do_write) cfg_accept_ns = $realtime;
+       end
+       if (request.do_write && aw_done && w_done && cfg_accept_ns < 0) cfg_accept_ns = $realtime;
++      if (request.do_write && aw_done && w_done && write_taken < 0) write_taken = cycle;
++      if (request.do_read && ar_done && read_taken < 0) read_taken = cycle;
+       if (b_done && r_done) break;
+ 
+       #(SKEW_NS);
+@@ -416,6 +457,19 @@
      end
      if (model.trace) $display("[%0.1f ns] trace: access %h/%h taken after %0d and answered after %0d clk_cfg cycles",
                                $realtime, request.write_address, request.read_address, cfg_handshake_cycles, cycles);
 +
-+    // Pass the answers to the model
-+    // The slave may still answer an access by itself shortly after a core reset ends, as wait_wheel_clear allows
-+    // for, so a refusal within 40 cycles of the release leaves access_error open.
-+    core_reset_met |= core_reset_falls != falls;
-+    cut = cycle - core_reset_rise_cycle < 40;
++    // Pass the answers to the model. A write that a configuration reset cut after the slave took it may have been done.
++    cfg_taken_cycle = request.do_write ? write_taken : read_taken;
 +    if (request.do_write) begin
-+      model.answer(cfg_write_response, core_reset_met, cut);
-+      if (cfg_write_response == OKAY && request.write_address[15:2] == ADDR_EVENTS[15:2])
-+        model.write_events(request.write_data);
-+      if (cfg_write_response == OKAY && request.write_address[15:2] == ADDR_IRQ_ENABLE[15:2])
-+        model.write_irq_enable(request.write_data);
++      kept = answer_kept(write_taken);
++      model.answer(cfg_write_response, kept, may_refuse(1, request.write_address, request.strobe));
++      if (cfg_write_response == OKAY || (cfg_write_response < 0 && kept)) begin
++        if (request.write_address[15:2] == ADDR_EVENTS[15:2]) model.write_events(request.write_data, cfg_write_response != OKAY);
++        if (request.write_address[15:2] == ADDR_IRQ_ENABLE[15:2])
++          model.write_irq_enable(request.write_data, cfg_write_response != OKAY);
++      end
 +    end
-+    if (request.do_read) model.answer(cfg_read_response, core_reset_met, cut);
++    if (request.do_read) model.answer(cfg_read_response, answer_kept(read_taken), may_refuse(0, request.read_address, 4'hF));
      #(SKEW_NS);
      s_cfg_bready = 1'b1;
      s_cfg_rready = 1'b1;
-@@ -618,6 +648,7 @@
+@@ -618,6 +672,7 @@
      rst_core_n = 1'b1;
      core_release_cycle = cycle;
      model.clear_engine();
@@ -68,7 +99,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
      sent_known = 1;
      rx_data = {};
      rx_keep = {};
-@@ -719,6 +750,8 @@
+@@ -719,6 +774,8 @@
      logic [31:0] events;
      read_word(ADDR_EVENTS, events);
      if (events[1:0] !== expected) fail($sformatf("EVENTS %b, expected %b", events[1:0], expected));
@@ -77,7 +108,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    endtask
  
    // Reset everything and wait for the wheel clear
-@@ -732,6 +765,7 @@
+@@ -732,6 +789,7 @@
      trst_n = 1'b1;
      core_release_cycle = cycle;
      model.clear_engine();
@@ -85,7 +116,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
      tap_reset_tms();
      wait_wheel_clear(0);
      expect_word(ADDR_ID, ID_VALUE, '1, "ID");
-@@ -855,7 +889,7 @@
+@@ -855,7 +913,7 @@
    task automatic check_idcode(input string when);
      logic [147:0] data;
      tap_dr(32, '0, data);
@@ -94,7 +125,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    endtask
  
    // tdo leaves its flop on the rising edge of tck only
-@@ -1088,8 +1122,8 @@
+@@ -1088,8 +1146,8 @@
  
    task automatic check_registers_after_core_reset();
      expect_word(ADDR_CTRL, 32'h0, 32'h1, "CTRL after a core reset");
@@ -105,7 +136,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
      expect_word(ADDR_SENT, 32'h0, '1, "SENT after a core reset");
      expect_word(ADDR_STATUS, 32'h0, 32'h01FF_0030, "STATUS slot, pending and sending after a core reset");
      if (irq !== 1'b0) fail("irq high after a core reset");
-@@ -2050,7 +2084,8 @@
+@@ -2050,7 +2108,8 @@
      for (int pause = 1; pause <= 2; pause++) begin
        tap_ir_paused(IR_IDCODE, pause);
        tap_dr_paused(32, '0, 5, pause, data);
@@ -115,7 +146,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -2912,6 +2947,397 @@
+@@ -3146,6 +3205,576 @@
      sent_known = 0;
    endtask
  
@@ -136,10 +167,51 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    model.check_irq(irq, engine_events, {"access_error: ", what});
 +  endtask
 +
-+  // Check that a refusal set access_error alone, and clear it
-+  task automatic expect_refusal(input string what);
++  // Latency of irq, in clk_cfg cycles from the take of an access to the clk_cfg edge that loads irq: for an error of
++  // the access check and a write of EVENTS or IRQ_ENABLE, and for an INSERT that the scheduler refuses, which depends
++  // on the scheduler's phase. The bench first sees the change one clk_cfg edge later.
++  localparam int IRQ_CHECK_CYCLES = 4;
++  localparam int IRQ_INSERT_CYCLES_A = 6;
++  localparam int IRQ_INSERT_CYCLES_B = 7;
++
++  // First clk_cfg edge at which the bench saw irq change
++  longint irq_change_cycle;
++  logic irq_before;
++
++  always @(posedge clk_cfg) begin
++    if (irq !== irq_before) irq_change_cycle = cycle;
++    irq_before = irq;
++  end
++
++  function automatic int insert_irq_cycles();
++    return scheduler_phase() == "A" ? IRQ_INSERT_CYCLES_A : IRQ_INSERT_CYCLES_B;
++  endfunction
++
++  // Whether irq follows access_error alone, with bit 2 enabled and the engine's events masked
++  function automatic bit irq_follows_access_error();
++    return model.irq_enable[2] && !model.irq_enable_open && (engine_events & model.irq_enable[1:0]) == 2'b00;
++  endfunction
++
++  // Check that irq changed to the given value exactly at its latency after the take of an access. Wait two clk_cfg
++  // edges first, so that a late change is seen.
++  task automatic expect_irq_edge(input longint taken, input int latency, input logic value, input string what);
++    cfg_cycles(2);
++    if (irq !== value)
++      fail($sformatf("access_error: irq %b after %s, expected %b", irq, what, value));
++    else if (irq_change_cycle != taken + 2 * latency + 2)
++      fail($sformatf("access_error: irq %s %0.1f clk_cfg cycles after the take of %s, expected %0d", value ? "rose" : "fell",
++                     real'(irq_change_cycle - 2 - taken) / 2.0, what, latency));
++  endtask
++
++  // Check that a refusal set access_error alone, and clear it. Where irq follows access_error, it must rise and fall
++  // at the stated latency after the refused access and the clear.
++  task automatic expect_refusal(input string what, input longint taken = -1, input int latency = IRQ_CHECK_CYCLES);
++    bit watch;
++    watch = taken >= 0 && irq_follows_access_error();
++    if (watch) expect_irq_edge(taken, latency, 1'b1, what);
 +    expect_events({1'b1, engine_events}, what);
 +    write_word(ADDR_EVENTS, 32'h0000_0004, OKAY);
++    if (watch) expect_irq_edge(cfg_taken_cycle, IRQ_CHECK_CYCLES, 1'b0, {what, ", cleared"});
 +    expect_events({1'b0, engine_events}, {what, ", cleared"});
 +    refusals_checked++;
 +  endtask
@@ -147,13 +219,13 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +  task automatic refused_write(input logic [15:0] address, input logic [31:0] data, input int expected, input string what,
 +                               input logic [3:0] strobe = 4'hF);
 +    write_word(address, data, expected, strobe);
-+    expect_refusal(what);
++    expect_refusal(what, cfg_taken_cycle);
 +  endtask
 +
 +  task automatic refused_read(input logic [15:0] address, input int expected, input string what);
 +    logic [31:0] data;
 +    read_word(address, data, expected);
-+    expect_refusal(what);
++    expect_refusal(what, cfg_taken_cycle);
 +  endtask
 +
 +  // Read STATUS and compare run, busy and active before a wheel access
@@ -214,6 +286,133 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    expect_events(3'b000, {what, ", cleared"});
 +  endtask
 +
++  // Sweep a core reset over a DECERR access, from before the fall of rst_core_n to after its rise, one clk_core cycle
++  // a step, with access_error set beforehand. The reset clears access_error. The slave answers an access that it took
++  // while the engine's reset was coming or held with SLVERR by itself, which sets nothing, so access_error reads 1
++  // afterwards only if the engine answered DECERR to an access taken after the fall.
++  task automatic core_reset_sweep(input int length, input bit write);
++    logic [31:0] data;
++    logic [31:0] events;
++    int response;
++    int events_response;
++    longint taken;
++    bit expected;
++    string what;
++    int outcomes[4];
++    outcomes = '{0, 0, 0, 0};
++    for (int offset = -12; offset <= length + 10; offset++) begin
++      read_word(16'h8000, data, DECERR);
++      @(posedge clk_cfg);
++      fork
++        begin
++          core_cycles(12);
++          if (write) cfg_write(16'h7000, 32'h0, 4'hF, response);
++          else cfg_read(16'h7000, data, response);
++          taken = cfg_taken_cycle;
++        end
++        begin
++          core_cycles(12 + offset);
++          pulse_core_reset(length);
++        end
++      join
++
++      // Read EVENTS once the slave takes accesses again
++      for (int tries = 0; tries < 4; tries++) begin
++        cfg_read(ADDR_EVENTS, events, events_response);
++        if (events_response == OKAY) break;
++      end
++      what = $sformatf("a DECERR %s taken %0d cycles after rst_core_n fell for %0d cycles", write ? "write" : "read",
++                       taken - core_fall_cycle, length);
++      expected = response == DECERR && taken > core_fall_cycle;
++      if (events_response != OKAY) fail($sformatf("access_error: EVENTS read after %s: response %0d", what, events_response));
++      else if (response != DECERR && response != SLVERR) fail($sformatf("access_error: %s answered %0d", what, response));
++      else if (events[2] !== expected)
++        fail($sformatf("access_error: %s answered %s and leaves access_error %b, expected %b", what,
++                       response == DECERR ? "DECERR" : "SLVERR", events[2], expected));
++      model.check_access_error(events, {"access_error: ", what});
++      if (irq !== 1'b0) fail($sformatf("access_error: irq high after %s", what));
++      outcomes[{response == DECERR, taken > core_fall_cycle}]++;
++    end
++    note($sformatf("access_error: core resets of %0d cycles: SLVERR to %0d accesses taken before the fall and %0d after it, DECERR to %0d before and %0d after",
++                   length, outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
++    foreach (outcomes[i])
++      if (outcomes[i] == 0) fail($sformatf("access_error: the core reset sweep of %0d cycles missed a case", length));
++  endtask
++
++  // Frames of the walk over which INSERT is swept
++  localparam int WALK_FIRST = 220;
++  localparam int WALK_FRAMES = 6;
++  localparam int WALK_TARGET = WALK_FIRST + 2;
++
++  // Sweep an INSERT of a listed frame over the walk that drops it from the wheel, one clk_core cycle a step. The
++  // INSERT is refused while the frame is listed or being walked and taken once the walk has left it, and either way
++  // the walk visits the rest of the list, which clears their listed bits.
++  task automatic insert_walk_sweep();
++    logic [31:0] status;
++    logic [31:0] word;
++    logic [63:0] descriptor;
++    int response;
++    int slot;
++    int from_tick;
++    longint insert_taken;
++    int answers[int];
++    int last_refused;
++    int first_taken;
++    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES; f++) write_descriptor(f, descriptor_word(1, 0, 0, 8, 0, 0));
++    for (int k = 0; k <= 16; k++) begin
++      slot = (model.current_slot + 1) % WHEEL_SLOTS;
++      for (int f = WALK_FIRST + WALK_FRAMES - 1; f >= WALK_FIRST; f--) insert_frame(f, slot);
++      word = '0;
++      word[8:0] = 9'(WALK_TARGET);
++      word[24:16] = 9'((slot + 1) % WHEEL_SLOTS);
++      @(posedge clk_cfg);
++      fork
++        begin
++          core_cycles(24 - k);
++          tick_pulse();
++        end
++        begin
++          core_cycles(24);
++          cfg_write(ADDR_INSERT, word, 4'hF, response);
++        end
++      join
++      insert_taken = cfg_taken_cycle;
++      from_tick = int'(insert_taken - tick_cycle);
++      answers[from_tick] = response;
++      if (response == OKAY) void'(model.insert(WALK_TARGET, (slot + 1) % WHEEL_SLOTS));
++      else if (response != SLVERR) fail($sformatf("access_error: INSERT taken %0d cycles after the tick: response %0d", from_tick, response));
++
++      // Check the listed bits after the walk
++      core_cycles(60);
++      for (int f = WALK_TARGET; f < WALK_FIRST + WALK_FRAMES; f++) begin
++        read_descriptor(f, descriptor);
++        if (descriptor[55] !== model.listed[f])
++          fail($sformatf("access_error: frame %0d listed %b after the walk, with its INSERT taken %0d cycles after the tick and answered %0d",
++                         f, descriptor[55], from_tick, response));
++      end
++      if (response == SLVERR)
++        expect_refusal($sformatf("an INSERT taken %0d cycles after the tick of its frame's walk", from_tick), insert_taken,
++                       insert_irq_cycles());
++
++      // Walk the next slot, which drops the frame if the INSERT was taken
++      tick_pulse();
++      core_cycles(40);
++    end
++
++    // Refused up to a point in the walk and taken after it
++    last_refused = -1000;
++    first_taken = 1000;
++    foreach (answers[c]) begin
++      if (answers[c] == SLVERR && c > last_refused) last_refused = c;
++      if (answers[c] == OKAY && c < first_taken) first_taken = c;
++    end
++    if (last_refused > first_taken || last_refused < 0 || first_taken == 1000)
++      fail($sformatf("access_error: INSERT during the walk refused up to %0d cycles after the tick and taken from %0d",
++                     last_refused, first_taken));
++    else note($sformatf("access_error: INSERT of the third frame of a walk refused up to %0d cycles after the tick, taken from %0d, in scheduler phase %s",
++                        last_refused, first_taken, scheduler_phase()));
++  endtask
++
 +  // Frames of the access error test besides the fill frames of the status test
 +  localparam int CYCLE_FIRST = 60;
 +  localparam int INSERT_FRAME = 210;
@@ -230,10 +429,16 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    int polls;
 +    int list[$];
 +    bit taken;
-+    int core_answers[2];
++    logic level;
++    string walk_phase;
 +
 +    engine_events = 2'b00;
 +    refusals_checked = 0;
++
++    // Release a core reset at a known point, which sets the scheduler's phase that INSERT's latency depends on
++    @(posedge clk_cfg);
++    pulse_core_reset(4);
++    wait_wheel_clear(0);
 +
 +    note("access_error: EVENTS and IRQ_ENABLE after the reset");
 +    expect_events(3'b000, "the reset");
@@ -304,9 +509,9 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +
 +    note("access_error: a refused commit and a refused placement write");
 +    write_descriptor(50, descriptor_word(0, 1, 0, 0, 0, 0));
-+    expect_refusal("a commit of length 0");
++    expect_refusal("a commit of length 0", cfg_taken_cycle);
 +    write_layout(30, placement_word(1, 500, 32, 0));
-+    expect_refusal("a placement past bit 511");
++    expect_refusal("a placement past bit 511", cfg_taken_cycle);
 +
 +    note("access_error: DECERR on unmapped addresses");
 +    unmapped = '{16'h001C, 16'h0020, 16'h0FFC, 16'h7000, 16'h7FFC, 16'h8000, 16'hC004, 16'hFFFC};
@@ -318,7 +523,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    // Refusals of the INSERT unit, which answers when it is done
 +    note("access_error: INSERT of a listed frame");
 +    insert_frame(INSERT_FRAME, (slot + 1) % WHEEL_SLOTS);
-+    expect_refusal("an INSERT of a listed frame");
++    expect_refusal("an INSERT of a listed frame", cfg_taken_cycle, insert_irq_cycles());
 +
 +    note("access_error: wheel accesses and INSERT while run is 1");
 +    set_run(1);
@@ -326,7 +531,11 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    refused_read(16'h6000 + 16'(4 * 400), SLVERR, "a head read while run is 1");
 +    refused_write(16'h6800 + 16'(4 * 400), 32'h0, SLVERR, "a link write while run is 1");
 +    insert_frame(INSERT_FRAME, (slot + 2) % WHEEL_SLOTS);
-+    expect_refusal("an INSERT of a listed frame while run is 1");
++    expect_refusal("an INSERT of a listed frame while run is 1", cfg_taken_cycle, insert_irq_cycles());
++
++    note("access_error: INSERT during the walk of its frame");
++    walk_phase = scheduler_phase();
++    insert_walk_sweep();
 +
 +    // Hold frame jobs behind a stopped egress stream, then clear run, which keeps active set
 +    note("access_error: wheel accesses while active is 1");
@@ -390,18 +599,24 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +    // Rise and fall of irq with the enables
 +    note("access_error: irq against IRQ_ENABLE");
 +    for (int value = 0; value < 8; value++) begin
++      level = irq;
 +      write_word(ADDR_IRQ_ENABLE, 32'(value), OKAY);
++      if (level !== value[2])
++        expect_irq_edge(cfg_taken_cycle, IRQ_CHECK_CYCLES, value[2], $sformatf("a write of IRQ_ENABLE %b", value[2:0]));
 +      expect_events(3'b100, $sformatf("IRQ_ENABLE %b with access_error set", value[2:0]));
 +      if (irq !== value[2]) fail($sformatf("access_error: irq %b with IRQ_ENABLE %b and EVENTS 100", irq, value[2:0]));
 +    end
 +    write_word(ADDR_IRQ_ENABLE, 32'h4, OKAY);
 +    write_word(ADDR_EVENTS, 32'h4, OKAY);
++    expect_irq_edge(cfg_taken_cycle, IRQ_CHECK_CYCLES, 1'b0, "the clear with bit 2 enabled");
 +    expect_events(3'b000, "the clear with bit 2 enabled");
 +    if (irq !== 1'b0) fail("access_error: irq high after access_error was cleared");
 +    insert_frame(INSERT_FRAME, (slot + 3) % WHEEL_SLOTS);
++    expect_irq_edge(cfg_taken_cycle, insert_irq_cycles(), 1'b1, "a refused INSERT with bit 2 enabled");
 +    expect_events(3'b100, "a refused INSERT with bit 2 enabled");
 +    if (irq !== 1'b1) fail("access_error: irq low after a refused INSERT with bit 2 enabled");
 +    write_word(ADDR_IRQ_ENABLE, 32'h3, OKAY);
++    expect_irq_edge(cfg_taken_cycle, IRQ_CHECK_CYCLES, 1'b0, "disabling bit 2");
 +    expect_events(3'b100, "disabling bit 2");
 +    if (irq !== 1'b0) fail("access_error: irq high after bit 2 was disabled");
 +    write_word(ADDR_EVENTS, 32'h4, OKAY);
@@ -435,28 +650,23 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
 +      if (cut_counts[kind][1] == 0 || cut_counts[kind][2] == 0)
 +        fail($sformatf("access_error: the configuration reset sweep of kind %0d (DECERR, INSERT) missed a case", kind));
 +
-+    // Sweep a core reset over a read of ID, which the slave answers by itself while the core is in reset
-+    note("access_error: core reset over an access");
-+    core_answers = '{0, 0};
-+    for (int offset = 0; offset < 12; offset++) begin
-+      fork
-+        begin
-+          core_cycles(6);
-+          cfg_read(ADDR_ID, data, response);
-+        end
-+        begin
-+          core_cycles(offset);
-+          pulse_core_reset(4);
-+        end
-+      join
-+      if (response == OKAY) core_answers[0]++;
-+      else if (response == SLVERR) core_answers[1]++;
-+      else fail($sformatf("access_error: read of ID cut by a core reset %0d cycles in: response %0d", offset, response));
-+      wait_wheel_clear(0);
-+      expect_events(3'b000, $sformatf("a read of ID cut by a core reset %0d cycles in", offset));
-+    end
-+    note($sformatf("access_error: reads of ID under core resets: %0d OKAY, %0d SLVERR", core_answers[0], core_answers[1]));
-+    if (core_answers[1] == 0) fail("access_error: no read of ID was answered SLVERR during a core reset");
++    note("access_error: core reset over a DECERR access");
++    core_reset_sweep(4, 1);
++    core_reset_sweep(5, 0);
++    core_reset_sweep(8, 1);
++    wait_wheel_clear(0);
++
++    // Repeat the INSERT sweep in the other phase of the scheduler
++    note("access_error: INSERT during the walk of its frame, other scheduler phase");
++    @(posedge clk_cfg);
++    pulse_core_reset(5);
++    wait_wheel_clear(0);
++    if (scheduler_phase() == walk_phase) fail($sformatf("access_error: scheduler still in phase %s", walk_phase));
++    set_run(1);
++    write_word(ADDR_IRQ_ENABLE, 32'h4, OKAY);
++    insert_walk_sweep();
++    set_run(0);
++    wait_quiet();
 +
 +    // A core reset clears both bit 2s and irq; the wheel clear then refuses wheel accesses
 +    note("access_error: core reset with access_error set and enabled");
@@ -513,7 +723,7 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -2996,6 +3422,14 @@
+@@ -3230,6 +3859,14 @@
      end
    end
  
@@ -528,11 +738,11 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
    // Run selection and the verdict
  
    initial begin
-@@ -3031,13 +3465,15 @@
+@@ -3265,13 +3902,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
-+      "access_error": limit_us = 600;
++      "access_error": limit_us = 1500;
        default: limit_us = 900;
      endcase
      watchdog_ns = 64'(limit_us) * 1000;
@@ -545,3 +755,11 @@ Add the access error test, check EVENTS bit 2 and irq against the model, and com
          fork
            @(test_finished);
            ->test_started;
+@@ -3283,6 +3922,7 @@
+     check_slot();
+     check_sent();
+     check_events(2'b00);
++    if (model.access_error_open) fail("EVENTS access_error unknown to the model at the end of the test");
+     begin
+       logic [31:0] status;
+       read_status(status);

@@ -1,4 +1,4 @@
-Add the status bench test (pending and sending by source, lossless stop, reads at addresses 2 mod 8, MBIST) and check both bits after resets, at quiet points and at the end of the random run
+Add the status bench test (pending and sending by source, sweeps of a trigger, a tick and the signal slot of a write in both scheduler phases, lossless stop, reads at addresses 2 mod 8, MBIST), check both bits after resets and at quiet points, and end the random run with a lossless stop that checks each bit on its own
 
 --- a/tb/rbs_tb.sv
 +++ b/tb/rbs_tb.sv
@@ -40,41 +40,93 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
      if (irq !== 1'b0) fail("irq high after a core reset");
    endtask
  
-@@ -2346,6 +2353,8 @@
+@@ -2336,6 +2343,10 @@
+   // than the E2E unit's 9 and the egress stream's 9 beats. That is 6,720 cycles, and the pipeline adds a few dozen.
+   localparam int RANDOM_END_CYCLES = 8000;
+ 
++  // Disabled frames of the long walk at the end
++  localparam int END_WALK_FIRST = 200;
++  localparam int END_WALK_FRAMES = 48;
++
+   task automatic test_random();
+     int frames[$];
+     int frame;
+@@ -2346,6 +2357,8 @@
      logic [31:0] status;
      longint end_start;
      bit finished;
-+    bit owed;
-+    real read_ns;
++    bit lost;
++    int owed;
      string message;
  
      fill_signals(0, 1023);
-@@ -2418,10 +2427,21 @@
+@@ -2412,25 +2425,725 @@
+     egress_ready_percent = 100;
+     wait_updates_sent();
+ 
+-    // Wait until the engine has sent everything that the model expects before clearing run, which would discard a
+-    // pending tick or a queued trigger. STATUS shows neither, so the model's slot and queues are compared as well.
+-    note("random: waiting for the engine to finish");
++    // Leave work in the engine for the stop: a long walk of disabled frames, triggers served beside it and a second
++    // tick counted behind it
++    for (int f = END_WALK_FIRST; f < END_WALK_FIRST + END_WALK_FRAMES; f++) begin
++      write_descriptor(f, descriptor_word(1, 0, 0, 8, 0, 0));
++      insert_frame(f, (model.current_slot + 1) % WHEEL_SLOTS);
++    end
++    tick_pulse();
++    repeat (8) trigger($urandom_range(47, 0), $urandom_range(1023, 0));
++    tick_pulse();
++
++    // Stop as the interface says: with ticks and updates stopped, wait until pending reads 0, clear run, and expect
++    // every frame owed to leave. Clearing run too early would discard a tick or a trigger, and the model then misses
++    // its frames.
++    note("random: stopping the engine");
      end_start = cycle;
++    while (!model.work_settled($realtime)) core_cycles(4);
      do begin
        core_cycles(4);
-+      owed = model.frames_pending() > 0;
-+      read_ns = $realtime;
-       read_status(status);
-+      model.check_work_bits(status, owed, model.frames_pending() > 0, read_ns, "random end");
+-      read_status(status);
++      random_end_read(status, "random end, running");
++    end while (status[4] && cycle - end_start < RANDOM_END_CYCLES);
++    if (status[4]) fail($sformatf("random: pending still set %0d cycles after the last step", cycle - end_start));
++    owed = model.frames_pending();
++    set_run(0);
++    note($sformatf("random: pending read 0 after %0d cycles, run cleared with %0d frames owed", cycle - end_start, owed));
++    do begin
++      core_cycles(4);
++      random_end_read(status, "random end, run cleared");
++      if (status[4]) fail($sformatf("random: STATUS %h shows pending after run was cleared", status));
        finished = int'(status[24:16]) == model.current_slot && !status[2] && model.frames_pending() == 0 &&
                   rx_data.size() == 0;
-     end while (!finished && cycle - end_start < RANDOM_END_CYCLES);
+-    end while (!finished && cycle - end_start < RANDOM_END_CYCLES);
++      lost = !status[2] && status[5:4] == 2'b00 && model.frames_pending() > 0 && rx_data.size() == 0;
++    end while (!finished && !lost && cycle - end_start < RANDOM_END_CYCLES);
 +
 +    // Check that the finished engine shows neither pending nor sending
 +    if (finished) begin
 +      while (!model.work_settled($realtime)) core_cycles(4);
-+      read_ns = $realtime;
++      core_cycles(20);
 +      read_status(status);
-+      model.check_work_bits(status, 1'b0, 1'b0, read_ns, "random end, finished");
++      if (status[4]) fail($sformatf("random: finished engine shows pending in STATUS %h", status));
++      if (status[5]) fail($sformatf("random: finished engine shows sending in STATUS %h", status));
 +    end
      if (!finished) begin
-       message = $sformatf("random: engine not finished %0d cycles after the last step: STATUS slot %0d (model %0d)",
-                           cycle - end_start, status[24:16], model.current_slot);
-@@ -2433,6 +2453,465 @@
-     set_run(0);
-   endtask
- 
+-      message = $sformatf("random: engine not finished %0d cycles after the last step: STATUS slot %0d (model %0d)",
+-                          cycle - end_start, status[24:16], model.current_slot);
+-      fail($sformatf("%s, active %0d, %0d wheel and %0d on-change frames expected, %0d beats of a frame received",
+-                     message, status[2], model.wheel_queue.size(), model.event_queue.size(), rx_data.size()));
++      message = $sformatf("random: %0d of the %0d frames owed when pending read 0 never left after run was cleared",
++                          model.frames_pending(), owed);
++      if (lost) message = {message, ", and STATUS shows no work"};
++      else message = $sformatf("%s, %0d cycles after the last step", message, cycle - end_start);
++      fail($sformatf("%s: STATUS slot %0d (model %0d), active %0d, %0d wheel and %0d on-change frames expected, %0d beats of a frame received",
++                     message, status[24:16], model.current_slot, status[2], model.wheel_queue.size(),
++                     model.event_queue.size(), rx_data.size()));
+       model.drop_expected();
+     end
+     else note($sformatf("random: engine finished %0d cycles after the last step", cycle - end_start));
++  endtask
++
 +  // Work bits of STATUS
 +
 +  // Frames of the status test: fill frames of 64 bytes that back up the egress buffer, an on-change frame of one
@@ -82,9 +134,13 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +  localparam int FILL_FRAMES = 48;
 +  localparam int SHORT_FRAME = 101;
 +  localparam int PROBE_FRAME = 100;
++  localparam int TICK_FRAME = 102;
 +  localparam int STALL_FIRST = 110;
 +  localparam int STOP_FIRST = 120;
 +  localparam int STOP_FRAMES = 40;
++
++  // Unmapped addresses whose word index is 2 mod 8
++  localparam logic [15:0] REFUSED_AT_WORD_2[3] = '{16'h0028, 16'h7008, 16'hFFE8};
 +
 +  // Edges of the last read address handshake, accepted update and last egress beat, numbered as cycle numbers them
 +  longint read_address_cycle;
@@ -99,6 +155,69 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +    if (s_upd_tvalid && s_upd_tready) accept_cycle = cycle;
 +    if (m_egr_tvalid && m_egr_tready && m_egr_tlast && rst_core_n) last_beat_cycle = cycle;
 +  end
++
++  // Edges of the last tick sampled high, stall of the update stream, accepted trigger, write response and read response
++  longint tick_cycle;
++  longint trigger_cycle;
++  longint stall_cycle;
++  longint write_response_cycle;
++  longint read_response_cycle;
++  bit tick_before;
++
++  always @(posedge clk_core) begin
++    if (tick && !tick_before) tick_cycle = cycle;
++    tick_before = tick;
++    if (s_upd_tvalid && !s_upd_tready && rst_core_n) stall_cycle = cycle;
++    if (s_upd_tvalid && s_upd_tready && s_upd_tdata[63]) trigger_cycle = cycle;
++  end
++
++  always @(posedge clk_cfg) begin
++    if (rst_cfg_n && s_cfg_bvalid && s_cfg_bready) write_response_cycle = cycle;
++    if (rst_cfg_n && s_cfg_rvalid && s_cfg_rready) read_response_cycle = cycle;
++  end
++
++  // Last edge at which the egress stream held no part of a frame: no beat offered, and no frame begun and unfinished
++  longint egress_idle_cycle;
++  bit egress_in_frame;
++
++  always @(posedge clk_core) begin
++    if (!rst_core_n || (!m_egr_tvalid && !egress_in_frame)) egress_idle_cycle = cycle;
++    if (!rst_core_n) egress_in_frame = 0;
++    else if (m_egr_tvalid && m_egr_tready) egress_in_frame = !m_egr_tlast;
++  end
++
++  // Scheduler phase, set by the first edge that samples rst_core_n high after a core reset: A when that edge is also a
++  // clk_cfg edge, else B. A STATUS read samples on a clk_cfg edge, so it sees one parity of the scheduler's cycle in
++  // each phase.
++  longint cfg_edge_cycle;
++  longint core_start_cycle;
++  bit core_high_before;
++
++  always @(posedge clk_cfg) cfg_edge_cycle = cycle;
++
++  always @(posedge clk_core) begin
++    if (rst_core_n && !core_high_before) core_start_cycle = cycle;
++    core_high_before = rst_core_n;
++  end
++
++  function automatic string scheduler_phase();
++    return (core_start_cycle - cfg_edge_cycle) % 2 == 0 ? "A" : "B";
++  endfunction
++
++  // Read STATUS at the end of the random run. Sending must read 1 while the egress stream holds part of a frame
++  // through the whole read, and the model checks the three work bits against the frames owed.
++  task automatic random_end_read(output logic [31:0] status, input string where);
++    bit owed;
++    real read_ns;
++    longint start;
++    owed = model.frames_pending() > 0;
++    read_ns = $realtime;
++    start = cycle;
++    read_status(status);
++    model.check_work_bits(status, owed, model.frames_pending() > 0, read_ns, where);
++    if (egress_idle_cycle < start && !status[5])
++      fail($sformatf("%s: STATUS %h shows no sending while the egress stream held a frame through the read", where, status));
++  endtask
 +
 +  // Edges from the read address handshake to the edge that loads the answer, measured by status_calibrate. A STATUS
 +  // read shows the state that the edge numbered read_address_cycle + status_lag - 1 left.
@@ -162,7 +281,7 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +    end
 +  endtask
 +
-+  // Start a STATUS read and, the given cycles apart, a trigger or the release of the last egress beat. Start on a
++  // Start a STATUS read and, the given cycles apart, a trigger, a tick or the release of the last egress beat. Start on a
 +  // clk_cfg edge and keep the read's delay even, because a read starts only on a clk_cfg edge.
 +  task automatic status_race(input int read_delay, input int other_delay, input int kind, output logic [31:0] status);
 +    @(posedge clk_cfg);
@@ -175,6 +294,7 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +            #(SKEW_NS);
 +            trigger(SHORT_FRAME, 65);
 +          end
++          3: tick_pulse();
 +          default: begin
 +            #(SKEW_NS);
 +            trigger(PROBE_FRAME, 64);
@@ -226,48 +346,171 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +    end
 +  endtask
 +
-+  // Reads of the commit sweeps by the cycles from the read to the last beat, and the shortest way of a frame
-+  bit commit_covered[int];
-+  int commit_span;
++  // Scheduler phases in which the sweeps ran
++  bit phases_swept[string];
++
++  // Check that a sweep read every cycle of its range in the current phase, but the one given as a gap
++  task automatic check_sweep(input bit covered[int], input int first, input int last, input string what,
++                             input int gap = -1000);
++    int missing;
++    missing = 0;
++    for (int c = first; c <= last; c++) begin
++      if (!covered.exists(c) && c != gap) begin
++        missing++;
++        fail($sformatf("status: no read %0d cycles after %s in scheduler phase %s", c, what, scheduler_phase()));
++      end
++    end
++    if (missing == 0)
++      note($sformatf("status: read every cycle from %0d to %0d after %s in scheduler phase %s", first, last, what,
++                     scheduler_phase()));
++  endtask
 +
 +  // Read STATUS at every cycle of one frame's way from its trigger to its last beat, one read for each frame. The
-+  // scheduler's two-cycle phase is fixed against clk_cfg, so one sweep reads every second cycle of the frame's way
-+  // after the scheduler.
++  // scheduler's two-cycle phase is fixed against clk_cfg, so each offset from the trigger meets one parity of the
++  // scheduler's cycle, and the other parity needs the other phase.
 +  task automatic status_commit_sweep();
 +    logic [31:0] status;
 +    longint sample;
 +    int from_accept;
 +    int span;
-+    int first;
 +    int last;
 +    int delay;
 +    bit covered[int];
 +    trigger(SHORT_FRAME, 65);
 +    wait_quiet();
 +    span = int'(last_beat_cycle - accept_cycle);
-+    if (commit_span == 0 || span < commit_span) commit_span = span;
-+    first = -3;
 +    last = span + 2;
 +    delay = 2 * ((last + 8) / 2);
-+    for (int k = status_lag - first + 1; k >= status_lag - last - 3; k--) begin
++    for (int k = status_lag + 4; k >= status_lag - last - 3; k--) begin
 +      status_race(delay, delay + k, 1, status);
 +      core_cycles(60);
 +      sample = read_address_cycle + status_lag - 1;
 +      from_accept = int'(sample - accept_cycle);
 +      covered[from_accept] = 1;
-+      commit_covered[int'(last_beat_cycle - sample)] = 1;
 +      if (sample < accept_cycle || sample >= last_beat_cycle) begin
 +        expect_work(status, 0, 0, 0, $sformatf("read %0d cycles from the trigger, outside the frame", from_accept));
 +      end
 +      else if (!status[2] && status[5:4] == 2'b00) begin
-+        fail($sformatf("status: read %0d cycles after the trigger and %0d before the last beat left shows no work",
-+                       from_accept, last_beat_cycle - sample));
++        fail($sformatf("status: read %0d cycles after the trigger and %0d before the last beat left shows no work in scheduler phase %s",
++                       from_accept, last_beat_cycle - sample, scheduler_phase()));
 +      end
 +    end
-+    for (int c = first; c <= last; c++)
-+      if (!covered.exists(c)) fail($sformatf("status: no read %0d cycles after the trigger of the sweep", c));
-+    note($sformatf("status: %0d reads from %0d to %0d cycles after the trigger, the last beat leaving after %0d",
-+                   covered.num(), first, last, span));
++    check_sweep(covered, -3, last, "the trigger");
++  endtask
++
++  // Read STATUS at every cycle of a wheel frame's way from its tick to its last beat. The tick passes the two edges
++  // of its synchronizer before the scheduler counts it, so only reads before that may show no work.
++  localparam int TICK_COUNTED = 2;
++
++  task automatic status_tick_sweep();
++    logic [31:0] status;
++    longint sample;
++    int from_tick;
++    int span;
++    int last;
++    int delay;
++    bit covered[int];
++
++    // Send a frame of period 1 at every tick
++    read_status(status);
++    model.current_slot = int'(status[24:16]);
++    write_descriptor(TICK_FRAME, descriptor_word(1, 1, 6, 8, 16, 3, 1, 6, 7));
++    insert_frame(TICK_FRAME, (model.current_slot + 1) % WHEEL_SLOTS);
++    tick_pulse();
++    wait_quiet();
++    span = int'(last_beat_cycle - tick_cycle);
++    last = span + 2;
++    delay = 2 * ((last + 8) / 2);
++    for (int k = status_lag + 4; k >= status_lag - last - 3; k--) begin
++      status_race(delay, delay + k, 3, status);
++      core_cycles(60);
++      sample = read_address_cycle + status_lag - 1;
++      from_tick = int'(sample - tick_cycle);
++      covered[from_tick] = 1;
++      if (sample < tick_cycle || sample >= last_beat_cycle) begin
++        expect_work(status, 0, 0, 0, $sformatf("read %0d cycles from the tick, outside the frame", from_tick));
++      end
++      else if (from_tick >= TICK_COUNTED && !status[2] && status[5:4] == 2'b00) begin
++        fail($sformatf("status: read %0d cycles after the tick and %0d before the last beat left shows no work in scheduler phase %s",
++                       from_tick, last_beat_cycle - sample, scheduler_phase()));
++      end
++    end
++    check_sweep(covered, -3, last, "the tick");
++
++    // Disable the frame, which the next walk drops from the wheel
++    write_descriptor(TICK_FRAME, descriptor_word(1, 0, 6, 8, 16, 3, 1, 6, 7));
++    tick_pulse();
++    wait_quiet();
++  endtask
++
++  // Trigger a frame at every cycle around the signal memory slot of a configuration write, with an update every cycle,
++  // and read STATUS in a read presented beside the write. The trigger's update writes the same signal. The read is
++  // answered after the write, so a trigger taken before the write's response is in the engine at the read's sample:
++  // with the scheduler blocked it waits in the queue and pending must read 1, and otherwise its frame must show as
++  // work while it is surely in flight through the whole read.
++  task automatic status_slot_sweep(input bit blocked);
++    logic [31:0] status;
++    logic [31:0] value;
++    logic [31:0] update_value;
++    logic [31:0] data;
++    int write_response;
++    int read_response;
++    int frame;
++    int offset;
++    bit covered[int];
++    longint previous;
++    longint write_answered;
++    longint read_answered;
++    frame = blocked ? PROBE_FRAME : SHORT_FRAME;
++    update_mode = 1;
++    update_low = 0;
++    update_high = 15;
++    core_cycles(20);
++    for (int k = 0; k <= 14; k++) begin
++      value = $urandom();
++      update_value = ~value;
++      previous = last_beat_cycle;
++      @(posedge clk_cfg);
++      fork
++        begin
++          core_cycles(k);
++          #(SKEW_NS);
++          update_queue.push_back(update_beat(80, update_value, 1, frame));
++        end
++        cfg_write_read(16'h2000 + 16'(4 * 80), value, ADDR_STATUS, write_response, status, read_response);
++      join
++      if (write_response != OKAY || read_response != OKAY)
++        fail($sformatf("status: write of signal 80 and read of STATUS answered %0d and %0d", write_response, read_response));
++      write_answered = write_response_cycle;
++      read_answered = read_response_cycle;
++      model.write_signal(80, value, 4'hF, cfg_accept_ns, cfg_done_ns);
++      core_cycles(60);
++      offset = int'(trigger_cycle - stall_cycle);
++      covered[offset] = 1;
++
++      // The slot holds the update that would have been written in it, so that update and every later one are
++      // written after the configuration write
++      read_word(16'h2000 + 16'(4 * 80), data);
++      if (data !== (offset >= -1 ? update_value : value))
++        fail($sformatf("status: signal 80 holds %h after an update taken %0d cycles from the write's slot, expected the %s %h",
++                       data, offset, offset >= -1 ? "update's" : "write's", offset >= -1 ? update_value : value));
++      model.settle_signal(80, data, $realtime);
++
++      if (blocked) begin
++        if (trigger_cycle < write_answered)
++          expect_work(status, 1, 1, 1, $sformatf("trigger taken %0d cycles from the write's slot", offset));
++        drop_queued(-1);
++      end
++      else if (trigger_cycle < write_answered && last_beat_cycle > read_answered && last_beat_cycle != previous &&
++               !status[2] && status[5:4] == 2'b00) begin
++        fail($sformatf("status: read beside a write shows no work, with a trigger taken %0d cycles from the write's slot in scheduler phase %s",
++                       offset, scheduler_phase()));
++      end
++    end
++    update_mode = 0;
++    wait_updates_sent();
++    // The stream takes no beat at the stall itself
++    check_sweep(covered, -3, 2, blocked ? "the slot of a write with the scheduler blocked" : "the slot of a write", 0);
 +  endtask
 +
 +  // Read STATUS at every cycle from before a trigger is accepted until long after it has reached the queue
@@ -308,7 +551,7 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +      end
 +      egress_open(10);
 +    end
-+    set_run(0);
+     set_run(0);
 +    note($sformatf("status: %s: run cleared after %0d reads, sending %0d", what, polls, status[5]));
 +  endtask
 +
@@ -350,23 +593,21 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +    status_calibrate();
 +    if (status_lag < 0) return;
 +
-+    note("status: sending around the commit of the last frame");
-+    commit_span = 0;
-+    status_commit_sweep();
-+
-+    // Shift the engine's phase with a core reset released one cycle later, and sweep the cycles left out
-+    for (int length = 4; length <= 5 && !commit_covered.exists(commit_span - 3); length++) begin
++    // Sweep a trigger, a tick and the slot of a write in both phases of the scheduler. A core reset released on a
++    // clk_cfg edge or one clk_core cycle later sets each phase.
++    for (int length = 4; length <= 5; length++) begin
 +      @(posedge clk_cfg);
 +      pulse_core_reset(length);
 +      wait_wheel_clear();
 +      check_registers_after_core_reset();
 +      set_run(1);
++      phases_swept[scheduler_phase()] = 1;
++      note($sformatf("status: sweeps in scheduler phase %s", scheduler_phase()));
 +      status_commit_sweep();
++      status_tick_sweep();
++      status_slot_sweep(0);
 +    end
-+    for (int c = -2; c <= commit_span - 2; c++)
-+      if (!commit_covered.exists(c)) fail($sformatf("status: no read %0d cycles before the last beat left", c));
-+    note($sformatf("status: commit sweeps read every cycle from %0d cycles before the last beat left to 2 after it",
-+                   commit_span - 2));
++    if (phases_swept.num() != 2) fail("status: the sweeps ran in one scheduler phase only");
 +
 +    // Back up the egress stream until a trigger waits in the queue
 +    note("status: a trigger queued behind a full job queue");
@@ -380,6 +621,8 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +
 +    note("status: a trigger in the update ingress");
 +    status_ingress_sweep();
++    note("status: triggers held by the slot of a write, with the scheduler blocked");
++    status_slot_sweep(1);
 +
 +    note("status: memory reads at addresses 2 mod 8 with pending and sending set");
 +    trigger(PROBE_FRAME, 64);
@@ -404,6 +647,14 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +    end
 +    read_status(status);
 +    expect_work(status, 1, 1, 1, "after the memory reads");
++
++    // Refused reads at addresses 2 mod 8 return 0: wheel memories while running and unmapped addresses
++    note("status: refused reads at addresses 2 mod 8 with pending and sending set");
++    read_word(16'h6000 + 16'(4 * 2), data, SLVERR);
++    read_word(16'h6800 + 16'(4 * 2), data, SLVERR);
++    foreach (REFUSED_AT_WORD_2[i]) read_word(REFUSED_AT_WORD_2[i], data, DECERR);
++    read_status(status);
++    expect_work(status, 1, 1, 1, "after the refused reads");
 +    drop_queued(-1);
 +
 +    // Stall a walk on the full job queue and send a second tick
@@ -506,6 +757,15 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +      polls++;
 +    end while (!status[3] && polls < 100);
 +    if (!status[3]) fail("status: STATUS.mbist never set after the start");
++
++    // MBIST refuses every memory access, here at addresses 2 mod 8 with pending set
++    read_word(16'h2000 + 16'(4 * 2), data, SLVERR);
++    read_word(16'h4000 + 16'(4 * 2), data, SLVERR);
++    read_word(16'h1000 + 16'(8 * 1), data, SLVERR);
++    read_word(16'h6000 + 16'(4 * 2), data, SLVERR);
++    read_word(16'h6800 + 16'(4 * 2), data, SLVERR);
++    read_word(ADDR_STATUS, status);
++    if (!status[3] || !status[4]) fail($sformatf("status: STATUS %h after the refused reads under MBIST, expected mbist and pending", status));
 +    egress_stop = 0;
 +    drained = 0;
 +    ticked = 0;
@@ -532,12 +792,10 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
 +    if (status[0]) fail("status: run still set after MBIST");
 +    model.clear_memories($realtime);
 +    sent_known = 0;
-+  endtask
-+
+   endtask
+ 
    // Give each run a process of its own, which keeps every compiled process small
-   event test_started;
-   event test_finished;
-@@ -2509,6 +2988,14 @@
+@@ -2509,6 +3222,14 @@
      end
    end
  
@@ -552,7 +810,7 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
    // Run selection and the verdict
  
    initial begin
-@@ -2543,13 +3030,14 @@
+@@ -2543,13 +3264,14 @@
        "mbist": limit_us = 600;
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
@@ -568,7 +826,7 @@ Add the status bench test (pending and sending by source, lossless stop, reads a
          fork
            @(test_finished);
            ->test_started;
-@@ -2561,6 +3049,12 @@
+@@ -2561,6 +3283,12 @@
      check_slot();
      check_sent();
      check_events(2'b00);
