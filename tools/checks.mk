@@ -205,13 +205,15 @@ scan-capture-cells:
 
 # Placement mixes of the reference model
 # The case accepts the frame that the engine sent and rejects a planted frame that no read in list order gives.
+# MODEL_CASE can name a remade copy of the case, as the lock changes' trial does.
 MODEL_CASES_DIR ?= $(OUT)/model_cases
+MODEL_CASE ?= tests/cases/model_placement_mix.sv
 
 model-cases:
 	@echo "model-cases: placement mixes of $(MODEL_DIR)/rbs_model.sv"
 	rm -rf $(MODEL_CASES_DIR)
 	mkdir -p $(MODEL_CASES_DIR)
-	$(POPPY) sim $(RTL_DIR)/rbs_pkg.sv $(MODEL_DIR)/rbs_model.sv tests/cases/model_placement_mix.sv --top model_placement_mix \
+	$(POPPY) sim $(RTL_DIR)/rbs_pkg.sv $(MODEL_DIR)/rbs_model.sv $(MODEL_CASE) --top model_placement_mix \
 	  > $(MODEL_CASES_DIR)/model_mix.log 2>&1 || { tail -5 $(MODEL_CASES_DIR)/model_mix.log; exit 1; }
 	@grep "^model_placement_mix:" $(MODEL_CASES_DIR)/model_mix.log
 	@grep -q "^model_placement_mix: PASS" $(MODEL_CASES_DIR)/model_mix.log || { echo "model-cases: model_placement_mix failed"; exit 1; }
