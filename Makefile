@@ -673,6 +673,21 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=120
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=150
 
+# Trial of the testbench and model lock changes
+# The changes of the locked tb/rbs_tb.sv and model/rbs_model.sv stand as patches in LOCK_CHANGES until the lock takes
+# them. The trial applies them to copies in build/lock_changes, with every configuration's ECO and derivative patches
+# on top, and runs every configuration's bench, every fault patch, the plants of plants.toml and the model's
+# placement-mix case there, with a summary in build/lock_changes/summary.txt. The dry trial leaves out the bench runs.
+LOCK_CHANGES ?= signoff/lock_changes
+
+.PHONY: lock-changes lock-changes-dry
+
+lock-changes:
+	python3 scripts/lock_changes.py --changes $(LOCK_CHANGES) --threads $(THREADS) --signoff $(SIGNOFF) --make "$(MAKE)"
+
+lock-changes-dry:
+	python3 scripts/lock_changes.py --changes $(LOCK_CHANGES) --dry --make "$(MAKE)"
+
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
