@@ -2,33 +2,36 @@
 # Each plant is applied to a copy of its configuration's sources, where the named bench run must fail with a log
 # that contains the text of says. A patch of rtl/, tb/ or model/ goes into the base copy before the configuration's
 # patches; a patch of build/NAME_sources/ goes into that configuration's copy after them. Configurations are release,
-# status and access_error at grade 120 or 150, square and square_v1 at 120, and square_150 at 150.
+# status and access_error at grade 120 or 150, square and square_v1 at 120, and square_150 at 150. The seeding check
+# has its own plant, plants/seed_ignored.patch, which must make seeds 1 and 2 print one stimulus digest.
 
 # Faults that name the random run's seed 1
+# The walk progress check through STATUS catches a last tick left unwalked, and the end of the run a frame's last
+# beat held in the buffer.
 [[plant]]
 patch = "tests/faults/last_tick_not_walked.patch"
 configuration = "release"
 grade = 120
 run = "+test=random +seed=1"
-says = "BENCH FAIL"
+says = "BENCH FAIL [model] random: STATUS slot"
 
 [[plant]]
 patch = "tests/faults/last_tick_not_walked.patch"
 configuration = "release"
 grade = 150
 run = "+test=random +seed=1"
-says = "BENCH FAIL"
+says = "BENCH FAIL [model] random: STATUS slot"
 
 [[plant]]
 patch = "tests/faults/egress_last_word_held.patch"
 configuration = "release"
 grade = 120
 run = "+test=random +seed=1"
-says = "BENCH FAIL"
+says = "random: engine not finished"
 
 [[plant]]
 patch = "tests/faults/egress_last_word_held.patch"
 configuration = "release"
 grade = 150
 run = "+test=random +seed=1"
-says = "BENCH FAIL"
+says = "random: engine not finished"
