@@ -89,6 +89,15 @@ def record(status, item, text):
         print(f"lock-changes: {status} {item}: {text}", flush=True)
 
 
+# Run one piece of work, so that a crash fails its item and the others still run
+def guarded(item, work, *args):
+    try:
+        return work(*args)
+    except Exception as error:
+        record("FAIL", item, f"crashed: {error!r}")
+        return None
+
+
 def sha256(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
 
@@ -319,13 +328,18 @@ def make_base(changes):
 # Step 2: each configuration's copies, and their RTL against the regular sources targets
 def make_configuration_sources(args, changes):
     say("step 2: each configuration's copies, with the ECO and derivative patches in the Makefile's order")
-    count = compare_rtl(SOURCES / "rtl", "rtl")
-    record("PASS", "rtl check release", f"the base copy's rtl/ equals rtl/ ({count} files, sha256)")
+    built = {"release"}
+    try:
+        count = compare_rtl(SOURCES / "rtl", "rtl")
+        record("PASS", "rtl check release", f"the base copy's rtl/ equals rtl/ ({count} files, sha256)")
+    except Failure as error:
+        record("FAIL", "rtl check release", str(error))
     for name in CHAINS:
         if name == "release":
             continue
         try:
             make_sources(changes, SOURCES, name)
+            built.add(name)
             rebased = [str(patch) for patch in chain_patches(changes, name) if not str(patch).startswith("eco/")]
             record("PASS", f"sources {name}",
                    f"{len(chain_patches(changes, name))} patches applied"
@@ -348,6 +362,7 @@ def make_configuration_sources(args, changes):
         except Failure as error:
             record("FAIL", f"rtl check {name}", str(error))
     say("the STATUS and access error copies serve both grades, since their patches do not depend on the grade")
+    return built
 
 
 # Step 3: every bench run of every configuration
@@ -610,11 +625,11 @@ def main():
     except Failure as error:
         record("FAIL", "base copies", str(error))
     if (SOURCES / "tb").is_dir() and not any(result[0] == "FAIL" for result in results):
-        make_configuration_sources(args, changes)
-        dry_run_faults(changes)
-        model_cases(args, changes)
+        built = guarded("sources", make_configuration_sources, args, changes) or set()
+        guarded("faults", dry_run_faults, changes)
+        guarded("model case", model_cases, args, changes)
         if not args.dry:
-            run_signoff_steps(args, changes)
+            guarded("bench runs", run_signoff_steps, args, changes, built)
     else:
         record("FAIL", "remaining steps", "not run, since the base copies could not be made")
 
@@ -626,7 +641,7 @@ def main():
 
 
 # Steps 3 and 5: bench runs side by side, about three threads each
-def run_signoff_steps(args, changes):
+def run_signoff_steps(args, changes, built):
     lanes = max(1, args.threads // 3)
     jobs = max(1, args.threads // lanes)
     say(f"steps 3 and 5: bench runs, {lanes} side by side at -j {jobs}")
@@ -637,14 +652,15 @@ def run_signoff_steps(args, changes):
         plants = []
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=lanes) as pool:
-        benches = {configuration[0]: pool.submit(configuration_job, args, *configuration, jobs)
-                   for configuration in CONFIGURATIONS
-                   if (sources_dir(SOURCES, configuration[1]) / "tb").is_dir()}
+        benches = {configuration[0]: pool.submit(guarded, f"bench {configuration[0]}", configuration_job, args,
+                                                 *configuration, jobs)
+                   for configuration in CONFIGURATIONS if configuration[1] in built}
         for configuration in CONFIGURATIONS:
             if configuration[0] not in benches:
                 record("FAIL", f"bench {configuration[0]}", "not run, since its copies could not be made")
-        planted = [pool.submit(plant_job, args, changes, row, configuration, jobs) for row, configuration in plants]
-        planted.append(pool.submit(seeding_plant_job, args, changes, jobs))
+        planted = [pool.submit(guarded, f"plant {row['patch']}", plant_job, args, changes, row, configuration, jobs)
+                   for row, configuration in plants]
+        planted.append(pool.submit(guarded, "plant seed_ignored", seeding_plant_job, args, changes, jobs))
         for label, future in benches.items():
             out = future.result()
             if out is not None:
