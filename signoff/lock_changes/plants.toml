@@ -35,3 +35,78 @@ configuration = "release"
 grade = 150
 run = "+test=random +seed=1"
 says = "random: engine not finished"
+
+# Plants one cycle off the stated figures
+# A stall between two placement reads, a placement or signal value written one edge late and a walk one tick or one
+# scheduler cycle late, each caught by the directed walk timing run at the start of test=descriptors, or by the model's
+# header bound for the first frame of a quiet walk in the random run.
+
+[[plant]]
+patch = "tests/faults/packer_extra_stall.patch"
+configuration = "release"
+grade = 120
+run = "+test=descriptors"
+says = "walk timing: 8 placements, 64 bytes: header 50 edges after the tick, expected 49"
+
+[[plant]]
+patch = "tests/faults/layout_write_late.patch"
+configuration = "release"
+grade = 120
+run = "+test=descriptors"
+says = "walk timing: placement of entry 0 taken"
+
+[[plant]]
+patch = "tests/faults/signal_write_late.patch"
+configuration = "release"
+grade = 120
+run = "+test=descriptors"
+says = "walk timing: signal of entry 0 taken"
+
+[[plant]]
+patch = "tests/faults/walk_one_tick_late.patch"
+configuration = "release"
+grade = 120
+run = "+test=random +seed=1"
+says = "that a quiet engine gives for the tick"
+
+[[plant]]
+patch = "tests/faults/walk_start_late.patch"
+configuration = "release"
+grade = 120
+run = "+test=descriptors"
+says = "header 51 edges after the tick, expected 49"
+
+[[plant]]
+patch = "tests/faults/packer_extra_stall.patch"
+configuration = "release"
+grade = 150
+run = "+test=descriptors"
+says = "walk timing: 8 placements, 64 bytes: header 50 edges after the tick, expected 49"
+
+[[plant]]
+patch = "tests/faults/layout_write_late.patch"
+configuration = "release"
+grade = 150
+run = "+test=descriptors"
+says = "walk timing: placement of entry 0 taken"
+
+[[plant]]
+patch = "tests/faults/signal_write_late.patch"
+configuration = "release"
+grade = 150
+run = "+test=descriptors"
+says = "walk timing: signal of entry 0 taken"
+
+[[plant]]
+patch = "tests/faults/walk_one_tick_late.patch"
+configuration = "release"
+grade = 150
+run = "+test=random +seed=1"
+says = "that a quiet engine gives for the tick"
+
+[[plant]]
+patch = "tests/faults/walk_start_late.patch"
+configuration = "release"
+grade = 150
+run = "+test=descriptors"
+says = "header 51 edges after the tick, expected 49"
