@@ -665,6 +665,8 @@ ci-square: $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied,FORCE)
 	$(if $(SQUARE_DIE),,$(error ci-square needs SQUARE=1 or SQUARE=2))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
+# The dry trial of the lock changes keeps their patches, the rebased ECO patches and every fault patch applying to
+# the new files as the repository moves on, in seconds. Their bench runs and plants take make lock-changes.
 ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
 	$(MAKE) --no-print-directory model-cases FROZEN=1
 	$(MAKE) --no-print-directory model-cases FROZEN=0
@@ -672,6 +674,7 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 	$(MAKE) --no-print-directory ci-square SQUARE=1
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=120
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=150
+	$(MAKE) --no-print-directory lock-changes-dry
 
 # Trial of the testbench and model lock changes
 # The changes of the locked tb/rbs_tb.sv and model/rbs_model.sv stand as patches in LOCK_CHANGES until the lock takes
