@@ -146,7 +146,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -3146,6 +3205,576 @@
+@@ -3147,6 +3206,628 @@
      sent_known = 0;
    endtask
  
@@ -347,7 +347,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +  // Sweep an INSERT of a listed frame over the walk that drops it from the wheel, one clk_core cycle a step. The
 +  // INSERT is refused while the frame is listed or being walked and taken once the walk has left it, and either way
 +  // the walk visits the rest of the list, which clears their listed bits.
-+  task automatic insert_walk_sweep();
++  task automatic insert_walk_sweep(output int refused_step);
 +    logic [31:0] status;
 +    logic [31:0] word;
 +    logic [63:0] descriptor;
@@ -356,8 +356,10 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    int from_tick;
 +    longint insert_taken;
 +    int answers[int];
++    int answers_refused_last;
 +    int last_refused;
 +    int first_taken;
++    refused_step = -1;
 +    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES; f++) write_descriptor(f, descriptor_word(1, 0, 0, 8, 0, 0));
 +    for (int k = 0; k <= 16; k++) begin
 +      slot = (model.current_slot + 1) % WHEEL_SLOTS;
@@ -379,6 +381,10 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +      insert_taken = cfg_taken_cycle;
 +      from_tick = int'(insert_taken - tick_cycle);
 +      answers[from_tick] = response;
++      if (response == SLVERR && (refused_step < 0 || from_tick > answers_refused_last)) begin
++        refused_step = k;
++        answers_refused_last = from_tick;
++      end
 +      if (response == OKAY) void'(model.insert(WALK_TARGET, (slot + 1) % WHEEL_SLOTS));
 +      else if (response != SLVERR) fail($sformatf("access_error: INSERT taken %0d cycles after the tick: response %0d", from_tick, response));
 +
@@ -413,6 +419,50 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +                        last_refused, first_taken, scheduler_phase()));
 +  endtask
 +
++  // A frame of a list written through heads and links is not listed, so INSERT takes it with OKAY during its walk as
++  // well, and moves it out of that list. Drive it at the step at which INSERT was refused last in a list that INSERT
++  // built.
++  task automatic insert_software_list(input int step);
++    logic [31:0] word;
++    int response;
++    int slot;
++    set_run(0);
++    wait_quiet();
++    slot = (model.current_slot + 1) % WHEEL_SLOTS;
++    write_word(16'h6000 + 16'(4 * slot), 32'h8000 | 32'(WALK_FIRST), OKAY);
++    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES - 1; f++)
++      write_word(16'h6800 + 16'(4 * f), 32'h8000 | 32'(f + 1), OKAY);
++    write_word(16'h6800 + 16'(4 * (WALK_FIRST + WALK_FRAMES - 1)), 32'h0, OKAY);
++    model.slot_list[slot] = {};
++    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES; f++) model.slot_list[slot].push_back(f);
++    set_run(1);
++    word = '0;
++    word[8:0] = 9'(WALK_TARGET);
++    word[24:16] = 9'((slot + 1) % WHEEL_SLOTS);
++    @(posedge clk_cfg);
++    fork
++      begin
++        core_cycles(24 - step);
++        tick_pulse();
++      end
++      begin
++        core_cycles(24);
++        cfg_write(ADDR_INSERT, word, 4'hF, response);
++      end
++    join
++    if (response != OKAY)
++      fail($sformatf("access_error: INSERT of a frame in a list written by software, taken %0d cycles after the tick of its walk: response %0d",
++                     cfg_taken_cycle - tick_cycle, response));
++    else begin
++      void'(model.insert(WALK_TARGET, (slot + 1) % WHEEL_SLOTS));
++      note($sformatf("access_error: INSERT of a frame in a list written by software taken with OKAY %0d cycles after the tick of its walk",
++                     cfg_taken_cycle - tick_cycle));
++    end
++    core_cycles(60);
++    tick_pulse();
++    core_cycles(40);
++  endtask
++
 +  // Frames of the access error test besides the fill frames of the status test
 +  localparam int CYCLE_FIRST = 60;
 +  localparam int INSERT_FRAME = 210;
@@ -431,6 +481,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    bit taken;
 +    logic level;
 +    string walk_phase;
++    int step;
 +
 +    engine_events = 2'b00;
 +    refusals_checked = 0;
@@ -535,7 +586,8 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +
 +    note("access_error: INSERT during the walk of its frame");
 +    walk_phase = scheduler_phase();
-+    insert_walk_sweep();
++    insert_walk_sweep(step);
++    insert_software_list(step);
 +
 +    // Hold frame jobs behind a stopped egress stream, then clear run, which keeps active set
 +    note("access_error: wheel accesses while active is 1");
@@ -664,7 +716,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    if (scheduler_phase() == walk_phase) fail($sformatf("access_error: scheduler still in phase %s", walk_phase));
 +    set_run(1);
 +    write_word(ADDR_IRQ_ENABLE, 32'h4, OKAY);
-+    insert_walk_sweep();
++    insert_walk_sweep(step);
 +    set_run(0);
 +    wait_quiet();
 +
@@ -723,7 +775,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -3230,6 +3859,14 @@
+@@ -3231,6 +3912,14 @@
      end
    end
  
@@ -738,7 +790,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Run selection and the verdict
  
    initial begin
-@@ -3265,13 +3902,15 @@
+@@ -3266,13 +3955,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
@@ -755,7 +807,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
          fork
            @(test_finished);
            ->test_started;
-@@ -3283,6 +3922,7 @@
+@@ -3284,6 +3975,7 @@
      check_slot();
      check_sent();
      check_events(2'b00);

@@ -60,7 +60,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
      string message;
  
      fill_signals(0, 1023);
-@@ -2412,25 +2425,725 @@
+@@ -2412,25 +2425,726 @@
      egress_ready_percent = 100;
      wait_updates_sent();
  
@@ -588,19 +588,20 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +    expect_work(status, 0, 0, 0, "after the reset");
 +    set_run(1);
 +
-+    // Measure when a STATUS read samples, from the m_egr_tvalid term of sending
-+    note("status: lag of a STATUS read");
-+    status_calibrate();
-+    if (status_lag < 0) return;
-+
 +    // Sweep a trigger, a tick and the slot of a write in both phases of the scheduler. A core reset released on a
-+    // clk_cfg edge or one clk_core cycle later sets each phase.
++    // clk_cfg edge or one clk_core cycle later sets each phase. Measure when a STATUS read samples, from the
++    // m_egr_tvalid term of sending, in the first.
 +    for (int length = 4; length <= 5; length++) begin
 +      @(posedge clk_cfg);
 +      pulse_core_reset(length);
 +      wait_wheel_clear();
 +      check_registers_after_core_reset();
 +      set_run(1);
++      if (length == 4) begin
++        note("status: lag of a STATUS read");
++        status_calibrate();
++        if (status_lag < 0) return;
++      end
 +      phases_swept[scheduler_phase()] = 1;
 +      note($sformatf("status: sweeps in scheduler phase %s", scheduler_phase()));
 +      status_commit_sweep();
@@ -795,7 +796,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    endtask
  
    // Give each run a process of its own, which keeps every compiled process small
-@@ -2509,6 +3222,14 @@
+@@ -2509,6 +3223,14 @@
      end
    end
  
@@ -810,7 +811,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    // Run selection and the verdict
  
    initial begin
-@@ -2543,13 +3264,14 @@
+@@ -2543,13 +3265,14 @@
        "mbist": limit_us = 600;
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
@@ -826,7 +827,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
          fork
            @(test_finished);
            ->test_started;
-@@ -2561,6 +3283,12 @@
+@@ -2561,6 +3284,12 @@
      check_slot();
      check_sent();
      check_events(2'b00);
