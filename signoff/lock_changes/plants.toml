@@ -110,3 +110,84 @@ configuration = "release"
 grade = 150
 run = "+test=descriptors"
 says = "header 51 edges after the tick, expected 49"
+
+# Plants of the STATUS and access error tests
+# STATUS read in both scheduler phases, bits 4 and 5 told apart at the random run's end, the core reset sweep over
+# accesses that set EVENTS bit 2, irq at its stated latency, and bit 2 kept known to the model around every reset.
+
+[[plant]]
+patch = "tests/faults/status_work_one_phase.patch"
+configuration = "status"
+grade = 120
+run = "+test=status"
+says = "shows no work in scheduler phase B"
+
+[[plant]]
+patch = "tests/faults/access_error_status_work_one_phase.patch"
+configuration = "access_error"
+grade = 150
+run = "+test=status"
+says = "shows no work in scheduler phase B"
+
+[[plant]]
+patch = "tests/faults/status_sweeps_one_phase.patch"
+configuration = "status"
+grade = 120
+run = "+test=status"
+says = "the sweeps ran in one scheduler phase only"
+
+[[plant]]
+patch = "tests/faults/status_work_bits_swapped.patch"
+configuration = "status"
+grade = 120
+run = "+test=random +seed=1"
+says = "shows pending after run was cleared"
+
+[[plant]]
+patch = "tests/faults/access_error_status_work_bits_swapped.patch"
+configuration = "access_error"
+grade = 120
+run = "+test=random +seed=1"
+says = "shows pending after run was cleared"
+
+[[plant]]
+patch = "tests/faults/access_error_slverr_in_core_reset.patch"
+configuration = "access_error"
+grade = 120
+run = "+test=access_error"
+says = "answered SLVERR and leaves access_error 1, expected 0"
+
+[[plant]]
+patch = "tests/faults/access_error_slverr_in_core_reset.patch"
+configuration = "access_error"
+grade = 150
+run = "+test=access_error"
+says = "answered SLVERR and leaves access_error 1, expected 0"
+
+[[plant]]
+patch = "tests/faults/access_error_irq_late.patch"
+configuration = "access_error"
+grade = 120
+run = "+test=access_error"
+says = "clk_cfg cycles after the take"
+
+[[plant]]
+patch = "tests/faults/access_error_irq_late.patch"
+configuration = "access_error"
+grade = 150
+run = "+test=access_error"
+says = "clk_cfg cycles after the take"
+
+[[plant]]
+patch = "tests/faults/irq_late.patch"
+configuration = "access_error"
+grade = 120
+run = "+test=access_error"
+says = "clk_cfg cycles after the take"
+
+[[plant]]
+patch = "tests/faults/access_error_bit2_left_open.patch"
+configuration = "access_error"
+grade = 120
+run = "+test=resets"
+says = "unknown to the model at the end of the test"
