@@ -186,8 +186,8 @@ run = "+test=access_error"
 says = "clk_cfg cycles after the take"
 
 [[plant]]
-patch = "tests/faults/access_error_bit2_left_open.patch"
+patch = "tests/faults/access_error_bit2_left_unknown.patch"
 configuration = "access_error"
 grade = 120
-run = "+test=resets"
-says = "unknown to the model at the end of the test"
+run = "+test=e2e"
+says = "EVENTS access_error unknown to the model at the end of the test"
