@@ -85,3 +85,7 @@ seed-probe-square-v1-024,44968ad,simulation,,,,,,,,make seed-probe SQUARE=2 GRAD
 seed-probe-square-150-024,44968ad,simulation,,,,,,,,make seed-probe SQUARE=2 GRADE=150: the ten bench tests and seeds 1 to 40 at 6.666 ns; 50 of 50 passed; runs/024
 rebuild-releases-024,5c7003c,final,,,,,,,,releases 1.2 to 1.5 of both grades and release 2.0 built again from fresh clones of 5c7003c and 7efdb6d: every netlist and DEF equal to those of runs 019 to 023; runs/024
 release-2.1-square-150,7efdb6d,sign-off (whole; square 2.1 at 150 MHz),0.103,0,0.038,0,0,834822,41513,make signoff SQUARE=2 GRADE=150 --release in the record run's clone after the record commit; SIGNOFF PASS with 31 checks; every own check passed; runs/024
+figures-025,43a3daa,simulation,,,,,,,,make figures at 8.333 and 6.666 ns: 55 of 55 figures on the release RTL; 57 of 57 on the STATUS copies; 61 of 61 on the access error copies; runs/025
+lock-changes-025-first,fec877b,simulation,,,,,,,,make lock-changes: 173 of 174 passed; the draft plant access_error_bit2_left_open was not caught by test=resets and was replaced; runs/025
+lock-changes-025,ad44756,simulation,,,,,,,,make lock-changes on a fresh clone: 174 of 174 passed in 16 min 28 s (9 benches; 115 fault patches; 26 plants; seeding on 9 configurations; 3 model cases); runs/025
+ci-025,ad44756,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 902 s beside make lock-changes; runs/025

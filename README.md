@@ -62,52 +62,44 @@ figures above come from their release runs on commits `1cebfd1` (runs/022) and
 `5c7003c` (runs/024). Releases 1.2 to 2.0 were signed off in their turn and
 build again to their released netlists and DEFs from `5c7003c`.
 
+Since then the STATUS and access error tests in `eco/` were made stronger
+(both scheduler phases, the core reset sweep over accesses that set `EVENTS`
+bit 2, `irq` at its stated latency), and the interface states the timing
+that the checks rest on. Their benches pass on every copy in `make ci`, but
+the releases were signed off with the earlier tests (runs/025).
+
 Open, and listed:
 
-- Mutants 5 and 18 survive (19 in the ECO and square configurations), and
-  neither shows at a port or in an MBIST result (runs/013, runs/019).
+- Mutants 5 and 18 survive (19 in the ECO draws, where 5 and 19 survive the
+  stronger tests too), and none shows at a port or in an MBIST result
+  (runs/019, runs/025).
 - The planted fault `status_word_select` fails no bench run, since the rest of
-  the select is not seen at the ports. The equivalence check alone covers it
-  (runs/020).
-- In the simulator's own build every seed of the random test runs the same way.
-  The model admits a stale placement read within about one configuration access
-  of its write, allows a stall between any two reads and does not check when a
-  walk happens. `test=status` samples `STATUS` on `clk_cfg` edges and leaves
-  the ingress paths delayed by a configuration slot or a collision unexercised.
-  The random run's end cannot tell bit 4 from bit 5 (runs/018, runs/020).
-- No test can drive an error and a clear of `EVENTS` in one cycle, so a mutant
-  that drops bit 2 from the clear survives. The access error test's core reset
-  sweep cannot fail, the model leaves bit 2 unknown around resets, an `INSERT`
-  refused while its frame is walked is not driven, and the latency of `irq` is
-  not bounded. No mutant of the sign-off's draws lies in the fix's logic
-  (runs/022).
-- The testbench and model weaknesses that runs/018, 020 and 022 list are being
-  closed by changes to the locked testbench and model, which
-  `make lock-changes` proves (runs/025). Until the lock holds the changed
-  files, sign-off runs the current bench.
-- The access error fix misses its slack target for single endpoints. Each
-  mode's worst slack holds within 0.4 ps of release 1.4, but 1,174 endpoint
-  checks at 120 MHz and 2,206 at 150 MHz lose more than 5 ps, up to about 750
-  ps at `irq_enable[1:0]/D`, behind the fix's unbuffered long nets. No limit is
-  broken and every path meets timing (runs/022).
-- At 120 MHz in release 2.1 the tree stage hung `u_layout0`'s clock buffer on
-  the port net `clk_core` (0.42 pF to the south-west corner), so every
-  `clk_core` insertion delay rises by about 0.2 ns (mean 2.246 ns at slow
-  against 1.705 ns in release 2.0) and `clk_cfg` needs 34 delay cells at its
-  root. The spread, 0.262 ns, and every target are met (runs/024).
-- The channel mouth screens are used at 120 MHz only, since the 150 MHz route
-  showed no cause (runs/024).
-- The island budget of release 2.1 is spent (9,631 of 9,685 um2).
+  the select is not seen at the ports. The equivalence check covers it
+  (runs/020, runs/025).
+- The testbench and model changes that close the weaknesses of runs/018
+  (seeding, stale reads, stalls, walk timing) stand as patches in
+  `signoff/lock_changes/`, proven by `make lock-changes` (runs/025). Sign-off
+  runs the current bench until the lock holds them. The new bench bounds
+  only the first frame of a quiet walk from above, takes a partial write as
+  new from H + 9 to H + 12, and does not time heads and links.
+- No access can bring an error and a clear of `EVENTS` into one cycle, so a
+  mutant that drops bit 2 from the clear survives (runs/022).
+- The access error fix loses more than 5 ps at 1,174 endpoint checks at 120
+  MHz and 2,206 at 150 MHz, up to about 750 ps at `irq_enable[1:0]/D`. No
+  limit is broken and every path meets timing (runs/022).
+- At 120 MHz in release 2.1 `u_layout0`'s clock buffer hangs on the port net
+  `clk_core`, so every insertion delay rises by about 0.2 ns. The spread,
+  0.262 ns, and every target are met (runs/024).
+- The channel mouth screens are used at 120 MHz only (runs/024). The islands
+  of releases 2.0 and 2.1 are spent (9,631 of 9,685 um2 in 2.1), and 2.0's
+  largest distance, 309.4 um, leaves 51 um to the bound (runs/023).
 - In release 2.0, 12 `clk_core` leaves were split at islands 97 to 455 um from
-  their nearest ungated leaf. Every mode closes, but the splits give most of
-  the spread's growth from 0.365 to 0.515 ns (runs/023).
-- Release 2.0's 48 islands are spent, and its largest distance, 309.4 um,
-  leaves 51 um to the bound (runs/023).
-- The spare cell map offers no chain link with a hold buffer between its flops,
-  counts antenna diodes as loads and measures Manhattan distances. On the 3:2
-  die only 16 of the 41 islands offer a flip-flop at 150 MHz (most ungated
-  leaves carry 8 loads), and none offers one on `clk_cfg` at 120 MHz
-  (runs/021).
+  their nearest ungated leaf, which gives most of the spread's growth from
+  0.365 to 0.515 ns (runs/023).
+- The spare cell map offers no chain link with a hold buffer, counts antenna
+  diodes as loads and measures Manhattan distances. On the 3:2 die only 16 of
+  the 41 islands offer a flip-flop at 150 MHz, and none one on `clk_cfg` at
+  120 MHz (runs/021).
 
 ## Test command
 
@@ -122,8 +114,16 @@ their own copies (which fail if a patch in `eco/` does not apply), and the
 model's placement-mix case on both models. For the 3:2 die and both square
 releases it runs the flow through global placement with its placed-design,
 floorplan and scan checks, the equivalence of the placed netlist with the RTL
-and the sign-off command's early run. A full `make ci` took 11 minutes on
-commit `be368ed`.
+and the sign-off command's early run. Last, it runs the dry trial of the lock
+changes: the patches of `signoff/lock_changes/` and every fault patch must
+apply to the new files, and the placement-mix case must pass on the new model
+and fail with its fault. A full `make ci` took 15 minutes on commit `ad44756`, beside a run of
+`make lock-changes`.
+
+`make lock-changes` runs the whole trial outside CI: every bench run of the
+nine configurations on the new files, every plant of
+`signoff/lock_changes/plants.toml` and the seeding check (runs/025).
+`make figures` measures the interface's timing figures inside the RTL.
 
 `make` rebuilds every result from the committed files, `make signoff` runs the
 whole sign-off and the project's own checks side by side, and `make views`
@@ -149,6 +149,7 @@ their versions and the steps each one runs.
 | `doc/integration.rst` | Notes for the chip's integration |
 | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
 | `doc/release_notes.rst` | Each release from 1.0 to 2.1 with its figures, comparison tables and pictures |
+| `signoff/lock_changes/` | The changes of the locked testbench and model as patches, with the ECO patches rebased onto them, the remade placement-mix fault and case, and the plants of `make lock-changes` |
 | `eco/status/` | The STATUS ECO's changes of the RTL, testbench and model, as patches |
 | `eco/access_error/` | The access error fix's changes of the RTL, testbench and model, as patches, and each grade's wiring of the spares |
 | `eco/square/` | The square derivative's `IDCODE` in the RTL and testbench, as patches |
