@@ -162,6 +162,8 @@ Still weak in the new files:
   phase as unknown.
 - Heads and links are not timed, since they are written only while the
   engine is stopped.
+- The lower bounds on each frame's first read have no plant: a late plant
+  cannot fail them, and no plant reads a frame too early.
 
 STATUS and access error tests
 -----------------------------
@@ -238,8 +240,11 @@ The random run's end
      - test=access_error
      - ``access_error: irq rose 5.0 clk_cfg cycles after the take of a partial strobe on CTRL, expected 4``
 
-The listed-bit check after an ``INSERT`` swept over a walk and the ``OKAY``
-answer for a written list have no RTL plant. A configuration slot's held
+The listed-bit check after an ``INSERT`` swept over a walk, the ``OKAY``
+answer for a written list and the three outcome checks of the
+configuration slot sweep (the held update written after the configuration
+write, the trigger reaching the queue, the frame shown as work) have no
+plant that fails them. A configuration slot's held
 cycle cannot be sampled by ``STATUS``, since the slave takes one access at a
 time, so its outcome is checked instead, and a full event queue is not
 driven as an ingress delay of its own.
