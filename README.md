@@ -81,7 +81,7 @@ Open, and listed:
   `signoff/lock_changes/`, proven by `make lock-changes` (runs/025). Sign-off
   runs the current bench until the lock holds them. The new bench bounds
   only the first frame of a quiet walk from above, takes a partial write as
-  new from H + 9 to H + 12, and does not time heads and links. Four of the
+  new from H + 9 to H + 12, and does not time heads and links. Some of the
   new checks have no plant that fails them yet (runs/025).
 - No access can bring an error and a clear of `EVENTS` into one cycle, so a
   mutant that drops bit 2 from the clear survives (runs/022).
