@@ -372,8 +372,8 @@ first reads of frames held behind the stopped egress stream, and the
 longer ``test=status`` and ``test=access_error`` sweeps.
 
 The target takes 13 to 17 minutes at 6 to 8 threads, so ``make ci``, which
-took 11 minutes before and 15 minutes on ``ad44756`` beside the trial, runs
-only its dry part
+took 11 minutes before, 15 minutes on ``ad44756`` beside the trial and 14
+minutes on ``2203306`` alone, runs only its dry part
 (``make lock-changes-dry``, 9 s): the two patches, the rebased ECO patches,
 every fault patch and the placement-mix case.
 

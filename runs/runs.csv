@@ -89,3 +89,4 @@ figures-025,43a3daa,simulation,,,,,,,,make figures at 8.333 and 6.666 ns: 55 of 
 lock-changes-025-first,fec877b,simulation,,,,,,,,make lock-changes: 173 of 174 passed; the draft plant access_error_bit2_left_open was not caught by test=resets and was replaced; runs/025
 lock-changes-025,ad44756,simulation,,,,,,,,make lock-changes on a fresh clone: 174 of 174 passed in 16 min 28 s (9 benches; 115 fault patches; 26 plants; seeding on 9 configurations; 3 model cases); runs/025
 ci-025,ad44756,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 902 s beside make lock-changes; runs/025
+ci-025-final,2203306,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 812 s; runs/025

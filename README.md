@@ -118,8 +118,7 @@ floorplan and scan checks, the equivalence of the placed netlist with the RTL
 and the sign-off command's early run. Last, it runs the dry trial of the lock
 changes: the patches of `signoff/lock_changes/` and every fault patch must
 apply to the new files, and the placement-mix case must pass on the new model
-and fail with its fault. A full `make ci` took 15 minutes on commit `ad44756`, beside a run of
-`make lock-changes`.
+and fail with its fault. A full `make ci` took 14 minutes on commit `2203306`.
 
 `make lock-changes` runs the whole trial outside CI: every bench run of the
 nine configurations on the new files, every plant of
