@@ -2,7 +2,7 @@ Keep EVENTS bit 2 and IRQ_ENABLE in the reference model, with each answer taken 
 
 --- a/model/rbs_model.sv
 +++ b/model/rbs_model.sv
-@@ -205,6 +205,14 @@
+@@ -251,6 +251,14 @@
      // Last tick or trigger taken while running, which STATUS may not show yet
      real last_work_ns;
  
@@ -17,7 +17,7 @@ Keep EVENTS bit 2 and IRQ_ENABLE in the reference model, with each answer taken 
      function new(real period);
        period_ns = period;
        errors = 0;
-@@ -223,6 +231,7 @@
+@@ -269,6 +277,7 @@
        walk_limit = 0;
        sent = 0;
        last_work_ns = 0.0;
@@ -25,7 +25,7 @@ Keep EVENTS bit 2 and IRQ_ENABLE in the reference model, with each answer taken 
      endfunction
  
      function void fail(string message);
-@@ -255,6 +264,54 @@
+@@ -302,6 +311,54 @@
        drop_expected();
      endfunction
  

@@ -1,8 +1,8 @@
-Add the access error test (refusals of every kind with irq at its stated latency, INSERT swept over the walk of its frame, configuration and core resets swept over refused accesses), keep EVENTS bit 2 known to the model around every reset, check irq against it, and compare IDCODE with the bench's own value
+Add the access error test (refusals of every kind with irq at its stated latency, INSERT swept over the walk of its frame, configuration and core resets swept over refused accesses), keep EVENTS bit 2 known to the model around every reset, check irq against it, and compare IDCODE with the bench's own value, drawing every random value from the bench's test stream
 
 --- a/tb/rbs_tb.sv
 +++ b/tb/rbs_tb.sv
-@@ -26,6 +26,10 @@
+@@ -60,6 +60,10 @@
    localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
    localparam logic [3:0] IR_BYPASS = 4'b1111;
  
@@ -13,7 +13,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Ports
    logic clk_core = 1'b0;
    logic clk_cfg = 1'b0;
-@@ -281,6 +285,36 @@
+@@ -372,6 +376,36 @@
    int cfg_read_response;
    logic [31:0] cfg_read_data;
  
@@ -50,7 +50,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    task automatic cfg_transfer(input cfg_request_t request);
      bit aw_done;
      bit w_done;
-@@ -297,6 +331,11 @@
+@@ -388,6 +422,11 @@
      int r_waited;
      logic [1:0] b_held;
      logic [33:0] r_held;
@@ -62,7 +62,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      cfg_write_response = TIMED_OUT;
      cfg_read_response = TIMED_OUT;
      cfg_read_data = '0;
-@@ -389,6 +428,8 @@
+@@ -484,6 +523,8 @@
          if (!request.do_write) cfg_accept_ns = $realtime;
        end
        if (request.do_write && aw_done && w_done && cfg_accept_ns < 0) cfg_accept_ns = $realtime;
@@ -71,7 +71,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
        if (b_done && r_done) break;
  
        #(SKEW_NS);
-@@ -416,6 +457,19 @@
+@@ -511,6 +552,19 @@
      end
      if (model.trace) $display("[%0.1f ns] trace: access %h/%h taken after %0d and answered after %0d clk_cfg cycles",
                                $realtime, request.write_address, request.read_address, cfg_handshake_cycles, cycles);
@@ -91,7 +91,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      #(SKEW_NS);
      s_cfg_bready = 1'b1;
      s_cfg_rready = 1'b1;
-@@ -618,6 +672,7 @@
+@@ -725,6 +779,7 @@
      rst_core_n = 1'b1;
      core_release_cycle = cycle;
      model.clear_engine();
@@ -99,7 +99,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      sent_known = 1;
      rx_data = {};
      rx_keep = {};
-@@ -719,6 +774,8 @@
+@@ -826,6 +881,8 @@
      logic [31:0] events;
      read_word(ADDR_EVENTS, events);
      if (events[1:0] !== expected) fail($sformatf("EVENTS %b, expected %b", events[1:0], expected));
@@ -108,7 +108,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    endtask
  
    // Reset everything and wait for the wheel clear
-@@ -732,6 +789,7 @@
+@@ -843,6 +900,7 @@
      trst_n = 1'b1;
      core_release_cycle = cycle;
      model.clear_engine();
@@ -116,7 +116,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      tap_reset_tms();
      wait_wheel_clear(0);
      expect_word(ADDR_ID, ID_VALUE, '1, "ID");
-@@ -855,7 +913,7 @@
+@@ -966,7 +1024,7 @@
    task automatic check_idcode(input string when);
      logic [147:0] data;
      tap_dr(32, '0, data);
@@ -125,7 +125,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    endtask
  
    // tdo leaves its flop on the rising edge of tck only
-@@ -1088,8 +1146,8 @@
+@@ -1199,8 +1257,8 @@
  
    task automatic check_registers_after_core_reset();
      expect_word(ADDR_CTRL, 32'h0, 32'h1, "CTRL after a core reset");
@@ -136,7 +136,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      expect_word(ADDR_SENT, 32'h0, '1, "SENT after a core reset");
      expect_word(ADDR_STATUS, 32'h0, 32'h01FF_0030, "STATUS slot, pending and sending after a core reset");
      if (irq !== 1'b0) fail("irq high after a core reset");
-@@ -2050,7 +2108,8 @@
+@@ -2311,7 +2369,8 @@
      for (int pause = 1; pause <= 2; pause++) begin
        tap_ir_paused(IR_IDCODE, pause);
        tap_dr_paused(32, '0, 5, pause, data);
@@ -146,7 +146,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -3147,6 +3206,628 @@
+@@ -3441,6 +3500,628 @@
      sent_known = 0;
    endtask
  
@@ -524,8 +524,8 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    write_word(ADDR_CTRL, 32'h0, OKAY);
 +    write_word(ADDR_EVENTS, 32'h0, OKAY);
 +    expect_events(3'b000, "OKAY register accesses");
-+    write_signal(100, $urandom());
-+    write_signal(101, $urandom(), 4'b0101);
++    write_signal(100, test_stream.word());
++    write_signal(101, test_stream.word(), 4'b0101);
 +    read_word(16'h2000 + 16'(4 * 101), data);
 +    write_layout(20, placement_word(9, 16, 12, 1));
 +    read_word(16'h4000 + 16'(4 * 20), data);
@@ -775,7 +775,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -3231,6 +3912,14 @@
+@@ -3525,6 +4206,14 @@
      end
    end
  
@@ -790,7 +790,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Run selection and the verdict
  
    initial begin
-@@ -3266,13 +3955,15 @@
+@@ -3561,13 +4250,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
@@ -807,7 +807,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
          fork
            @(test_finished);
            ->test_started;
-@@ -3284,6 +3975,7 @@
+@@ -3580,6 +4271,7 @@
      check_slot();
      check_sent();
      check_events(2'b00);

@@ -2,7 +2,7 @@ Check the STATUS work bits in the reference model: last tick or trigger taken, a
 
 --- a/model/rbs_model.sv
 +++ b/model/rbs_model.sv
-@@ -202,6 +202,9 @@
+@@ -248,6 +248,9 @@
      // Print every expected and received frame
      bit trace;
  
@@ -12,7 +12,7 @@ Check the STATUS work bits in the reference model: last tick or trigger taken, a
      function new(real period);
        period_ns = period;
        errors = 0;
-@@ -219,6 +222,7 @@
+@@ -265,6 +268,7 @@
        run = 0;
        walk_limit = 0;
        sent = 0;
@@ -20,7 +20,7 @@ Check the STATUS work bits in the reference model: last tick or trigger taken, a
      endfunction
  
      function void fail(string message);
-@@ -409,6 +413,7 @@
+@@ -490,6 +494,7 @@
      function void tick(real now);
        if (trace) $display("[%0.1f ns] trace: tick, run %0d, slot %0d", now, run, current_slot);
        if (!run) return;
@@ -28,7 +28,7 @@ Check the STATUS work bits in the reference model: last tick or trigger taken, a
        current_slot = (current_slot + 1) % WHEEL_SLOTS;
        walk(current_slot, now);
      endfunction
-@@ -442,11 +447,31 @@
+@@ -524,11 +529,31 @@
      function void trigger(int frame, real now);
        descriptor_t d;
        if (!run) return;

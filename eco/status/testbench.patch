@@ -1,8 +1,8 @@
-Add the status bench test (pending and sending by source, sweeps of a trigger, a tick and the signal slot of a write in both scheduler phases, lossless stop, reads at addresses 2 mod 8, MBIST), check both bits after resets and at quiet points, and end the random run with a lossless stop that checks each bit on its own
+Add the status bench test (pending and sending by source, sweeps of a trigger, a tick and the signal slot of a write in both scheduler phases, lossless stop, reads at addresses 2 mod 8, MBIST), check both bits after resets and at quiet points, and end the random run with a lossless stop that checks each bit on its own, drawing every random value from the bench's test stream
 
 --- a/tb/rbs_tb.sv
 +++ b/tb/rbs_tb.sv
-@@ -661,6 +661,8 @@
+@@ -768,6 +768,8 @@
        end
        if (response != OKAY) fail($sformatf("read of STATUS during the wheel clear: response %0d", response));
        if (status[3] && s_upd_tready) fail("s_upd_tready high while MBIST owns the engine");
@@ -11,7 +11,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
        polls++;
        if (polls == 1 && check_length && !status[1]) fail("STATUS.busy not set right after a core reset");
      end while ((status[1] || status[3] || response != OKAY) && cycle - start < 20000);
-@@ -674,14 +676,19 @@
+@@ -781,14 +783,19 @@
    task automatic wait_quiet(input int limit = 40000);
      logic [31:0] status;
      longint start;
@@ -31,7 +31,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
      if (model.frames_pending() > 0 || status[2]) begin
        fail($sformatf("engine not quiet after %0d cycles: %0d wheel and %0d on-change frames never left (next %0d, %0d), active %0d",
                       limit, model.wheel_queue.size(), model.event_queue.size(),
-@@ -1084,7 +1091,7 @@
+@@ -1195,7 +1202,7 @@
      expect_word(ADDR_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE after a core reset");
      expect_word(ADDR_EVENTS, 32'h0, 32'h3, "EVENTS after a core reset");
      expect_word(ADDR_SENT, 32'h0, '1, "SENT after a core reset");
@@ -40,7 +40,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
      if (irq !== 1'b0) fail("irq high after a core reset");
    endtask
  
-@@ -2336,6 +2343,10 @@
+@@ -2604,6 +2611,10 @@
    // than the E2E unit's 9 and the egress stream's 9 beats. That is 6,720 cycles, and the pipeline adds a few dozen.
    localparam int RANDOM_END_CYCLES = 8000;
  
@@ -51,7 +51,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    task automatic test_random();
      int frames[$];
      int frame;
-@@ -2346,6 +2357,8 @@
+@@ -2621,6 +2632,8 @@
      logic [31:0] status;
      longint end_start;
      bit finished;
@@ -60,7 +60,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
      string message;
  
      fill_signals(0, 1023);
-@@ -2412,25 +2425,726 @@
+@@ -2703,25 +2716,729 @@
      egress_ready_percent = 100;
      wait_updates_sent();
  
@@ -74,7 +74,10 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +      insert_frame(f, (model.current_slot + 1) % WHEEL_SLOTS);
 +    end
 +    tick_pulse();
-+    repeat (8) trigger($urandom_range(47, 0), $urandom_range(1023, 0));
++    repeat (8) begin
++      frame = test_stream.range(47, 0);
++      trigger(frame, test_stream.range(1023, 0));
++    end
 +    tick_pulse();
 +
 +    // Stop as the interface says: with ticks and updates stopped, wait until pending reads 0, clear run, and expect
@@ -467,7 +470,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +    update_high = 15;
 +    core_cycles(20);
 +    for (int k = 0; k <= 14; k++) begin
-+      value = $urandom();
++      value = test_stream.word();
 +      update_value = ~value;
 +      previous = last_beat_cycle;
 +      @(posedge clk_cfg);
@@ -570,7 +573,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +
 +    // Keep bits 5:4 clear in the memory words at addresses 2 mod 8, so that a STATUS bit in their read data shows
 +    fill_signals(0, 127);
-+    for (int s = 2; s < 128; s += 8) write_signal(s, $urandom() & 32'hFFFF_FFCF);
++    for (int s = 2; s < 128; s += 8) write_signal(s, test_stream.word() & 32'hFFFF_FFCF);
 +    write_layout(0, placement_word(3, 0, 32, 0));
 +    write_layout(1, placement_word(7, 480, 32, 1));
 +    for (int p = 2; p < 64; p += 8) write_layout(p, placement_word(p / 8, p, 8, p % 16 == 2));
@@ -796,7 +799,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    endtask
  
    // Give each run a process of its own, which keeps every compiled process small
-@@ -2509,6 +3223,14 @@
+@@ -2800,6 +3517,14 @@
      end
    end
  
@@ -811,7 +814,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    // Run selection and the verdict
  
    initial begin
-@@ -2543,13 +3265,14 @@
+@@ -2835,13 +3560,14 @@
        "mbist": limit_us = 600;
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
@@ -827,7 +830,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
          fork
            @(test_finished);
            ->test_started;
-@@ -2561,6 +3284,12 @@
+@@ -2854,6 +3580,12 @@
      check_slot();
      check_sent();
      check_events(2'b00);
