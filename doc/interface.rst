@@ -616,6 +616,9 @@ that you can see at the ports. They are the same in both grades.
    * - ``STATUS`` bits 24:16 with a tick pending behind a walk
      - Last descriptor read of the walk ahead
      - Change 4 edges after it, or 8 edges after the previous change when the slot walked ahead was empty. Two edges later when the scheduler takes a descriptor access or an ``INSERT`` first. Load on the packer or the egress stream does not delay the change.
+   * - ``INSERT`` of the k-th frame of a list that ``INSERT`` built, during the walk of its slot, quiet engine, no frame ahead of it sent
+     - t, S
+     - Refused up to H = t + 2k + 2 and taken from t + 2k + 3 in phase A, refused up to t + 2k + 1 and taken from t + 2k + 2 in phase B
    * - Sample edge of a ``STATUS`` read, every bit
      - H
      - H + 5, so the read returns a change made at H + 4 or earlier. ``RVALID`` rises at H + 8.

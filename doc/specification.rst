@@ -392,6 +392,25 @@ sent visits a frame every two cycles, so the scheduler flags the walk limit
 of a 512-frame walk at C + 1032, bit 1 is set at C + 1033 and ``irq`` rises at
 the first clk_cfg edge from C + 1035 on.
 
+The scheduler refuses an ``INSERT`` by the ``listed`` bit that it reads with
+the frame's descriptor, and a walk clears that bit when it drops a frame.
+When the walk sends none of the frames ahead, it picks its k-th frame in the
+choice cycle C + 2k + 4, reads its descriptor at C + 2k + 6 and writes it
+back at C + 2k + 9. The ``INSERT`` is chosen ahead of the walk in the first
+choice cycle from edge 5, that is H + 5 in phase A and H + 6 in phase B. An
+``INSERT`` chosen in the frame's choice cycle or earlier takes that cycle
+from the walk and reads the bit before the walk has cleared it, so it is
+refused. One chosen a choice cycle later reads the descriptor at
+C + 2k + 8, before the write-back, and takes the cleared bit by forwarding,
+so it is taken. H − S is even in phase A and odd in phase B, and C is t + 2
+when t − S is odd and t + 3 when it is even. The ``INSERT`` of the k-th frame
+of a list that ``INSERT`` built is therefore refused up to H = t + 2k + 2 and
+taken from t + 2k + 3 in phase A, and refused up to t + 2k + 1 and taken from
+t + 2k + 2 in phase B. For the third frame this gives 8 and 9 in phase A and
+7 and 8 in phase B, which the bench's access error test measured in both
+phases at the periods of both grades (Run 025: bench update, step 1) and
+now checks.
+
 The current slot changes when the walk is picked, at C + 2. A tick that is
 pending behind a walk is picked as soon as the walk has seen the clear link
 of its last frame, in the choice cycle two cycles after that frame's
@@ -423,9 +442,9 @@ in the E2E unit's frame queue. Under load these hold it for as long as the
 walks ahead of it and the egress stream take, with no upper bound.
 
 The directed probe ``make figures`` confirmed every figure of this section
-on the release RTL, the access error figures on the release 1.5 copies and
-the sample edge of ``STATUS`` bits 4 and 5 on the release 1.3 and 1.5
-copies, at the periods of both grades.
+except the ``INSERT`` boundary on the release RTL, the access error figures
+on the release 1.5 copies and the sample edge of ``STATUS`` bits 4 and 5 on
+the release 1.3 and 1.5 copies, at the periods of both grades.
 
 Memories
 --------
