@@ -146,7 +146,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -3441,6 +3500,628 @@
+@@ -3441,6 +3500,640 @@
      sent_known = 0;
    endtask
  
@@ -344,6 +344,11 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +  localparam int WALK_FRAMES = 6;
 +  localparam int WALK_TARGET = WALK_FIRST + 2;
 +
++  // Last edge after the tick at which the INSERT is refused on a quiet engine, by scheduler phase. The k-th frame of
++  // the list is refused up to 2k + 2 edges after the tick in phase A and 2k + 1 in phase B, and taken one edge later.
++  localparam int WALK_REFUSED_LAST_A = 2 * (WALK_TARGET - WALK_FIRST + 1) + 2;
++  localparam int WALK_REFUSED_LAST_B = 2 * (WALK_TARGET - WALK_FIRST + 1) + 1;
++
 +  // Sweep an INSERT of a listed frame over the walk that drops it from the wheel, one clk_core cycle a step. The
 +  // INSERT is refused while the frame is listed or being walked and taken once the walk has left it, and either way
 +  // the walk visits the rest of the list, which clears their listed bits.
@@ -359,6 +364,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    int answers_refused_last;
 +    int last_refused;
 +    int first_taken;
++    int stated_last;
 +    refused_step = -1;
 +    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES; f++) write_descriptor(f, descriptor_word(1, 0, 0, 8, 0, 0));
 +    for (int k = 0; k <= 16; k++) begin
@@ -417,6 +423,12 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +                     last_refused, first_taken));
 +    else note($sformatf("access_error: INSERT of the third frame of a walk refused up to %0d cycles after the tick, taken from %0d, in scheduler phase %s",
 +                        last_refused, first_taken, scheduler_phase()));
++
++    // Compare the boundary with the stated edges
++    stated_last = scheduler_phase() == "A" ? WALK_REFUSED_LAST_A : WALK_REFUSED_LAST_B;
++    if (last_refused != stated_last || first_taken != stated_last + 1)
++      fail($sformatf("access_error: INSERT of the third frame of a walk refused up to %0d cycles after the tick and taken from %0d in scheduler phase %s, stated up to %0d and from %0d",
++                     last_refused, first_taken, scheduler_phase(), stated_last, stated_last + 1));
 +  endtask
 +
 +  // A frame of a list written through heads and links is not listed, so INSERT takes it with OKAY during its walk as
@@ -775,7 +787,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -3525,6 +4206,14 @@
+@@ -3525,6 +4218,14 @@
      end
    end
  
@@ -790,7 +802,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Run selection and the verdict
  
    initial begin
-@@ -3561,13 +4250,15 @@
+@@ -3561,13 +4262,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
@@ -807,7 +819,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
          fork
            @(test_finished);
            ->test_started;
-@@ -3580,6 +4271,7 @@
+@@ -3580,6 +4283,7 @@
      check_slot();
      check_sent();
      check_events(2'b00);
