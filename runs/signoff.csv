@@ -26,7 +26,7 @@ rbs_top-120-access-error,exceptions,17
 rbs_top-120-access-error,hold_slack_ns,0.062198
 rbs_top-120-access-error,max_delays_ns,12
 rbs_top-120-access-error,period_ns,8.333
-rbs_top-120-access-error,power_mw,70.6894
+rbs_top-120-access-error,power_mw,70.6768
 rbs_top-120-access-error,setup_slack_ns,1.46843
 rbs_top-120-access-error,synth_cells,31205
 rbs_top-120-access-error,timed_endpoints,70598
@@ -74,7 +74,7 @@ rbs_top-120-square-v1,exceptions,17
 rbs_top-120-square-v1,hold_slack_ns,0.059266
 rbs_top-120-square-v1,max_delays_ns,12
 rbs_top-120-square-v1,period_ns,8.333
-rbs_top-120-square-v1,power_mw,70.9502
+rbs_top-120-square-v1,power_mw,70.944
 rbs_top-120-square-v1,setup_slack_ns,1.48167
 rbs_top-120-square-v1,synth_cells,31104
 rbs_top-120-square-v1,timed_endpoints,70636
@@ -122,7 +122,7 @@ rbs_top-150-access-error,exceptions,17
 rbs_top-150-access-error,hold_slack_ns,0.042476
 rbs_top-150-access-error,max_delays_ns,9.6
 rbs_top-150-access-error,period_ns,6.666
-rbs_top-150-access-error,power_mw,89.9611
+rbs_top-150-access-error,power_mw,89.9049
 rbs_top-150-access-error,setup_slack_ns,0.108598
 rbs_top-150-access-error,synth_cells,31098
 rbs_top-150-access-error,timed_endpoints,70602
@@ -154,7 +154,7 @@ rbs_top-150-square,exceptions,17
 rbs_top-150-square,hold_slack_ns,0.037914
 rbs_top-150-square,max_delays_ns,9.6
 rbs_top-150-square,period_ns,6.666
-rbs_top-150-square,power_mw,88.8725
+rbs_top-150-square,power_mw,88.8181
 rbs_top-150-square,setup_slack_ns,0.102772
 rbs_top-150-square,synth_cells,31058
 rbs_top-150-square,timed_endpoints,70614
