@@ -442,9 +442,10 @@ in the E2E unit's frame queue. Under load these hold it for as long as the
 walks ahead of it and the egress stream take, with no upper bound.
 
 The directed probe ``make figures`` confirmed every figure of this section
-except the ``INSERT`` boundary on the release RTL, the access error figures
-on the release 1.5 copies and the sample edge of ``STATUS`` bits 4 and 5 on
-the release 1.3 and 1.5 copies, at the periods of both grades.
+on the release RTL, the access error figures on the release 1.5 copies and
+the sample edge of ``STATUS`` bits 4 and 5 on the release 1.3 and 1.5
+copies, at the periods of both grades. It does not measure the ``INSERT``
+boundary, which only the access error test checks.
 
 Memories
 --------
