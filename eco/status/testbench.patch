@@ -1,4 +1,4 @@
-Add the status bench test (pending and sending by source, sweeps of a trigger, a tick and the signal slot of a write in both scheduler phases, lossless stop, reads at addresses 2 mod 8, MBIST), check both bits after resets and at quiet points, and end the random run with a lossless stop that checks each bit on its own, drawing every random value from the bench's test stream
+Add the status bench test (pending and sending by source, sweeps of a trigger, a tick and the signal slot of a write in both scheduler phases, the slot's stall and held update timed from the write, triggers held by a full event queue, lossless stop, reads at addresses 2 mod 8, MBIST), check both bits after resets and at quiet points, and end the random run with a lossless stop that checks each bit on its own, drawing every random value from the bench's test stream
 
 --- a/tb/rbs_tb.sv
 +++ b/tb/rbs_tb.sv
@@ -60,7 +60,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
      string message;
  
      fill_signals(0, 1023);
-@@ -2703,25 +2716,729 @@
+@@ -2703,25 +2716,825 @@
      egress_ready_percent = 100;
      wait_updates_sent();
  
@@ -136,6 +136,8 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +  // payload beat, a disabled on-change frame whose triggers only pass through the queue, and wheel frames
 +  localparam int FILL_FRAMES = 48;
 +  localparam int SHORT_FRAME = 101;
++  localparam int SHORT_PLACEMENTS = 3;
++  localparam int SHORT_BEATS = 1;
 +  localparam int PROBE_FRAME = 100;
 +  localparam int TICK_FRAME = 102;
 +  localparam int STALL_FIRST = 110;
@@ -177,6 +179,29 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +  always @(posedge clk_cfg) begin
 +    if (rst_cfg_n && s_cfg_bvalid && s_cfg_bready) write_response_cycle = cycle;
 +    if (rst_cfg_n && s_cfg_rvalid && s_cfg_rready) read_response_cycle = cycle;
++  end
++
++  // Edges of the last write address and data handshakes, of s_upd_tready sampled low and of triggers taken while
++  // logged, and of the last rise of m_egr_tvalid
++  longint write_address_cycle;
++  longint write_data_cycle;
++  longint header_rise_cycle;
++  longint ready_low_cycles[$];
++  longint trigger_cycles[$];
++  bit ingress_logged;
++  bit egress_valid_before;
++
++  always @(posedge clk_cfg) begin
++    if (rst_cfg_n && s_cfg_awvalid && s_cfg_awready) write_address_cycle = cycle;
++    if (rst_cfg_n && s_cfg_wvalid && s_cfg_wready) write_data_cycle = cycle;
++  end
++
++  // The bench sees an output one edge after the edge that loads it
++  always @(posedge clk_core) begin
++    if (ingress_logged && rst_core_n && !s_upd_tready) ready_low_cycles.push_back(cycle);
++    if (ingress_logged && s_upd_tvalid && s_upd_tready && s_upd_tdata[63]) trigger_cycles.push_back(cycle);
++    if (rst_core_n && m_egr_tvalid && !egress_valid_before) header_rise_cycle = cycle - 1;
++    egress_valid_before = rst_core_n && m_egr_tvalid;
 +  end
 +
 +  // Last edge at which the egress stream held no part of a frame: no beat offered, and no frame begun and unfinished
@@ -464,6 +489,11 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +    longint previous;
 +    longint write_answered;
 +    longint read_answered;
++    longint write_taken;
++    longint queue_edge;
++    longint header_expected;
++    bit held;
++    string stalls;
 +    frame = blocked ? PROBE_FRAME : SHORT_FRAME;
 +    update_mode = 1;
 +    update_low = 0;
@@ -474,6 +504,8 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +      update_value = ~value;
 +      previous = last_beat_cycle;
 +      @(posedge clk_cfg);
++      ready_low_cycles = {};
++      ingress_logged = 1;
 +      fork
 +        begin
 +          core_cycles(k);
@@ -488,8 +520,20 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +      read_answered = read_response_cycle;
 +      model.write_signal(80, value, 4'hF, cfg_accept_ns, cfg_done_ns);
 +      core_cycles(60);
++      ingress_logged = 0;
 +      offset = int'(trigger_cycle - stall_cycle);
 +      covered[offset] = 1;
++
++      // Check the slot's timing from the edge H that took the write: the stream stalls at H + 7 alone, and the
++      // update taken at H + 6 is held, written at A + 3 and pushes its trigger with that write
++      write_taken = write_address_cycle > write_data_cycle ? write_address_cycle : write_data_cycle;
++      stalls = "";
++      foreach (ready_low_cycles[i])
++        if (ready_low_cycles[i] > write_taken && ready_low_cycles[i] <= write_taken + 20)
++          stalls = {stalls, stalls == "" ? "" : ", ", $sformatf("H + %0d", ready_low_cycles[i] - write_taken)};
++      if (stalls != "H + 7")
++        fail($sformatf("status: s_upd_tready low at %s for a write of signal 80, expected H + 7 alone",
++                       stalls == "" ? "no edge" : stalls));
 +
 +      // The slot holds the update that would have been written in it, so that update and every later one are
 +      // written after the configuration write
@@ -504,7 +548,20 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +          expect_work(status, 1, 1, 1, $sformatf("trigger taken %0d cycles from the write's slot", offset));
 +        drop_queued(-1);
 +      end
-+      else if (trigger_cycle < write_answered && last_beat_cycle > read_answered && last_beat_cycle != previous &&
++      else begin
++        // The quiet engine reads the frame's descriptor two edges after a queue edge of odd distance from S, else
++        // three, and its first placement seven edges later
++        held = trigger_cycle == write_taken + 6;
++        queue_edge = trigger_cycle + (held ? 3 : 2);
++        header_expected = queue_edge + ((queue_edge - core_start_cycle) % 2 == 1 ? 2 : 3) + 7 + SHORT_PLACEMENTS +
++                          SHORT_BEATS + 15;
++        if (last_beat_cycle != previous && header_rise_cycle != header_expected)
++          fail($sformatf("status: frame of a trigger taken at H + %0d%s rose at A + %0d, expected A + %0d (queue at A + %0d) in scheduler phase %s",
++                         trigger_cycle - write_taken, held ? ", held by the write's slot," : "",
++                         header_rise_cycle - trigger_cycle, header_expected - trigger_cycle, queue_edge - trigger_cycle,
++                         scheduler_phase()));
++      end
++      if (!blocked && trigger_cycle < write_answered && last_beat_cycle > read_answered && last_beat_cycle != previous &&
 +               !status[2] && status[5:4] == 2'b00) begin
 +        fail($sformatf("status: read beside a write shows no work, with a trigger taken %0d cycles from the write's slot in scheduler phase %s",
 +                       offset, scheduler_phase()));
@@ -536,6 +593,42 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +    note($sformatf("status: %0d reads of a trigger from %0d to %0d cycles after its acceptance", covered.num(), -2, 8));
 +  endtask
 +
++  // Offer triggers every cycle with the scheduler blocked and the event queue empty. The ingress takes as many as the
++  // queue has entries, one a cycle, and then holds the stream until clearing run drains the queue.
++  localparam int EVENT_QUEUE_ENTRIES = 16;
++
++  task automatic status_full_queue();
++    logic [31:0] status;
++    longint held_from;
++    int taken;
++    trigger_cycles = {};
++    ingress_logged = 1;
++    repeat (EVENT_QUEUE_ENTRIES + 4) update_queue.push_back(update_beat(63, test_stream.word(), 1, PROBE_FRAME));
++    core_cycles(EVENT_QUEUE_ENTRIES + 20);
++    held_from = cycle;
++    core_cycles(100);
++    ingress_logged = 0;
++    taken = trigger_cycles.size();
++    if (taken != EVENT_QUEUE_ENTRIES || trigger_cycles[taken - 1] - trigger_cycles[0] != EVENT_QUEUE_ENTRIES - 1)
++      fail($sformatf("status: %0d triggers taken in %0d cycles with the event queue empty and the scheduler blocked, expected %0d in %0d",
++                     taken, taken > 0 ? trigger_cycles[taken - 1] - trigger_cycles[0] + 1 : 0, EVENT_QUEUE_ENTRIES,
++                     EVENT_QUEUE_ENTRIES));
++    else
++      note($sformatf("status: %0d triggers taken in %0d cycles, then the stream held", taken, EVENT_QUEUE_ENTRIES));
++    if (!s_upd_tvalid || s_upd_tready || update_queue.size() != 3)
++      fail($sformatf("status: the update stream not held by a full event queue: valid %0d, ready %0d, %0d beats waiting",
++                     s_upd_tvalid, s_upd_tready, update_queue.size()));
++    read_status(status);
++    expect_work(status, 1, 1, 1, "event queue full, triggers held at the pin");
++
++    // Clear run, which drops one queued trigger a cycle and lets the held ones pass
++    drop_queued(-1);
++    wait_updates_sent(200);
++    core_cycles(10);
++    read_status(status);
++    expect_work(status, 1, 0, 1, "held triggers passed after the queue drained");
++  endtask
++
 +  // Wait until pending reads 0 with the inputs stopped, letting a frame leave between reads, and clear run
 +  task automatic stop_when_nothing_pending(input string what);
 +    logic [31:0] status;
@@ -554,7 +647,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +      end
 +      egress_open(10);
 +    end
-     set_run(0);
++    set_run(0);
 +    note($sformatf("status: %s: run cleared after %0d reads, sending %0d", what, polls, status[5]));
 +  endtask
 +
@@ -623,6 +716,9 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +    read_status(status);
 +    expect_work(status, 1, 0, 1, "scheduler blocked, queue empty");
 +
++    note("status: triggers held by a full event queue");
++    status_full_queue();
++
 +    note("status: a trigger in the update ingress");
 +    status_ingress_sweep();
 +    note("status: triggers held by the slot of a write, with the scheduler blocked");
@@ -685,7 +781,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +    egress_stop = 1;
 +    trigger(SHORT_FRAME, 65);
 +    core_cycles(60);
-+    set_run(0);
+     set_run(0);
 +    read_status(status);
 +    expect_work(status, 0, 0, 1, "stopped, frame held at the output");
 +    slot = (model.current_slot + 2) % WHEEL_SLOTS;
@@ -799,7 +895,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    endtask
  
    // Give each run a process of its own, which keeps every compiled process small
-@@ -2800,6 +3517,14 @@
+@@ -2800,6 +3613,14 @@
      end
    end
  
@@ -814,7 +910,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    // Run selection and the verdict
  
    initial begin
-@@ -2835,13 +3560,14 @@
+@@ -2835,13 +3656,14 @@
        "mbist": limit_us = 600;
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
@@ -830,7 +926,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
          fork
            @(test_finished);
            ->test_started;
-@@ -2854,6 +3580,12 @@
+@@ -2854,6 +3676,12 @@
      check_slot();
      check_sent();
      check_events(2'b00);
