@@ -60,7 +60,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
      string message;
  
      fill_signals(0, 1023);
-@@ -2703,25 +2716,825 @@
+@@ -2703,25 +2716,823 @@
      egress_ready_percent = 100;
      wait_updates_sent();
  
@@ -599,13 +599,11 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
 +
 +  task automatic status_full_queue();
 +    logic [31:0] status;
-+    longint held_from;
 +    int taken;
 +    trigger_cycles = {};
 +    ingress_logged = 1;
 +    repeat (EVENT_QUEUE_ENTRIES + 4) update_queue.push_back(update_beat(63, test_stream.word(), 1, PROBE_FRAME));
 +    core_cycles(EVENT_QUEUE_ENTRIES + 20);
-+    held_from = cycle;
 +    core_cycles(100);
 +    ingress_logged = 0;
 +    taken = trigger_cycles.size();
@@ -895,7 +893,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    endtask
  
    // Give each run a process of its own, which keeps every compiled process small
-@@ -2800,6 +3613,14 @@
+@@ -2800,6 +3611,14 @@
      end
    end
  
@@ -910,7 +908,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
    // Run selection and the verdict
  
    initial begin
-@@ -2835,13 +3656,14 @@
+@@ -2835,13 +3654,14 @@
        "mbist": limit_us = 600;
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
@@ -926,7 +924,7 @@ Add the status bench test (pending and sending by source, sweeps of a trigger, a
          fork
            @(test_finished);
            ->test_started;
-@@ -2854,6 +3676,12 @@
+@@ -2854,6 +3674,12 @@
      check_slot();
      check_sent();
      check_events(2'b00);
