@@ -665,8 +665,6 @@ ci-square: $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied,FORCE)
 	$(if $(SQUARE_DIE),,$(error ci-square needs SQUARE=1 or SQUARE=2))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
-# The dry trial of the lock changes keeps their patches, the rebased ECO patches and every fault patch applying to
-# the new files as the repository moves on, in seconds. Their bench runs and plants take make lock-changes.
 ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
 	$(MAKE) --no-print-directory model-cases FROZEN=1
 	$(MAKE) --no-print-directory model-cases FROZEN=0
@@ -674,22 +672,15 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 	$(MAKE) --no-print-directory ci-square SQUARE=1
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=120
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=150
-	$(MAKE) --no-print-directory lock-changes-dry
+	$(MAKE) --no-print-directory faults-dry
 
-# Trial of the testbench and model lock changes
-# The changes of the locked tb/rbs_tb.sv and model/rbs_model.sv stand as patches in LOCK_CHANGES until the lock takes
-# them. The trial applies them to copies in build/lock_changes, with every configuration's ECO and derivative patches
-# on top, and runs every configuration's bench, every fault patch, the plants of plants.toml and the model's
-# placement-mix case there, with a summary in build/lock_changes/summary.txt. The dry trial leaves out the bench runs.
-LOCK_CHANGES ?= signoff/lock_changes
+# Every fault patch of every faults file against the current files
+# A patch of the release files is planted in a copy and each configuration's patches must still apply on top, so a
+# change of rtl/, tb/, model/ or an ECO patch that moves a fault's context fails here rather than in a sign-off run.
+faults-dry:
+	python3 scripts/faults_dry.py --work $(BUILD)/faults_dry
 
-.PHONY: lock-changes lock-changes-dry
-
-lock-changes:
-	python3 scripts/lock_changes.py --changes $(LOCK_CHANGES) --threads $(THREADS) --signoff $(SIGNOFF) --make "$(MAKE)"
-
-lock-changes-dry:
-	python3 scripts/lock_changes.py --changes $(LOCK_CHANGES) --dry --make "$(MAKE)"
+.PHONY: faults-dry
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
