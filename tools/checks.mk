@@ -205,7 +205,7 @@ scan-capture-cells:
 
 # Placement mixes of the reference model
 # The case accepts the frame that the engine sent and rejects a planted frame that no read in list order gives.
-# MODEL_CASE can name a remade copy of the case, as the lock changes' trial does.
+# MODEL_CASE can name another copy of the case.
 MODEL_CASES_DIR ?= $(OUT)/model_cases
 MODEL_CASE ?= tests/cases/model_placement_mix.sv
 
@@ -221,10 +221,11 @@ model-cases:
 .PHONY: model-cases
 
 # Every bench test and the random run with seeds 1 to PROBE_SEEDS at the grade's period
+# The testbench seeds a stream of its own for every process from +seed, so a seed takes the same course in either
+# simulator, and the probe is built with Verilator as the sign-off bench is. Two seeds of the random run that print
+# one stimulus digest fail the probe, since a seed that the streams ignore would still pass every run.
+# PROBE_SEEDS=2 BENCH_TESTS= runs seeds 1 and 2 of the random test alone.
 PROBE_SEEDS ?= 40
-# The random test seeds the main process's generator with +seed, and only Verilator's own build, which the
-# sign-off bench uses, passes that seed on to the test's process. Poppy's build gives every seed the same run,
-# so the probe is built with Verilator.
 VERILATOR ?= verilator
 BENCH_TESTS = workload mbist mbist_faults resets collisions descriptors e2e streams $(EXTRA_BENCH_TESTS)
 # A planted fault of tests/faults, when given, is applied to a copy of the RTL
@@ -249,6 +250,14 @@ seed-probe:
 	  if grep -q "^BENCH PASS" $$log; then echo "seed-probe: test=$$test seed=$$seed PASS"; \
 	  else failed=$$((failed + 1)); echo "seed-probe: test=$$test seed=$$seed FAIL: $$(grep -m1 -E 'BENCH FAIL|Error|error' $$log)"; fi; \
 	done; \
-	echo "seed-probe: $$failed runs failed"; test $$failed -eq 0
+	echo "seed-probe: $$failed runs failed"; \
+	for seed in $(shell seq 1 $(PROBE_SEEDS)); do \
+	  digest=$$(sed -n 's/^stimulus digest \([0-9a-fA-F]*\)$$/\1/p' random.$$seed.log | tail -1); \
+	  echo "$${digest:-none} $$seed"; \
+	done > digests.txt; \
+	repeats=$$(awk '$$1 == "none" { print "seed-probe: random seed=" $$2 " printed no stimulus digest"; next } $$1 in first { print "seed-probe: random seeds " first[$$1] " and " $$2 " print one stimulus digest " $$1; next } { first[$$1] = $$2 }' digests.txt); \
+	if [ -n "$$repeats" ]; then echo "$$repeats"; failed=$$((failed + 1)); \
+	else echo "seed-probe: $(PROBE_SEEDS) random runs, $(PROBE_SEEDS) stimulus digests"; fi; \
+	test $$failed -eq 0
 
 .PHONY: seed-probe
