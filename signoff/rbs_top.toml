@@ -60,3 +60,36 @@ name = "model_any_mix"
 patch = "tests/faults/model_any_mix.patch"
 command = "make model-cases FROZEN=1"
 says = "model_placement_mix: FAIL"
+
+# Write and walk timing
+[[fault]]
+name = "packer_extra_stall"
+patch = "tests/faults/packer_extra_stall.patch"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "layout_write_late"
+patch = "tests/faults/layout_write_late.patch"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "signal_write_late"
+patch = "tests/faults/signal_write_late.patch"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "walk_one_tick_late"
+patch = "tests/faults/walk_one_tick_late.patch"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "walk_start_late"
+patch = "tests/faults/walk_start_late.patch"
+fails = "bench:run/test=descriptors"
+
+# Seeding
+[[fault]]
+name = "seed_ignored"
+patch = "tests/faults/seed_ignored.patch"
+command = "make seed-probe FROZEN=1 PROBE_SEEDS=2 BENCH_TESTS="
+says = "seed-probe: random seeds 1 and 2 print one stimulus digest"

@@ -120,3 +120,72 @@ fails = "bench:run/test=access_error"
 name = "access_error_old_idcode"
 patch = "tests/faults/access_error_old_idcode.patch"
 fails = "bench:run/test=access_error"
+
+# Write, walk and interrupt timing
+[[fault]]
+name = "packer_extra_stall"
+patch = "tests/faults/packer_extra_stall.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "layout_write_late"
+patch = "tests/faults/layout_write_late.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "signal_write_late"
+patch = "tests/faults/signal_write_late.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "walk_one_tick_late"
+patch = "tests/faults/walk_one_tick_late.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "walk_start_late"
+patch = "tests/faults/walk_start_late.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "irq_late"
+patch = "tests/faults/irq_late.patch"
+build = "make access-error-sources"
+fails = "bench:run/test=access_error"
+
+# STATUS work bits in both scheduler phases, planted in the release 1.5 copies
+[[fault]]
+name = "access_error_status_work_one_phase"
+patch = "tests/faults/access_error_status_work_one_phase.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_sweeps_one_phase"
+patch = "tests/faults/access_error_status_sweeps_one_phase.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "access_error_status_work_bits_swapped"
+patch = "tests/faults/access_error_status_work_bits_swapped.patch"
+fails = "bench:run/test=random,seed=1"
+
+# Access error in core reset, its latency and the model's bit 2
+[[fault]]
+name = "access_error_slverr_in_core_reset"
+patch = "tests/faults/access_error_slverr_in_core_reset.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "access_error_irq_late"
+patch = "tests/faults/access_error_irq_late.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "access_error_bit2_left_unknown"
+patch = "tests/faults/access_error_bit2_left_unknown.patch"
+fails = "bench:run/test=e2e"

@@ -94,3 +94,50 @@ fails = "bench:run/test=status"
 name = "status_word_select_memory_load"
 patch = "tests/faults/status_word_select_memory_load.patch"
 fails = "bench:run/test=status"
+
+# Write and walk timing
+[[fault]]
+name = "packer_extra_stall"
+patch = "tests/faults/packer_extra_stall.patch"
+build = "make status-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "layout_write_late"
+patch = "tests/faults/layout_write_late.patch"
+build = "make status-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "signal_write_late"
+patch = "tests/faults/signal_write_late.patch"
+build = "make status-sources"
+fails = "bench:run/test=descriptors"
+
+[[fault]]
+name = "walk_one_tick_late"
+patch = "tests/faults/walk_one_tick_late.patch"
+build = "make status-sources"
+fails = "bench:run/test=random,seed=1"
+
+[[fault]]
+name = "walk_start_late"
+patch = "tests/faults/walk_start_late.patch"
+build = "make status-sources"
+fails = "bench:run/test=descriptors"
+
+# STATUS work bits in both scheduler phases
+[[fault]]
+name = "status_work_one_phase"
+patch = "tests/faults/status_work_one_phase.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_sweeps_one_phase"
+patch = "tests/faults/status_sweeps_one_phase.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_work_bits_swapped"
+patch = "tests/faults/status_work_bits_swapped.patch"
+fails = "bench:run/test=random,seed=1"
