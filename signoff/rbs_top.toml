@@ -93,3 +93,10 @@ name = "seed_ignored"
 patch = "tests/faults/seed_ignored.patch"
 command = "make seed-probe FROZEN=1 PROBE_SEEDS=2 BENCH_TESTS="
 says = "seed-probe: random seeds 1 and 2 print one stimulus digest"
+
+# First placement read one edge early, against the model's lower bound
+
+[[fault]]
+name = "packer_first_read_early"
+patch = "tests/faults/packer_first_read_early.patch"
+fails = "bench:run/test=descriptors"

@@ -198,3 +198,65 @@ fails = "bench:run/test=access_error"
 name = "square_access_error_bit2_left_unknown"
 patch = "tests/faults/square_access_error_bit2_left_unknown.patch"
 fails = "bench:run/test=e2e"
+
+# First placement read one edge early, against the model's lower bound
+
+[[fault]]
+name = "packer_first_read_early"
+patch = "tests/faults/packer_first_read_early.patch"
+build = "make square-sources SQUARE=1"
+fails = "bench:run/test=descriptors"
+
+# Write slot of the update stream and a full event queue
+
+[[fault]]
+name = "square_status_slot_update_first"
+patch = "tests/faults/square_status_slot_update_first.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_slot_trigger_dropped"
+patch = "tests/faults/square_status_slot_trigger_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_read_after_write_idle"
+patch = "tests/faults/square_status_read_after_write_idle.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_slot_held_longer"
+patch = "tests/faults/square_status_slot_held_longer.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_slot_trigger_early"
+patch = "tests/faults/square_status_slot_trigger_early.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "square_status_queue_room_early"
+patch = "tests/faults/square_status_queue_room_early.patch"
+fails = "bench:run/test=status"
+
+# INSERT over the walk of its frame
+
+[[fault]]
+name = "square_access_error_insert_listed_lost"
+patch = "tests/faults/square_access_error_insert_listed_lost.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_access_error_insert_refused_behind_walk"
+patch = "tests/faults/square_access_error_insert_refused_behind_walk.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_access_error_insert_window_long"
+patch = "tests/faults/square_access_error_insert_window_long.patch"
+fails = "bench:run/test=access_error"
+
+[[fault]]
+name = "square_access_error_insert_window_short"
+patch = "tests/faults/square_access_error_insert_window_short.patch"
+fails = "bench:run/test=access_error"

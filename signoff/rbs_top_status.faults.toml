@@ -141,3 +141,43 @@ fails = "bench:run/test=status"
 name = "status_work_bits_swapped"
 patch = "tests/faults/status_work_bits_swapped.patch"
 fails = "bench:run/test=random,seed=1"
+
+# First placement read one edge early, against the model's lower bound
+
+[[fault]]
+name = "packer_first_read_early"
+patch = "tests/faults/packer_first_read_early.patch"
+build = "make status-sources"
+fails = "bench:run/test=descriptors"
+
+# Write slot of the update stream and a full event queue
+
+[[fault]]
+name = "status_slot_update_first"
+patch = "tests/faults/status_slot_update_first.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_slot_trigger_dropped"
+patch = "tests/faults/status_slot_trigger_dropped.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_read_after_write_idle"
+patch = "tests/faults/status_read_after_write_idle.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_slot_held_longer"
+patch = "tests/faults/status_slot_held_longer.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_slot_trigger_early"
+patch = "tests/faults/status_slot_trigger_early.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name = "status_queue_room_early"
+patch = "tests/faults/status_queue_room_early.patch"
+fails = "bench:run/test=status"
