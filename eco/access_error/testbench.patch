@@ -1,4 +1,4 @@
-Add the access error test (refusals of every kind with irq at its stated latency, INSERT swept over the walk of its frame, configuration and core resets swept over refused accesses), keep EVENTS bit 2 known to the model around every reset, check irq against it, and compare IDCODE with the bench's own value, drawing every random value from the bench's test stream
+Add the access error test (refusals of every kind with irq at its stated latency, INSERT swept over the walk of its frame, configuration and core resets swept over refused accesses), keep EVENTS bit 2 known to the model around every reset, check irq against it, read MBIST_STATUS busy and done through a run at random tck offsets, and compare IDCODE with the bench's own value, drawing every random value from the bench's test stream
 
 --- a/tb/rbs_tb.sv
 +++ b/tb/rbs_tb.sv
@@ -146,7 +146,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -3441,6 +3500,640 @@
+@@ -3535,6 +3594,657 @@
      sent_known = 0;
    endtask
  
@@ -489,6 +489,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    int waiting;
 +    int slot;
 +    int polls;
++    int busy_reads;
 +    int list[$];
 +    bit taken;
 +    logic level;
@@ -768,6 +769,22 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    expect_events(3'b100, "an INSERT under MBIST");
 +    read_word(ADDR_STATUS, status);
 +    if (!status[3]) fail("access_error: MBIST ended before the last refused access");
++
++    // Capture busy and done after a random rest in Run-Test/Idle, so that the captures fall on every phase of
++    // clk_core. A run in progress must read busy on every capture until done rises.
++    note("access_error: MBIST_STATUS busy and done through the run");
++    tap_ir(IR_MBIST_STATUS);
++    busy_reads = 0;
++    do begin
++      tap_idle(test_stream.range(4));
++      tap_dr(2, '0, mbist_bits);
++      if (mbist_bits[1:0] === 2'b01) busy_reads++;
++    end while (mbist_bits[1:0] === 2'b01 && busy_reads < 1000);
++    if (mbist_bits[1:0] !== 2'b10)
++      fail($sformatf("access_error: MBIST_STATUS shows busy %b and done %b after %0d reads with busy alone",
++                     mbist_bits[0], mbist_bits[1], busy_reads));
++    else if (busy_reads < 20) fail($sformatf("access_error: only %0d reads of MBIST_STATUS showed busy", busy_reads));
++    note($sformatf("access_error: %0d reads of MBIST_STATUS showed busy before done", busy_reads));
 +    mbist_wait_done(mbist_bits, "with refused accesses");
 +    wait_wheel_clear(0);
 +    model.clear_memories($realtime);
@@ -787,7 +804,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -3525,6 +4218,14 @@
+@@ -3619,6 +4329,14 @@
      end
    end
  
@@ -802,7 +819,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Run selection and the verdict
  
    initial begin
-@@ -3561,13 +4262,15 @@
+@@ -3655,13 +4373,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
@@ -819,7 +836,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
          fork
            @(test_finished);
            ->test_started;
-@@ -3580,6 +4283,7 @@
+@@ -3674,6 +4394,7 @@
      check_slot();
      check_sent();
      check_events(2'b00);
