@@ -771,7 +771,10 @@ same ``ID``, so it cannot tell the dies apart and has no need to.
 ``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
 flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address
 of macro ``m``, and bits 147:132 the cycle count of the last run. A run
-starts when ``start`` goes from 0 to 1 at Update-DR. The results are stable
+starts when ``start`` goes from 0 to 1 at Update-DR. From then on every
+read shows ``busy`` alone until the run ends, and every read after that
+shows ``done`` alone. The two bits are never read as 1 together, and never
+both 0 between the start and the end of a run. The results are stable
 while ``done`` is 1, and ``done`` stays set until the next run or a core
 reset.
 

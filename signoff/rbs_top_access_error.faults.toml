@@ -251,3 +251,9 @@ fails = "bench:run/test=access_error"
 name = "access_error_insert_window_short"
 patch = "tests/faults/access_error_insert_window_short.patch"
 fails = "bench:run/test=access_error"
+
+# MBIST_STATUS through a run
+[[fault]]
+name = "access_error_mbist_busy_toggles"
+patch = "tests/faults/access_error_mbist_busy_toggles.patch"
+fails = "bench:run/test=access_error"

@@ -264,3 +264,9 @@ fails = "bench:run/test=access_error"
 name = "square_150_access_error_insert_window_short"
 patch = "tests/faults/square_150_access_error_insert_window_short.patch"
 fails = "bench:run/test=access_error"
+
+# MBIST_STATUS through a run
+[[fault]]
+name = "square_150_access_error_mbist_busy_toggles"
+patch = "tests/faults/square_150_access_error_mbist_busy_toggles.patch"
+fails = "bench:run/test=access_error"
