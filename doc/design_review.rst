@@ -516,24 +516,24 @@ figures that the checks need. Its faults follow.
      - The planted fault ``model_any_mix`` deletes exactly the model lines that bound the stall between two placement reads and the first and last read, which the plan rewrites. Once the new model is taken, the patch no longer applies, so the faults check fails in every configuration, releases 1.2 to 2.0 included, and the placement-mix case may change its verdict.
      - serious
      - The fault's patch and the placement-mix case are remade for the new model, and ``make lock-changes`` dry-runs every fault patch of every faults file against the new files.
-     - ``make lock-changes``: every fault patch dry-run, the remade case passing on the new model and failing with the remade fault (runs/025)
+     - ``make lock-changes``: every fault patch dry-run, the remade case passing on the new model and failing with the remade fault (runs/025); ``make faults-dry`` in ``make ci``, and ``model_any_mix`` in the faults check of the four release configurations (runs/026)
    * - DR-62
      - A bound on the walk's timing "that the design is built to" rejects legal runs: under load the latency from a tick to the first placement read has no upper bound, because walks ahead and back-pressure on the egress stream hold the packer (runs/018: 57 cycles behind a slowed walk).
      - serious
      - The latency is stated for a quiet engine with the egress ready and checked in a directed run. The model keeps a lower bound from the frames ahead, and the random run checks walk progress through ``STATUS`` against the model.
-     - The directed quiet-engine case and the plants ``walk_one_tick_late`` and ``walk_start_late`` in ``make lock-changes`` (runs/025)
+     - The directed quiet-engine case and the plants ``walk_one_tick_late`` and ``walk_start_late`` in ``make lock-changes`` (runs/025), and in the faults check of the four release configurations with ``packer_first_read_early`` against the model's lower bound (runs/026)
    * - DR-63
      - The stale-read, placement-rate and ``irq`` checks rest on figures that the interface did not give, so a window of about 16 cycles stays, and plants inside it pass.
      - serious
      - The specification derives, and the interface states once, the edge after the ``W`` handshake at which each memory write takes effect (with the colliding partial strobe and the descriptor commit), the packer's only stall within a frame and the ``irq`` latency. The testbench records the handshake edges, and each plant is one cycle off.
-     - ``make figures`` on the released RTL and the copies, and the plants ``packer_extra_stall``, ``layout_write_late``, ``signal_write_late``, ``irq_late`` and ``access_error_irq_late`` (runs/025)
+     - ``make figures`` on the released RTL and the copies, and the plants ``packer_extra_stall``, ``layout_write_late``, ``signal_write_late``, ``irq_late`` and ``access_error_irq_late`` (runs/025), in the faults check of the four release configurations (runs/026)
    * - DR-64
      - The access error test's core reset sweep reads ``ID``, which never sets bit 2, and bit 2 is cleared before it, so a fault that keeps bit 2 through a core reset is caught by a later check, not by the sweep.
      - serious
      - The sweep drives accesses that set bit 2 across the start and the end of the reset, and a fault that only the sweep can see, the slave's own ``SLVERR`` during a core reset setting bit 2, fails it at a recorded line.
-     - ``test=access_error`` with the plant ``access_error_slverr_in_core_reset`` (runs/025)
+     - ``test=access_error`` with the plant ``access_error_slverr_in_core_reset`` (runs/025), in the faults check of the four release configurations (runs/026)
    * - DR-65
      - A miss left in ``signoff/pending`` cannot stand beside ``--release``, and the two faults aimed at the random run's seed 1 need that run to pass on a clean copy.
      - serious
      - If the stronger bench finds a fault in the design, the check stays in and the RTL stays as released; the release configurations are then recorded without ``--release``, faults that name a failing run are aimed at runs that still pass with the reason written, and the README says which layouts are not signed off under the new bench.
-     - ``make lock-changes`` on every configuration, with ``last_tick_not_walked`` and ``egress_last_word_held`` failing ``test=random,seed=1`` on the new bench (runs/025)
+     - ``make lock-changes`` on every configuration, with ``last_tick_not_walked`` and ``egress_last_word_held`` failing ``test=random,seed=1`` on the new bench (runs/025); the release runs of the four configurations under the new bench (runs/026)

@@ -330,6 +330,34 @@ sign-off command's worst figures.
    Release 2.1 at 150 MHz (runs/024), marked in the same way, from
    ``make picture SQUARE=2 GRADE=150`` (commit ``ea18271``).
 
+Releases 1.5 and 2.1 under the current bench
+--------------------------------------------
+
+The testbench and model that the lock now holds seed every process from the
+run's seed, allow a stall between placement reads only where the interface
+states one, give each write its stated edge, and time a quiet engine's walk
+(runs/025). The STATUS and access error tests in ``eco/`` were moved onto
+them and made stronger: the configuration slot's held cycle is timed, a
+full event queue is driven, the ``INSERT`` boundary of a walk is compared
+with its stated edge, and ``MBIST_STATUS`` is read through a run. Every
+check has a plant that fails it, or a written argument where none can
+(runs/026), and every configuration's faults list holds the plants.
+
+Each of ``rbs_top-120-access-error``, ``rbs_top-150-access-error``,
+``rbs_top-120-square-v1`` and ``rbs_top-150-square`` was then signed off
+again from a fresh clone of commit ``33e170d`` under the release bars:
+SIGNOFF PASS with 32 checks for the 3:2 grades and 31 for the square
+grades, every fault of its list caught (45 on the 3:2 die, 47 on the
+square die), every own check passing and ``signoff/pending`` empty
+(runs/026). The layouts did not change, and every layout figure equals
+runs/022 and runs/024. The workload's power moved with the new stimulus:
+70.68 and 89.90 mW on the 3:2 die, 70.94 and 88.82 mW on the square die,
+against 70.69, 89.96, 70.95 and 88.87 mW, and the drop by at most 0.01
+mV. The mutant checks of the four configurations catch 28 of 30, where the new ``MBIST_STATUS`` step of the access error test
+catches the mutant that the locked MBIST test's single read of ``busy`` no
+longer sees. Releases 1.2 to 2.1 build again to their released netlists
+and DEFs.
+
 Targets and results
 -------------------
 

@@ -90,3 +90,13 @@ lock-changes-025-first,fec877b,simulation,,,,,,,,make lock-changes: 173 of 174 p
 lock-changes-025,ad44756,simulation,,,,,,,,make lock-changes on a fresh clone: 174 of 174 passed in 16 min 28 s (9 benches; 115 fault patches; 26 plants; seeding on 9 configurations; 3 model cases); runs/025
 ci-025,ad44756,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 902 s beside make lock-changes; runs/025
 ci-025-final,2203306,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 812 s; runs/025
+records-026,55df055,signoff,,,,,,,,power records renewed with the new bench's workload: 70.677/89.905 mW (3:2) and 70.944/88.818 mW (square); runs/026
+mutants-026-first,9fdf083,simulation,,,,,,,,mutant check of rbs_top-120-access-error on the new bench: 27 of 30; mutant 10 survived and got the MBIST_STATUS step; runs/026
+faults-026-preview,9fdf083,simulation,,,,,,,,faults check of rbs_top-120-access-error on a sources-only clone: 44 of 44 in 1133 s; runs/026
+builds-026-disk,33e170d,layout,,,,,,,,four fresh clones built side by side stopped with rc=2 when the disk filled; made again; runs/026
+rebuild-026,33e170d,final,,,,,,,,releases 1.2 to 1.5 (both grades) and 2.1 (both grades) rebuilt to their released netlists and DEFs; 2.0 from 9fdf083; runs/026
+release-026-120-access-error,33e170d,signoff,1.468,0,0.062,0,0,827686,,SIGNOFF PASS under --release with 32 checks; faults 45 of 45; mutants 28 of 30; power 70.677 mW; runs/026
+release-026-150-access-error,33e170d,signoff,0.109,0,0.042,0,0,832289,,SIGNOFF PASS under --release with 32 checks; faults 45 of 45; mutants 28 of 30; power 89.905 mW; runs/026
+release-026-120-square-v1,33e170d,signoff,1.482,0,0.059,0,0,826220,,SIGNOFF PASS under --release with 31 checks; faults 47 of 47; mutants 28 of 30; power 70.944 mW; runs/026
+release-026-150-square,33e170d,signoff,0.103,0,0.038,0,0,834822,,SIGNOFF PASS under --release with 31 checks; faults 47 of 47; mutants 28 of 30; power 88.818 mW; runs/026
+ci-026,33e170d,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 1318 s beside two release runs; runs/026
