@@ -347,7 +347,8 @@ stop.
 
 ``make ci`` on a fresh clone of ``33e170d`` with an empty environment passed
 in 1,318 s, beside the two 3:2 release runs (runs 024: 1,346 s beside two
-sign-off runs). Its mutant check of the release 1.2 configuration now
+sign-off runs), and again on a fresh clone of ``8cf5033``, which adds only
+records and documents, in 861 s alone. Its mutant check of the release 1.2 configuration now
 lets mutant 10 survive too (27 of 30, survivors 5, 10 and 18): those copies
 carry no ECO test, and the locked MBIST test reads ``busy`` once.
 

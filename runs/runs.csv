@@ -100,3 +100,4 @@ release-026-150-access-error,33e170d,signoff,0.109,0,0.042,0,0,832289,,SIGNOFF P
 release-026-120-square-v1,33e170d,signoff,1.482,0,0.059,0,0,826220,,SIGNOFF PASS under --release with 31 checks; faults 47 of 47; mutants 28 of 30; power 70.944 mW; runs/026
 release-026-150-square,33e170d,signoff,0.103,0,0.038,0,0,834822,,SIGNOFF PASS under --release with 31 checks; faults 47 of 47; mutants 28 of 30; power 88.818 mW; runs/026
 ci-026,33e170d,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 1318 s beside two release runs; runs/026
+ci-026-final,8cf5033,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 861 s; runs/026

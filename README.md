@@ -133,7 +133,7 @@ releases it runs the flow through global placement with its placed-design,
 floorplan and scan checks, the equivalence of the placed netlist with the RTL
 and the sign-off command's early run. Last, `make faults-dry` checks that
 every fault patch of every faults file applies to the current files and to
-the copies of its configuration. A full `make ci` took 22 minutes (1,318 s) beside two release runs on commit
+the copies of its configuration. A full `make ci` took 861 s alone on commit `8cf5033`, and 1,318 s beside two release runs on commit
 `33e170d`.
 
 `make` rebuilds every result from the committed files, `make signoff` runs the
