@@ -22,7 +22,8 @@ switch -- $grade {
 }
 
 # Derive the bounds of one core period and of half a core period
-# Each is 4% short of its span, rounded to 0.1 ns, which leaves at least the 250 ps setup uncertainty in hand
-# (8.0 and 4.0 ns at 120 MHz, 6.4 and 3.2 ns at 150 MHz).
+# Each is 4% short of its span, rounded to 0.1 ns (8.0 and 4.0 ns at 120 MHz, 6.4 and 3.2 ns at 150 MHz). The bound of
+# one period keeps the 250 ps setup uncertainty in hand, and the half-period bound leaves 0.167 ns at 120 MHz and
+# 0.133 ns at 150 MHz.
 set core_period_bound [format %.1f [expr {0.96 * $func_core_period}]]
 set half_period_bound [format %.1f [expr {0.48 * $func_core_period}]]
