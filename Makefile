@@ -26,7 +26,33 @@ ifeq ($(SQUARE)$(GRADE),1150)
   $(error release 2.0 of the square derivative is built at 120 MHz only; SQUARE=2 GRADE=150 builds the 150 MHz grade)
 endif
 SQUARE_DIE := $(filter 1 2,$(SQUARE))
-ifeq ($(SQUARE),1)
+
+# Release 1.6 (FIXES=1, the 3:2 die) and release 2.2 (SQUARE=2 FIXES=1, the square die) add the three RTL fixes of
+# eco/fixes to the function of releases 1.5 and 2.1: trst_n resets the TAP without tck, the egress stream reads eight
+# words ahead, and a partial signal write holds the packer once. Each is laid out from synthesis in either grade,
+# with the spare flip-flops of release 2.1 as sinks of the trees, and gives an IDCODE of its own.
+FIXES ?= 0
+ifeq ($(filter $(FIXES),0 1),)
+  $(error FIXES must be 0 or 1, not $(FIXES))
+endif
+ifeq ($(FIXES)$(SQUARE),11)
+  $(error release 2.0 takes no fixes; SQUARE=2 FIXES=1 builds release 2.2)
+endif
+# Layouts from synthesis on copies of their own sources
+OWN_SOURCES := $(SQUARE_DIE)$(filter 1,$(FIXES))
+ifeq ($(FIXES)$(SQUARE),10)
+  SQUARE_TAG := fixes_$(GRADE)
+  DESIGN_JSON := designs/$(TOP)_fixes_$(GRADE).json
+  OUT := $(BUILD)/$(TOP)_$(GRADE)_fixes
+else ifeq ($(FIXES)$(SQUARE)$(GRADE),12120)
+  SQUARE_TAG := square_v2
+  DESIGN_JSON := designs/$(TOP)_square_fixes_120.json
+  OUT := $(BUILD)/$(TOP)_120_square_fixes
+else ifeq ($(FIXES)$(SQUARE)$(GRADE),12150)
+  SQUARE_TAG := square_150_v1
+  DESIGN_JSON := designs/$(TOP)_square_fixes_150.json
+  OUT := $(BUILD)/$(TOP)_150_square_fixes
+else ifeq ($(SQUARE),1)
   SQUARE_TAG := square
   DESIGN_JSON := designs/$(TOP)_square_$(GRADE).json
   OUT := $(BUILD)/$(TOP)_$(GRADE)_square
@@ -63,7 +89,7 @@ endif
 ifneq ($(FROZEN)$(SPARES),01)
   override ACCESS_ERROR := 0
 endif
-ifneq ($(SQUARE_DIE),)
+ifneq ($(OWN_SOURCES),)
   override FROZEN := 0
   override SPARES := 0
   override ACCESS_ERROR := 0
@@ -74,14 +100,18 @@ ACCESS_ERROR_DIR := $(OUT)/access_error
 STATUS_SOURCES := $(BUILD)/status_sources
 ACCESS_ERROR_SOURCES := $(BUILD)/access_error_sources
 SQUARE_SOURCES := $(BUILD)/$(SQUARE_TAG)_sources
-ifneq ($(SQUARE_DIE),)
+ifneq ($(OWN_SOURCES),)
   RTL_DIR := $(SQUARE_SOURCES)/rtl
   TB_DIR := $(SQUARE_SOURCES)/tb
   MODEL_DIR := $(SQUARE_SOURCES)/model
   EXTRA_BENCH_TESTS := status access_error
   LAYOUT_DIR := $(OUT)
   SIGNOFF_TOML := signoff/$(TOP)_$(SQUARE_TAG).toml
-  SIGNOFF_NAME := $(TOP)-$(GRADE)-$(subst _,-,$(subst _150,,$(SQUARE_TAG)))
+  ifeq ($(FIXES),1)
+    SIGNOFF_NAME := $(TOP)-$(GRADE)-$(if $(SQUARE_DIE),square-)fixes
+  else
+    SIGNOFF_NAME := $(TOP)-$(GRADE)-$(subst _,-,$(subst _150,,$(SQUARE_TAG)))
+  endif
 else ifeq ($(FROZEN),1)
   LAYOUT_DIR := $(OUT)
   SIGNOFF_TOML := signoff/$(TOP).toml
@@ -112,7 +142,7 @@ endif
 FINAL_DIR := $(LAYOUT_DIR)/final
 VIEWS_DIR := $(LAYOUT_DIR)/views
 CHECKS_DIR := $(LAYOUT_DIR)/checks
-SPARE_MAP := $(if $(SQUARE_DIE)$(filter 01,$(FROZEN)$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt)
+SPARE_MAP := $(if $(OWN_SOURCES)$(filter 01,$(FROZEN)$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt)
 # The fix splices two spare flip-flops into the chains and writes their definition again
 CHAIN_REPORT = $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/scan_chains.rpt,$(PLACE_DIR)/scan_chains.rpt)
 
@@ -159,7 +189,7 @@ all: gds views report ci-place ci-targets equivalence
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha256: $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(if $(OWN_SOURCES),$(SQUARE_SOURCES)/applied) FORCE
 	$(call stamp,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS) $(DESIGN_INCLUDES))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
@@ -170,8 +200,8 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 # The square derivative has a floorplan script of its own.
 FLOORPLAN_SCRIPT := flow/floorplan$(if $(SQUARE_DIE),_square).tcl
 
-# Release 2.1 at 120 MHz holds the east mouths of the signal-value channels to 40% density (runs/024).
-MOUTH_DENSITY := $(if $(filter square_v1,$(SQUARE_TAG)),40)
+# Releases 2.1 and 2.2 at 120 MHz hold the east mouths of the signal-value channels to 40% density (runs/024).
+MOUTH_DENSITY := $(if $(filter square_v1 square_v2,$(SQUARE_TAG)),40)
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
@@ -190,10 +220,11 @@ SCAN_READ_FREE_ENDS := $(if $(filter 150,$(GRADE)),1,0)
 # The square derivative places its spare cell islands after the scan chains are stitched. Release 2.0 gives them
 # clock leaves once the trees are built. Release 2.1 puts every spare flip-flop on its clock at placement, so that
 # the tree builder balances it, and plans the TAP's test-mode reset as a buffered trunk.
-SPARE_ISLANDS := $(if $(SQUARE_DIE),1,0)
+# Release 1.6 takes release 2.1's islands onto the 3:2 die.
+SPARE_ISLANDS := $(if $(OWN_SOURCES),1,0)
 ISLAND_LEAVES := $(if $(filter 1,$(SQUARE)),1,0)
-SPARE_FLOP_CLOCKS := $(if $(filter 2,$(SQUARE)),1,0)
-TAP_RESET_TRUNK := $(if $(filter 2,$(SQUARE)),1,0)
+SPARE_FLOP_CLOCKS := $(if $(filter 2,$(SQUARE))$(filter 1,$(FIXES)),1,0)
+TAP_RESET_TRUNK := $(SPARE_FLOP_CLOCKS)
 # SPARE_CLOCK_PLANT=tied or cfg_core leaves a spare flip-flop off its clock, only to see the spare cell map's check fail.
 SPARE_CLOCK_PLANT ?=
 ISLAND_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/islands.tcl) $(if $(filter 1,$(TAP_RESET_TRUNK)),flow/tap_reset.tcl)
@@ -256,8 +287,8 @@ SIGNOFF_SPEFS := $(wildcard $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR)/parasitics/*.spef
 # Nets that the ECO routes again
 # In the 150 MHz grade the router's pin patch on net3744 leaves a Metal2 notch that sign-off's routing check flags
 # and the router's own check passes (runs/018). A new route of that net alone clears it.
-# The square derivative is laid out anew and has no such net.
-ECO_REROUTE_NETS := $(if $(SQUARE_DIE),,$(if $(filter 150,$(GRADE)),net3744))
+# The square derivative and release 1.6 are laid out anew and have no such net.
+ECO_REROUTE_NETS := $(if $(OWN_SOURCES),,$(if $(filter 150,$(GRADE)),net3744))
 
 eco: $(ECO_DIR)/eco.odb
 
@@ -306,7 +337,7 @@ $(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
 
 # The simulations of the ECO read the changed copies
 ifeq ($(FROZEN),0)
-xprop model-cases seed-probe: $(if $(SQUARE_DIE),$(SQUARE_SOURCES),$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES)))/applied
+xprop model-cases seed-probe: $(if $(OWN_SOURCES),$(SQUARE_SOURCES),$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES)))/applied
 endif
 
 # The release layout's final stage, built as with FROZEN=1
@@ -407,14 +438,24 @@ $(ACCESS_ERROR_ECO_DIR)/access_error.odb: $(ACCESS_ERROR_ECO_DIR)/inputs.sha256
 # The changes of the release and grade (eco/square for release 2.0, eco/square_v1 and eco/square_150 for release 2.1)
 # follow those of eco/status and eco/access_error in a copy of their own. Each is laid out from the synthesis of its
 # copy, and gives its own IDCODE.
-SQUARE_PATCHES := $(ACCESS_ERROR_PATCHES) eco/$(SQUARE_TAG)/rtl.patch eco/$(SQUARE_TAG)/testbench.patch
-ifneq ($(SQUARE_DIE),)
-  MBIST_IDCODE := $(if $(filter square,$(SQUARE_TAG)),0B511001,$(if $(filter square_v1,$(SQUARE_TAG)),1B511001,0B512001))
+# Releases 1.6 and 2.2 put the fixes of eco/fixes ahead of their IDCODE (eco/fixes_120, eco/fixes_150, eco/square_v2
+# and eco/square_150_v1).
+SQUARE_PATCHES := $(ACCESS_ERROR_PATCHES) $(if $(filter 1,$(FIXES)),eco/fixes/rtl.patch) eco/$(SQUARE_TAG)/rtl.patch \
+  eco/$(SQUARE_TAG)/testbench.patch
+IDCODE_OF_square := 0B511001
+IDCODE_OF_square_v1 := 1B511001
+IDCODE_OF_square_150 := 0B512001
+IDCODE_OF_fixes_120 := 2B510001
+IDCODE_OF_fixes_150 := 3B510001
+IDCODE_OF_square_v2 := 2B511001
+IDCODE_OF_square_150_v1 := 1B512001
+ifneq ($(OWN_SOURCES),)
+  MBIST_IDCODE := $(IDCODE_OF_$(SQUARE_TAG))
 endif
 
-.PHONY: square-sources
+.PHONY: square-sources fixes-sources
 
-square-sources: $(SQUARE_SOURCES)/applied
+square-sources fixes-sources: $(SQUARE_SOURCES)/applied
 
 $(SQUARE_SOURCES)/inputs.sha256: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(SQUARE_PATCHES),)
@@ -429,7 +470,7 @@ $(SQUARE_SOURCES)/applied: $(SQUARE_SOURCES)/inputs.sha256
 	touch $@
 
 # Final database, DEF, netlist, constraints and parasitics of each corner
-FINAL_INPUT := $(if $(filter 1,$(FROZEN))$(SQUARE_DIE),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
+FINAL_INPUT := $(if $(filter 1,$(FROZEN))$(OWN_SOURCES),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
 
 final: $(FINAL_DIR)/rbs_top.def
 
@@ -505,7 +546,7 @@ $(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(CHAIN_REPORT) $
 	  --shift-bench tests/scan/rbs_scan_tb.sv --capture-bench tests/scan/rbs_capture_tb.sv
 
 # The fix's and the derivative's copies give their own IDCODE.
-$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv))
+$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(OWN_SOURCES),$(SQUARE_SOURCES)/applied,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv))
 	mkdir -p $(@D)
 	python3 scripts/tap_map.py $(RTL_DIR)/rbs_tap.sv $(RTL_DIR)/rbs_pkg.sv $@
 
@@ -563,7 +604,7 @@ tap-paths: $(TAP_STAGE_DB) scripts/tap_paths.tcl
 
 # Picture of the routed design for the documents, in 64 colours to keep it small
 # Each grade, and the square derivative, has its own picture.
-PICTURE_FILE := doc/images/rbs_top_$(if $(SQUARE_DIE),square_)$(GRADE)$(if $(filter square_v1,$(SQUARE_TAG)),_v1).png
+PICTURE_FILE := doc/images/rbs_top_$(if $(SQUARE_DIE),square_)$(if $(filter 1,$(FIXES)),fixes_)$(GRADE)$(if $(filter square_v1,$(SQUARE_TAG)),_v1).png
 
 picture: $(PICTURE_FILE)
 
@@ -585,7 +626,7 @@ $(PICTURE_FILE): $(FINAL_DIR)/rbs_top.def flow/picture.tcl
 	    -font DejaVu-Sans -fill cyan -stroke none -pointsize 11 -draw "$$(grep ^text $(PICTURE_MARKS))") \
 	  $(if $(PICTURE_USED),-fill none -stroke yellow -strokewidth 2 \
 	    -draw "$$(sed -n 's/^used //p' $(PICTURE_MARKS))") \
-	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE)$(if $(SQUARE_DIE), SQUARE=$(SQUARE)) (flow/picture.tcl) from the final DEF" PNG8:$@
+	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE)$(if $(SQUARE_DIE), SQUARE=$(SQUARE))$(if $(filter 1,$(FIXES)), FIXES=1) (flow/picture.tcl) from the final DEF" PNG8:$@
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png
@@ -645,8 +686,8 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 # The release layout's configuration serves continuous integration, and the ECO's adds its bench on the changed copies.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := $(SIGNOFF_TOML) -D grade=$(GRADE)
-RELEASE_CONFIG := signoff/$(TOP)$(if $(SQUARE_DIE),_$(SQUARE_TAG)).toml -D grade=$(GRADE)
-EARLY_NAME := $(if $(SQUARE_DIE),$(SIGNOFF_NAME),$(TOP)-$(GRADE))
+RELEASE_CONFIG := $(if $(OWN_SOURCES),$(SIGNOFF_TOML),signoff/$(TOP).toml) -D grade=$(GRADE)
+EARLY_NAME := $(if $(OWN_SOURCES),$(SIGNOFF_NAME),$(TOP)-$(GRADE))
 
 ci-signoff:
 	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).ci
@@ -660,9 +701,9 @@ ci-status: $(STATUS_SOURCES)/applied
 ci-access-error: $(ACCESS_ERROR_SOURCES)/applied
 	$(SIGNOFF) run signoff/$(TOP)_access_error.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-access-error.ci
 
-# The bench of a square release and grade, on its own copies
-ci-square: $(if $(SQUARE_DIE),$(SQUARE_SOURCES)/applied,FORCE)
-	$(if $(SQUARE_DIE),,$(error ci-square needs SQUARE=1 or SQUARE=2))
+# The bench of a square release and grade, or of release 1.6, on its own copies
+ci-square: $(if $(OWN_SOURCES),$(SQUARE_SOURCES)/applied,FORCE)
+	$(if $(OWN_SOURCES),,$(error ci-square needs SQUARE=1, SQUARE=2 or FIXES=1))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
 ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
@@ -686,7 +727,7 @@ faults-dry:
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 # The ECO's layout adds the capture of its own cells
-FINAL_CHECKS := xprop scan scan-capture $(if $(filter 00,$(FROZEN)$(SQUARE)),scan-capture-cells) mbist clock-report topmetal2
+FINAL_CHECKS := xprop scan scan-capture $(if $(OWN_SOURCES),,$(if $(filter 0,$(FROZEN)),scan-capture-cells)) mbist clock-report topmetal2
 # The fix's capture check takes its used spares, the IDCODE gate among them
 ifeq ($(ACCESS_ERROR),1)
   CAPTURE_ELSEWHERE := tests/cases/access_error_elsewhere_$(GRADE).txt
@@ -696,7 +737,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
 CHECKS_LOG := $(CHECKS_DIR)/own_checks.log
 
-signoff: gds views $(if $(filter 00,$(FROZEN)$(SQUARE)),$(if $(filter 1,$(ACCESS_ERROR)),access-error-synth,status-synth))
+signoff: gds views $(if $(OWN_SOURCES),,$(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(ACCESS_ERROR)),access-error-synth,status-synth)))
 	mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(CHECKS_LOG))
 	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks
 
