@@ -332,8 +332,8 @@ proc unit_names {unit} {
 
 # Move whole units so that no flop behind a read gate starts or ends a chain
 # The nearest unit that is clear of the read gates takes the end, from the clk_core units on the same side of the
-# clk_cfg group, so that the lockup latches stay as they are. A unit whose last flop feeds a follower cannot end
-# a chain, which keeps a synchronizer's first stage off the scan output.
+# clk_cfg group or else from those on its other side, so that the lockup latches stay as they are. A unit whose last
+# flop feeds a follower cannot end a chain, which keeps a synchronizer's first stage off the scan output.
 proc clear_chain_ends {order chain read_gated follower} {
   set domains [lmap unit $order {dict get $unit domain}]
   set config [lsearch -all -exact $domains clk_cfg]
@@ -349,6 +349,13 @@ proc clear_chain_ends {order chain read_gated follower} {
       if {![dict exists $read_gated $flop] && ![dict exists $follower $flop]} {
         set found $i
         break
+      }
+    }
+    # Fall back to a clk_core unit ahead of the clk_cfg group, which keeps the crossings as they are
+    for {set i [expr {$first_config - 1}]} {$found < 0 && $i > 0 && $last_config < [llength $order] - 1} {incr i -1} {
+      set flop [lindex [dict get [lindex $order $i] flops] end]
+      if {![dict exists $read_gated $flop] && ![dict exists $follower $flop]} {
+        set found $i
       }
     }
     if {$found < 0} {
@@ -367,6 +374,12 @@ proc clear_chain_ends {order chain read_gated follower} {
       if {![dict exists $read_gated [lindex [dict get [lindex $order $i] flops] 0]]} {
         set found $i
         break
+      }
+    }
+    # Fall back to a clk_core unit behind the clk_cfg group, which keeps the crossings as they are
+    for {set i [expr {$last_config + 1}]} {$found < 0 && $first_config > 0 && $i < [llength $order] - 1} {incr i} {
+      if {![dict exists $read_gated [lindex [dict get [lindex $order $i] flops] 0]]} {
+        set found $i
       }
     }
     if {$found < 0} {
