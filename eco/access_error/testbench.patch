@@ -13,7 +13,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Ports
    logic clk_core = 1'b0;
    logic clk_cfg = 1'b0;
-@@ -372,6 +376,36 @@
+@@ -375,6 +379,36 @@
    int cfg_read_response;
    logic [31:0] cfg_read_data;
  
@@ -50,7 +50,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    task automatic cfg_transfer(input cfg_request_t request);
      bit aw_done;
      bit w_done;
-@@ -388,6 +422,11 @@
+@@ -391,6 +425,11 @@
      int r_waited;
      logic [1:0] b_held;
      logic [33:0] r_held;
@@ -62,7 +62,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      cfg_write_response = TIMED_OUT;
      cfg_read_response = TIMED_OUT;
      cfg_read_data = '0;
-@@ -484,6 +523,8 @@
+@@ -487,6 +526,8 @@
          if (!request.do_write) cfg_accept_ns = $realtime;
        end
        if (request.do_write && aw_done && w_done && cfg_accept_ns < 0) cfg_accept_ns = $realtime;
@@ -71,7 +71,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
        if (b_done && r_done) break;
  
        #(SKEW_NS);
-@@ -511,6 +552,19 @@
+@@ -514,6 +555,19 @@
      end
      if (model.trace) $display("[%0.1f ns] trace: access %h/%h taken after %0d and answered after %0d clk_cfg cycles",
                                $realtime, request.write_address, request.read_address, cfg_handshake_cycles, cycles);
@@ -91,7 +91,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      #(SKEW_NS);
      s_cfg_bready = 1'b1;
      s_cfg_rready = 1'b1;
-@@ -725,6 +779,7 @@
+@@ -728,6 +782,7 @@
      rst_core_n = 1'b1;
      core_release_cycle = cycle;
      model.clear_engine();
@@ -99,7 +99,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      sent_known = 1;
      rx_data = {};
      rx_keep = {};
-@@ -826,6 +881,8 @@
+@@ -829,6 +884,8 @@
      logic [31:0] events;
      read_word(ADDR_EVENTS, events);
      if (events[1:0] !== expected) fail($sformatf("EVENTS %b, expected %b", events[1:0], expected));
@@ -108,7 +108,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    endtask
  
    // Reset everything and wait for the wheel clear
-@@ -843,6 +900,7 @@
+@@ -846,6 +903,7 @@
      trst_n = 1'b1;
      core_release_cycle = cycle;
      model.clear_engine();
@@ -116,7 +116,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      tap_reset_tms();
      wait_wheel_clear(0);
      expect_word(ADDR_ID, ID_VALUE, '1, "ID");
-@@ -966,7 +1024,7 @@
+@@ -969,7 +1027,7 @@
    task automatic check_idcode(input string when);
      logic [147:0] data;
      tap_dr(32, '0, data);
@@ -125,7 +125,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    endtask
  
    // tdo leaves its flop on the rising edge of tck only
-@@ -1199,8 +1257,8 @@
+@@ -1202,8 +1260,8 @@
  
    task automatic check_registers_after_core_reset();
      expect_word(ADDR_CTRL, 32'h0, 32'h1, "CTRL after a core reset");
@@ -136,7 +136,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      expect_word(ADDR_SENT, 32'h0, '1, "SENT after a core reset");
      expect_word(ADDR_STATUS, 32'h0, 32'h01FF_0030, "STATUS slot, pending and sending after a core reset");
      if (irq !== 1'b0) fail("irq high after a core reset");
-@@ -2311,7 +2369,8 @@
+@@ -2389,7 +2447,8 @@
      for (int pause = 1; pause <= 2; pause++) begin
        tap_ir_paused(IR_IDCODE, pause);
        tap_dr_paused(32, '0, 5, pause, data);
@@ -146,7 +146,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
      end
  
      // Update the instruction straight after Capture-IR, which loads 0101 and so BYPASS
-@@ -3535,6 +3594,657 @@
+@@ -3613,6 +3672,662 @@
      sent_known = 0;
    endtask
  
@@ -771,7 +771,8 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +    if (!status[3]) fail("access_error: MBIST ended before the last refused access");
 +
 +    // Capture busy and done after a random rest in Run-Test/Idle, so that the captures fall on every phase of
-+    // clk_core. A run in progress must read busy on every capture until done rises.
++    // clk_core. A run in progress must read busy on every capture until done rises. The two bits cross into tck
++    // through flops of their own, so one capture at the end may show both at 0 or both at 1.
 +    note("access_error: MBIST_STATUS busy and done through the run");
 +    tap_ir(IR_MBIST_STATUS);
 +    busy_reads = 0;
@@ -780,6 +781,10 @@ Add the access error test (refusals of every kind with irq at its stated latency
 +      tap_dr(2, '0, mbist_bits);
 +      if (mbist_bits[1:0] === 2'b01) busy_reads++;
 +    end while (mbist_bits[1:0] === 2'b01 && busy_reads < 1000);
++    if (mbist_bits[1:0] === 2'b00 || mbist_bits[1:0] === 2'b11) begin
++      tap_idle(test_stream.range(4));
++      tap_dr(2, '0, mbist_bits);
++    end
 +    if (mbist_bits[1:0] !== 2'b10)
 +      fail($sformatf("access_error: MBIST_STATUS shows busy %b and done %b after %0d reads with busy alone",
 +                     mbist_bits[0], mbist_bits[1], busy_reads));
@@ -804,7 +809,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Give each run a process of its own, which keeps every compiled process small
    event test_started;
    event test_finished;
-@@ -3619,6 +4329,14 @@
+@@ -3697,6 +4412,14 @@
      end
    end
  
@@ -819,7 +824,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
    // Run selection and the verdict
  
    initial begin
-@@ -3655,13 +4373,15 @@
+@@ -3733,13 +4456,15 @@
        "mbist_faults": limit_us = 1500;
        "random": limit_us = 900;
        "status": limit_us = 900;
@@ -836,7 +841,7 @@ Add the access error test (refusals of every kind with irq at its stated latency
          fork
            @(test_finished);
            ->test_started;
-@@ -3674,6 +4394,7 @@
+@@ -3752,6 +4477,7 @@
      check_slot();
      check_sent();
      check_events(2'b00);
