@@ -200,16 +200,19 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 # The square derivative has a floorplan script of its own.
 FLOORPLAN_SCRIPT := flow/floorplan$(if $(SQUARE_DIE),_square).tcl
 
-# Releases 2.1 and 2.2 at 120 MHz hold the east mouths of the signal-value channels to 40% density (runs/024).
-MOUTH_DENSITY := $(if $(filter square_v1 square_v2,$(SQUARE_TAG)),40)
+# Release 2.1 at 120 MHz and release 2.2 in both grades hold the east mouths of the signal-value channels to 40%
+# density (runs/024, runs/027).
+MOUTH_DENSITY := $(if $(filter square_v1 square_v2 square_150_v1,$(SQUARE_TAG)),40)
+# Release 1.6 at 120 MHz holds the logic in front of the egress macros' control pins to 40% density (runs/027).
+EGRESS_PIN_SCREEN := $(if $(filter fixes_120,$(SQUARE_TAG)),40)
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl,$(TOOL_VERSIONS) $(if $(MOUTH_DENSITY),MOUTH_DENSITY=$(MOUTH_DENSITY)))
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/scan.tcl flow/pdn.tcl,$(TOOL_VERSIONS) $(if $(MOUTH_DENSITY),MOUTH_DENSITY=$(MOUTH_DENSITY)) $(if $(EGRESS_PIN_SCREEN),EGRESS_PIN_SCREEN=$(EGRESS_PIN_SCREEN)))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
-	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) MOUTH_DENSITY=$(MOUTH_DENSITY) \
+	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) MOUTH_DENSITY=$(MOUTH_DENSITY) EGRESS_PIN_SCREEN=$(EGRESS_PIN_SCREEN) \
 	  $(LAYOUT) -threads $(THREADS) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
 
 # Global placement with the scan chains stitched

@@ -173,6 +173,21 @@ place_sram [lindex $egress 1] $egress_x [expr {$egress_y + 136.97 + $egress_chan
 # the layout macros or beside the core edge, where it could reach no strap.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo
 
+# Screen the egress buffer's control pins
+# With EGRESS_PIN_SCREEN set (a percentage), the logic in front of each egress macro's address, enable and clock pins,
+# 120 um wide and 40 um deep into the channel, is held to that density. At 120 MHz in release 1.6 repair buffers and the
+# macro's clock buffer crowded those pins, and the router left the vertical gcell edge over them a track over capacity.
+if {[info exists ::env(EGRESS_PIN_SCREEN)] && $::env(EGRESS_PIN_SCREEN) ne ""} {
+  set lower_box [[lindex $egress 0] getBBox]
+  set upper_box [[lindex $egress 1] getBBox]
+  set x0 [expr {double([$lower_box xMin]) / $dbu + 300}]
+  set lower_y [expr {double([$lower_box yMax]) / $dbu}]
+  set upper_y [expr {double([$upper_box yMin]) / $dbu}]
+  create_blockage -region [list $x0 $lower_y [expr {$x0 + 120}] [expr {$lower_y + 40}]] -max_density $::env(EGRESS_PIN_SCREEN)
+  create_blockage -region [list $x0 [expr {$upper_y - 40}] [expr {$x0 + 120}] $upper_y] -max_density $::env(EGRESS_PIN_SCREEN)
+  puts "floorplan: egress control pins screened to $::env(EGRESS_PIN_SCREEN)% density"
+}
+
 # Place the pins by edge
 # Updates enter at the west corridor between the signal pairs, egress leaves east below the egress
 # buffer, and all other ports use the north edge between the west stack and the descriptors.
