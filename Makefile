@@ -686,14 +686,15 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 	touch $@
 
 # Sign-off checks of the sources and of the placed layout's constraints
-# The release layout's configuration serves continuous integration, and the ECO's adds its bench on the changed copies.
+# Release 1.2's configuration and release 1.6's at 120 MHz serve continuous integration, and every other configuration
+# adds its bench on its own copies. The benches of releases 1.2 to 2.1 end open on the misses in signoff/pending.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := $(SIGNOFF_TOML) -D grade=$(GRADE)
 RELEASE_CONFIG := $(if $(OWN_SOURCES),$(SIGNOFF_TOML),signoff/$(TOP).toml) -D grade=$(GRADE)
 EARLY_NAME := $(if $(OWN_SOURCES),$(SIGNOFF_NAME),$(TOP)-$(GRADE))
 
 ci-signoff:
-	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE).ci
+	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(EARLY_NAME).ci
 
 ci-early: $(PLACE_DIR)/place.odb
 	$(SIGNOFF) run $(RELEASE_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(EARLY_NAME).early
@@ -716,6 +717,10 @@ ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-erro
 	$(MAKE) --no-print-directory ci-square SQUARE=1
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=120
 	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=150
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-signoff FIXES=1 GRADE=120
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square FIXES=1 GRADE=150
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 FIXES=1 GRADE=120
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 FIXES=1 GRADE=150
 	$(MAKE) --no-print-directory faults-dry
 
 # Every fault patch of every faults file against the current files
