@@ -24,6 +24,15 @@ module rbs_figures_tb;
   localparam int REPEAT_BASE = 120;
   localparam int TIMED_BASE = 200;
   localparam int RESTAMP = 30;
+  localparam int RUNS = 10;
+  localparam int RUNS_BASE = 700;
+  localparam int SPARE = 20;
+  localparam int SPARE_SIGNAL = 70;
+  localparam int SPARE_ENTRY = 600;
+  localparam int WALK_FIRST = 60;
+  localparam int WALK_FRAMES = 40;
+  localparam int WALK_BASE = 1100;
+  localparam int WALK_SIGNAL = 120;
 
   logic        clk_core = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -214,6 +223,31 @@ module rbs_figures_tb;
     rvalid_seen <= s_cfg_rvalid;
     tvalid_seen <= m_egr_tvalid;
     rst_core_seen <= rst_core_n;
+  end
+
+  // Edges at which SENT counts a frame, with the same convention as the outputs above
+  longint      sent_edges[$];
+  logic [31:0] sent_seen = '0;
+
+  always @(posedge clk_core) begin
+    if (dut.u_bridge.sent == sent_seen + 32'd1) sent_edges.push_back(cycle - 1);
+    sent_seen <= dut.u_bridge.sent;
+  end
+
+  // Ready low at an edge, whether or not a beat is offered
+  longint ready_low_any[$];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && !s_upd_tready) ready_low_any.push_back(cycle);
+  end
+
+  // Placement reads that a partial write holds back: the first colliding edge e stops the issue that reads at e + 1
+  longint hold_reads[$];
+  logic   collision_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (dut.core_rst_n && dut.u_ingress.collision && !collision_seen) hold_reads.push_back(cycle + 1);
+    collision_seen <= dut.core_rst_n && dut.u_ingress.collision;
   end
 
   // Frames on the egress stream, with the edge at which the header beat was first presented
@@ -551,6 +585,8 @@ module rbs_figures_tb;
     desc_commits = {};
     desc_writebacks = {};
     egress_frames = {};
+    sent_edges = {};
+    ready_low_any = {};
   endtask
 
   // Parity of an edge against the scheduler: its choice cycles begin at edges origin + 3 + 2k
@@ -811,6 +847,19 @@ module rbs_figures_tb;
 
   // Figure 3: tick to the first placement read and to the header beat
 
+  // SENT counts the one frame of a quiet run four edges ahead of its header beat
+  task automatic check_sent(input longint first_read, input int count, input int length, input longint header);
+    longint stated;
+    stated = first_read + (count > 0 ? count : 1) + (length + 7) / 8 + 11;
+    if (sent_edges.size() != 1) begin
+      fault($sformatf("SENT counted %0d times for one frame", sent_edges.size()));
+    end else begin
+      tally("sent_count_edge", int'(sent_edges[0] - first_read), sent_edges[0] == stated,
+            $sformatf("first read %0d, P %0d, length %0d, SENT %0d", first_read, count, length, sent_edges[0]));
+      tally("sent_count_to_header", int'(header - sent_edges[0]), header == sent_edges[0] + 4);
+    end
+  endtask
+
   task automatic quiet_latency();
     longint first_edge;
     int counts[6] = '{0, 1, 2, 3, 5, 8};
@@ -848,6 +897,7 @@ module rbs_figures_tb;
                   int'(egress_frames[index].presented - stated_read),
                   egress_frames[index].presented == stated_read + (counts[c] > 0 ? counts[c] : 1) + (lengths[l] + 7) / 8 + 15,
                   $sformatf("tick %0d, header %0d", first_edge, egress_frames[index].presented));
+            check_sent(stated_read, counts[c], lengths[l], egress_frames[index].presented);
           end else begin
             fault("quiet latency: frame missing");
           end
@@ -993,6 +1043,8 @@ module rbs_figures_tb;
   bit          beat_requested = 0;
   logic [63:0] requested_beat;
   longint      beat_accepted = -1;
+  int          burst_left = 0;
+  int          burst_frame;
   int          update_signal;
   int          trigger_frames[3] = '{WIDE, REPEAT, ONCHANGE};
 
@@ -1007,6 +1059,9 @@ module rbs_figures_tb;
     end else if (beat_requested) begin
       s_upd_tvalid <= 1'b1;
       s_upd_tdata <= requested_beat;
+    end else if (burst_left > 0) begin
+      s_upd_tvalid <= 1'b1;
+      s_upd_tdata <= {1'b1, 6'd0, 9'(burst_frame), 5'd0, 11'd10, 32'hA0};
     end else begin
       s_upd_tvalid <= 1'b0;
     end
@@ -1016,6 +1071,8 @@ module rbs_figures_tb;
     if (rst_core_n && s_upd_tvalid && s_upd_tready && beat_requested && !updates_on) begin
       beat_requested = 0;
       beat_accepted = cycle;
+    end else if (rst_core_n && s_upd_tvalid && s_upd_tready && burst_left > 0 && !updates_on) begin
+      burst_left--;
     end
   end
 
@@ -1062,6 +1119,7 @@ module rbs_figures_tb;
             tally("onchange_header", int'(egress_frames[index].presented - stated_read - 7),
                   egress_frames[index].presented == stated_read + 7 + (counts[c] > 0 ? counts[c] : 1) + (lengths[l] + 7) / 8 + 15,
                   $sformatf("accepted %0d, header %0d", accepted, egress_frames[index].presented));
+            check_sent(stated_read + 7, counts[c], lengths[l], egress_frames[index].presented);
           end
         end
       end
@@ -1215,13 +1273,16 @@ module rbs_figures_tb;
     core_cycles(600);
   endtask
 
-  // Every gap between two placement reads of one frame must be a configuration access to the layout memory
+  // Every gap between two placement reads of one frame must be a configuration access to the layout memory or the
+  // one edge that a partial signal write holds the packer
   task automatic check_stalls();
     int frames;
     int stalls;
+    int holds;
     int bad;
     frames = 0;
     stalls = 0;
+    holds = 0;
     bad = 0;
     foreach (packed_frames[f]) begin
       frames++;
@@ -1230,10 +1291,15 @@ module rbs_figures_tb;
         gap_from = packed_frames[f].reads[k - 1];
         for (longint e = gap_from + 1; e < packed_frames[f].reads[k]; e++) begin
           bit stated;
+          bit held;
           stated = 0;
+          held = 0;
           foreach (layout_config_edges[i]) if (layout_config_edges[i] == e) stated = 1;
+          foreach (hold_reads[i]) if (hold_reads[i] == e) held = 1;
           if (stated) begin
             stalls++;
+          end else if (held) begin
+            holds++;
           end else begin
             bad++;
             if (bad <= 3) $display("figures: unstated stall at edge %0d in the frame from entry %0d", e, packed_frames[f].entry);
@@ -1241,8 +1307,9 @@ module rbs_figures_tb;
         end
       end
     end
-    verdict("packer_stalls_only_at_layout_access", $sformatf("%0d frames, %0d stalls at layout accesses, %0d elsewhere",
-            frames, stalls, bad), "none elsewhere", bad == 0 && frames > 100);
+    verdict("packer_stalls_only_at_layout_access_or_hold",
+            $sformatf("%0d frames, %0d stalls at layout accesses, %0d at partial write holds, %0d elsewhere",
+                      frames, stalls, holds, bad), "none elsewhere", bad == 0 && frames > 100);
   endtask
 
   // Layout access edge against its handshake, for reads as well as writes
@@ -1294,8 +1361,398 @@ module rbs_figures_tb;
     end
   endtask
 
+  // Response edges of each access kind on a quiet engine with run clear
+
+  // Stated edges from H in phase A and in phase B
+  int response_a[string];
+  int response_b[string];
+
+  initial begin
+    response_a["signal_write_full"] = 12;
+    response_a["signal_write_partial_idle"] = 12;
+    response_a["signal_read"] = 14;
+    response_a["placement_write"] = 14;
+    response_a["placement_read"] = 14;
+    response_a["insert"] = 14;
+    response_a["descriptor_low_write"] = 8;
+    response_a["descriptor_high_read"] = 8;
+    response_a["descriptor_commit"] = 12;
+    response_a["descriptor_low_read"] = 12;
+    response_a["wheel_head_write"] = 12;
+    response_a["wheel_link_write"] = 12;
+    response_b = response_a;
+    response_b["descriptor_commit"] = 14;
+    response_b["descriptor_low_read"] = 14;
+    response_b["wheel_head_write"] = 14;
+    response_b["wheel_link_write"] = 14;
+  end
+
+  function automatic bit phase_a();
+    return clk_parity(scheduler_origin);
+  endfunction
+
+  // BVALID of a signal write taken by the memory at edge W
+  function automatic longint signal_write_response(longint written);
+    return clk_parity(written) ? written + 4 : written + 5;
+  endfunction
+
+  task automatic time_response(input string name, input bit read, input logic [15:0] address, input logic [31:0] data,
+                               input logic [3:0] strobe, input int w_delay);
+    int response;
+    longint handshake;
+    longint rise;
+    logic [31:0] read_data;
+    bvalid_rise = -1;
+    rvalid_rise = -1;
+    if (read) cfg_read(address, read_data, response, handshake);
+    else cfg_write(address, data, strobe, response, handshake, 0, w_delay);
+    core_cycles(4);
+    if (response != 0) fault($sformatf("%s answered %0d", name, response));
+    rise = read ? rvalid_rise : bvalid_rise;
+    tally($sformatf("response_%s_phase_%s", name, phase_a() ? "a" : "b"), int'(rise - handshake),
+          rise == handshake + (phase_a() ? response_a[name] : response_b[name]),
+          $sformatf("handshake %0d, origin %0d, response %0d", handshake, scheduler_origin, rise));
+  endtask
+
+  task automatic response_edges();
+    logic [63:0] word;
+    logic [15:0] signal;
+    logic [15:0] entry;
+    int slot;
+    word = descriptor_word(1, 0, 0, 8, 0, 0);
+    signal = 16'h2000 + 16'(4 * SPARE_SIGNAL);
+    entry = 16'h4000 + 16'(4 * SPARE_ENTRY);
+    for (int k = 0; k < 2; k++) begin
+      slot = (int'(dut.current_slot) + 200) % 512;
+      time_response("signal_write_full", 0, signal, 32'h1234_5670 + k, 4'hF, k);
+      time_response("signal_write_partial_idle", 0, signal, 32'h00AB_0000, 4'b0100, k);
+      time_response("signal_read", 1, signal, 0, 4'hF, 0);
+      time_response("placement_write", 0, entry, placement_word(SPARE_SIGNAL, 8 * k, 8), 4'hF, k);
+      time_response("placement_read", 1, entry, 0, 4'hF, 0);
+      time_response("insert", 0, ADDR_INSERT, {7'd0, 9'(slot), 7'd0, 9'(SPARE + k)}, 4'hF, k);
+      time_response("descriptor_low_write", 0, 16'h1000 + 16'(8 * (SPARE + k)), word[31:0], 4'hF, k);
+      time_response("descriptor_commit", 0, 16'h1004 + 16'(8 * (SPARE + k)), word[63:32], 4'hF, k);
+      time_response("descriptor_low_read", 1, 16'h1000 + 16'(8 * (SPARE + k)), 0, 4'hF, 0);
+      time_response("descriptor_high_read", 1, 16'h1004 + 16'(8 * (SPARE + k)), 0, 4'hF, 0);
+      slot = (int'(dut.current_slot) + 256) % 512;
+      time_response("wheel_head_write", 0, 16'h6000 + 16'(4 * slot), 32'h0, 4'hF, k);
+      time_response("wheel_link_write", 0, 16'h6800 + 16'(4 * (400 + k)), 32'h0, 4'hF, k);
+    end
+  endtask
+
+  // Run bit against a trigger accepted near the write of CTRL
+
+  task automatic run_write_sweeps();
+    longint handshake;
+    longint accepted;
+    int response;
+    int offset;
+    bit served;
+    bit stated_served;
+    bit covered[2][int];
+    string name;
+    string served_at;
+    set_descriptor(ONCHANGE, descriptor_word(0, 1, 6, 8, TIMED_BASE, 1));
+
+    // Set run, then clear it, with the trigger swept across the write
+    for (int clear = 0; clear < 2; clear++) begin
+      name = clear ? "run_clear_trigger_served" : "run_set_trigger_served";
+      served_at = "";
+      for (int step = 0; step < 28; step++) begin
+        write_ok(ADDR_CTRL, 32'(clear));
+        wait_quiet();
+        clear_records();
+        align(step % 2);
+        fork
+          cfg_write(ADDR_CTRL, 32'(!clear), 4'hF, response, handshake);
+          begin
+            core_cycles(step / 2);
+            send_trigger(ONCHANGE, accepted);
+          end
+        join
+        core_cycles(200);
+        served = frame_of(ONCHANGE) >= 0;
+        offset = int'(accepted - handshake);
+        if (clear) stated_served = offset <= 1 || (offset == 2 && !phase_a());
+        else stated_served = offset >= 6;
+        covered[clear][offset] = 1;
+        tally(name, offset, served == stated_served,
+              $sformatf("handshake %0d, accepted H+%0d, origin %0d, %s", handshake, offset, scheduler_origin,
+                        served ? "served" : "discarded"));
+        served_at = {served_at, $sformatf(" %0d:%s", offset, served ? "s" : "d")};
+      end
+      note($sformatf("%s, phase %s, trigger at H+offset served (s) or discarded (d):%s", name, phase_a() ? "A" : "B",
+                     served_at));
+    end
+    if (!covered[0].exists(5) || !covered[0].exists(6)) fault("run set: no trigger at H+5 and H+6");
+    if (!covered[1].exists(1) || !covered[1].exists(2) || !covered[1].exists(3)) fault("run clear: no trigger at H+1 to H+3");
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_quiet();
+  endtask
+
+  // Partial writes against a frame that reads one word 1, 2, 3 and 8 times in a row
+
+  // Edges from first to last without a placement read of the entries first to first + count - 1
+  function automatic void read_gaps(input int first, input int count, input longint from, input longint to,
+                                    ref longint gaps[$]);
+    bit seen[longint];
+    longint low;
+    longint high;
+    low = -1;
+    high = -1;
+    foreach (layout_reads[i]) begin
+      if (layout_reads[i].entry < first || layout_reads[i].entry >= first + count) continue;
+      if (layout_reads[i].at < from || layout_reads[i].at > to) continue;
+      seen[layout_reads[i].at] = 1;
+      if (low < 0 || layout_reads[i].at < low) low = layout_reads[i].at;
+      if (layout_reads[i].at > high) high = layout_reads[i].at;
+    end
+    gaps = {};
+    for (longint e = low; e >= 0 && e <= high; e++) if (!seen.exists(e)) gaps.push_back(e);
+  endfunction
+
+  // List edges from H, with runs of consecutive edges as ranges
+  function automatic string offsets_of(ref longint edges[$], input longint origin);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    for (int i = 0; i < edges.size(); i++) begin
+      if (i + 1 < edges.size() && edges[i + 1] == edges[i] + 1) continue;
+      text = {text, text == "" ? "" : " ", $sformatf("H+%0d", edges[first] - origin)};
+      if (i > first) text = {text, $sformatf(" to H+%0d", edges[i] - origin)};
+      first = i + 1;
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  task automatic collision_runs();
+    int layout[22] = '{80, 90, 81, 91, 91, 82, 92, 92, 92, 83, 93, 93, 93, 93, 93, 93, 93, 93, 84, 85, 86, 87};
+    int signals[4] = '{90, 91, 92, 93};
+    int first_index[4] = '{1, 3, 6, 10};
+    int lengths[4] = '{1, 2, 3, 8};
+    longint accepted;
+    longint handshake;
+    longint written;
+    longint gaps[$];
+    int response;
+    int run;
+    string bucket;
+    foreach (layout[k]) write_ok(16'h4000 + 16'(4 * (RUNS_BASE + k)), placement_word(layout[k], 8 * k, 8));
+    set_descriptor(RUNS, descriptor_word(0, 1, 7, 22, RUNS_BASE, 22));
+    write_ok(ADDR_CTRL, 32'h1);
+
+    // Sweep each write across its run of reads, from an on-change trigger of the frame
+    foreach (signals[g]) begin
+      for (int step = 2 * first_index[g]; step < 2 * (first_index[g] + lengths[g] + 10); step++) begin
+        int delay;
+        delay = step / 2;
+        core_cycles(40);
+        clear_records();
+        align(step % 2);
+        bvalid_rise = -1;
+        fork
+          send_trigger(RUNS, accepted);
+          begin
+            core_cycles(delay);
+            cfg_write(16'h2000 + 16'(4 * signals[g]), 32'h0055_0000 + 32'(delay), 4'b0100, response, handshake);
+          end
+        join
+        core_cycles(4);
+        wait_egress(1);
+
+        // Count the reads of the word at consecutive edges from H+8
+        run = 0;
+        while (first_access(value_reads, signals[g], handshake + 8 + run) == handshake + 8 + run) run++;
+        written = -1;
+        foreach (value_writes[i])
+          if (value_writes[i].entry == signals[g] && value_writes[i].config_access && written < 0) written = value_writes[i].at;
+        read_gaps(RUNS_BASE, 22, accepted, accepted + 200, gaps);
+        bucket = run > 3 ? "4_or_more" : $sformatf("%0d", run);
+        tally($sformatf("collision_%s_reads_write_edge", bucket), int'(written - handshake),
+              written == handshake + 8 + (run > 4 ? 4 : run),
+              $sformatf("signal %0d, handshake %0d, %0d reads from H+8, written H+%0d", signals[g], handshake, run,
+                        written - handshake));
+        tally($sformatf("collision_%s_reads_bvalid", bucket), int'(bvalid_rise - handshake),
+              written >= 0 && bvalid_rise == signal_write_response(written),
+              $sformatf("written H+%0d, BVALID H+%0d", written - handshake, bvalid_rise - handshake));
+        tally($sformatf("collision_%s_reads_skipped_reads", bucket), gaps.size(),
+              run == 0 ? gaps.size() == 0 : gaps.size() == 1 && gaps[0] == handshake + 9,
+              $sformatf("signal %0d, %0d reads from H+8, placement reads skipped at %s", signals[g], run,
+                        offsets_of(gaps, handshake)));
+      end
+    end
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_quiet();
+  endtask
+
+  // Partial write of the word that 40 frames of 32 placements read at every edge of one walk
+  task automatic collision_walk();
+    longint first_edge;
+    longint handshake;
+    longint written;
+    longint gaps[$];
+    longint lows[$];
+    int response;
+    int slot;
+    bit contiguous;
+    logic [31:0] status;
+
+    // Put 40 frames that read the word at every placement into the next slot
+    for (int p = 0; p < 32; p++) write_ok(16'h4000 + 16'(4 * (WALK_BASE + p)), placement_word(WALK_SIGNAL, 8 * p, 8));
+    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES; f++)
+      set_descriptor(f, descriptor_word(500, 1, f % 16, 32, WALK_BASE, 32));
+    read_ok(ADDR_STATUS, status);
+    slot = (int'(status[24:16]) + 1) % 512;
+    for (int f = WALK_FIRST; f < WALK_FIRST + WALK_FRAMES; f++) write_ok(ADDR_INSERT, {7'd0, 9'(slot), 7'd0, 9'(f)});
+    write_ok(ADDR_CTRL, 32'h1);
+
+    // Write byte 2 of the word 200 cycles into the walk
+    clear_records();
+    tick_pulse(first_edge);
+    while (cycle < first_edge + 200) core_cycles(1);
+    bvalid_rise = -1;
+    cfg_write(16'h2000 + 16'(4 * WALK_SIGNAL), 32'h00C5_0000, 4'b0100, response, handshake);
+    core_cycles(40);
+
+    // Collect the write, the response, ready and the placement reads around the handshake
+    written = -1;
+    foreach (value_writes[i])
+      if (value_writes[i].entry == WALK_SIGNAL && value_writes[i].config_access && written < 0) written = value_writes[i].at;
+    if (first_access(value_reads, WALK_SIGNAL, handshake + 8) != handshake + 8) fault("walk collision: no read of the word at H+8");
+    lows = {};
+    foreach (ready_low_any[i])
+      if (ready_low_any[i] >= handshake && ready_low_any[i] <= (written > handshake + 40 ? written + 2 : handshake + 40))
+        lows.push_back(ready_low_any[i]);
+    contiguous = lows.size() > 0 && lows[0] == handshake + 7 && lows[$] == written && lows.size() == written - handshake - 6;
+    read_gaps(WALK_BASE, 32, handshake - 20, handshake + 40, gaps);
+    note($sformatf("walk collision: handshake %0d, written H+%0d, BVALID H+%0d, ready low at %s, placement reads skipped at %s",
+                   handshake, written - handshake, bvalid_rise - handshake, offsets_of(lows, handshake), offsets_of(gaps, handshake)));
+    tally("collision_walk_write_edge", int'(written - handshake), written == handshake + 12);
+    tally("collision_walk_bvalid", int'(bvalid_rise - handshake), bvalid_rise == handshake + 16);
+    tally("collision_walk_ready_low_edges", lows.size(), contiguous,
+          $sformatf("ready low at %s", offsets_of(lows, handshake)));
+    tally("collision_walk_skipped_reads", gaps.size(), gaps.size() == 1 && gaps[0] == handshake + 9,
+          $sformatf("placement reads skipped at %s", offsets_of(gaps, handshake)));
+    wait_egress(WALK_FRAMES + 2, 8000);
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_quiet();
+  endtask
+
+  // Descriptor commit of a frame that 16 queued triggers have the scheduler serve back to back
+  task automatic burst_commit();
+    logic [63:0] word;
+    longint handshake;
+    longint written;
+    longint stated;
+    longint writeback;
+    longint reads[$];
+    int response;
+    int longest;
+    int row;
+    bit waited;
+    word = descriptor_word(0, 1, 6, 8, TIMED_BASE, 1);
+    set_descriptor(ONCHANGE, word);
+    write_ok(ADDR_CTRL, 32'h1);
+    longest = 0;
+    for (int step = 0; step < 64; step++) begin
+      int delay;
+      delay = step / 2;
+      core_cycles(40);
+      write_ok(16'h1000 + 16'(8 * ONCHANGE), word[31:0]);
+      clear_records();
+      align(step % 2);
+      bvalid_rise = -1;
+
+      // Queue the triggers and present the commit after a swept delay
+      fork
+        begin
+          burst_frame = ONCHANGE;
+          burst_left = 16;
+          while (burst_left > 0) core_cycles(1);
+        end
+        begin
+          core_cycles(delay);
+          cfg_write(16'h1004 + 16'(8 * ONCHANGE), word[63:32], 4'hF, response, handshake);
+        end
+      join
+      core_cycles(4);
+      wait_egress(16);
+
+      // The commit waits for the write-back when the scheduler reads the frame at W - 2
+      written = first_access(desc_commits, ONCHANGE, handshake);
+      stated = stated_scheduler_write(handshake);
+      waited = first_access(desc_reads, ONCHANGE, stated - 2) == stated - 2;
+      if (waited) begin
+        writeback = first_access(desc_writebacks, ONCHANGE, stated);
+        tally("burst_commit_after_writeback", int'(written - writeback), written == writeback + 1);
+        stated = stated + 2;
+      end
+      tally("burst_commit_write_edge", int'(written - handshake), written == stated,
+            $sformatf("handshake %0d, origin %0d, write %0d", handshake, scheduler_origin, written));
+      tally($sformatf("burst_commit_bvalid_phase_%s", phase_a() ? "a" : "b"), int'(bvalid_rise - handshake),
+            bvalid_rise == handshake + (phase_a() ? 12 : 14) + (waited ? 2 : 0),
+            $sformatf("handshake %0d, origin %0d, BVALID %0d, %s", handshake, scheduler_origin, bvalid_rise,
+                      waited ? "after a service" : "no service ahead"));
+
+      // Longest run of services of the frame two edges apart
+      reads = {};
+      foreach (desc_reads[i]) if (desc_reads[i].entry == ONCHANGE) reads.push_back(desc_reads[i].at);
+      row = reads.size() > 0;
+      for (int i = 1; i < reads.size(); i++) begin
+        row = reads[i] == reads[i - 1] + 2 ? row + 1 : 1;
+        if (row > longest) longest = row;
+      end
+    end
+    note($sformatf("burst commit, phase %s: up to %0d services of one frame in a row", phase_a() ? "A" : "B", longest));
+    write_ok(ADDR_CTRL, 32'h0);
+    wait_quiet();
+  endtask
+
+  // Scheduler accesses presented as soon as the slave takes them after a core reset
+  string clear_accesses[3] = '{"descriptor_commit", "descriptor_low_read", "insert"};
+
+  task automatic clear_waits(input bit on_cfg_edge);
+    logic [63:0] word;
+    logic [31:0] data;
+    longint handshake;
+    longint access;
+    longint rise;
+    int response;
+    word = descriptor_word(1, 0, 0, 8, 0, 0);
+    write_ok(16'h1000 + 16'(8 * (SPARE + 2)), word[31:0]);
+
+    // Reset the core before each access, which is the first the slave takes
+    foreach (clear_accesses[k]) begin
+      release_core_reset(on_cfg_edge);
+      clear_records();
+      clear_end = -1;
+      bvalid_rise = -1;
+      rvalid_rise = -1;
+      case (k)
+        0: cfg_write(16'h1004 + 16'(8 * (SPARE + 2)), word[63:32], 4'hF, response, handshake);
+        1: cfg_read(16'h1000 + 16'(8 * (SPARE + 2)), data, response, handshake);
+        default: cfg_write(ADDR_INSERT, {7'd0, 9'd5, 7'd0, 9'(SPARE + 2)}, 4'hF, response, handshake);
+      endcase
+      core_cycles(4);
+      if (response != 0) fault($sformatf("%s during the wheel clear answered %0d", clear_accesses[k], response));
+      rise = k == 1 ? rvalid_rise : bvalid_rise;
+      access = k == 0 ? first_access(desc_commits, SPARE + 2, handshake) : first_access(desc_reads, SPARE + 2, handshake);
+      note($sformatf("%s during the wheel clear: S %0d, H S+%0d, clear ends S+%0d, memory access S+%0d, response H+%0d",
+                     clear_accesses[k], scheduler_origin, handshake - scheduler_origin, clear_end - scheduler_origin,
+                     access - scheduler_origin, rise - handshake));
+      tally($sformatf("clear_wait_%s_access", clear_accesses[k]), int'(access - clear_end),
+            clear_end > handshake && access == first_choice_edge(clear_end) + 2,
+            $sformatf("handshake %0d, clear end %0d, access %0d", handshake, clear_end, access));
+      tally($sformatf("clear_wait_%s_response_phase_%s", clear_accesses[k], phase_a() ? "a" : "b"), int'(rise - handshake),
+            rise == first_cfg_edge(access + (k == 2 ? 4 : 3)) + 2,
+            $sformatf("handshake %0d, access %0d, response %0d", handshake, access, rise));
+    end
+  endtask
+
   initial begin
     string stated[string];
+    string stated_runs[string];
     bit access_error;
     bit work_bits;
     logic [31:0] data;
@@ -1365,6 +1822,20 @@ module rbs_figures_tb;
       write_ok(ADDR_CTRL, 32'h0);
       wait_quiet();
       check_walks();
+
+      note("response edges of each access kind");
+      response_edges();
+      note("triggers around a write of CTRL.run");
+      run_write_sweeps();
+      note("partial writes against 1, 2, 3 and 8 reads of the word in a row");
+      collision_runs();
+      note("partial write against a walk that reads the word at every edge");
+      collision_walk();
+      note("descriptor commit against 16 queued triggers of its frame");
+      burst_commit();
+      check_walks();
+      note("scheduler accesses during the wheel clear");
+      clear_waits(phase == 0);
     end
 
     stated["layout_write_edge_lead0"] = "H+7";
@@ -1402,6 +1873,37 @@ module rbs_figures_tb;
     stated["slot_change_after_empty_walk_ahead"] = "change of the empty slot + 8";
     stated["slot_change_to_first_descriptor_read"] = "at least 6";
     foreach (tallies[name]) if (name.substr(0, 14) == "tick_to_header_") stated[name] = "R0 + max(P,1) + L + 15";
+    stated["sent_count_edge"] = "R0 + max(P,1) + L + 11";
+    stated["sent_count_to_header"] = "header beat 4 edges later";
+    foreach (response_a[name]) begin
+      stated[{"response_", name, "_phase_a"}] = $sformatf("H+%0d", response_a[name]);
+      stated[{"response_", name, "_phase_b"}] = $sformatf("H+%0d", response_b[name]);
+    end
+    stated["run_set_trigger_served"] = "queued from A = H+6";
+    stated["run_clear_trigger_served"] = "served up to A = H+1, H+2 in phase B, discarded from H+3 (phase A from H+2)";
+    stated_runs["0"] = "H+8";
+    stated_runs["1"] = "H+9";
+    stated_runs["2"] = "H+10";
+    stated_runs["3"] = "H+11";
+    stated_runs["4_or_more"] = "H+12";
+    foreach (stated_runs[bucket]) begin
+      stated[{"collision_", bucket, "_reads_write_edge"}] = stated_runs[bucket];
+      stated[{"collision_", bucket, "_reads_bvalid"}] = "W+4 when W is a clk_cfg edge, else W+5";
+      stated[{"collision_", bucket, "_reads_skipped_reads"}] = bucket == "0" ? "none" : "one, at H+9";
+    end
+    stated["collision_walk_write_edge"] = "H+12";
+    stated["collision_walk_bvalid"] = "H+16";
+    stated["collision_walk_ready_low_edges"] = "H+7 to the write";
+    stated["collision_walk_skipped_reads"] = "one, at H+9";
+    stated["burst_commit_write_edge"] = "H+7 or H+8 by scheduler phase, write-back + 1 after a service";
+    stated["burst_commit_after_writeback"] = "write-back + 1";
+    stated["burst_commit_bvalid_phase_a"] = "H+12, H+14 after a service";
+    stated["burst_commit_bvalid_phase_b"] = "H+14, H+16 after a service";
+    foreach (clear_accesses[k]) begin
+      stated[{"clear_wait_", clear_accesses[k], "_access"}] = "first scheduler choice after the clear, + 2";
+      stated[{"clear_wait_", clear_accesses[k], "_response_phase_a"}] = "as for that access edge on an idle engine";
+      stated[{"clear_wait_", clear_accesses[k], "_response_phase_b"}] = "as for that access edge on an idle engine";
+    end
     if (access_error) begin
       stated["irq_access_error_from_handshake"] = "H+8";
       stated["irq_access_error_with_response"] = "same edge as BVALID/RVALID";
