@@ -131,8 +131,8 @@ else competes. ``s_upd_tready`` is low while the engine is in reset or under
 MBIST, while the event queue could not take the triggers already in the
 ingress pipeline, and while a configuration access holds the signal
 memory's write port: one cycle for a read or a whole-word write, and for a
-partial write one more cycle, and another for each cycle that it waits (see
-`Timing seen at the ports`_). A trigger that arrives while the run bit is 0 is
+partial write one more cycle, and another for each cycle that it waits, at
+most four (see `Timing seen at the ports`_). A trigger that arrives while the run bit is 0 is
 discarded, and its value is still written.
 
 Egress stream
@@ -240,8 +240,10 @@ Configuration map
 
 Addresses are byte addresses of 32-bit words; bits 1:0 of an address are
 ignored. Responses are ``OKAY`` (0), ``SLVERR`` (2) for a refused access and
-``DECERR`` (3) for an address that maps to nothing. A refused write changes
-nothing, and a refused read returns 0.
+``DECERR`` (3) for an address that maps to nothing, whatever its strobe. A
+refused write changes nothing, and a refused read returns 0. In the
+registers, bits that the table does not name read 0 and ignore writes.
+``INSERT`` ignores bits outside its two fields.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,7 @@ nothing, and a refused read returns 0.
    * - ``0x0008``
      - ``STATUS``
      - RO
-     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (the scheduler walks a slot or holds frame jobs that the packer has not taken), bit 3 ``mbist`` (MBIST owns the engine), bit 4 ``pending`` and bit 5 ``sending`` (from release 1.3, see `Stopping the engine`_), bits 24:16 current wheel slot
+     - Bit 0 ``run``, bit 1 ``busy`` (wheel clear), bit 2 ``active`` (the scheduler walks a slot or holds frame jobs that the packer has not taken), bit 3 ``mbist`` (1 from the start of an MBIST run, through the drain and the March, until done), bit 4 ``pending`` and bit 5 ``sending`` (from release 1.3, see `Stopping the engine`_), bits 24:16 current wheel slot
    * - ``0x000C``
      - ``EVENTS``
      - RW1C
@@ -325,10 +327,21 @@ to ``ID``, ``STATUS`` or ``SENT`` is refused with ``SLVERR``.
 
 Setting ``run`` starts the wheel; ticks are counted only while it is 1. While MBIST
 owns the engine (``STATUS.mbist``), every memory access is refused with
-``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks and the
-on-change frames still waiting in the event queue are discarded, and every frame that the scheduler has already served leaves, including the frame jobs that still wait for the packer. A frame is served when the scheduler advances its alive counter. While ``run`` is 0 the scheduler drops one queued trigger a cycle, and later triggers the same way, so once the queue has drained, triggers no longer hold the update stream. ``active`` does not cover the frames that the packer has taken, so ``SENT`` and the egress stream show when the last of them has left. Wheel heads and links may only be accessed
+``SLVERR``. When you clear ``run``, the walk in progress ends first, pending ticks are
+discarded, and every frame that the scheduler has already served leaves,
+including the frame jobs that still wait for the packer. A frame is served
+when the scheduler advances its alive counter. The triggers still waiting in
+the event queue are dropped one a cycle while ``run`` stays 0, and later
+triggers the same way, so once the queue has drained, triggers no longer
+hold the update stream. Those still queued when ``run`` is set again are
+served, so wait until ``pending`` reads 0 before you set ``run`` again if
+they must all be discarded. ``active`` does not cover the frames that the packer has taken, so ``SENT`` and the egress stream show when the last of them has left. Wheel heads and links may only be accessed
 while ``run``, ``busy`` and ``active`` are all 0; otherwise the access is
 refused with ``SLVERR``.
+
+During the wheel clear, descriptor commits, low-word descriptor reads and
+``INSERT`` wait until it ends. ``run`` may be set during the clear, and ticks
+counted then are walked when it ends.
 
 Stopping the engine
 ~~~~~~~~~~~~~~~~~~~
@@ -351,7 +364,8 @@ Release 1.3 adds two read-only bits to ``STATUS``. Before it they read 0.
 Both bits read 0 after a core reset. The engine samples them with the other
 bits of ``STATUS`` at H + 5, three edges before ``RVALID`` rises (see
 `Timing seen at the ports`_), and they never change the data of a memory
-read.
+read. A ``STATUS`` read shows every tick that rose at the ``tick`` pin before
+its ``AR`` handshake.
 
 ``pending`` covers exactly what clearing ``run`` discards. To stop without
 losing work, stop the ticks and the updates, wait until ``pending`` reads 0,
@@ -369,9 +383,11 @@ Descriptors
 ~~~~~~~~~~~
 
 A descriptor is 64 bits. You write the low word first, which is only staged,
-and the write of the high word commits all 64 bits in one memory write. A
-read of the low word reads all 64 bits and returns the low word; the next
-read of the high word returns the high half of that same read.
+and the write of the high word commits all 64 bits in one memory write. One
+staging word serves every descriptor and keeps its value after a commit, so
+write the low word before every high word. A read of the low word reads all
+64 bits and returns the low word. A high-word read returns the high half of
+the last low-word read, whichever descriptor it names.
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +481,21 @@ wheel reaches that slot.
 
 A frame in a list that you wrote through heads and links is not listed
 until a walk visits it, and the walk sets ``listed`` for the frames that it
-keeps. Until then ``INSERT`` takes the frame with ``OKAY``, also while the
-walk is visiting it, and moves it out of your list, so the rest of that list
-is lost. Do not insert a frame that is in a list you wrote.
+keeps. Do not insert a frame that is in a list you wrote. ``INSERT`` takes it
+with ``OKAY`` and puts it at the head of the new slot without unlinking it,
+so your list runs on from that frame into the new slot's list, and those
+frames are sent from both slots. Writes of heads and links change no
+``listed`` bit, so a frame that you unlink that way stays listed, and
+``INSERT`` refuses it until a core reset.
+
+An ``INSERT`` into the slot being walked is sent in that walk if the
+scheduler takes it before the walk reads the slot's head, and otherwise on
+the slot's next turn. When an ``INSERT`` and a walk's re-insert go into one
+slot, the frame that the scheduler takes later comes first.
 
 A walk visits at most 512 frames. If the list goes on past the 512th frame,
 the walk stops there, sets the walk limit event, and leaves the rest of the
-list unvisited. Ticks that arrive during a walk are counted,
+list unvisited, and the slot is then empty. Ticks that arrive during a walk are counted,
 up to 7 pending; a tick beyond that sets the tick overrun event and is lost.
 ``tick`` must stay high and low for at least two ``clk_core`` cycles each.
 
@@ -499,7 +523,7 @@ Where two requests meet on one address or resource, the outcome is:
    * - Configuration write of a whole signal word (strobe ``1111``) while the packer reads that word
      - The packer takes the new value
    * - Configuration write with a partial strobe while the packer reads that word
-     - The write waits one cycle for each consecutive cycle in which the packer reads that word, and each of those reads takes the old value
+     - The write waits one cycle for each consecutive cycle in which the packer reads that word, at most four, since the first collision holds the packer for one cycle. Each of those reads takes the old value
    * - Configuration access to a signal value while updates arrive every cycle
      - The configuration access takes the write port for one cycle, and the update is held, so an update to the same signal is written after the configuration write
    * - Configuration write to a placement of a frame being packed
@@ -511,9 +535,11 @@ Where two requests meet on one address or resource, the outcome is:
    * - ``INSERT`` of a frame that is listed, or that a walk is visiting after ``INSERT`` listed it
      - ``SLVERR``
    * - ``INSERT`` of a frame of a list written through heads and links, before a walk has visited it
-     - ``OKAY``, also while the walk visits it, and the frame leaves that list (see `Timing wheel`_)
+     - Forbidden. ``OKAY``, and the frame is then linked from both slots (see `Timing wheel`_)
    * - A write and a read are presented in the same ``clk_cfg`` cycle
      - The write is done first
+   * - ``AR`` arrives after one half of a write and before the other
+     - The read is done first
    * - ``AW`` and ``W`` arrive in different cycles
      - The write starts when both have arrived
 
@@ -558,10 +584,13 @@ that you can see at the ports. They are the same in both grades.
      - Written at H + 8. Signal reads up to H + 7 return the old value, and from H + 8 on the new one.
    * - Signal value write, partial strobe
      - H
-     - Written at the first edge from H + 8 on at which the packer does not read that signal, so at H + 9 after one colliding read. Reads before the write return the old value, and reads after it the new one.
+     - Written at the first edge from H + 8 on at which the packer does not read that signal, so at H + 9 after one colliding read and at H + 12 at the latest. Reads before the write return the old value, and reads after it the new one.
    * - ``s_upd_tready`` during a signal value access
      - H
-     - Low at H + 7 for a read or a whole-word write, and for a partial write also at H + 8 and at each edge that it waits
+     - No beat is taken at H + 7 for a read or a whole-word write, and for a partial write also at H + 8 and at each edge that it waits
+   * - Response of a memory access
+     - H, S
+     - ``BVALID`` or ``RVALID`` rises at H + 12 for a whole-word signal write, and one edge later for each edge that a partial write waits. It rises at H + 14 for a signal read, a placement read or write and ``INSERT``, at H + 12 in phase A and H + 14 in phase B for a descriptor commit, a low-word descriptor read and heads and links, and at H + 8 for a low-word descriptor write and a high-word read.
    * - Update taken at edge A
      - A
      - Written at A + 2, or A + 3 when a configuration access takes the signal memory at A + 2, and later while a partial write waits there. Signal reads from the write on return it.
@@ -570,13 +599,16 @@ that you can see at the ports. They are the same in both grades.
      - Written at W = H + 7 in phase A and H + 8 in phase B. Descriptor reads up to W − 2 return the old descriptor, and from W + 2 on the new one.
    * - Descriptor commit while the scheduler serves the frame (its descriptor read at W − 2)
      - H, S
-     - Written one edge after the scheduler writes the frame back, at W + 2, and two edges later for each further service of the frame in a row
+     - Written one edge after the scheduler writes the frame back, at W + 2. A frame that the scheduler serves again in a row holds the commit for that one service only
    * - Wheel head or link write
      - H, S
      - Written at H + 7 in phase A and H + 8 in phase B
    * - Response of a register access
      - H
      - ``BVALID`` or ``RVALID`` rises at H + 8
+   * - Write of ``CTRL.run``
+     - H
+     - After setting ``run``, triggers taken from H + 6 on are queued. After clearing it, those taken up to H + 1 are served, those taken from H + 3 on are discarded, and one taken at H + 2 is served in phase B and discarded in phase A.
    * - ``irq`` after a write of ``IRQ_ENABLE`` or ``EVENTS``
      - H
      - Rises or falls at H + 8, with ``BVALID``
@@ -601,6 +633,9 @@ that you can see at the ports. They are the same in both grades.
    * - Header beat of that frame, quiet engine, ``m_egr_tready`` high
      - R\ :sub:`0`
      - ``m_egr_tvalid`` rises at R\ :sub:`0` + max(P, 1) + L + 15, with P the frame's count and L its payload beats
+   * - ``SENT`` for that frame, quiet engine
+     - R\ :sub:`0`
+     - Counts the frame at R\ :sub:`0` + max(P, 1) + L + 11, four edges before its header beat rises
    * - Descriptor read of an enabled on-change frame, quiet engine, trigger taken at A with ``run`` set
      - A, S
      - A + 4 when A − S is odd, and A + 5 when it is even
@@ -623,12 +658,22 @@ that you can see at the ports. They are the same in both grades.
      - H
      - H + 5, so the read returns a change made at H + 4 or earlier. ``RVALID`` rises at H + 8.
 
+On a loaded engine a memory access waits longer only for a partial signal
+write that meets packer reads (``BVALID`` at H + 16 at the latest) and for a
+descriptor commit of a frame in service (H + 16 at the latest, also with 16
+triggers of the frame queued). During the wheel clear after a core reset, a
+descriptor commit, a low-word descriptor read and ``INSERT`` are answered at
+H + 518 at the latest. Size a driver's time-out above that figure.
+
 The packer reads the placements of a frame at consecutive edges. It stops
-between two of them only for a configuration access to the layout memory,
-at the one edge in the table. An update, a colliding signal write, egress
-back-pressure or the next frame never holds it within a frame. The first
-read of a frame waits for the frame job, an assembly slot, room in the
-egress buffer and the E2E unit.
+between two of them for a configuration access to the layout memory, at the
+one edge in the table, and for one edge when a partial signal write first
+meets a read of its word, so that the write finds a free edge within four.
+An update, a whole-word signal write, egress back-pressure or the next frame
+never holds it within a frame. The first read of a frame waits for the frame
+job, an assembly slot, room in the egress buffer and the E2E unit. The egress
+stream carries one beat a cycle while ``m_egr_tready`` is high, also within a
+frame.
 
 The engine is quiet when the scheduler holds no pending tick, walk or frame
 job, no trigger is queued, no frame is in the packer, the E2E unit or the
@@ -644,10 +689,12 @@ with the frames of a walk and wait for room in the job queue.
 Resets
 ------
 
-Each clock domain has its own reset. Each reset is taken into its domain
-through a synchronizer, both when it asserts and when it releases, and each
-domain sees the other's reset as a flag. In test mode the synchronizers are
-bypassed.
+Each clock domain has its own reset. ``rst_core_n`` and ``rst_cfg_n`` are
+taken into their domains through a synchronizer, both when they assert and
+when they release, and each domain sees the other's reset as a flag.
+``trst_n`` resets the TAP as soon as it falls, also while ``tck`` is stopped,
+and is released through a synchronizer on ``tck``. In test mode the
+synchronizers are bypassed.
 
 While ``test_mode`` is 1, every memory enable, functional and BIST, is held at
 0, so no memory is read or written.
@@ -660,12 +707,12 @@ While ``test_mode`` is 1, every memory enable, functional and BIST, is held at
      - What it does alone
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles (33.3 ns)
-     - Stops every memory access one cycle before the engine's registers clear. Clears ``run``, ``IRQ_ENABLE``, ``EVENTS``, ``SENT``, the event queue, every frame in flight and the egress buffer. After release the wheel clear runs for 512 cycles with ``busy`` set: every head becomes invalid and every ``listed`` bit and alive counter becomes 0. Signal values, placements and the other descriptor fields are kept. An AXI4-Lite access already accepted completes with ``SLVERR``; ``s_cfg_awready``, ``s_cfg_wready`` and ``s_cfg_arready`` stay low until the flag clears. MBIST in progress stops and its results are cleared.
+     - Stops every memory access one cycle before the engine's registers clear. Clears ``run``, ``IRQ_ENABLE``, ``EVENTS``, ``SENT``, the event queue, every frame in flight and the egress buffer. After release the wheel clear runs for 512 cycles with ``busy`` set: every head becomes invalid and every ``listed`` bit and alive counter becomes 0. Signal values, placements, the other descriptor fields and the descriptor staging words are kept. An AXI4-Lite access already accepted completes with ``SLVERR``; ``s_cfg_awready``, ``s_cfg_wready`` and ``s_cfg_arready`` stay low until the flag clears. MBIST in progress stops and its results are cleared.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles (66.7 ns)
      - Clears the AXI4-Lite slave, ``irq`` and the descriptor staging words. A request already taken by the engine completes inside it, and its answer is discarded. The engine keeps running.
    * - ``trst_n``
-     - 3 ``tck`` cycles (120 ns)
+     - 40 ns, with or without ``tck``
      - Puts the TAP into Test-Logic-Reset with ``IDCODE`` selected and clears ``MBIST_CTRL``. A MBIST run in progress completes.
 
 After a reset ends, the AXI4-Lite slave accepts an access presented in the
@@ -677,9 +724,12 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose Capture-IR
-value is ``0101``. Its reset is released through a synchronizer on ``tck``,
-so the TAP stays in Test-Logic-Reset for the first three rising edges of
-``tck`` after ``trst_n`` rises. Hold ``tms`` high for those edges. ``tdo`` is driven from a flop on the rising edge of
+value is ``0101``. A low ``trst_n`` puts it into Test-Logic-Reset at once,
+whether or not ``tck`` runs. The reset is released through a synchronizer on
+``tck``, so the TAP stays in Test-Logic-Reset for the first three rising
+edges of ``tck`` after ``trst_n`` rises. Hold ``tms`` high for those edges.
+Test-Logic-Reset clears ``MBIST_CTRL``, whether ``trst_n`` or ``tms`` takes
+the TAP there. ``tdo`` is driven from a flop on the rising edge of
 ``tck``; the chip's output stage retimes it to the falling edge. Data
 registers shift least significant bit first.
 
@@ -702,7 +752,7 @@ registers shift least significant bit first.
      - ``1111`` and every other code
      - 1 bit
 
-The ``IDCODE`` version field (bits 31:28) is 1 from release 1.5 on. The access
+The ``IDCODE`` version field (bits 31:28) is 1 in release 1.5. The access
 error fix adds two flip-flops to scan chain 3, so a pattern set of one
 revision fails a die of the other, and a tester tells the revisions of a
 grade apart by ``IDCODE``.
@@ -711,7 +761,9 @@ The square derivative has the function of release 1.5 on a new die. Its
 scan chains follow its own placement, so its pattern set differs from that
 of release 1.5, and its ``IDCODE`` carries a part number of its own (bits
 27:12). Release 2.0 is the 120 MHz die, and release 2.1 lays it out again
-in both grades, with changed chains.
+in both grades, with changed chains. Releases 1.6 and 2.2 lay out both dies
+in both grades again with the fixes of the TAP reset, the egress rate and
+the partial write, and each layout takes a version of its own.
 
 .. list-table:: ``IDCODE`` of each die and grade
    :header-rows: 1
@@ -756,27 +808,48 @@ in both grades, with changed chains.
      - ``0x0B512001``
      - ``0xB512``
      - 0
+   * - 3:2, release 1.6
+     - 120 MHz
+     - ``0x2B510001``
+     - ``0xB510``
+     - 2
+   * - 3:2, release 1.6
+     - 150 MHz
+     - ``0x3B510001``
+     - ``0xB510``
+     - 3
+   * - Square, release 2.2
+     - 120 MHz
+     - ``0x2B511001``
+     - ``0xB511``
+     - 2
+   * - Square, release 2.2
+     - 150 MHz
+     - ``0x1B512001``
+     - ``0xB512``
+     - 1
 
-The two grades of the 3:2 die are layouts of their own, and their chains
-differ, but they share their code. ``IDCODE`` alone therefore does not
-select a pattern set there. The tester's program is chosen for the grade,
-and ``IDCODE`` then tells the revision. Every square die and grade has a
-code of its own, so for the square dies the tester loads the pattern set
-that ``IDCODE`` names. Release 2.1 at 120 MHz differs from release 2.0 in
-the version alone, because it is the same part with changed chains.
+Up to release 1.5 the two grades of the 3:2 die are layouts of their own,
+and their chains differ, but they share their code, so the tester's program
+is chosen for the grade there and ``IDCODE`` then tells the revision. From
+release 1.6 on, and on every square die, each die and grade has a code of
+its own, and the tester loads the pattern set that ``IDCODE`` names. A new
+layout of a part with changed chains differs from the one before it in the
+version alone.
 
 Software sees the same function on every die from release 1.5 on, with the
-same ``ID``, so it cannot tell the dies apart and has no need to.
+same ``ID``, so it cannot tell the dies apart and has no need to. Releases
+1.6 and 2.2 change only the TAP reset, the egress rate and the partial
+write's wait, which software sees only as shorter waits.
 
 ``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
 flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address
 of macro ``m``, and bits 147:132 the cycle count of the last run. A run
-starts when ``start`` goes from 0 to 1 at Update-DR. From then on every
-read shows ``busy`` alone until the run ends, and every read after that
-shows ``done`` alone. The two bits are never read as 1 together, and never
-both 0 between the start and the end of a run. The results are stable
-while ``done`` is 1, and ``done`` stays set until the next run or a core
-reset.
+starts when ``start`` goes from 0 to 1 at Update-DR. ``busy`` reads 1 from
+the start until the run ends, and ``done`` then reads 1. One read at the end
+of a run can show both at 0 or both at 1, so read until ``done`` is 1. The
+results are stable while ``done`` is 1, and ``done`` stays set until the next
+run or a core reset.
 
 .. list-table:: Macro numbers
    :header-rows: 1
@@ -820,7 +893,10 @@ cleared) to avoid this. ``STATUS.sending`` reads 0 while MBIST owns the
 drained engine.
 
 A run clears the failure flag and first failing address of every macro when
-it starts, so a macro left out of the mask reads flag 0 and address 0.
+it starts, so a macro left out of the mask reads flag 0 and address 0. A
+rising ``start`` during a run is ignored. The cycle count is 5,638 whatever
+the mask. The end of a run leaves ``IRQ_ENABLE``, ``EVENTS`` and ``SENT`` as
+they were.
 
 The first failing address of a macro is the address of the first read whose
 data differs from the expected word; it is 0 when the macro passed.

@@ -228,6 +228,13 @@ signal memory only, so they take no cycle from the packer. Then ``H = 5``,
 and ``NUM_SLOTS x P`` is 12 for three slots and 16 for four. The scheduler
 and the E2E unit need 2 cycles a frame each, well within 4.
 
+The egress unit reads committed words ahead of its output register. A word
+takes five cycles from its read request to the output register (request
+flops, macro read, read register, read-ahead entry, output register), so the
+unit keeps eight words in that loop, and the stream carries one beat a cycle
+while ``m_egr_tready`` is high. With P = L + 1 the E2E unit and the egress
+stream are busy at every cycle, and frames leave P cycles apart.
+
 The workload run of the testbench measures the rate as placements merged per
 1,000 cycles, over a window of at least 1,024 cycles in which the packer
 always has a frame job. The measured figure is given in the README's results
@@ -343,8 +350,10 @@ follows.
   ``s_upd_tready`` is low at edge 7. A partial write is not forwarded. When
   the packer reads its word at the edge of the write, the port stage keeps
   the write for the next edge, so each consecutive read of that word delays
-  it by one edge and takes the old value. ``s_upd_tready`` is then also low
-  at edge 8 and at each edge that the write waits.
+  it by one edge and takes the old value. The first such collision holds the
+  packer's issue for one cycle, and the gap reaches the signal port four
+  edges later at the latest, so the write lands by edge 12. ``s_upd_tready``
+  is then also low at edge 8 and at each edge that the write waits.
 * The scheduler takes a request only in its choice cycles, which are every
   other cycle, and uses the memory at the end of the next cycle. Its phase is
   set when the core reset is released. The choice cycles begin three edges
@@ -433,10 +442,10 @@ R + L + 16, when the stream is idle and ``m_egr_tready`` is high. From the
 tick this is t + 17 or t + 18, plus ``max(P, 1) - 1`` for the frame's other
 placements, plus L + 16.
 
-Nothing but a configuration access to the layout memory stops a frame once
-its first placement has issued, because every check is made at admission
-and nothing after the issue stage waits. A collision on the signal memory
-delays the configuration write, not the packer. The first placement of a
+Nothing but a configuration access to the layout memory, or the one-cycle
+hold of a partial signal write's first collision, stops a frame once its
+first placement has issued, because every check is made at admission and
+nothing after the issue stage waits. The first placement of a
 frame waits for the job, the assembly slot, room in the egress buffer and
 in the E2E unit's frame queue. Under load these hold it for as long as the
 walks ahead of it and the egress stream take, with no upper bound.
@@ -513,7 +522,7 @@ meet are resolved as follows:
      - The packer takes the written word from the ingress, in cycle 6 of its pipeline
    * - V0 to V3
      - A configuration write with a partial strobe meets a port B read of its word
-     - The write waits one cycle, and again in each further cycle in which port B reads its word, since the bytes that it leaves unwritten are not at hand
+     - The write waits one cycle, and again in each further cycle in which port B reads its word, since the bytes that it leaves unwritten are not at hand. The first collision holds the packer's issue for one cycle, so the wait ends within four cycles
    * - V0 to V3
      - A configuration access waits while updates arrive every cycle
      - The access takes port A for one cycle, or for a partial write one more and one for each cycle that it waits, and the update is held
@@ -708,9 +717,10 @@ as at 120 MHz: 13.333 ns would leave a 1 ps setup window at every clk_cfg to
 clk_core transfer. ``tck`` stays at 40 ns, and both scan modes stay at 25 MHz
 on both functional clocks.
 
-The bounds are 96% of one or of half a core period, rounded to 0.1 ns, which
-keeps the 250 ps setup uncertainty in hand. The bound of one core period
-holds the MBIST start and mask from tck into clk_core and the done flag and
+The bounds are 96% of one or of half a core period, rounded to 0.1 ns. The
+bound of one core period keeps the 250 ps setup uncertainty in hand, and the
+half-period bound leaves 0.167 ns at 120 MHz and 0.133 ns at 150 MHz. The
+bound of one core period holds the MBIST start and mask from tck into clk_core and the done flag and
 results back. Start passes two synchronizer flops and the mask is taken one
 cycle after the synchronized start rises. The first flop can take start at
 the first core edge after its launch, so a mask bit that arrives within one
@@ -795,7 +805,8 @@ Resets
 ------
 
 Each clock domain has its own reset, which asserts and releases through the
-three flops of its ``rbs_reset_sync``. The first flop samples the port, the
+three flops of its ``rbs_reset_sync``, except the TAP's, which asserts at once
+(see below). The first flop samples the port, the
 second resolves a sample taken near an edge of the port, and the third drives
 the domain's reset. The memory enables are blocked from the second flop, so
 every memory is idle from the cycle before the registers clear. An
@@ -827,10 +838,13 @@ the configuration side leaves reset on toggles that are already 0. A request
 that the engine has already taken completes inside it and its answer is
 dropped, so the length need not cover the request.
 
-For ``trst_n``, three tck cycles give at least two cycles of TAP reset, and
-one clears the TAP. The release also passes the TAP's synchronizer on tck,
-which is why the TAP stays in Test-Logic-Reset for three tck edges after
-``trst_n`` rises. The TAP shares no toggle with clk_core. The MBIST start
+IEEE 1149.1 puts the TAP into Test-Logic-Reset as soon as TRST* is low,
+with TCK stopped if need be. The TAP's synchronizer therefore clears its three
+flops from ``trst_n`` itself (``ASYNC_ASSERT``), so the TAP's reset asserts
+at once, and only the release waits for three tck edges, which is why the
+TAP stays in Test-Logic-Reset for three tck edges after ``trst_n`` rises.
+The TAP drives no memory, so an asynchronous assertion there corrupts
+nothing. Its flops are on tck and off the chains. The TAP shares no toggle with clk_core. The MBIST start
 reaches clk_core as a level through ``rbs_sync``, and a run starts only on a
 rising start, so clearing ``MBIST_CTRL`` lets a run in progress complete.
 
@@ -2303,6 +2317,132 @@ aimed at its own sources: the faults of releases 1.3 and 1.5, and
 1.5's (``0x1B510001``) and the other grade's. A fault that plants only the
 other grade's code would differ in the part number and miss a die that
 answers with release 2.0's code, which differs in the version alone.
+
+TAP reset, egress rate and partial write fixes (releases 1.6 and 2.2)
+---------------------------------------------------------------------
+
+Three checks of the testbench fail on the RTL of every earlier release, and
+releases 1.6 (the 3:2 die) and 2.2 (the square) fix all three in both grades.
+Each is laid out from synthesis, so the function of release 1.5 and the
+three fixes reach both dies in one layout each.
+
+Faults
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Seen on releases 1.2 to 2.1
+     - Cause
+   * - ``test=resets``, TAP reset with ``tck`` stopped in Shift-DR
+     - The scan after the reset reads ``00000000`` instead of ``IDCODE``
+     - The TAP's synchronizer asserted its reset only on ``tck`` edges, so a reset with ``tck`` stopped never reached the TAP
+   * - ``test=e2e``, frames of P = L + 1
+     - 32 frames of 2 placements and 8 bytes take 80 cycles instead of 64, and the stream idles after every four beats
+     - A word takes five cycles from its read request to the output register, and four read-ahead entries covered only four of them
+   * - ``test=collisions``, partial write while the packer reads its word at every edge
+     - The write is answered after 1,102 cycles, against 60 allowed
+     - Nothing gave the write a free edge, so it waited for as long as the walk kept reading that word
+
+The peak workload uses half of the egress stream (P = 4, L = 1), which is why
+``test=workload`` measured one placement a cycle on every earlier release.
+
+Logic
+~~~~~
+
+* ``rbs_reset_sync`` takes ``ASYNC_ASSERT``. The TAP's instance sets it, so
+  its three flops clear from ``trst_n`` itself and release on ``tck``. The
+  core and configuration resets keep their synchronous assertion, which
+  keeps the memories safe.
+* ``rbs_egress`` keeps eight read-ahead entries with three-bit indices.
+* ``rbs_upd_ingress`` raises ``sig_b_hold`` at the first edge at which a
+  partial write in its port stage meets a packer read of its word, and the
+  packer issues no placement in that cycle, as for a layout access. The gap
+  reaches the signal port four edges later at the latest, and the write
+  takes it. A write that meets fewer reads in a row costs the packer the
+  same one cycle.
+
+The hold is a new path from the port stage's compare through the packer's
+issue. ``trst_n`` now also reaches the clear pins of the synchronizer's
+flops in func and mbist, where the half-period bound on ``trst_n`` holds it
+as it did the first flop's data pin.
+
+Layout
+~~~~~~
+
+Both dies are laid out from synthesis with the flow of release 2.1: the
+islands placed after the scan chains are stitched, every spare flip-flop a
+sink of its clock tree, and the TAP's test-mode reset as a buffered trunk.
+The 3:2 die takes these from the square, with its own floorplan. Two
+screens of partial placement blockages hold the logic to 40% density where
+the router left a gcell edge a track over capacity:
+
+* on the 3:2 die at 120 MHz, 120 um across and 40 um deep in front of each
+  egress macro's address, enable and clock pins, where repair buffers and
+  the macro's clock buffer crowded them (``EGRESS_PIN_SCREEN``);
+* on the square in both grades, the east mouths of the signal-value
+  channels, as release 2.1 does at 120 MHz (``MOUTH_DENSITY``).
+
+At 150 MHz on the square, one chain began with six descriptor read
+registers and then its ``clk_cfg`` group, so no ``clk_core`` unit on the near
+side of the group was clear of the read gates. Stitching then takes the
+nearest clear unit from the far side of the group, which keeps the
+crossings and lockup latches as they are.
+
+Sources, names and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fixes-sources`` applies the patches of ``eco/status``,
+``eco/access_error``, ``eco/fixes`` and the selection's ``IDCODE`` patch in
+turn. Each layout has changed chains, so each takes a code of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Item
+     - 1.6, 120 MHz
+     - 1.6, 150 MHz
+     - 2.2, 120 MHz
+     - 2.2, 150 MHz
+   * - Make selection
+     - ``FIXES=1 GRADE=120``
+     - ``FIXES=1 GRADE=150``
+     - ``SQUARE=2 FIXES=1 GRADE=120``
+     - ``SQUARE=2 FIXES=1 GRADE=150``
+   * - Sources
+     - ``build/fixes_120_sources``
+     - ``build/fixes_150_sources``
+     - ``build/square_v2_sources``
+     - ``build/square_150_v1_sources``
+   * - Build folder
+     - ``build/rbs_top_120_fixes``
+     - ``build/rbs_top_150_fixes``
+     - ``build/rbs_top_120_square_fixes``
+     - ``build/rbs_top_150_square_fixes``
+   * - Sign-off configuration
+     - ``rbs_top-120-fixes``
+     - ``rbs_top-150-fixes``
+     - ``rbs_top-120-square-fixes``
+     - ``rbs_top-150-square-fixes``
+   * - Configuration file
+     - ``signoff/rbs_top_fixes_120.toml``
+     - ``signoff/rbs_top_fixes_150.toml``
+     - ``signoff/rbs_top_square_v2.toml``
+     - ``signoff/rbs_top_square_150_v1.toml``
+   * - ``IDCODE``
+     - ``0x2B510001``
+     - ``0x3B510001``
+     - ``0x2B511001``
+     - ``0x1B512001``
+
+Synthesis counts 31,626 and 31,553 cells on the 3:2 die and 32,237 and
+31,513 on the square, at 120 and 150 MHz, with the 13 macros (31,117 and
+31,071 for release 2.1). Each configuration has a faults file of its own with
+the faults of release 2.1, ``IDCODE`` faults of the code it replaces and the
+other grade's, and three faults that each undo one fix and fail its check.
 
 Choosing NUM_SLOTS
 ------------------
