@@ -21,14 +21,25 @@ CHAINS = {
     "square_150": ACCESS_ERROR + ["eco/square_150/rtl.patch", "eco/square_150/testbench.patch"],
 }
 
+# Releases 1.6 and 2.2 put the fixes ahead of their IDCODE
+for name in ("fixes_120", "fixes_150", "square_v2", "square_150_v1"):
+    CHAINS[name] = ACCESS_ERROR + ["eco/fixes/rtl.patch", f"eco/{name}/rtl.patch", f"eco/{name}/testbench.patch"]
+
 # Copy that a fault's build line makes
-BUILD_TARGETS = [
-    (re.compile(r"\bstatus-sources\b"), "status"),
-    (re.compile(r"\baccess-error-sources\b"), "access_error"),
-    (re.compile(r"\bsquare-sources\b.*\bSQUARE=1\b"), "square"),
-    (re.compile(r"\bsquare-sources\b(?=.*\bSQUARE=2\b)(?=.*\bGRADE=120\b)"), "square_v1"),
-    (re.compile(r"\bsquare-sources\b(?=.*\bSQUARE=2\b)(?=.*\bGRADE=150\b)"), "square_150"),
-]
+# The square and fixes copies are told apart by the whole selection, with the Makefile's defaults for what the
+# line leaves out, because SQUARE=2 GRADE=120 is also part of release 2.2's selection.
+SOURCE_TARGETS = {"status-sources": "status", "access-error-sources": "access_error"}
+SELECTED_TARGETS = ("square-sources", "fixes-sources")
+SELECTION_DEFAULTS = {"SQUARE": "0", "FIXES": "0", "GRADE": "120"}
+SELECTED_COPIES = {
+    ("1", "0", "120"): "square",
+    ("2", "0", "120"): "square_v1",
+    ("2", "0", "150"): "square_150",
+    ("0", "1", "120"): "fixes_120",
+    ("0", "1", "150"): "fixes_150",
+    ("2", "1", "120"): "square_v2",
+    ("2", "1", "150"): "square_150_v1",
+}
 
 
 class Failure(Exception):
@@ -99,6 +110,21 @@ def place_of(patch):
     return places.pop()
 
 
+def build_copy(line):
+    words = line.split()
+    selection = dict(SELECTION_DEFAULTS)
+    selection.update(word.split("=", 1) for word in words if "=" in word)
+    for word in words:
+        if word in SOURCE_TARGETS:
+            return SOURCE_TARGETS[word]
+        if word in SELECTED_TARGETS:
+            key = tuple(selection[variable] for variable in SELECTION_DEFAULTS)
+            if key not in SELECTED_COPIES:
+                raise Failure(f"build line '{line}' selects no configuration's copy")
+            return SELECTED_COPIES[key]
+    return None
+
+
 def check_fault(fault, work, copies):
     patch = fault["patch"]
     place = place_of(patch)
@@ -106,17 +132,17 @@ def check_fault(fault, work, copies):
     note = f" ({'; '.join(offsets)})" if offsets else ""
     if place != "base":
         return f"{patch} applies to the {place} copy{note}"
-    builds = [name for pattern, name in BUILD_TARGETS if pattern.search(fault.get("build", ""))]
-    if not builds:
+    build = build_copy(fault.get("build", ""))
+    if not build:
         return f"{patch} applies to rtl/, tb/ and model/{note}"
 
     # Plant it and make the build's copy on top, as the faults check does
     planted = work / "planted"
     make_base(planted)
     apply_patch(patch, planted)
-    make_sources(planted, builds[0])
+    make_sources(planted, build)
     shutil.rmtree(planted)
-    return f"{patch} applies to rtl/, tb/ and model/, and the {builds[0]} patches apply on top{note}"
+    return f"{patch} applies to rtl/, tb/ and model/, and the {build} patches apply on top{note}"
 
 
 def main():
