@@ -31,6 +31,22 @@ rbs_top-120-access-error,setup_slack_ns,1.46843
 rbs_top-120-access-error,synth_cells,31205
 rbs_top-120-access-error,timed_endpoints,70598
 rbs_top-120-access-error,wire_length_um,3.2285e+06
+rbs_top-120-fixes,bench_peak_end_ns,594380
+rbs_top-120-fixes,bench_peak_start_ns,578381
+rbs_top-120-fixes,bench_placements_per_kcycle,1000
+rbs_top-120-fixes,cell_area_um2,847443
+rbs_top-120-fixes,core_area_um2,3.86948e+06
+rbs_top-120-fixes,die_area_um2,3.9921e+06
+rbs_top-120-fixes,excepted_endpoints,2084
+rbs_top-120-fixes,exceptions,17
+rbs_top-120-fixes,hold_slack_ns,0.024244
+rbs_top-120-fixes,max_delays_ns,12
+rbs_top-120-fixes,period_ns,8.333
+rbs_top-120-fixes,power_mw,71.533
+rbs_top-120-fixes,setup_slack_ns,1.4596
+rbs_top-120-fixes,synth_cells,31613
+rbs_top-120-fixes,timed_endpoints,72682
+rbs_top-120-fixes,wire_length_um,3.2942e+06
 rbs_top-120-spares,bench_peak_end_ns,594380
 rbs_top-120-spares,bench_peak_start_ns,578381
 rbs_top-120-spares,bench_placements_per_kcycle,1000
@@ -63,6 +79,22 @@ rbs_top-120-square,setup_slack_ns,0.901196
 rbs_top-120-square,synth_cells,31715
 rbs_top-120-square,timed_endpoints,70624
 rbs_top-120-square,wire_length_um,3.18651e+06
+rbs_top-120-square-fixes,bench_peak_end_ns,594380
+rbs_top-120-square-fixes,bench_peak_start_ns,578381
+rbs_top-120-square-fixes,bench_placements_per_kcycle,1000
+rbs_top-120-square-fixes,cell_area_um2,862424
+rbs_top-120-square-fixes,core_area_um2,3.8741e+06
+rbs_top-120-square-fixes,die_area_um2,3.98721e+06
+rbs_top-120-square-fixes,excepted_endpoints,2084
+rbs_top-120-square-fixes,exceptions,17
+rbs_top-120-square-fixes,hold_slack_ns,0.018529
+rbs_top-120-square-fixes,max_delays_ns,12
+rbs_top-120-square-fixes,period_ns,8.333
+rbs_top-120-square-fixes,power_mw,72.2171
+rbs_top-120-square-fixes,setup_slack_ns,1.46671
+rbs_top-120-square-fixes,synth_cells,32224
+rbs_top-120-square-fixes,timed_endpoints,72704
+rbs_top-120-square-fixes,wire_length_um,3.35122e+06
 rbs_top-120-square-v1,bench_peak_end_ns,594380
 rbs_top-120-square-v1,bench_peak_start_ns,578381
 rbs_top-120-square-v1,bench_placements_per_kcycle,1000
@@ -127,6 +159,22 @@ rbs_top-150-access-error,setup_slack_ns,0.108598
 rbs_top-150-access-error,synth_cells,31098
 rbs_top-150-access-error,timed_endpoints,70602
 rbs_top-150-access-error,wire_length_um,3.19329e+06
+rbs_top-150-fixes,bench_peak_end_ns,475409
+rbs_top-150-fixes,bench_peak_start_ns,462610
+rbs_top-150-fixes,bench_placements_per_kcycle,1000
+rbs_top-150-fixes,cell_area_um2,852953
+rbs_top-150-fixes,core_area_um2,3.86948e+06
+rbs_top-150-fixes,die_area_um2,3.9921e+06
+rbs_top-150-fixes,excepted_endpoints,2084
+rbs_top-150-fixes,exceptions,17
+rbs_top-150-fixes,hold_slack_ns,0.060011
+rbs_top-150-fixes,max_delays_ns,9.6
+rbs_top-150-fixes,period_ns,6.666
+rbs_top-150-fixes,power_mw,89.9646
+rbs_top-150-fixes,setup_slack_ns,0.142434
+rbs_top-150-fixes,synth_cells,31540
+rbs_top-150-fixes,timed_endpoints,72686
+rbs_top-150-fixes,wire_length_um,3.2385e+06
 rbs_top-150-spares,bench_peak_end_ns,475409
 rbs_top-150-spares,bench_peak_start_ns,462610
 rbs_top-150-spares,bench_placements_per_kcycle,1000
