@@ -252,7 +252,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl $(LEAF_STAGE_FILES),$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS) $(LEAF_STAGE_WORDS))
+	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl flow/read_delays.tcl $(LEAF_STAGE_FILES),$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS) $(LEAF_STAGE_WORDS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
@@ -260,13 +260,17 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Global and detailed routing, antenna repair and fill
+# METAL2_RESERVE sets the share of Metal2 tracks that global routing keeps back for pin access (0.3 unless set).
+METAL2_RESERVE ?=
+
 route: $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/route.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(CTS_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/read_delays.tcl flow/route.tcl,$(TOOL_VERSIONS) $(if $(filter 1,$(FIXES)),READ_DELAYS_ON_ROUTES=1) $(if $(METAL2_RESERVE),METAL2_RESERVE=$(METAL2_RESERVE)))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb MODES="$(MODES)" SDC_DIR=constraints \
+	  READ_DELAYS_ON_ROUTES=$(if $(filter 1,$(FIXES)),1,0) METAL2_RESERVE=$(METAL2_RESERVE) \
 	  $(LAYOUT) -threads $(THREADS) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
 # Collar observation moved onto the nets that drive the SRAM pins, with the edited nets routed again

@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/read_delays.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Read the design with its trees, each mode at both corners
@@ -20,7 +21,11 @@ file delete {*}[glob -nocomplain $stage_dir/congestion*.rpt]
 # the lower signal-value pair overflowed, where all the channel's wires turn towards the packer. Detailed routing
 # closes in seconds with what is left.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
+set metal2_reserve 0.3
+if {[info exists ::env(METAL2_RESERVE)] && $::env(METAL2_RESERVE) ne ""} {
+  set metal2_reserve $::env(METAL2_RESERVE)
+}
+set_global_routing_layer_adjustment Metal2 $metal2_reserve
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
@@ -155,6 +160,24 @@ if {$excess_tracks > 0} {
   clear_overflow
   global_route -congestion_report_file $stage_dir/congestion_final.rpt
   estimate_parasitics -global_routing
+}
+
+# Clock the read registers later where a read path still fails on the global routes
+# The tree stage judges the paths that start at the read registers before global routing and its repairs, and
+# holds a delay back where they look short. At 150 MHz in release 2.2 it left u_value1's port-A reads 0.3 ns short,
+# with 0.613 ns onward there against 1.485 ns on the repaired routes. Releases 1.6 and 2.2 take this step
+# (READ_DELAYS_ON_ROUTES), and the earlier ones are built as released.
+if {$::env(READ_DELAYS_ON_ROUTES) && [worst_setup_slack] < 0} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set added [delay_read_registers $macros $stage_dir/sram_read_delays_routed.rpt {global_route -start_incremental} \
+    "detailed_placement; global_route -end_incremental -congestion_report_file $stage_dir/congestion_read_delays.rpt; estimate_parasitics -global_routing"]
+  puts "route: $added delay cells ahead of read clock gates on the global routes"
+  report_scene_timing $stage_dir groute_read_delays
 }
 
 # Stop ahead of detailed routing on any overflow or missed timing
