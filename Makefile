@@ -200,9 +200,8 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 # The square derivative has a floorplan script of its own.
 FLOORPLAN_SCRIPT := flow/floorplan$(if $(SQUARE_DIE),_square).tcl
 
-# Release 2.1 at 120 MHz and release 2.2 in both grades hold the east mouths of the signal-value channels to 40%
-# density (runs/024, runs/027).
-MOUTH_DENSITY := $(if $(filter square_v1 square_v2 square_150_v1,$(SQUARE_TAG)),40)
+# Releases 2.1 and 2.2 at 120 MHz hold the east mouths of the signal-value channels to 40% density (runs/024).
+MOUTH_DENSITY := $(if $(filter square_v1 square_v2,$(SQUARE_TAG)),40)
 # Release 1.6 at 120 MHz holds the logic in front of the egress macros' control pins to 40% density (runs/027).
 EGRESS_PIN_SCREEN := $(if $(filter fixes_120,$(SQUARE_TAG)),40)
 
@@ -261,7 +260,8 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 
 # Global and detailed routing, antenna repair and fill
 # METAL2_RESERVE sets the share of Metal2 tracks that global routing keeps back for pin access (0.3 unless set).
-METAL2_RESERVE ?=
+# Release 2.2 at 150 MHz keeps 0.25, which clears the vertical edges beside u_value1's east side (runs/027).
+METAL2_RESERVE ?= $(if $(filter square_150_v1,$(SQUARE_TAG)),0.25)
 
 route: $(ROUTE_DIR)/route.odb
 
