@@ -19,7 +19,7 @@ xprop:
 
 .PHONY: xprop
 
-# Directed probe of the stated timing figures; FROZEN=1 runs it on the released RTL
+# Directed probe of the stated timing figures of releases 1.6 and 2.2; earlier releases fail its partial-write figures
 figures:
 	@echo "figures: timing figures of $(RTL_DIR), clk_core $(CORE_PERIOD) ns"
 	@mkdir -p $(BUILD)
