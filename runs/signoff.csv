@@ -207,6 +207,22 @@ rbs_top-150-square,setup_slack_ns,0.102772
 rbs_top-150-square,synth_cells,31058
 rbs_top-150-square,timed_endpoints,70614
 rbs_top-150-square,wire_length_um,3.19896e+06
+rbs_top-150-square-fixes,bench_peak_end_ns,475409
+rbs_top-150-square-fixes,bench_peak_start_ns,462610
+rbs_top-150-square-fixes,bench_placements_per_kcycle,1000
+rbs_top-150-square-fixes,cell_area_um2,855620
+rbs_top-150-square-fixes,core_area_um2,3.8741e+06
+rbs_top-150-square-fixes,die_area_um2,3.98721e+06
+rbs_top-150-square-fixes,excepted_endpoints,2084
+rbs_top-150-square-fixes,exceptions,17
+rbs_top-150-square-fixes,hold_slack_ns,0.063167
+rbs_top-150-square-fixes,max_delays_ns,9.6
+rbs_top-150-square-fixes,period_ns,6.666
+rbs_top-150-square-fixes,power_mw,89.8966
+rbs_top-150-square-fixes,setup_slack_ns,0.151148
+rbs_top-150-square-fixes,synth_cells,31500
+rbs_top-150-square-fixes,timed_endpoints,72698
+rbs_top-150-square-fixes,wire_length_um,3.30621e+06
 rbs_top-150-status,bench_peak_end_ns,475409
 rbs_top-150-status,bench_peak_start_ns,462610
 rbs_top-150-status,bench_placements_per_kcycle,1000
