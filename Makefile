@@ -155,6 +155,8 @@ SHELL := bash
 .DEFAULT_GOAL := all
 
 export PDK_ROOT ?= /opt/pdk
+# The clock report takes the layout tool's extraction rules and wire values from its flow scripts
+export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 
 # Sources, in the order of the design description
