@@ -32,8 +32,14 @@ puts "check: constraints read"
 
 # Find endpoints that no constraint times
 # The timer also lists endpoints that the mode leaves idle or times otherwise, and these pass: a pin that
-# a delay limit times, a scan data pin while the mode holds scan enable at 0, and any data pin of a
-# register whose clock the mode holds still.
+# a delay limit times, a scan data pin while the mode holds scan enable at 0, any data pin of a register whose
+# clock the mode holds still, and a pin that only such a register drives, as a lockup latch behind a collar's
+# observation flop does.
+proc clock_held {instance} {
+  set clock_pin [get_pins -quiet $instance/CLK]
+  return [expr {[llength $clock_pin] > 0 && [sta::pin_sim_logic_value $clock_pin] in {0 1}}]
+}
+
 proc idle_in_mode {pin_name} {
   set pin [get_pins $pin_name]
   if {[llength [find_timing_paths -to $pin -path_delay max]] > 0} {
@@ -43,8 +49,14 @@ proc idle_in_mode {pin_name} {
   if {[file tail $pin_name] eq "SCD" && [sta::pin_sim_logic_value [get_pins $instance/SCE]] eq "0"} {
     return 1
   }
-  set clock_pin [get_pins -quiet $instance/CLK]
-  return [expr {[llength $clock_pin] > 0 && [sta::pin_sim_logic_value $clock_pin] in {0 1}}]
+  if {[clock_held $instance]} {
+    return 1
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  return [clock_held [file dirname [get_full_name $drivers]]]
 }
 check_setup -verbose -unconstrained_endpoints > $stage_dir/unconstrained.rpt
 set unconstrained_report [open $stage_dir/unconstrained.rpt]
