@@ -33,14 +33,18 @@ puts "check: constraints read"
 # Find endpoints that no constraint times
 # The timer also lists endpoints that the mode leaves idle or times otherwise, and these pass: a pin that
 # a delay limit times, a scan data pin while the mode holds scan enable at 0, any data pin of a register whose
-# clock the mode holds still, and a pin that only such a register drives, as a lockup latch behind a collar's
-# observation flop does.
+# clock the mode holds still, and a pin or port that only such a register drives, as a lockup latch or a scan
+# output behind a collar's observation flop is.
 proc clock_held {instance} {
   set clock_pin [get_pins -quiet $instance/CLK]
   return [expr {[llength $clock_pin] > 0 && [sta::pin_sim_logic_value $clock_pin] in {0 1}}]
 }
 
 proc idle_in_mode {pin_name} {
+  if {![string match */* $pin_name]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $pin_name]] -filter "direction == output"]
+    return [expr {[llength $drivers] == 1 && [clock_held [file dirname [get_full_name $drivers]]]}]
+  }
   set pin [get_pins $pin_name]
   if {[llength [find_timing_paths -to $pin -path_delay max]] > 0} {
     return 1
@@ -65,7 +69,7 @@ foreach line [split [read $unconstrained_report] \n] {
   if {![regexp {^\s+(\S+)\s*$} $line -> pin]} {
     continue
   }
-  if {[string match */* $pin] && [idle_in_mode $pin]} {
+  if {[idle_in_mode $pin]} {
     incr idle
   } else {
     lappend faults "unconstrained endpoint: $pin"
