@@ -839,8 +839,10 @@ version alone.
 
 Software sees the same function on every die from release 1.5 on, with the
 same ``ID``, so it cannot tell the dies apart and has no need to. Releases
-1.6 and 2.2 change only the TAP reset, the egress rate and the partial
-write's wait, which software sees only as shorter waits.
+1.6 and 2.2 change only three things. In every earlier release ``trst_n``
+takes effect only on ``tck`` edges, the egress stream idles for one cycle
+after every four beats, and a partial signal write waits for as long as the
+packer keeps reading its word.
 
 ``MBIST_STATUS`` holds: bit 0 ``busy``, bit 1 ``done``, bits 14:2 the failure
 flag of each macro, bits ``15 + 9m`` to ``23 + 9m`` the first failing address

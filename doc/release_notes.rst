@@ -358,6 +358,99 @@ catches the mutant that the locked MBIST test's single read of ``busy`` no
 longer sees. Releases 1.2 to 2.1 build again to their released netlists
 and DEFs.
 
+Releases 1.6 and 2.2
+--------------------
+
+The testbench in the lock gained three checks, and every earlier release
+fails them: ``trst_n`` pulsed low with ``tck`` stopped does not reset the
+TAP, the egress stream idles for one cycle after every four beats (80 cycles
+for 64 placements at P = L + 1), and a partial signal write waits for as long
+as the packer reads its word (1,102 cycles against a walk). ``signoff/pending``
+lists these as the misses of releases 1.2 to 2.1 (runs/027). Releases 1.6
+(the 3:2 die) and 2.2 (the square) fix all three in ``eco/fixes``: the TAP's
+reset asserts as ``trst_n`` falls and releases on ``tck``, the egress unit
+reads eight words ahead, and a partial write that meets a packer read of its
+word holds the packer's issue for one cycle, so it is written by H + 12 and
+answered by H + 16.
+
+Each layout is built from synthesis with the islands, tree-balanced spare
+flip-flops and TAP reset trunk of release 2.1, now on the 3:2 die too, and
+takes an ``IDCODE`` of its own (``0x2B510001`` and ``0x3B510001`` on the 3:2
+die, ``0x2B511001`` and ``0x1B512001`` on the square). Release 1.6 at 120 MHz
+screens the egress macros' control pins to 40% density, release 2.2 at
+120 MHz screens the signal-value channel mouths as release 2.1 does, and
+release 2.2 at 150 MHz keeps 0.25 of the Metal2 tracks back in global
+routing instead of 0.3 (runs/027).
+
+``make FIXES=1 GRADE=120`` or ``GRADE=150`` builds release 1.6, and
+``make SQUARE=2 FIXES=1 GRADE=...`` release 2.2, each with its views, and
+``make signoff`` with the same selection signs it off.
+
+.. list-table:: Targets and results of releases 1.6 and 2.2 (runs/027)
+   :header-rows: 1
+
+   * - Target
+     - 3:2, 120 MHz, release 1.6
+     - 3:2, 150 MHz, release 1.6
+     - Square, 120 MHz, release 2.2
+     - Square, 150 MHz, release 2.2
+   * - ``clk_core`` in func and mbist: setup at slow, hold at fast
+     - +1.460 ns, +0.024 ns
+     - +0.142 ns, +0.060 ns
+     - +1.467 ns, +0.019 ns
+     - +0.151 ns, +0.063 ns
+   * - Scan modes: setup, hold
+     - +2.070 ns, +0.072 ns
+     - +1.188 ns, +0.073 ns
+     - +1.521 ns, +0.097 ns
+     - +1.001 ns, +0.081 ns
+   * - Port skew, limit 0.5 ns
+     - 0.118 ns
+     - 0.137 ns
+     - 0.170 ns
+     - 0.148 ns
+   * - Die, placed cells, utilization
+     - 2,427.84 x 1,644.30 um, 41,241, 56.9%
+     - the same die, 41,530, 57.1%
+     - 1,997.76 x 1,995.84 um, 42,569, 57.2%
+     - the same die, 41,874, 57.1%
+   * - Wire length, synthesized cells
+     - 3.294 m, 31,613
+     - 3.239 m, 31,540
+     - 3.351 m, 32,224
+     - 3.306 m, 31,500
+   * - Power at the workload, IR drop
+     - 71.53 mW, 0.207% (2.49 mV)
+     - 89.96 mW, 0.271% (3.26 mV)
+     - 72.22 mW, 0.255% (3.06 mV)
+     - 89.90 mW, 0.309% (3.71 mV)
+   * - Chains, lockup latches
+     - 920 to 921 flops, 3
+     - 919 to 921 flops, 5
+     - 920 to 921 flops, 9
+     - 920 to 921 flops, 7
+   * - MBIST, ``IDCODE``
+     - 13 of 13 in 5,638 cycles, ``0x2B510001``
+     - the same, ``0x3B510001``
+     - the same, ``0x2B511001``
+     - the same, ``0x1B512001``
+   * - Spare cells: islands, largest distance
+     - 48, 287.5 um
+     - 48, 296.7 um
+     - 48, 334.4 um
+     - 48, 333.9 um
+   * - Throughput, P = L + 1 at 2, 3 and 4 placements
+     - 1,000 per 1,000 cycles; 64, 96 and 128 cycles
+     - the same
+     - the same
+     - the same
+
+Against release 1.5 the 3:2 die's power rises from 70.68 to 71.53 mW at
+120 MHz and from 89.90 to 89.96 mW at 150 MHz, with 461 and 629 more placed
+cells, for the read-ahead words and release 2.1's islands in place of the
+fill islands. Against release 2.1 the square's power rises from 70.94 to
+72.22 mW and from 88.82 to 89.90 mW.
+
 Targets and results
 -------------------
 
