@@ -2375,15 +2375,24 @@ Layout
 Both dies are laid out from synthesis with the flow of release 2.1: the
 islands placed after the scan chains are stitched, every spare flip-flop a
 sink of its clock tree, and the TAP's test-mode reset as a buffered trunk.
-The 3:2 die takes these from the square, with its own floorplan. Two
-screens of partial placement blockages hold the logic to 40% density where
-the router left a gcell edge a track over capacity:
+The 3:2 die takes these from the square, with its own floorplan. Where
+global routing left a gcell edge a track over capacity, one setting of the
+build clears it:
 
-* on the 3:2 die at 120 MHz, 120 um across and 40 um deep in front of each
-  egress macro's address, enable and clock pins, where repair buffers and
-  the macro's clock buffer crowded them (``EGRESS_PIN_SCREEN``);
-* on the square in both grades, the east mouths of the signal-value
-  channels, as release 2.1 does at 120 MHz (``MOUTH_DENSITY``).
+* on the 3:2 die at 120 MHz, partial placement blockages hold the logic to
+  40% density over 120 x 40 um in front of each egress macro's address,
+  enable and clock pins, where repair buffers and the macro's clock buffer
+  crowded them (``EGRESS_PIN_SCREEN``);
+* on the square at 120 MHz, the east mouths of the signal-value channels
+  are held to 40% as in release 2.1 (``MOUTH_DENSITY``);
+* on the square at 150 MHz, global routing keeps 0.25 of the Metal2 tracks
+  back for pin access instead of 0.3 (``METAL2_RESERVE``). A 40% mouth
+  screen there cleared the edge beside ``u_value1`` but cost 0.3 ns at its
+  port-A reads, and lighter screens moved the edge up the macro's side.
+
+The route stage of these releases also retries the tree stage's delay of the
+SRAM read registers on the repaired global routes when setup still fails
+there (``READ_DELAYS_ON_ROUTES``). None of the four layouts needed it.
 
 At 150 MHz on the square, one chain began with six descriptor read
 registers and then its ``clk_cfg`` group, so no ``clk_core`` unit on the near
