@@ -101,3 +101,15 @@ release-026-120-square-v1,33e170d,signoff,1.482,0,0.059,0,0,826220,,SIGNOFF PASS
 release-026-150-square,33e170d,signoff,0.103,0,0.038,0,0,834822,,SIGNOFF PASS under --release with 31 checks; faults 47 of 47; mutants 28 of 30; power 88.818 mW; runs/026
 ci-026,33e170d,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 1318 s beside two release runs; runs/026
 ci-026-final,8cf5033,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 861 s; runs/026
+bench-027-release-1.5,391aca6,simulation,,,,,,,,releases 1.2 to 2.1 in both grades fail test=resets (IDCODE 00000000 after trst_n with tck stopped) and test=collisions (1102 cycles) and test=e2e (80 cycles for 64 placements); runs/027
+bench-027-fixes,391aca6,simulation,,,,,,,,eco/fixes: 17 of 17 bench items at 120 MHz; e2e 64/96/128 cycles; runs/027
+groute-027-120-fixes,391aca6,route,0.997,,,1,,,,one vertical edge over u_egress0's address pins a track over; route stage stopped; runs/027
+groute-027-120-fixes-screen,3353900,route,1.163,,,0,,,,EGRESS_PIN_SCREEN=40: no overflow; runs/027
+groute-027-150-square,ca1f9fd,route,-0.020,,,1,,,,a track over at the u_value0/u_value1 mouth; runs/027
+groute-027-150-square-mouth40,3353900,route,-0.290,,,0,,,,MOUTH_DENSITY=40: u_value1 port-A reads 0.29 ns short; runs/027
+groute-027-150-square-mouth42-60,3353900,route,0.003,,,1,,,,MOUTH_DENSITY 42/45/50/60: a track over beside u_value1 (+0.003/+0.056/+0.018/+0.150 ns); runs/027
+groute-027-150-square-metal2,d3e490b,route,0.134,,,0,,,,METAL2_RESERVE=0.25 and no screen: no overflow; runs/027
+release-027-120-fixes,89755f0,signoff,1.460,0,0.024,0,0,847443,41241,SIGNOFF PASS under --release with 31 checks; faults 49 of 49; mutants 28 of 30; power 71.533 mW; runs/027
+release-027-150-fixes,d8a3816,signoff,0.142,0,0.060,0,0,852953,41530,SIGNOFF PASS under --release with 31 checks; faults 49 of 49; mutants 28 of 30; power 89.965 mW; runs/027
+release-027-120-square-fixes,89755f0,signoff,1.467,0,0.019,0,0,862424,42569,SIGNOFF PASS under --release with 31 checks; faults 50 of 50; mutants 28 of 30; power 72.217 mW; runs/027
+release-027-150-square-fixes,b727893,signoff,0.151,0,0.063,0,0,855620,41874,SIGNOFF PASS under --release with 31 checks; faults 50 of 50; mutants 28 of 30; power 89.897 mW; runs/027
