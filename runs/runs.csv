@@ -113,3 +113,8 @@ release-027-120-fixes,89755f0,signoff,1.460,0,0.024,0,0,847443,41241,SIGNOFF PAS
 release-027-150-fixes,d8a3816,signoff,0.142,0,0.060,0,0,852953,41530,SIGNOFF PASS under --release with 31 checks; faults 49 of 49; mutants 28 of 30; power 89.965 mW; runs/027
 release-027-120-square-fixes,89755f0,signoff,1.467,0,0.019,0,0,862424,42569,SIGNOFF PASS under --release with 31 checks; faults 50 of 50; mutants 28 of 30; power 72.217 mW; runs/027
 release-027-150-square-fixes,b727893,signoff,0.151,0,0.063,0,0,855620,41874,SIGNOFF PASS under --release with 31 checks; faults 50 of 50; mutants 28 of 30; power 89.897 mW; runs/027
+capture-027-120-fixes,8708e3a,simulation,,,,,,,,scan capture of release 1.6 at 120 MHz run again: 1215 of 1328 detected; none missed; 5573 s; runs/027
+capture-027-150-fixes,d8a3816,simulation,,,,,,,,scan capture of release 1.6 at 150 MHz run again: 1237 of 1350 detected; none missed; 5018 s; runs/027
+capture-027-120-square-fixes,8708e3a,simulation,,,,,,,,scan capture of release 2.2 at 120 MHz run again: 1205 of 1318 detected; none missed; 5787 s; runs/027
+capture-027-150-square-fixes,b727893,simulation,,,,,,,,scan capture of release 2.2 at 150 MHz run again: 1288 of 1402 detected; none missed; 5427 s; runs/027
+ci-027,5eeeb83,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 2603 s at the lowest priority beside four capture runs; runs/027
