@@ -99,14 +99,15 @@ does.
 Sign-off
 --------
 
-Each layout was built from an empty build folder in a clone of its layout
-commit (README, Releases) and signed off there with ``make signoff
-SIGNOFF_FLAGS=--release`` at 8 threads, after its figures were recorded
-with ``--record`` (commits ``89755f0`` and ``b727893``). The commits between
-a layout commit and its sign-off commit change no input of a layout stage,
-which the make stamps showed: release 1.6 at 150 MHz was built again at
-``d8a3816`` after the read-register step moved, and its routed database came
-out unchanged.
+Each layout was built at 8 threads in a clone whose build folder started
+empty at ``391aca6``. The two layouts that needed a later floorplan or
+routing setting (release 1.6 at 120 MHz, release 2.2 at 150 MHz) took the
+synthesized netlist of that build into a clone of their layout commit
+(README, Releases), whose make stamps then ran every later stage. Each was
+signed off in its clone with ``make signoff SIGNOFF_FLAGS=--release`` at 8
+threads, after its figures were recorded with ``--record`` (commits
+``89755f0`` and ``b727893``). The commits between a layout commit and its
+sign-off commit change no input of a layout stage.
 
 .. list-table::
    :header-rows: 1
