@@ -486,7 +486,7 @@ with ``OKAY`` and puts it at the head of the new slot without unlinking it,
 so your list runs on from that frame into the new slot's list, and those
 frames are sent from both slots. Writes of heads and links change no
 ``listed`` bit, so a frame that you unlink that way stays listed, and
-``INSERT`` refuses it until a core reset.
+``INSERT`` refuses it until a walk drops it or a core reset clears the wheel.
 
 An ``INSERT`` into the slot being walked is sent in that walk if the
 scheduler takes it before the walk reads the slot's head, and otherwise on
@@ -590,7 +590,7 @@ that you can see at the ports. They are the same in both grades.
      - No beat is taken at H + 7 for a read or a whole-word write, and for a partial write also at H + 8 and at each edge that it waits
    * - Response of a memory access
      - H, S
-     - ``BVALID`` or ``RVALID`` rises at H + 12 for a whole-word signal write, and one edge later for each edge that a partial write waits. It rises at H + 14 for a signal read, a placement read or write and ``INSERT``, at H + 12 in phase A and H + 14 in phase B for a descriptor commit, a low-word descriptor read and heads and links, and at H + 8 for a low-word descriptor write and a high-word read.
+     - ``BVALID`` or ``RVALID`` rises at H + 12 for a whole-word signal write, and for a partial write at the first ``clk_cfg`` edge four or more edges after it is written, from H + 12 to H + 16. It rises at H + 14 for a signal read, a placement read or write and ``INSERT``, at H + 12 in phase A and H + 14 in phase B for a descriptor commit, a low-word descriptor read and heads and links, and at H + 8 for a low-word descriptor write and a high-word read.
    * - Update taken at edge A
      - A
      - Written at A + 2, or A + 3 when a configuration access takes the signal memory at A + 2, and later while a partial write waits there. Signal reads from the write on return it.
