@@ -4,7 +4,7 @@ TOP := rbs_top
 BUILD ?= build
 THREADS ?= 8
 
-# Speed grade, by its clk_core frequency in MHz: 120 (release 1.0) or 150
+# Speed grade, by its clk_core frequency in MHz: 120 or 150
 # It selects the design description, the constraints' periods and the sign-off configuration's variable, and each
 # grade builds into a folder of its own.
 GRADE ?= 120
@@ -13,138 +13,47 @@ ifeq ($(filter $(GRADE),120 150),)
 endif
 export GRADE
 
-# Square derivative: SQUARE=1 builds release 2.0, the function of release 1.5 laid out from synthesis on the square
-# outline at 120 MHz, with the spare cells in its base layers and their clock leaves split after the tree. SQUARE=2
-# builds release 2.1 in either grade, with every spare flip-flop a sink of the tree: rbs_top-120-square-v1 at
-# 120 MHz and rbs_top-150-square at 150 MHz. Each release and grade has its own sources, design description, build
-# folder and sign-off configuration.
+# Release 1.6 on the 3:2 die (FIXES=1, the default) or release 2.2 on the square die (SQUARE=2 FIXES=1)
+# Both carry the RTL of release 1.5 (eco/status, eco/access_error) with the three fixes of eco/fixes: trst_n resets the
+# TAP without tck, the egress stream reads eight words ahead, and a partial signal write holds the packer once. Each
+# is laid out from synthesis in either grade, with the spare flip-flops as sinks of the trees, and each release and
+# grade has its own IDCODE patch, sources, design description, build folder and sign-off configuration.
+# Releases 1.2 to 2.1 are built and signed off from their own commits, which the README's Releases table names.
 SQUARE ?= 0
-ifeq ($(filter $(SQUARE),0 1 2),)
-  $(error SQUARE must be 0, 1 or 2, not $(SQUARE))
+FIXES ?= 1
+ifeq ($(filter $(SQUARE),0 2),)
+  $(error SQUARE must be 0 (release 1.6) or 2 (release 2.2), not $(SQUARE); release 2.0 is built from its own commit)
 endif
-ifeq ($(SQUARE)$(GRADE),1150)
-  $(error release 2.0 of the square derivative is built at 120 MHz only; SQUARE=2 GRADE=150 builds the 150 MHz grade)
+ifneq ($(FIXES),1)
+  $(error FIXES must be 1, not $(FIXES); releases 1.2 to 2.1 are built from their own commits)
 endif
-SQUARE_DIE := $(filter 1 2,$(SQUARE))
-
-# Release 1.6 (FIXES=1, the 3:2 die) and release 2.2 (SQUARE=2 FIXES=1, the square die) add the three RTL fixes of
-# eco/fixes to the function of releases 1.5 and 2.1: trst_n resets the TAP without tck, the egress stream reads eight
-# words ahead, and a partial signal write holds the packer once. Each is laid out from synthesis in either grade,
-# with the spare flip-flops of release 2.1 as sinks of the trees, and gives an IDCODE of its own.
-FIXES ?= 0
-ifeq ($(filter $(FIXES),0 1),)
-  $(error FIXES must be 0 or 1, not $(FIXES))
+ifneq ($(FROZEN)$(SPARES)$(ACCESS_ERROR),)
+  $(error FROZEN, SPARES and ACCESS_ERROR selected releases 1.2 to 1.5, which are built from their own commits)
 endif
-ifeq ($(FIXES)$(SQUARE),11)
-  $(error release 2.0 takes no fixes; SQUARE=2 FIXES=1 builds release 2.2)
-endif
-# Layouts from synthesis on copies of their own sources
-OWN_SOURCES := $(SQUARE_DIE)$(filter 1,$(FIXES))
-ifeq ($(FIXES)$(SQUARE),10)
-  SQUARE_TAG := fixes_$(GRADE)
+SQUARE_DIE := $(filter 2,$(SQUARE))
+ifeq ($(SQUARE),2)
+  VARIANT := $(if $(filter 120,$(GRADE)),square_v2,square_150_v1)
+  DESIGN_JSON := designs/$(TOP)_square_fixes_$(GRADE).json
+  OUT := $(BUILD)/$(TOP)_$(GRADE)_square_fixes
+else
+  VARIANT := fixes_$(GRADE)
   DESIGN_JSON := designs/$(TOP)_fixes_$(GRADE).json
   OUT := $(BUILD)/$(TOP)_$(GRADE)_fixes
-else ifeq ($(FIXES)$(SQUARE)$(GRADE),12120)
-  SQUARE_TAG := square_v2
-  DESIGN_JSON := designs/$(TOP)_square_fixes_120.json
-  OUT := $(BUILD)/$(TOP)_120_square_fixes
-else ifeq ($(FIXES)$(SQUARE)$(GRADE),12150)
-  SQUARE_TAG := square_150_v1
-  DESIGN_JSON := designs/$(TOP)_square_fixes_150.json
-  OUT := $(BUILD)/$(TOP)_150_square_fixes
-else ifeq ($(SQUARE),1)
-  SQUARE_TAG := square
-  DESIGN_JSON := designs/$(TOP)_square_$(GRADE).json
-  OUT := $(BUILD)/$(TOP)_$(GRADE)_square
-else ifeq ($(SQUARE)$(GRADE),2120)
-  SQUARE_TAG := square_v1
-  DESIGN_JSON := designs/$(TOP)_square_v1_120.json
-  OUT := $(BUILD)/$(TOP)_120_square_v1
-else ifeq ($(SQUARE)$(GRADE),2150)
-  SQUARE_TAG := square_150
-  DESIGN_JSON := designs/$(TOP)_square_150.json
-  OUT := $(BUILD)/$(TOP)_150_square
-else
-  DESIGN_JSON := designs/$(TOP)_$(GRADE).json
-  OUT := $(BUILD)/$(TOP)_$(GRADE)
 endif
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
-# Layout to finish, check and sign off: the access error fix on the spare cells (release 1.5), with ACCESS_ERROR=0
-# the spare cells on the STATUS ECO's layout (release 1.4), with SPARES=0 the STATUS ECO's layout itself (release
-# 1.3), or with FROZEN=1 the release layout (release 1.2). Each is built from the one before it, and the release
-# layout is built the same way in every case.
-FROZEN ?= 0
-SPARES ?= 1
-ACCESS_ERROR ?= 1
-ifeq ($(filter $(FROZEN),0 1),)
-  $(error FROZEN must be 0 or 1, not $(FROZEN))
-endif
-ifeq ($(filter $(SPARES),0 1),)
-  $(error SPARES must be 0 or 1, not $(SPARES))
-endif
-ifeq ($(filter $(ACCESS_ERROR),0 1),)
-  $(error ACCESS_ERROR must be 0 or 1, not $(ACCESS_ERROR))
-endif
-ifneq ($(FROZEN)$(SPARES),01)
-  override ACCESS_ERROR := 0
-endif
-ifneq ($(OWN_SOURCES),)
-  override FROZEN := 0
-  override SPARES := 0
-  override ACCESS_ERROR := 0
-endif
-STATUS_DIR := $(OUT)/status
-SPARES_DIR := $(OUT)/spares
-ACCESS_ERROR_DIR := $(OUT)/access_error
-STATUS_SOURCES := $(BUILD)/status_sources
-ACCESS_ERROR_SOURCES := $(BUILD)/access_error_sources
-SQUARE_SOURCES := $(BUILD)/$(SQUARE_TAG)_sources
-ifneq ($(OWN_SOURCES),)
-  RTL_DIR := $(SQUARE_SOURCES)/rtl
-  TB_DIR := $(SQUARE_SOURCES)/tb
-  MODEL_DIR := $(SQUARE_SOURCES)/model
-  EXTRA_BENCH_TESTS := status access_error
-  LAYOUT_DIR := $(OUT)
-  SIGNOFF_TOML := signoff/$(TOP)_$(SQUARE_TAG).toml
-  ifeq ($(FIXES),1)
-    SIGNOFF_NAME := $(TOP)-$(GRADE)-$(if $(SQUARE_DIE),square-)fixes
-  else
-    SIGNOFF_NAME := $(TOP)-$(GRADE)-$(subst _,-,$(subst _150,,$(SQUARE_TAG)))
-  endif
-else ifeq ($(FROZEN),1)
-  LAYOUT_DIR := $(OUT)
-  SIGNOFF_TOML := signoff/$(TOP).toml
-  SIGNOFF_NAME := $(TOP)-$(GRADE)
-else ifeq ($(ACCESS_ERROR),1)
-  RTL_DIR := $(ACCESS_ERROR_SOURCES)/rtl
-  TB_DIR := $(ACCESS_ERROR_SOURCES)/tb
-  MODEL_DIR := $(ACCESS_ERROR_SOURCES)/model
-  EXTRA_BENCH_TESTS := status access_error
-  LAYOUT_DIR := $(ACCESS_ERROR_DIR)
-  SIGNOFF_TOML := signoff/$(TOP)_access_error.toml
-  SIGNOFF_NAME := $(TOP)-$(GRADE)-access-error
-else
-  RTL_DIR := $(STATUS_SOURCES)/rtl
-  TB_DIR := $(STATUS_SOURCES)/tb
-  MODEL_DIR := $(STATUS_SOURCES)/model
-  EXTRA_BENCH_TESTS := status
-  ifeq ($(SPARES),1)
-    LAYOUT_DIR := $(SPARES_DIR)
-    SIGNOFF_TOML := signoff/$(TOP)_spares.toml
-    SIGNOFF_NAME := $(TOP)-$(GRADE)-spares
-  else
-    LAYOUT_DIR := $(STATUS_DIR)
-    SIGNOFF_TOML := signoff/$(TOP)_status.toml
-    SIGNOFF_NAME := $(TOP)-$(GRADE)-status
-  endif
-endif
-FINAL_DIR := $(LAYOUT_DIR)/final
-VIEWS_DIR := $(LAYOUT_DIR)/views
-CHECKS_DIR := $(LAYOUT_DIR)/checks
-SPARE_MAP := $(if $(OWN_SOURCES)$(filter 01,$(FROZEN)$(SPARES)),$(VIEWS_DIR)/rbs_top_spare_map.txt)
-# The fix splices two spare flip-flops into the chains and writes their definition again
-CHAIN_REPORT = $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/scan_chains.rpt,$(PLACE_DIR)/scan_chains.rpt)
+SOURCES := $(BUILD)/$(VARIANT)_sources
+RTL_DIR := $(SOURCES)/rtl
+TB_DIR := $(SOURCES)/tb
+MODEL_DIR := $(SOURCES)/model
+EXTRA_BENCH_TESTS := status access_error
+SIGNOFF_TOML := signoff/$(TOP)_$(VARIANT).toml
+SIGNOFF_NAME := $(TOP)-$(GRADE)-$(if $(SQUARE_DIE),square-)fixes
+FINAL_DIR := $(OUT)/final
+VIEWS_DIR := $(OUT)/views
+CHECKS_DIR := $(OUT)/checks
+SPARE_MAP := $(VIEWS_DIR)/rbs_top_spare_map.txt
+CHAIN_REPORT := $(OUT)/place/scan_chains.rpt
 
 include tools/rbs.mk
 include $(wildcard tools/checks.mk)
@@ -184,14 +93,14 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
-.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early ci-status ci-access-error equivalence signoff signoff-command own-checks clean FORCE
+.PHONY: all synth floorplan place cts route observe eco final gds views picture report ci ci-place ci-targets ci-signoff ci-early ci-bench equivalence signoff signoff-command own-checks clean FORCE
 
 all: gds views report ci-place ci-targets equivalence
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha256: $(if $(OWN_SOURCES),$(SQUARE_SOURCES)/applied) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(SOURCES)/applied FORCE
 	$(call stamp,$(DESIGN_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS) $(DESIGN_INCLUDES))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
@@ -199,13 +108,13 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	  $(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan, scan flops and power grid
-# The square derivative has a floorplan script of its own.
+# The square die has a floorplan script of its own.
 FLOORPLAN_SCRIPT := flow/floorplan$(if $(SQUARE_DIE),_square).tcl
 
-# Releases 2.1 and 2.2 at 120 MHz hold the east mouths of the signal-value channels to 40% density (runs/024).
-MOUTH_DENSITY := $(if $(filter square_v1 square_v2,$(SQUARE_TAG)),40)
+# Release 2.2 at 120 MHz holds the east mouths of the signal-value channels to 40% density (runs/024, runs/027).
+MOUTH_DENSITY := $(if $(filter square_v2,$(VARIANT)),40)
 # Release 1.6 at 120 MHz holds the logic in front of the egress macros' control pins to 40% density (runs/027).
-EGRESS_PIN_SCREEN := $(if $(filter fixes_120,$(SQUARE_TAG)),40)
+EGRESS_PIN_SCREEN := $(if $(filter fixes_120,$(VARIANT)),40)
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
@@ -218,25 +127,15 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 
 # Global placement with the scan chains stitched
 # At 150 MHz the tree stage clocks the SRAM read registers late, so they are kept off the chain ends, where a
-# scan port would see the delay as skew. The 120 MHz chains stay as signed off.
+# scan port would see the delay as skew.
 SCAN_READ_FREE_ENDS := $(if $(filter 150,$(GRADE)),1,0)
 
-# The square derivative places its spare cell islands after the scan chains are stitched. Release 2.0 gives them
-# clock leaves once the trees are built. Release 2.1 puts every spare flip-flop on its clock at placement, so that
-# the tree builder balances it, and plans the TAP's test-mode reset as a buffered trunk.
-# Release 1.6 takes release 2.1's islands onto the 3:2 die.
-SPARE_ISLANDS := $(if $(OWN_SOURCES),1,0)
-ISLAND_LEAVES := $(if $(filter 1,$(SQUARE)),1,0)
-SPARE_FLOP_CLOCKS := $(if $(filter 2,$(SQUARE))$(filter 1,$(FIXES)),1,0)
-TAP_RESET_TRUNK := $(SPARE_FLOP_CLOCKS)
+# The spare cell islands are placed after the scan chains are stitched. Every spare flip-flop goes on its clock at
+# placement, so that the tree builder balances it, and the TAP's test-mode reset is planned as a buffered trunk.
 # SPARE_CLOCK_PLANT=tied or cfg_core leaves a spare flip-flop off its clock, only to see the spare cell map's check fail.
 SPARE_CLOCK_PLANT ?=
-ISLAND_STAGE_FILES := $(if $(filter 1,$(SPARE_ISLANDS)),flow/islands.tcl) $(if $(filter 1,$(TAP_RESET_TRUNK)),flow/tap_reset.tcl)
-ISLAND_STAGE_WORDS := $(if $(filter 1,$(SPARE_ISLANDS)),SPARE_ISLANDS=1) $(if $(filter 1,$(SPARE_FLOP_CLOCKS)),SPARE_FLOP_CLOCKS=1 TAP_RESET_TRUNK=1 $(SPARE_CLOCK_PLANT))
-LEAF_STAGE_FILES := $(if $(filter 1,$(ISLAND_LEAVES)),flow/island_leaves.tcl)
-# ISLAND_LEAVES_SKIP names islands left without a clock leaf, only to see the spare cell map's check fail.
-ISLAND_LEAVES_SKIP ?=
-LEAF_STAGE_WORDS := $(if $(ISLAND_LEAVES_SKIP),ISLAND_LEAVES_SKIP=$(ISLAND_LEAVES_SKIP))
+ISLAND_STAGE_FILES := flow/islands.tcl flow/tap_reset.tcl
+ISLAND_STAGE_WORDS := SPARE_ISLANDS=1 SPARE_FLOP_CLOCKS=1 TAP_RESET_TRUNK=1 $(SPARE_CLOCK_PLANT)
 
 place: $(PLACE_DIR)/place.odb
 
@@ -245,34 +144,32 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(SDC_FUNC) SCAN_READ_FREE_ENDS=$(SCAN_READ_FREE_ENDS) \
-	  SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_FLOP_CLOCKS=$(SPARE_FLOP_CLOCKS) SPARE_CLOCK_PLANT=$(SPARE_CLOCK_PLANT) \
-	  TAP_RESET_TRUNK=$(TAP_RESET_TRUNK) \
+	  SPARE_ISLANDS=1 SPARE_FLOP_CLOCKS=1 SPARE_CLOCK_PLANT=$(SPARE_CLOCK_PLANT) TAP_RESET_TRUNK=1 \
 	  $(LAYOUT) -threads $(THREADS) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 
 # Clock trees, with timing repaired at both corners
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl flow/read_delays.tcl $(LEAF_STAGE_FILES),$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS) $(LEAF_STAGE_WORDS))
+	$(call stamp,$(PLACE_DIR)/place.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/cts.tcl flow/read_delays.tcl,$(TOOL_VERSIONS) $(ISLAND_STAGE_WORDS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/place.odb SDC=$(SDC_FUNC) MODES="$(MODES)" SDC_DIR=constraints \
-	  ISLAND_LEAVES=$(ISLAND_LEAVES) ISLAND_LEAVES_SKIP="$(ISLAND_LEAVES_SKIP)" \
 	  $(LAYOUT) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
 
 # Global and detailed routing, antenna repair and fill
 # METAL2_RESERVE sets the share of Metal2 tracks that global routing keeps back for pin access (0.3 unless set).
 # Release 2.2 at 150 MHz keeps 0.25, which clears the vertical edges beside u_value1's east side (runs/027).
-METAL2_RESERVE ?= $(if $(filter square_150_v1,$(SQUARE_TAG)),0.25)
+METAL2_RESERVE ?= $(if $(filter square_150_v1,$(VARIANT)),0.25)
 
 route: $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/read_delays.tcl flow/route.tcl,$(TOOL_VERSIONS) $(if $(filter 1,$(FIXES)),READ_DELAYS_ON_ROUTES=1) $(if $(METAL2_RESERVE),METAL2_RESERVE=$(METAL2_RESERVE)))
+	$(call stamp,$(CTS_DIR)/cts.odb $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/read_delays.tcl flow/route.tcl,$(TOOL_VERSIONS) READ_DELAYS_ON_ROUTES=1 $(if $(METAL2_RESERVE),METAL2_RESERVE=$(METAL2_RESERVE)))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb MODES="$(MODES)" SDC_DIR=constraints \
-	  READ_DELAYS_ON_ROUTES=$(if $(filter 1,$(FIXES)),1,0) METAL2_RESERVE=$(METAL2_RESERVE) \
+	  READ_DELAYS_ON_ROUTES=1 METAL2_RESERVE=$(METAL2_RESERVE) \
 	  $(LAYOUT) -threads $(THREADS) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
 # Collar observation moved onto the nets that drive the SRAM pins, with the edited nets routed again
@@ -293,11 +190,9 @@ $(OBSERVE_DIR)/observe.odb: $(OBSERVE_DIR)/inputs.sha256
 SIGNOFF_DIR ?=
 SIGNOFF_SPEFS := $(wildcard $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR)/parasitics/*.spef))
 
-# Nets that the ECO routes again
-# In the 150 MHz grade the router's pin patch on net3744 leaves a Metal2 notch that sign-off's routing check flags
-# and the router's own check passes (runs/018). A new route of that net alone clears it.
-# The square derivative and release 1.6 are laid out anew and have no such net.
-ECO_REROUTE_NETS := $(if $(OWN_SOURCES),,$(if $(filter 150,$(GRADE)),net3744))
+# Nets that the ECO routes again, for a pin patch that sign-off's routing check flags and the router's own check
+# passes (runs/018). The current layouts need none.
+ECO_REROUTE_NETS ?=
 
 eco: $(ECO_DIR)/eco.odb
 
@@ -309,177 +204,38 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	  SIGNOFF_DIR=$(SIGNOFF_DIR) SOURCE_RECORD=$(OUT)/final/source.sha256 ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" \
 	  $(LAYOUT) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
-# STATUS ECO on the release layout
-# The changes of eco/status are applied to copies of the RTL, testbench and model. The changed RTL is synthesized
-# as the reference of the change and is not laid out. The ECO stage edits the release layout's final database.
-STATUS_PATCHES := eco/status/rtl.patch eco/status/testbench.patch eco/status/model.patch
-STATUS_DESIGN_JSON := designs/$(TOP)_status_$(GRADE).json
-STATUS_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STATUS_DESIGN_JSON)"))["files"]))')
-STATUS_SYNTH_DIR := $(STATUS_DIR)/synth
-STATUS_ECO_DIR := $(STATUS_DIR)/eco
-FROZEN_DB := $(OUT)/final/$(TOP).odb
-
-.PHONY: status-sources status-synth status-eco frozen-final
-
-status-sources: $(STATUS_SOURCES)/applied
-
-$(STATUS_SOURCES)/inputs.sha256: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(STATUS_PATCHES),)
-
-$(STATUS_SOURCES)/applied: $(STATUS_SOURCES)/inputs.sha256
-	rm -rf $(STATUS_SOURCES)/rtl $(STATUS_SOURCES)/tb $(STATUS_SOURCES)/model $@
-	cp -r rtl tb model $(STATUS_SOURCES)/
-	for change in $(STATUS_PATCHES); do \
-	  echo "status-sources: applying $$change"; \
-	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(STATUS_SOURCES) < $$change || { echo "status-sources: $$change does not apply"; exit 1; }; \
-	done
-	touch $@
-
-status-synth: $(STATUS_SYNTH_DIR)/$(TOP).v
-
-$(STATUS_SYNTH_DIR)/inputs.sha256: $(STATUS_SOURCES)/applied FORCE
-	$(call stamp,$(STATUS_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS))
-
-$(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
-	SYNTH_DIR=$(STATUS_SYNTH_DIR) RTL_FILES="$(STATUS_FILES)" RTL_INCLUDES="" SDC=$(SDC_FUNC) \
-	  $(SYNTHESIS) 2>&1 | tee $(STATUS_SYNTH_DIR)/synth.log
-
-# The simulations of the ECO read the changed copies
-ifeq ($(FROZEN),0)
-xprop model-cases seed-probe: $(if $(OWN_SOURCES),$(SQUARE_SOURCES),$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES),$(STATUS_SOURCES)))/applied
-endif
-
-# The release layout's final stage, built as with FROZEN=1
-frozen-final:
-	$(MAKE) --no-print-directory final FROZEN=1
-
-status-eco: $(STATUS_ECO_DIR)/status.odb
-
-$(STATUS_ECO_DIR)/inputs.sha256: frozen-final FORCE
-	$(call stamp,$(FROZEN_DB) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/status_eco.tcl,$(TOOL_VERSIONS))
-
-$(STATUS_ECO_DIR)/status.odb: $(STATUS_ECO_DIR)/inputs.sha256
-	STAGE_DIR=$(STATUS_ECO_DIR) INPUT_DB=$(FROZEN_DB) MODES="$(MODES)" SDC_DIR=constraints \
-	  $(LAYOUT) -threads $(THREADS) flow/status_eco.tcl 2>&1 | tee $(STATUS_ECO_DIR)/status_eco.log
-
-# Spare cell islands on the STATUS ECO's layout
-# The ECO stage places the islands in fill of the release 1.3 final database. SPARES_LEAVE_OUT names channels whose
-# islands are left out, only to see the stage's distance check fail.
-SPARES_ECO_DIR := $(SPARES_DIR)/eco
-STATUS_FINAL_DB := $(STATUS_DIR)/final/$(TOP).odb
-SPARES_LEAVE_OUT ?=
-
-# Tie nets that the ECO routes again
-# At 150 MHz the router joins a pin of spare_18_low_2 through a patch that sign-off's extraction does not join, and a
-# new route of that net alone clears it (runs/021).
-SPARES_REROUTE_NETS := $(if $(filter 150,$(GRADE)),spare_18_low_2)
-
-.PHONY: status-final spares-eco
-
-status-final:
-	$(MAKE) --no-print-directory final FROZEN=0 SPARES=0
-
-spares-eco: $(SPARES_ECO_DIR)/spares.odb
-
-$(SPARES_ECO_DIR)/inputs.sha256: status-final FORCE
-	$(call stamp,$(STATUS_FINAL_DB) $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/spares_eco.tcl,$(TOOL_VERSIONS) $(SPARES_LEAVE_OUT) $(SPARES_REROUTE_NETS))
-
-$(SPARES_ECO_DIR)/spares.odb: $(SPARES_ECO_DIR)/inputs.sha256
-	STAGE_DIR=$(SPARES_ECO_DIR) INPUT_DB=$(STATUS_FINAL_DB) MODES="$(MODES)" SDC_DIR=constraints \
-	  SPARES_LEAVE_OUT="$(SPARES_LEAVE_OUT)" SPARES_REROUTE_NETS="$(SPARES_REROUTE_NETS)" \
-	  $(LAYOUT) -threads $(THREADS) flow/spares_eco.tcl 2>&1 | tee $(SPARES_ECO_DIR)/spares_eco.log
-
-# Access error fix on the spare cells of release 1.4
-# The changes of eco/access_error are applied after those of eco/status. The changed RTL is synthesized as the
-# reference of the fix and is not laid out. The fix stage wires spare cells of the release 1.4 final database in metal.
-ACCESS_ERROR_PATCHES := $(STATUS_PATCHES) eco/access_error/rtl.patch eco/access_error/testbench.patch eco/access_error/model.patch
-ACCESS_ERROR_DESIGN_JSON := designs/$(TOP)_access_error_$(GRADE).json
-ACCESS_ERROR_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ACCESS_ERROR_DESIGN_JSON)"))["files"]))')
-ACCESS_ERROR_SYNTH_DIR := $(ACCESS_ERROR_DIR)/synth
-ACCESS_ERROR_ECO_DIR := $(ACCESS_ERROR_DIR)/eco
-SPARES_FINAL_DB := $(SPARES_DIR)/final/$(TOP).odb
-ACCESS_ERROR_WIRING := eco/access_error/wiring_$(GRADE).tcl
-ifeq ($(ACCESS_ERROR),1)
-  MBIST_IDCODE := 1B510001
-endif
-
-.PHONY: access-error-sources access-error-synth spares-final access-error-eco
-
-access-error-sources: $(ACCESS_ERROR_SOURCES)/applied
-
-$(ACCESS_ERROR_SOURCES)/inputs.sha256: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(ACCESS_ERROR_PATCHES),)
-
-$(ACCESS_ERROR_SOURCES)/applied: $(ACCESS_ERROR_SOURCES)/inputs.sha256
-	rm -rf $(ACCESS_ERROR_SOURCES)/rtl $(ACCESS_ERROR_SOURCES)/tb $(ACCESS_ERROR_SOURCES)/model $@
-	cp -r rtl tb model $(ACCESS_ERROR_SOURCES)/
-	for change in $(ACCESS_ERROR_PATCHES); do \
-	  echo "access-error-sources: applying $$change"; \
-	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(ACCESS_ERROR_SOURCES) < $$change || { echo "access-error-sources: $$change does not apply"; exit 1; }; \
-	done
-	touch $@
-
-access-error-synth: $(ACCESS_ERROR_SYNTH_DIR)/$(TOP).v
-
-$(ACCESS_ERROR_SYNTH_DIR)/inputs.sha256: $(ACCESS_ERROR_SOURCES)/applied FORCE
-	$(call stamp,$(ACCESS_ERROR_FILES) $(SDC_FILES) tools/synth.tcl,$(TOOL_VERSIONS))
-
-$(ACCESS_ERROR_SYNTH_DIR)/$(TOP).v: $(ACCESS_ERROR_SYNTH_DIR)/inputs.sha256
-	SYNTH_DIR=$(ACCESS_ERROR_SYNTH_DIR) RTL_FILES="$(ACCESS_ERROR_FILES)" RTL_INCLUDES="" SDC=$(SDC_FUNC) \
-	  $(SYNTHESIS) 2>&1 | tee $(ACCESS_ERROR_SYNTH_DIR)/synth.log
-
-# The release 1.4 final stage and spare cell map, built as with ACCESS_ERROR=0
-spares-final:
-	$(MAKE) --no-print-directory final $(SPARES_DIR)/views/rbs_top_spare_map.txt ACCESS_ERROR=0
-
-access-error-eco: $(ACCESS_ERROR_ECO_DIR)/access_error.odb
-
-$(ACCESS_ERROR_ECO_DIR)/inputs.sha256: spares-final FORCE
-	$(call stamp,$(SPARES_FINAL_DB) $(SPARES_DIR)/views/rbs_top_spare_map.txt $(PLACE_DIR)/scan_chains.rpt $(SDC_FILES) flow/setup.tcl flow/timing.tcl flow/access_error_eco.tcl $(ACCESS_ERROR_WIRING),$(TOOL_VERSIONS) $(ACCESS_ERROR_PLANT))
-
-$(ACCESS_ERROR_ECO_DIR)/access_error.odb: $(ACCESS_ERROR_ECO_DIR)/inputs.sha256
-	STAGE_DIR=$(ACCESS_ERROR_ECO_DIR) INPUT_DB=$(SPARES_FINAL_DB) MODES="$(MODES)" SDC_DIR=constraints \
-	  WIRING=$(ACCESS_ERROR_WIRING) SPARE_MAP=$(SPARES_DIR)/views/rbs_top_spare_map.txt CHAINS=$(PLACE_DIR)/scan_chains.rpt \
-	  ACCESS_ERROR_PLANT="$(ACCESS_ERROR_PLANT)" \
-	  $(LAYOUT) -threads $(THREADS) flow/access_error_eco.tcl 2>&1 | tee $(ACCESS_ERROR_ECO_DIR)/access_error_eco.log
-
-# Sources of the square derivative
-# The changes of the release and grade (eco/square for release 2.0, eco/square_v1 and eco/square_150 for release 2.1)
-# follow those of eco/status and eco/access_error in a copy of their own. Each is laid out from the synthesis of its
-# copy, and gives its own IDCODE.
-# Releases 1.6 and 2.2 put the fixes of eco/fixes ahead of their IDCODE (eco/fixes_120, eco/fixes_150, eco/square_v2
-# and eco/square_150_v1).
-SQUARE_PATCHES := $(ACCESS_ERROR_PATCHES) $(if $(filter 1,$(FIXES)),eco/fixes/rtl.patch) eco/$(SQUARE_TAG)/rtl.patch \
-  eco/$(SQUARE_TAG)/testbench.patch
-IDCODE_OF_square := 0B511001
-IDCODE_OF_square_v1 := 1B511001
-IDCODE_OF_square_150 := 0B512001
+# Sources of the selected release and grade
+# The changes of the STATUS ECO, the access error fix, the three fixes and the IDCODE of the release and grade are
+# applied in turn to copies of the RTL, testbench and model, which every stage and simulation reads.
+PATCHES := eco/status/rtl.patch eco/status/testbench.patch eco/status/model.patch \
+  eco/access_error/rtl.patch eco/access_error/testbench.patch eco/access_error/model.patch \
+  eco/fixes/rtl.patch eco/$(VARIANT)/rtl.patch eco/$(VARIANT)/testbench.patch
 IDCODE_OF_fixes_120 := 2B510001
 IDCODE_OF_fixes_150 := 3B510001
 IDCODE_OF_square_v2 := 2B511001
 IDCODE_OF_square_150_v1 := 1B512001
-ifneq ($(OWN_SOURCES),)
-  MBIST_IDCODE := $(IDCODE_OF_$(SQUARE_TAG))
-endif
+MBIST_IDCODE := $(IDCODE_OF_$(VARIANT))
 
-.PHONY: square-sources fixes-sources
+.PHONY: fixes-sources
 
-square-sources fixes-sources: $(SQUARE_SOURCES)/applied
+fixes-sources: $(SOURCES)/applied
 
-$(SQUARE_SOURCES)/inputs.sha256: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(SQUARE_PATCHES),)
+$(SOURCES)/inputs.sha256: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) tb/rbs_tb.sv model/rbs_model.sv $(PATCHES),)
 
-$(SQUARE_SOURCES)/applied: $(SQUARE_SOURCES)/inputs.sha256
-	rm -rf $(SQUARE_SOURCES)/rtl $(SQUARE_SOURCES)/tb $(SQUARE_SOURCES)/model $@
-	cp -r rtl tb model $(SQUARE_SOURCES)/
-	for change in $(SQUARE_PATCHES); do \
-	  echo "square-sources: applying $$change"; \
-	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(SQUARE_SOURCES) < $$change || { echo "square-sources: $$change does not apply"; exit 1; }; \
+$(SOURCES)/applied: $(SOURCES)/inputs.sha256
+	rm -rf $(SOURCES)/rtl $(SOURCES)/tb $(SOURCES)/model $@
+	cp -r rtl tb model $(SOURCES)/
+	for change in $(PATCHES); do \
+	  echo "fixes-sources: applying $$change"; \
+	  patch -p1 -s -f --fuzz=0 --no-backup-if-mismatch -r - -d $(SOURCES) < $$change || { echo "fixes-sources: $$change does not apply"; exit 1; }; \
 	done
 	touch $@
 
+xprop model-cases seed-probe: $(SOURCES)/applied
+
 # Final database, DEF, netlist, constraints and parasitics of each corner
-FINAL_INPUT := $(if $(filter 1,$(FROZEN))$(OWN_SOURCES),$(ECO_DIR)/eco.odb,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/access_error.odb,$(if $(filter 1,$(SPARES)),$(SPARES_ECO_DIR)/spares.odb,$(STATUS_ECO_DIR)/status.odb)))
+FINAL_INPUT := $(ECO_DIR)/eco.odb
 
 final: $(FINAL_DIR)/rbs_top.def
 
@@ -554,8 +310,7 @@ $(VIEWS_DIR)/rbs_top_scan_chains.txt: $(FINAL_DIR)/rbs_top.def $(CHAIN_REPORT) $
 	  --shift-constraints $(VIEWS_DIR)/rbs_top_scan_shift.sdc --capture-constraints $(VIEWS_DIR)/rbs_top_scan_capture.sdc \
 	  --shift-bench tests/scan/rbs_scan_tb.sv --capture-bench tests/scan/rbs_capture_tb.sv
 
-# The fix's and the derivative's copies give their own IDCODE.
-$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(if $(OWN_SOURCES),$(SQUARE_SOURCES)/applied,$(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_SOURCES)/applied,rtl/rbs_tap.sv rtl/rbs_pkg.sv))
+$(VIEWS_DIR)/rbs_top_tap.txt: scripts/tap_map.py $(SOURCES)/applied
 	mkdir -p $(@D)
 	python3 scripts/tap_map.py $(RTL_DIR)/rbs_tap.sv $(RTL_DIR)/rbs_pkg.sv $@
 
@@ -567,13 +322,11 @@ $(VIEWS_DIR)/scan_results.txt: $(VIEWS_DIR)/rbs_top_scan_chains.txt $(DELAY_VIEW
 
 # Spare cell map of the islands, with the clock, reset, scan enable and chain nets that a fix may take
 # SPARE_MAP_PLANT=gated or full lists a gated or a full clock net for one island, only to see the map's check fail.
-# Where the tree stage gave the islands clock leaves, the map also requires a flip-flop on clk_core at every island
-# and on clk_cfg at the islands that the stage's leaf report names.
-# Where the spare flip-flops are sinks of the trees, the island stage names the clk_cfg islands, and the map gives
-# each island's own leaf.
-LEAF_REPORT := $(if $(filter 1,$(ISLAND_LEAVES)),$(CTS_DIR)/island_leaves.rpt,$(if $(filter 1,$(SPARE_FLOP_CLOCKS)),$(PLACE_DIR)/islands.rpt))
-SPARE_MAP_CLOCKS := $(if $(LEAF_REPORT),SPARE_MAP_REQUIRE_CLOCKS=1 SPARE_MAP_OWN_CLOCKS=$(SPARE_FLOP_CLOCKS) \
-  SPARE_MAP_CFG_ISLANDS="$$(sed -n 's/^clk_cfg islands: //p' $(LEAF_REPORT))")
+# The map requires a flip-flop on clk_core at every island and on clk_cfg at the islands that the island stage names,
+# each on its island's own leaf.
+LEAF_REPORT := $(PLACE_DIR)/islands.rpt
+SPARE_MAP_CLOCKS := SPARE_MAP_REQUIRE_CLOCKS=1 SPARE_MAP_OWN_CLOCKS=1 \
+  SPARE_MAP_CFG_ISLANDS="$$(sed -n 's/^clk_cfg islands: //p' $(LEAF_REPORT))"
 
 $(VIEWS_DIR)/rbs_top_spare_map.txt: $(VIEWS_DIR)/inputs.sha256 $(CHAIN_REPORT) scripts/spare_map.tcl $(LEAF_REPORT)
 	STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) CHAINS=$(CHAIN_REPORT) SDC_DIR=constraints MODES=func \
@@ -612,30 +365,21 @@ tap-paths: $(TAP_STAGE_DB) scripts/tap_paths.tcl
 	  $(LAYOUT) -threads $(THREADS) scripts/tap_paths.tcl 2>&1 | tee $(CHECKS_DIR)/tap_paths_$(TAP_STAGE).log
 
 # Picture of the routed design for the documents, in 64 colours to keep it small
-# Each grade, and the square derivative, has its own picture.
-PICTURE_FILE := doc/images/rbs_top_$(if $(SQUARE_DIE),square_)$(if $(filter 1,$(FIXES)),fixes_)$(GRADE)$(if $(filter square_v1,$(SQUARE_TAG)),_v1).png
-
-picture: $(PICTURE_FILE)
-
-# The spare cell islands are ringed and numbered.
-PICTURE_MARK := $(if $(SPARE_MAP),spare_*)
+# Each release and grade has its own picture, with the spare cell islands ringed and numbered.
+PICTURE_FILE := doc/images/rbs_top_$(if $(SQUARE_DIE),square_)fixes_$(GRADE).png
+PICTURE_MARK := spare_*
 PICTURE_MARKS := $(FINAL_DIR)/picture_marks.txt
 
-# The fix's islands are ringed again in yellow, with a line for each connection that it made.
-PICTURE_USED := $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/used_spares.txt)
-PICTURE_CONNECTIONS := $(if $(filter 1,$(ACCESS_ERROR)),$(ACCESS_ERROR_ECO_DIR)/connections.txt)
+picture: $(PICTURE_FILE)
 
 $(PICTURE_FILE): $(FINAL_DIR)/rbs_top.def flow/picture.tcl
 	mkdir -p $(@D)
 	INPUT_DEF=$< WIDTH=900 IMAGE=$(FINAL_DIR)/rbs_top.png MARK='$(PICTURE_MARK)' MARKS=$(PICTURE_MARKS) \
-	  USED=$(PICTURE_USED) CONNECTIONS=$(PICTURE_CONNECTIONS) \
 	  $(PICTURE) -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
 	convert $(FINAL_DIR)/rbs_top.png \
-	  $(if $(PICTURE_MARK),-fill none -stroke cyan -strokewidth 2 -draw "$$(grep ^circle $(PICTURE_MARKS))" \
-	    -font DejaVu-Sans -fill cyan -stroke none -pointsize 11 -draw "$$(grep ^text $(PICTURE_MARKS))") \
-	  $(if $(PICTURE_USED),-fill none -stroke yellow -strokewidth 2 \
-	    -draw "$$(sed -n 's/^used //p' $(PICTURE_MARKS))") \
-	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE)$(if $(SQUARE_DIE), SQUARE=$(SQUARE))$(if $(filter 1,$(FIXES)), FIXES=1) (flow/picture.tcl) from the final DEF" PNG8:$@
+	  -fill none -stroke cyan -strokewidth 2 -draw "$$(grep ^circle $(PICTURE_MARKS))" \
+	  -font DejaVu-Sans -fill cyan -stroke none -pointsize 11 -draw "$$(grep ^text $(PICTURE_MARKS))" \
+	  -colors 64 -set comment "Generated by make picture GRADE=$(GRADE)$(if $(SQUARE_DIE), SQUARE=$(SQUARE)) FIXES=1 (flow/picture.tcl) from the final DEF" PNG8:$@
 
 # Reports and picture of the placed design
 report: $(PLACE_DIR)/report/place.png
@@ -692,66 +436,45 @@ $(PLACE_DIR)/targets/pass: $(PLACE_DIR)/targets/inputs.sha256
 	touch $@
 
 # Sign-off checks of the sources and of the placed layout's constraints
-# Release 1.2's configuration and release 1.6's at 120 MHz serve continuous integration, and every other configuration
-# adds its bench on its own copies. The benches of releases 1.2 to 2.1 end open on the misses in signoff/pending.
+# Continuous integration runs the lock, design, bench, coverage and mutant checks of release 1.6 at 120 MHz and the
+# bench of every other current configuration on its own copies.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := $(SIGNOFF_TOML) -D grade=$(GRADE)
-RELEASE_CONFIG := $(if $(OWN_SOURCES),$(SIGNOFF_TOML),signoff/$(TOP).toml) -D grade=$(GRADE)
-EARLY_NAME := $(if $(OWN_SOURCES),$(SIGNOFF_NAME),$(TOP)-$(GRADE))
 
-ci-signoff:
-	$(SIGNOFF) run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(EARLY_NAME).ci
+ci-signoff: $(SOURCES)/applied
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
-ci-early: $(PLACE_DIR)/place.odb
-	$(SIGNOFF) run $(RELEASE_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(EARLY_NAME).early
-
-ci-status: $(STATUS_SOURCES)/applied
-	$(SIGNOFF) run signoff/$(TOP)_status.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-status.ci
-
-ci-access-error: $(ACCESS_ERROR_SOURCES)/applied
-	$(SIGNOFF) run signoff/$(TOP)_access_error.toml -D grade=$(GRADE) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-$(GRADE)-access-error.ci
-
-# The bench of a square release and grade, or of release 1.6, on its own copies
-ci-square: $(if $(OWN_SOURCES),$(SQUARE_SOURCES)/applied,FORCE)
-	$(if $(OWN_SOURCES),,$(error ci-square needs SQUARE=1, SQUARE=2 or FIXES=1))
+ci-bench: $(SOURCES)/applied
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).ci
 
-ci: ci-place ci-targets equivalence ci-early ci-signoff ci-status ci-access-error
-	$(MAKE) --no-print-directory model-cases FROZEN=1
-	$(MAKE) --no-print-directory model-cases FROZEN=0
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early SQUARE=1
-	$(MAKE) --no-print-directory ci-square SQUARE=1
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=120
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 GRADE=150
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-signoff FIXES=1 GRADE=120
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square FIXES=1 GRADE=150
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 FIXES=1 GRADE=120
-	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-square SQUARE=2 FIXES=1 GRADE=150
+ci-early: $(PLACE_DIR)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_NAME).early
+
+ci: ci-place ci-targets equivalence ci-early ci-signoff model-cases
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-bench GRADE=150
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-bench SQUARE=2 GRADE=120
+	$(MAKE) --no-print-directory ci-place ci-targets equivalence ci-early ci-bench SQUARE=2 GRADE=150
 	$(MAKE) --no-print-directory faults-dry
 
-# Every fault patch of every faults file against the current files
-# A patch of the release files is planted in a copy and each configuration's patches must still apply on top, so a
+# Every fault patch of the current configurations' faults files against the current files
+# A patch of rtl/, tb/ or model/ is planted in a copy and its configuration's patches must still apply on top, so a
 # change of rtl/, tb/, model/ or an ECO patch that moves a fault's context fails here rather than in a sign-off run.
+CURRENT_FAULTS := $(foreach variant,fixes_120 fixes_150 square_v2 square_150_v1,signoff/$(TOP)_$(variant).faults.toml)
+
 faults-dry:
-	python3 scripts/faults_dry.py --work $(BUILD)/faults_dry
+	python3 scripts/faults_dry.py --work $(BUILD)/faults_dry $(CURRENT_FAULTS)
 
 .PHONY: faults-dry
 
 # Whole sign-off of the final layout and the project's own checks on it
 # The sign-off command and the own checks run side by side, each into a log of its own. Every check runs, and the
 # target fails if any one failed. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
-# The ECO's layout adds the capture of its own cells
-FINAL_CHECKS := xprop scan scan-capture $(if $(OWN_SOURCES),,$(if $(filter 0,$(FROZEN)),scan-capture-cells)) mbist clock-report topmetal2
-# The fix's capture check takes its used spares, the IDCODE gate among them
-ifeq ($(ACCESS_ERROR),1)
-  CAPTURE_ELSEWHERE := tests/cases/access_error_elsewhere_$(GRADE).txt
-  CAPTURE_CELLS := ^($(shell grep -oE '^(connect|splice) spare_[0-9]+_[a-z0-9]+_[0-9]+' $(ACCESS_ERROR_WIRING) | cut -d ' ' -f 2 | sort -u | paste -sd '|'))$$
-endif
+FINAL_CHECKS := xprop scan scan-capture mbist clock-report topmetal2
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff/$(SIGNOFF_NAME).log
 CHECKS_LOG := $(CHECKS_DIR)/own_checks.log
 
-signoff: gds views $(if $(OWN_SOURCES),,$(if $(filter 0,$(FROZEN)),$(if $(filter 1,$(ACCESS_ERROR)),access-error-synth,status-synth)))
+signoff: gds views
 	mkdir -p $(dir $(SIGNOFF_LOG)) $(dir $(CHECKS_LOG))
 	$(MAKE) --no-print-directory -k -j 2 signoff-command own-checks
 

@@ -9,32 +9,17 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Patch chain of each configuration's copies, in the Makefile's order
-STATUS = ["eco/status/rtl.patch", "eco/status/testbench.patch", "eco/status/model.patch"]
-ACCESS_ERROR = STATUS + ["eco/access_error/rtl.patch", "eco/access_error/testbench.patch",
-                         "eco/access_error/model.patch"]
-CHAINS = {
-    "status": STATUS,
-    "access_error": ACCESS_ERROR,
-    "square": ACCESS_ERROR + ["eco/square/rtl.patch", "eco/square/testbench.patch"],
-    "square_v1": ACCESS_ERROR + ["eco/square_v1/rtl.patch", "eco/square_v1/testbench.patch"],
-    "square_150": ACCESS_ERROR + ["eco/square_150/rtl.patch", "eco/square_150/testbench.patch"],
-}
-
-# Releases 1.6 and 2.2 put the fixes ahead of their IDCODE
+# Patch chain of each current configuration's copies, in the Makefile's order
+RELEASE_1_5 = ["eco/status/rtl.patch", "eco/status/testbench.patch", "eco/status/model.patch",
+               "eco/access_error/rtl.patch", "eco/access_error/testbench.patch", "eco/access_error/model.patch"]
+CHAINS = {}
 for name in ("fixes_120", "fixes_150", "square_v2", "square_150_v1"):
-    CHAINS[name] = ACCESS_ERROR + ["eco/fixes/rtl.patch", f"eco/{name}/rtl.patch", f"eco/{name}/testbench.patch"]
+    CHAINS[name] = RELEASE_1_5 + ["eco/fixes/rtl.patch", f"eco/{name}/rtl.patch", f"eco/{name}/testbench.patch"]
 
-# Copy that a fault's build line makes
-# The square and fixes copies are told apart by the whole selection, with the Makefile's defaults for what the
-# line leaves out, because SQUARE=2 GRADE=120 is also part of release 2.2's selection.
-SOURCE_TARGETS = {"status-sources": "status", "access-error-sources": "access_error"}
-SELECTED_TARGETS = ("square-sources", "fixes-sources")
-SELECTION_DEFAULTS = {"SQUARE": "0", "FIXES": "0", "GRADE": "120"}
+# Copy that a fault's build line makes, from its selection with the Makefile's defaults for what the line leaves out
+SELECTED_TARGETS = ("fixes-sources",)
+SELECTION_DEFAULTS = {"SQUARE": "0", "FIXES": "1", "GRADE": "120"}
 SELECTED_COPIES = {
-    ("1", "0", "120"): "square",
-    ("2", "0", "120"): "square_v1",
-    ("2", "0", "150"): "square_150",
     ("0", "1", "120"): "fixes_120",
     ("0", "1", "150"): "fixes_150",
     ("2", "1", "120"): "square_v2",
@@ -115,13 +100,13 @@ def build_copy(line):
     selection = dict(SELECTION_DEFAULTS)
     selection.update(word.split("=", 1) for word in words if "=" in word)
     for word in words:
-        if word in SOURCE_TARGETS:
-            return SOURCE_TARGETS[word]
         if word in SELECTED_TARGETS:
             key = tuple(selection[variable] for variable in SELECTION_DEFAULTS)
             if key not in SELECTED_COPIES:
                 raise Failure(f"build line '{line}' selects no configuration's copy")
             return SELECTED_COPIES[key]
+    if words:
+        raise Failure(f"build line '{line}' makes no current configuration's copy")
     return None
 
 
@@ -148,10 +133,10 @@ def check_fault(fault, work, copies):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/faults_dry")
-    parser.add_argument("files", nargs="*", help="faults files (default: every signoff/*.toml)")
+    parser.add_argument("files", nargs="+", help="faults files")
     args = parser.parse_args()
     work = Path(args.work)
-    files = [Path(name) for name in args.files] or sorted(Path("signoff").glob("*.toml"))
+    files = [Path(name) for name in args.files]
 
     # Make every configuration's copies once
     copies = work / "copies"
