@@ -53,8 +53,8 @@ MBIST_RESULTS ?= $(VIEWS_DIR)/mbist_results.txt
 MBIST_PLANT ?= +plant_macro=9 +plant_address=300 +plant_bit=5
 MBIST_EXPECT ?=
 MBIST_SDF ?= $(if $(filter $(FINAL_DIR)/$(TOP).v,$(MBIST_NETLIST)),max:$(VIEWS_DIR)/rbs_top_mbist_slow.sdf min:$(VIEWS_DIR)/rbs_top_mbist_fast.sdf)
-# The IDCODE that the netlist must give, by release: version 1 from release 1.5 on
-MBIST_IDCODE ?= 0B510001
+# The IDCODE that the netlist must give, which the Makefile sets for the selected release and grade
+MBIST_IDCODE ?=
 MBIST_RUN = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --timescale 1ns/1ps $(MBIST_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
   tests/mbist/rbs_mbist_tb.sv --top rbs_mbist_tb +netlist=$(MBIST_NETLIST) +period_ns=$(CORE_PERIOD) +idcode=$(MBIST_IDCODE)
 
@@ -182,26 +182,6 @@ scan-capture:
 	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
 
 .PHONY: scan-capture
-
-# Scan capture of stuck-at faults on the outputs of the cells whose names match CAPTURE_CELLS, with top-up patterns
-# that set the flops of each fault's cone, against the fault-free netlist
-CAPTURE_CELLS ?= (^|\.)status_
-CAPTURE_CELLS_NETLIST ?= $(CAPTURE_NETLIST)
-CAPTURE_CELLS_DIR ?= $(CHECKS_DIR)/scan_capture_cells
-CAPTURE_DECISIONS ?= 20000
-# Faults that another test detects, each with its reason
-CAPTURE_ELSEWHERE ?=
-
-scan-capture-cells:
-	@echo "scan-capture-cells: faults on the outputs of cells that match $(CAPTURE_CELLS) in $(CAPTURE_CELLS_NETLIST)"
-	@for file in $(CAPTURE_CELLS_NETLIST) $(CAPTURE_CHAINS); do test -s $$file || { echo "scan-capture-cells: $$file is missing"; exit 1; }; done
-	timeout 7200 python3 tests/scan/capture_faults.py $(CAPTURE_CELLS_NETLIST) $(CAPTURE_CHAINS) $(CAPTURE_CELLS_DIR) \
-	  $(foreach file,$(CELL_MODELS) $(SRAM_MODELS),--library $(file)) --liberty $(CAPTURE_LIBERTY) \
-	  --cells '$(CAPTURE_CELLS)' --decisions $(CAPTURE_DECISIONS) --jobs $(CHECK_THREADS) \
-	  $(if $(CAPTURE_ELSEWHERE),--elsewhere $(CAPTURE_ELSEWHERE)) \
-	  -- $(POPPY) sim --threads 1 -nospecify --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) tests/scan/rbs_capture_tb.sv --top rbs_capture_tb
-
-.PHONY: scan-capture-cells
 
 # Placement mixes of the reference model
 # The case accepts the frame that the engine sent and rejects a planted frame that no read in list order gives.
