@@ -365,8 +365,8 @@ The testbench in the lock gained three checks, and every earlier release
 fails them: ``trst_n`` pulsed low with ``tck`` stopped does not reset the
 TAP, the egress stream idles for one cycle after every four beats (80 cycles
 for 64 placements at P = L + 1), and a partial signal write waits for as long
-as the packer reads its word (1,102 cycles against a walk). ``signoff/pending``
-lists these as the misses of releases 1.2 to 2.1 (runs/027). Releases 1.6
+as the packer reads its word (1,102 cycles against a walk). These are the
+misses of releases 1.2 to 2.1 (runs/027). Releases 1.6
 (the 3:2 die) and 2.2 (the square) fix all three in ``eco/fixes``: the TAP's
 reset asserts as ``trst_n`` falls and releases on ``tck``, the egress unit
 reads eight words ahead, and a partial write that meets a packer read of its
@@ -382,9 +382,16 @@ screens the egress macros' control pins to 40% density, release 2.2 at
 release 2.2 at 150 MHz keeps 0.25 of the Metal2 tracks back in global
 routing instead of 0.3 (runs/027).
 
-``make FIXES=1 GRADE=120`` or ``GRADE=150`` builds release 1.6, and
-``make SQUARE=2 FIXES=1 GRADE=...`` release 2.2, each with its views, and
+``make`` builds release 1.6 at 120 MHz and ``make GRADE=150`` at 150 MHz,
+and ``make SQUARE=2 GRADE=...`` builds release 2.2, each with its views, and
 ``make signoff`` with the same selection signs it off.
+
+From commit ``ef31ae4`` on, the Makefile and ``make ci`` build releases 1.6
+and 2.2 alone. Each earlier release is built and signed off from the layout
+and sign-off commits that the README's Releases table gives, and the make
+selections in its section are those of those commits. The misses of releases
+1.2 to 2.1 left ``signoff/pending`` with their CI runs, and the four current
+layouts build from that commit to the same databases (runs/028).
 
 .. list-table:: Targets and results of releases 1.6 and 2.2 (runs/027)
    :header-rows: 1

@@ -12,6 +12,10 @@ Everything that you can see at the ports and registers (beat formats, the
 configuration map, resets, the TAP and the outcome of colliding requests) is
 given in Interface of rbs_top and is not repeated here.
 
+The Makefile builds releases 1.6 and 2.2, and the sections on releases 1.3
+to 2.1 name the make targets and selections of the commits that build those
+releases (Release notes of rbs_top).
+
 Operation
 ---------
 
@@ -957,7 +961,8 @@ every run.
 
 Logic that a functional ECO adds in front of a scan flop rarely passes a
 fault with random loads: an AND of nine flops is 1 in one pattern of 512.
-For such cells, ``make scan-capture-cells CAPTURE_CELLS=REGEX`` lists a
+For such cells, the metal ECOs of releases 1.3 to 1.5 ran a second check at
+their own commits. ``make scan-capture-cells CAPTURE_CELLS=REGEX`` lists a
 stuck-at-0 and a stuck-at-1 fault on the output net of every cell whose
 instance name matches, and finds top-up patterns instead of deriving a count.
 For each fault it searches the cone between the scan flops and the observing

@@ -118,3 +118,8 @@ capture-027-150-fixes,d8a3816,simulation,,,,,,,,scan capture of release 1.6 at 1
 capture-027-120-square-fixes,8708e3a,simulation,,,,,,,,scan capture of release 2.2 at 120 MHz run again: 1205 of 1318 detected; none missed; 5787 s; runs/027
 capture-027-150-square-fixes,b727893,simulation,,,,,,,,scan capture of release 2.2 at 150 MHz run again: 1288 of 1402 detected; none missed; 5427 s; runs/027
 ci-027,5eeeb83,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 2603 s at the lowest priority beside four capture runs; runs/027
+rebuild-028-120-fixes,6f08d46,final,,,,,,,,release 1.6 at 120 MHz from an empty folder: every database equals the signed-off build; GDS equal but for dates; 526 s; runs/028
+rebuild-028-150-fixes,6f08d46,final,,,,,,,,release 1.6 at 150 MHz from an empty folder: every database equals the signed-off build; GDS equal but for dates; 667 s; runs/028
+rebuild-028-120-square-fixes,6f08d46,final,,,,,,,,release 2.2 at 120 MHz from an empty folder: every database equals the signed-off build; GDS equal but for dates; 570 s; runs/028
+rebuild-028-150-square-fixes,6f08d46,final,,,,,,,,release 2.2 at 150 MHz from an empty folder: every database equals the signed-off build; GDS equal but for dates; 618 s; runs/028
+ci-028,6f08d46,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 1036 s beside one layout build; runs/028

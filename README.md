@@ -41,9 +41,15 @@ rbs_top, Targets and results).
 
 ## Releases
 
-Pass the selection to `make` or `make signoff` (`GRADE` is 120 unless set).
-A layout is built from its layout commit, and the sign-off commit holds the
-testbench, model, ECO tests and faults that it was last signed off with.
+With no selection, `make`, `make signoff` and `make views` build release 1.6
+at 120 MHz. `GRADE=150` selects the 150 MHz grade and `SQUARE=2` release 2.2
+on the square die. `FIXES=1` is now the default, and the table keeps it
+because the layout commits of releases 1.6 and 2.2 need it. The Makefile and
+`make ci` build those two releases alone. Releases 1.0 to 2.1 are built and
+signed off from the commits in their rows, with their selections, and their
+ECO and layout scripts, patches, sign-off configurations and faults files
+stay in the tree. The sign-off commit holds the testbench, model, ECO tests
+and faults that a layout was last signed off with.
 
 | Release | Layout commit | Sign-off commit | Make selection | Sign-off configuration | Run record |
 |---|---|---|---|---|---|
@@ -66,21 +72,19 @@ testbench, model, ECO tests and faults that it was last signed off with.
 Releases 1.6 (the 3:2 die) and 2.2 (the square) fix the TAP reset, the
 egress rate and the partial write, and are signed off in both grades under
 the release bars with the testbench and model that the lock holds: SIGNOFF
-PASS with 31 checks each and every planted fault caught (runs/027). Their
-own checks pass. The scan capture and the clock report were run again after
-the release runs, which stopped the capture on a loaded machine and started
-the clock report without `FLOW_HOME`. Releases 1.2 to 2.1 keep the three
-faults and are not signed off under the current bench.
+PASS with 31 checks each, every planted fault caught and every own check
+passing (runs/027). Since `ef31ae4` the build and CI hold these four layouts
+alone, and each builds from that commit to its signed-off databases
+(runs/028).
 
 Open, and listed:
 
 - Releases 1.2 to 2.1 fail `test=resets`, `test=e2e` and `test=collisions`
-  in both grades, and release 1.2's coverage and mutant runs stop there, as
-  `signoff/pending` lists with their figures. `make ci` runs their benches,
-  which end open on those rows. Their other bench-dependent checks were not
-  run again, and their layouts were not rebuilt (runs/027).
-- `make figures` states the figures of releases 1.6 and 2.2, so it fails
-  the 8 partial-write figures on the copies of releases 1.2 to 2.1.
+  in both grades, release 1.2's coverage and mutant runs stop there, and the
+  figures probe fails their 8 partial-write figures (runs/027, with the
+  figures). Their other bench-dependent checks were not run again, and their
+  layouts were not rebuilt. They are built from their own commits, outside
+  the build and CI.
 - A partial write's first collision holds the packer for one cycle even
   where the write would have found a free edge within three (runs/027).
 - The testbench bounds only the first frame of a quiet walk from above.
@@ -122,25 +126,25 @@ make ci
 ```
 
 `.ci/run` calls it on every landing. It runs the sign-off command's lock,
-design, bench, coverage and mutant checks of release 1.2 and of release 1.6
-at 120 MHz, the benches of every other configuration on its own copies
-(which fail if a patch in `eco/` does not apply; those of releases 1.2 to 2.1
-end open on their listed misses), and the model's placement-mix case on both
-models. For the 3:2 die, both square releases and the four layouts of
-releases 1.6 and 2.2 it runs the flow through global placement with its
-placed-design, floorplan and scan checks, the equivalence of the placed
-netlist with the RTL and the sign-off command's early run. Last, `make
-faults-dry` checks that every fault patch of every faults file applies to the
-current files and to the copies of its configuration. A full `make ci` took 2,603 s on a fresh clone of commit `5eeeb83` at the lowest priority beside four capture runs (runs/027).
+design, bench, coverage and mutant checks of release 1.6 at 120 MHz, the
+benches of the other three current configurations on their own copies (which
+fail if a patch in `eco/` does not apply), and the model's placement-mix
+case. For each of the four current layouts it runs the flow through global
+placement with its placed-design, floorplan and scan checks, the equivalence
+of the placed netlist with the RTL and the sign-off command's early run.
+Last, `make faults-dry` checks that every fault patch of the four current
+faults files applies to the current files and to the copies of its
+configuration. A full `make ci` took 1,036 s on a fresh clone of commit
+`6f08d46`, beside one layout build (runs/028).
 
-`make` rebuilds every result from the committed files, `make signoff` runs the
-whole sign-off and the project's own checks side by side, and `make views`
-writes the selected layout's hand-off views into its build folder
-(`build/rbs_top_GRADE_fixes/views` for release 1.6). `make seed-probe`
+`make` rebuilds every result of the selected layout from the committed
+files, `make signoff` runs the whole sign-off and the project's own checks
+side by side, and `make views` writes the hand-off views into the layout's
+build folder (`build/rbs_top_GRADE_fixes/views` for release 1.6,
+`build/rbs_top_GRADE_square_fixes/views` for release 2.2). `make seed-probe`
 runs every bench test and seeds 1 to 40 of the random test at the grade's
 period, and fails when two seeds print one stimulus digest. `make figures`
-measures the interface's timing figures inside the RTL; it states those of
-releases 1.6 and 2.2, so the partial-write figures fail on earlier copies.
+measures the interface's timing figures inside the RTL.
 
 ## Tools
 
