@@ -108,6 +108,9 @@ ran:
 * ``make faults-dry``: 198 faults of the four current faults files, 0
   failed.
 
+The same ``make ci`` passed again on a fresh clone of ``09c7932``, which
+adds this record and the documents, in 918 s on an idle machine.
+
 ``make faults-dry`` now takes the faults files to check from the Makefile.
 Given release 1.3's file, it fails all 31 of its faults, because their
 patches and build lines name copies that it no longer makes.

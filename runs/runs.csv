@@ -123,3 +123,4 @@ rebuild-028-150-fixes,6f08d46,final,,,,,,,,release 1.6 at 150 MHz from an empty 
 rebuild-028-120-square-fixes,6f08d46,final,,,,,,,,release 2.2 at 120 MHz from an empty folder: every database equals the signed-off build; GDS equal but for dates; 570 s; runs/028
 rebuild-028-150-square-fixes,6f08d46,final,,,,,,,,release 2.2 at 150 MHz from an empty folder: every database equals the signed-off build; GDS equal but for dates; 618 s; runs/028
 ci-028,6f08d46,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 1036 s beside one layout build; runs/028
+ci-028-final,09c7932,simulation,,,,,,,,make ci on a fresh clone with an empty environment: passed in 918 s on an idle machine; runs/028

@@ -134,8 +134,8 @@ placement with its placed-design, floorplan and scan checks, the equivalence
 of the placed netlist with the RTL and the sign-off command's early run.
 Last, `make faults-dry` checks that every fault patch of the four current
 faults files applies to the current files and to the copies of its
-configuration. A full `make ci` took 1,036 s on a fresh clone of commit
-`6f08d46`, beside one layout build (runs/028).
+configuration. A full `make ci` took 918 s on a fresh clone of commit
+`09c7932` on an idle machine (runs/028).
 
 `make` rebuilds every result of the selected layout from the committed
 files, `make signoff` runs the whole sign-off and the project's own checks
